@@ -314,10 +314,10 @@ to the completion log.
      - value of the semaphore counter after this increment
    * - 63:48
      - sequence
-     - number of records produced before this one since reset, modulo 65536; its low 8
-       bits are the record's log index
+     - records produced before this one since ``rst_n``, modulo 65536
 
-Bits 23 and 31:27 are 0.
+Bits 23 and 31:27 are 0. A record goes to log index LOG_COUNT bits 7:0, so until the
+first BIST run the sequence number's low 8 bits are its log index.
 
 A tile reports its completions in the order in which its descriptors were dispatched
 to it, once the credits of all of a descriptor's writes have come back. Completions of
@@ -355,7 +355,8 @@ written.
      - STATUS
      - RO
      -
-     - bits 8:0 descriptors in the queue (staging included), bits 23:16 tile t busy
+     - bits 8:0 descriptors taken from the link and not yet dispatched (link registers,
+       queue and staging), bits 23:16 tile t busy
        (dispatched descriptors not yet completed), bit 24 memory BIST pending or
        running
    * - 0x00C
@@ -486,8 +487,8 @@ Resets
      - the TAP: instruction register, ``test_mode``
      - five ``tck`` cycles with ``tap_tms`` high
 
-While ``rst_n`` is low and for up to 16 ``clk`` cycles after it rises, ``desc_ready``
-and ``sem_valid`` are low, the tiles take no descriptor and drive no memory request,
+From at most four ``clk`` cycles after ``rst_n`` falls until up to 20 ``clk`` cycles
+after it rises, ``desc_ready`` and ``sem_valid`` are low, the tiles take no descriptor and drive no memory request,
 and ``apb_pready`` stays low for any access. While ``presetn`` is low ``apb_pready`` is
 low. An APB access that is in progress when either reset is asserted completes after
 both have ended. The TAP must be reset through TMS before ``rst_n`` is released.
