@@ -1,0 +1,248 @@
+// Reorder queue, arbiter and write register of one bank
+//
+// Collided words of this bank are written from the lane register into QUEUE_DEPTH
+// slots, two per cycle at most. The round-robin pointer walks the slots in the
+// order they were filled, so the pick is always the slot at the pointer and the
+// oldest word leaves first. The pop for the next cycle is decided one cycle ahead
+// from next-state values (credit left, fixed path free, queue not empty), which
+// keeps the pop, the pointer update and the write select a short cone. The write
+// register on the pins takes either the fixed word of the lane register or the
+// popped word.
+module sgdma_tile_queue
+  import sgdma_pkg::*;
+#(
+  parameter int BANK = 0,
+  parameter int STAMP_BITS = 8
+) (
+  input  logic                        clk,
+  input  logic                        reset_q,
+  input  logic [STAMP_BITS-1:0]       now,
+
+  input  logic                        lane_fixed,
+  input  logic [7:0]                  lane_collided,
+  input  logic [1:0]                  lane_collided_count,
+  input  logic [7:0][31:0]            lane_data,
+  input  logic [7:0][3:0]             lane_strb,
+  input  logic [7:0][ROW_BITS-1:0]    lane_row,
+  input  logic [1:0]                  lane_id,
+
+  input  logic                        fixed_ahead,
+  input  logic                        pop_credit,
+  output logic                        pop_next,
+  output logic                        pop,
+
+  output logic                        mem_wr_valid,
+  output logic [ROW_BITS-1:0]         mem_wr_row,
+  output logic [31:0]                 mem_wr_data,
+  output logic [3:0]                  mem_wr_strb,
+  output logic [1:0]                  write_id,
+
+  output logic                        bank_hold,
+  output logic                        busy
+);
+
+  localparam int LANES = 8;
+  localparam int COUNT_BITS = $clog2(QUEUE_DEPTH + 1);
+
+  // A hold in cycle h frees the write register in h+9, and the pointer has moved
+  // past the popped word in h+9, so the next hold is judged from then on.
+  localparam int HOLD_SPACING = 9;
+
+  typedef struct packed {
+    logic [31:0]           data;
+    logic [3:0]            strb;
+    logic [ROW_BITS-1:0]   row;
+    logic [1:0]            id;
+    logic [STAMP_BITS-1:0] stamp;
+  } entry_t;
+
+  entry_t entries [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] head;
+  logic [QUEUE_DEPTH-1:0] tail;
+  logic [QUEUE_DEPTH-1:0] tail_next_slot;
+  logic [COUNT_BITS-1:0] count;
+  logic [COUNT_BITS-1:0] count_next;
+
+  logic [LANES-1:0] first_pick;
+  logic [LANES-1:0] second_pick;
+  logic write_first;
+  logic write_second;
+  entry_t first_entry;
+  entry_t second_entry;
+  entry_t head_entry;
+
+  logic [QUEUE_DEPTH-1:0] head_next;
+  logic [QUEUE_DEPTH-1:0] following_next;
+  logic [COUNT_BITS-1:0] count_left;
+  logic following_written;
+  logic [STAMP_BITS-1:0] following_stamp_next;
+  logic [STAMP_BITS-1:0] following_stamp;
+  logic [STAMP_BITS-1:0] head_age;
+  logic hold_next;
+  logic [3:0] hold_gap;
+
+  // collided words of this bank, lowest word first
+  always_comb begin
+    first_pick = lane_collided & ~(lane_collided - 8'd1);
+    second_pick = lane_collided & ~first_pick;
+    write_first = lane_collided_count != 2'd0;
+    write_second = lane_collided_count == 2'd2;
+  end
+
+  always_comb begin
+    first_entry = '0;
+    second_entry = '0;
+    for (int w = 0; w < LANES; w++) begin
+      if (first_pick[w]) begin
+        first_entry.data = first_entry.data | lane_data[w];
+        first_entry.strb = first_entry.strb | lane_strb[w];
+        first_entry.row = first_entry.row | lane_row[w];
+      end
+      if (second_pick[w]) begin
+        second_entry.data = second_entry.data | lane_data[w];
+        second_entry.strb = second_entry.strb | lane_strb[w];
+        second_entry.row = second_entry.row | lane_row[w];
+      end
+    end
+    first_entry.id = lane_id;
+    first_entry.stamp = now;
+    second_entry.id = lane_id;
+    second_entry.stamp = now;
+  end
+
+  // slot writes at the fill pointer
+  assign tail_next_slot = {tail[QUEUE_DEPTH-2:0], tail[QUEUE_DEPTH-1]};
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (write_first && tail[k]) begin
+        entries[k] <= first_entry;
+      end else if (write_second && tail_next_slot[k]) begin
+        entries[k] <= second_entry;
+      end
+    end
+  end
+
+  // pointers and occupancy
+  assign head_next = pop ? {head[QUEUE_DEPTH-2:0], head[QUEUE_DEPTH-1]} : head;
+
+  always_comb begin
+    count_next = count + COUNT_BITS'(write_first) + COUNT_BITS'(write_second) - COUNT_BITS'(pop);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      head <= QUEUE_DEPTH'(1);
+      tail <= QUEUE_DEPTH'(1);
+      count <= '0;
+    end else begin
+      head <= head_next;
+      if (write_second) begin
+        tail <= {tail[QUEUE_DEPTH-3:0], tail[QUEUE_DEPTH-1:QUEUE_DEPTH-2]};
+      end else if (write_first) begin
+        tail <= tail_next_slot;
+      end
+      count <= count_next;
+    end
+  end
+
+  // arbiter: pop next cycle when a credit is left and the fixed path leaves a gap
+  assign pop_next = pop_credit && !fixed_ahead && count_next != '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      pop <= 1'b0;
+    end else begin
+      pop <= pop_next;
+    end
+  end
+
+  always_comb begin
+    head_entry = '0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (head[k]) begin
+        head_entry = head_entry | entries[k];
+      end
+    end
+  end
+
+  // write register
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      mem_wr_valid <= 1'b0;
+      busy <= 1'b0;
+    end else begin
+      mem_wr_valid <= pop || lane_fixed;
+      busy <= count_next != '0 || pop || lane_fixed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      mem_wr_data <= head_entry.data;
+      mem_wr_strb <= head_entry.strb;
+      mem_wr_row <= head_entry.row;
+      write_id <= head_entry.id;
+    end else begin
+      mem_wr_data <= lane_data[BANK];
+      mem_wr_strb <= lane_strb[BANK];
+      mem_wr_row <= lane_row[BANK];
+      write_id <= lane_id;
+    end
+  end
+
+  // Age limit: hold issue to this bank once the oldest word has waited too long.
+  // The oldest word's age counts up in a register and saturates, so a word that
+  // waits very long never looks young again. After a pop it is loaded from the
+  // stamp of the slot behind the old head, which is kept in a register one cycle
+  // ahead (the clock count if that slot is written in the same cycle), or set to
+  // 1 when the new head is written now.
+  assign following_next = {head_next[QUEUE_DEPTH-2:0], head_next[QUEUE_DEPTH-1]};
+  assign count_left = count - COUNT_BITS'(pop);
+  assign following_written = (count_left == COUNT_BITS'(0) && write_second)
+                          || (count_left == COUNT_BITS'(1) && write_first);
+
+  always_comb begin
+    following_stamp_next = '0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (following_next[k]) begin
+        following_stamp_next = following_stamp_next | entries[k].stamp;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (following_written) begin
+      following_stamp <= now;
+    end else begin
+      following_stamp <= following_stamp_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_first && count == COUNT_BITS'(pop)) begin
+      head_age <= STAMP_BITS'(1);
+    end else if (pop) begin
+      head_age <= now + 1'b1 - following_stamp;
+    end else if (head_age != '1) begin
+      head_age <= head_age + 1'b1;
+    end
+  end
+
+  assign hold_next = count != '0 && !pop && head_age >= STAMP_BITS'(QUEUE_AGE_LIMIT - 1) && hold_gap == '0;
+
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      bank_hold <= 1'b0;
+      hold_gap <= '0;
+    end else begin
+      bank_hold <= hold_next;
+      if (hold_next) begin
+        hold_gap <= 4'(HOLD_SPACING);
+      end else if (hold_gap != '0) begin
+        hold_gap <= hold_gap - 4'd1;
+      end
+    end
+  end
+
+endmodule
