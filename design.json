@@ -1,0 +1,119 @@
+{
+  "top": "sgdma_top",
+  "files": [
+    "rtl/sgdma_pkg.sv",
+    "rtl/sgdma_apb_bridge.sv",
+    "rtl/sgdma_clock_gate.sv",
+    "rtl/sgdma_completion.sv",
+    "rtl/sgdma_desc_link.sv",
+    "rtl/sgdma_desc_queue.sv",
+    "rtl/sgdma_dispatch.sv",
+    "rtl/sgdma_log.sv",
+    "rtl/sgdma_mbist.sv",
+    "rtl/sgdma_regs.sv",
+    "rtl/sgdma_reset.sv",
+    "rtl/sgdma_round_robin.sv",
+    "rtl/sgdma_semaphores.sv",
+    "rtl/sgdma_sram_256x128.sv",
+    "rtl/sgdma_sram_256x64.sv",
+    "rtl/sgdma_sync.sv",
+    "rtl/sgdma_tap.sv",
+    "rtl/sgdma_tile.sv",
+    "rtl/sgdma_tile_agu.sv",
+    "rtl/sgdma_tile_back.sv",
+    "rtl/sgdma_tile_credits.sv",
+    "rtl/sgdma_tile_crossbar.sv",
+    "rtl/sgdma_tile_decode.sv",
+    "rtl/sgdma_tile_former.sv",
+    "rtl/sgdma_tile_front.sv",
+    "rtl/sgdma_tile_intake.sv",
+    "rtl/sgdma_tile_issue.sv",
+    "rtl/sgdma_tile_queue.sv",
+    "rtl/sgdma_tile_readpipe.sv",
+    "rtl/sgdma_tile_retire.sv",
+    "rtl/sgdma_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.6667,
+      "target_ns": 0.6667
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "tck",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "sgdma_tb",
+    "files": [
+      "tb/models/sgdma_sram_seed_pkg.sv",
+      "tb/models/fakeram_256x128.sv",
+      "tb/models/fakeram_256x64.sv",
+      "tb/sgdma_tb_pkg.sv",
+      "tb/sgdma_tb_memory.sv",
+      "tb/sgdma_tb_apb.sv",
+      "tb/sgdma_tb_tap.sv",
+      "tb/sgdma_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/mixed_stride.hex"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=mixed_stride",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +stall=heavy",
+      "+test=registers",
+      "+test=queue",
+      "+test=directed",
+      "+test=bist",
+      "+test=reset",
+      "+test=reset_sweep",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/sgdma_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "sgdma_tile"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/sgdma_top/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_worst_tile_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,360 @@
+Issoudun-SGDMA specification
+============================
+
+Issoudun-SGDMA is the tensor scatter-gather copy unit of the accelerator cluster. Eight
+identical copy tiles move data inside the cluster's shared memory, and the top level
+queues descriptors, dispatches them to the tiles, counts completions on semaphores and
+holds the test logic. It is built in ASAP7 at 1.5 GHz with full production test. What
+is seen at the pins and registers is in the interface specification (doc/interface.rst);
+this document is the plan behind it: structure, sizes, budgets, floorplan, clocking and
+the figures they rest on.
+
+Levels
+------
+
+There are two hardened levels. ``sgdma_tile`` is built once and placed eight times.
+``sgdma_top`` holds the eight tiles, the three SRAMs and the top's own logic. Each has
+its own sign-off configuration in ``signoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - clocks
+     - ``clk`` 1.5 GHz (666.667 ps), ``pclk`` 100 MHz, ``tck`` 50 MHz, all asynchronous
+   * - modes
+     - ``func``, ``shift`` (clk at 100 MHz), ``capture`` (clk at 1.5 GHz), ``bist`` (top)
+   * - resets
+     - ``rst_n`` and ``presetn``; the TAP resets through TMS
+   * - sizing parameter
+     - ``QUEUE_DEPTH`` in ``sgdma_pkg``, 16, range 4 to 20
+   * - write credits
+     - ``WRITE_CREDITS`` = 24 per bank
+   * - fixed write latency
+     - ``WRITE_LATENCY`` (L) = 5 cycles
+   * - queue age limit
+     - ``QUEUE_AGE_LIMIT`` = 64 cycles
+
+Tile
+----
+
+A tile takes descriptors from dispatch into a two-entry intake, so that the next
+descriptor is decoded while the current one runs. Decode checks the descriptor, merges
+neighbouring dimensions that are contiguous on both sides (dimension k+1 joins k when
+both of its strides equal ``count[k]`` times the inner stride), and builds two small
+tables for the burst former. The address generator then walks the merged dimensions
+with adders only and forms one burst per cycle.
+
+Bursts
+~~~~~~
+
+A burst is a run of consecutive elements of one row of the innermost merged dimension.
+Its length n is the largest for which all of the following hold:
+
+* n is at most the number of elements left in the row, and at most 32/E for elements of
+  E bytes;
+* the distinct source words of its elements lie in distinct banks, so each source bank
+  is read at one row;
+* its distinct destination words number at most eight (the crossbar's eight output
+  lanes), and at most three lie in any one bank (one for the fixed path and two for the
+  bank's reorder queue, which has two write ports).
+
+Whether a source or destination word conflicts depends only on the strides and on where
+the burst starts. Decode therefore fills, for each descriptor, a table of burst lengths
+for each side, and the burst former takes the minimum of the two entries, the row
+remainder and 32/E. No pairwise compare of the burst's 32 addresses is made in one cycle.
+
+The RTL makes the tables smaller with one simplification. For a stride of four bytes or
+more, every element is counted as a word of its own, so that the conflicts depend only on
+the start offset within a word, and each table has four entries. Bursts come out shorter
+than the exact rule only where a multiple j times the stride (j up to 7) wraps the 32 KiB
+memory to within one word of the start. Decode fills the eight entries in eight cycles,
+while the previous descriptor runs. Merging compares strides modulo 32768, the size of the
+address space, and a merged row is kept below 2^32 elements.
+
+Bursts do not cross a row boundary of the innermost dimension. The throughput model
+reports what crossing one boundary would gain on the mixed-stride workload (see the model
+document, doc/model.rst), and that figure did not justify the wider burst former.
+
+Lanes are the burst's distinct destination words in element order. The first lane of
+each bank takes the fixed-latency path. The second and third go into that bank's reorder
+queue.
+
+Issue
+~~~~~
+
+Read data cannot be stalled, so issue reserves everything the burst needs before its
+reads go out. A burst issues only if every destination bank it writes has an unreserved
+write credit for its first word, enough unreserved queue slots for its collided words,
+and no age hold in that cycle. A collided word takes its credit later, when it is popped.
+
+Pipeline
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - i
+     - burst issues (credits and slots reserved)
+   * - i+1
+     - read requests on ``mem_rd_valid`` and ``mem_rd_row``
+   * - i+4
+     - read data on ``mem_rd_data``
+   * - i+5
+     - read data in the port register
+   * - i+6
+     - crossbar stage 1
+   * - i+7
+     - crossbar stage 2
+   * - i+8
+     - write select (fixed path or queue pop)
+   * - i+9
+     - write on ``mem_wr_*`` from the output register
+
+Read data at the tile port in cycle i+4 leaves as a write in cycle i+9, so L = 5, with
+one spare stage allowed for timing (L may become 6, never more). L is fixed in the RTL
+and never depends on load. At the top pins the latency is the same, because the top's
+memory ports are buffered feed-throughs with no register. Registering them would give 8
+cycles, over the limit of 7 (design review R2).
+
+Reorder queues
+~~~~~~~~~~~~~~
+
+Each bank has a queue of ``QUEUE_DEPTH`` slots with two write ports. A round-robin
+arbiter pops one occupied slot in each cycle in which the fixed path leaves the bank's
+write register free and an unreserved credit is left. The select, the pop and the
+pointer update close in one cycle. A long collision-free copy would leave no free
+cycle, so when a bank's oldest queued word has waited ``QUEUE_AGE_LIMIT`` cycles, issue
+holds for one cycle any burst that writes that bank. Because the path is fixed, that
+leaves the bank's write port free exactly nine cycles later, and the arbiter uses it.
+
+Credits and completion
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank starts with 24 credits after reset. The loop from a credit's reservation to
+its reuse, with the memory returning every credit at its four-cycle maximum, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - event
+   * - 0
+     - issue reserves the credit
+   * - 1
+     - request register
+   * - 4
+     - read data at the port (three cycles of read latency)
+   * - 9
+     - write leaves the tile (L = 5)
+   * - 10
+     - the memory takes the write
+   * - 14
+     - credit pulse on ``mem_wr_credit`` (four cycles after the write is taken, at most)
+   * - 15
+     - credit in the input register, counted back into the ledger
+   * - 16
+     - first issue that can reserve it again
+
+A bank that writes one word per cycle therefore holds up to 16 credits in this loop (17
+at L = 6). A popped queue word only fills a write slot that the fixed path left free and
+holds its credit for a shorter time, so it never raises that count. With 16 credits at
+L = 5 the fixed path would exactly fill the loop, reaching 32 bytes per cycle with no
+slack, and at L = 6 it would reach only 16/17 of the peak (30.17 bytes per cycle in the
+throughput model). With 24 credits there is margin for L = 6 and for credits returned
+late in the four-cycle window. This is design review R1.
+
+Credit pulses carry no tag. Each bank keeps the descriptor ID of each write in the order
+the writes left, and retires one with each credit pulse, since the memory returns a
+bank's credits in order. A descriptor completes once it has issued its last burst and
+every one of its writes has had its credit back. Completions leave in dispatch order.
+Up to four descriptors can be open in a tile: two in intake and two still draining.
+
+Root clock gate
+~~~~~~~~~~~~~~~
+
+Each tile gates its whole clock at its root with one integrated clock gate. It is
+enabled while the tile's reset is asserted, while it holds a descriptor, has bursts in
+flight or queued words, is owed credits, or has a completion not yet taken by the top.
+The intake, the completion handshake and the gate's own enable logic run on the ungated
+clock. The gate's test enable is ``scan_en``. Keeping the gate open in reset is what
+lets the gated control state (write valids, credit counters, queue valid bits) see
+clock edges during a synchronous reset (design review R8).
+
+Top
+---
+
+Descriptor queue
+~~~~~~~~~~~~~~~~
+
+The descriptor link is registered at the port. The queue holds 256 entries in two
+``fakeram_256x128`` macros addressed together. They are single-ported, so enqueue and
+dequeue share one access per cycle. A staging register ahead of dispatch hides the read,
+and dequeue wins whenever staging is empty. When the queue is empty a descriptor passes
+from the link register straight to staging.
+
+Dispatch therefore delivers at least half a descriptor per cycle under a full link. For
+eight tiles at 28 bytes per cycle each, the tiles need 224 bytes per cycle, so
+descriptors must average at least 224 / 0.5 = 448 bytes. The mixed-stride workload keeps
+to that floor (design review R6).
+
+Dispatch
+~~~~~~~~
+
+Dispatch sends descriptors in queue order, round robin, to any tile whose intake has
+room. One 256-bit bus runs along the spine to all tiles, with a valid per tile,
+registered at the source and at each tile's input. Because both ends are registered,
+dispatch keeps a count of each tile's free intake slots, spends one per descriptor and
+gets it back on a registered ``disp_credit`` pulse, so it never overruns the two-entry
+intake (R7). A descriptor with the fence bit waits at dispatch until every descriptor
+taken before it has completed.
+
+Completions, semaphores and log
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A round-robin arbiter takes one completion per cycle from the tiles' ``done_`` handshakes,
+increments one of 64 16-bit semaphore counters, and sends the 64-bit record on the
+semaphore link. The same record goes into the circular completion log in one
+``fakeram_256x64``. An APB write to a semaphore in the cycle of its increment gives the
+written value plus one.
+
+APB, TAP and memory BIST
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The APB4 port runs on ``pclk``. A four-phase request and acknowledge handshake carries
+each access into the ``clk`` domain, where the registers live. The TAP follows the
+IEEE 1149.1 controller of *Boundary-Scan Test Technology* (section on the TAP controller)
+with a 4-bit instruction register, BYPASS, IDCODE and private MBIST and SCAN_CTRL
+instructions (doc/tap.rst). One March C- controller on ``clk`` runs all three SRAMs at
+once through muxes in the SRAM wrappers. A run waits until the block is idle and holds
+``desc_ready`` low from the request on, so no accepted descriptor is ever overwritten.
+
+The kit's SRAM simulation models OR each write into the old word and read X while
+disabled. The project's own models of both macros do a plain overwrite, hold their read
+data, and can have a stuck bit seeded from the testbench. They are used in every RTL and
+netlist run (R11).
+
+Clocks, resets and test modes
+-----------------------------
+
+``clk`` is the shared memory's bank clock. ``pclk`` and ``tck`` are asynchronous to it.
+The crossings are the APB handshake, the BIST request and status between ``tck`` and
+``clk``, the test-mode bit and the two reset inputs, each through a ``sgdma_sync``
+synchronizer or a path qualified by one.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+``rst_n`` is synchronized into ``clk`` (two stages) and into ``pclk`` (two stages). The
+``clk`` reset is stretched for 16 cycles after the synchronized ``rst_n`` rises, then
+reaches each tile through one register, where the tile registers it again and spreads it
+within eight cycles. The ``pclk`` half of the APB bridge needs ``rst_n`` low across two
+``pclk`` edges after the synchronizer's first capture, so three ``pclk`` periods (30 ns)
+are enough and we require four (40 ns). On the ``clk`` side 2 + 1 + 1 + 8 = 12 cycles
+would do. The minimum is therefore set at 64 ``clk`` cycles (42.7 ns), which also covers
+the four ``pclk`` cycles, and the 16-cycle stretch keeps the ``clk`` half in reset until
+the ``pclk`` half has been reset.
+
+``presetn`` resets both halves of the bridge. It must be low for four ``pclk`` cycles,
+which is 60 ``clk`` cycles and so well over the ``clk`` synchronizer's needs.
+
+The TAP has no reset pin. Five ``tck`` cycles with ``tap_tms`` high reach
+Test-Logic-Reset, which selects IDCODE and clears ``test_mode``. The chip must give them
+before ``rst_n`` is released. A BIST run is requested by a toggle whose reference
+register in the ``clk`` domain is loaded during reset, so a random power-up state of the
+TAP never starts a run, even with ``tck`` parked.
+
+Test modes
+~~~~~~~~~~
+
+``scan_en`` is a port. ``test_mode`` is set by the TAP's SCAN_CTRL instruction and held
+through a test. It forces the synchronizers from ``pclk`` and ``tck`` to their idle
+values during capture. Each mode's constraints hold these by case analysis on the port
+or on the output pin of the preserved ``test_mode`` flop.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a landscape rectangle, width to height 1.25 to 1, sized so that the routed
+tile, with its taps, clock tree and repair buffers, sits at 62% utilization. The planned
+7,600 um2 of cells after repair need 7,600 / 0.62 = 12,260 um2 of core, which at 1.25 to
+1 is about 124 um by 99 um. An outline of 119 by 95 um would be full at 62% before taps,
+tree and repair, and end near 67% (R13).
+
+The shared-memory port fills the north edge, ordered by bank from west to east. The
+south edge faces the spine and carries ``disp_``, ``done_``, scan, test and the clock pin
+at its centre. Read-data and write registers lie in a band along the north edge under
+their pins, the eight bank queues below them in bank order, the crossbar in the middle
+band, and intake, address generator, issue, credits and the root clock gate along the
+south edge. The tile routes on M1 to M6, with its power pins on M6.
+
+Top
+~~~
+
+Tiles 0 to 3 form the north row, west to east, in orientation R0. Tiles 4 to 7 form the
+south row, mirrored about the x axis so that their memory ports face south. The spine
+between the rows holds the SRAMs and all top logic and is at least as tall as a
+``fakeram_256x128`` (84 um). The descriptor SRAMs sit at the west end of the spine with
+their pin edge facing the logic, dispatch and completion at its centre, and the log SRAM
+and semaphores toward the east. Tile channels are at most 10 um. A strip of rows between
+each tile row and the die edge holds the top's buffers on the memory ports, which run
+straight north or south to top pins aligned with the tile pins. The descriptor link,
+clock, reset, TAP and scan pins are on the west edge, the semaphore link and APB on the
+east edge. The top routes signals on M1 to M7 and uses M8 and M9 for power. Over the
+tiles it routes only on M7, north to south, so all east-west top wiring stays in the
+spine.
+
+The clock enters on the west edge and runs along the spine. The top's tree reaches each
+tile's clock pin earlier than its own registers by about one tile insertion delay, so
+that registers at both levels meet within 120 ps.
+
+Power
+-----
+
+VDD and VSS bumps share one 50 um array over the whole die and alternate in a
+checkerboard, so each rail's nearest bumps are 50 x sqrt(2) = 71 um apart. We take this
+strict reading of the requirement. The top's grid is a mesh on M8 and M9 above an M7
+layer that lands on the tiles' M6 pins, and sign-off feeds each rail at its bumps.
+
+The static IR limit is 3% at 1.25 times the tiles' power on unit-stride copies of random
+data, with each SRAM counted as 2.5 mW. Static drop scales with current and the drops of
+the two levels add, so we set the limits at the workload's own power: 0.5% for the tile
+and 1.9% for the top. At 1.25 times that power they become 0.625% and 2.375%, or 3.0% in
+total. The top gets the larger share because its current crosses 71 um of M9 and M8 to
+reach a bump (R12).
+
+Test
+----
+
+Each tile has 16 scan chains and the top's own ``clk`` logic has 8. Chains are ordered
+by placement and balanced to within 1% of their mean length. A lockup latch follows
+wherever a chain leaves a gated clock branch or a tile. The tile chains run through the
+eight tiles in the order 0, 1, 2, 3, 7, 6, 5, 4, from ``scan_tile_in`` to
+``scan_tile_out``. The few flops on ``pclk`` and ``tck`` are not scanned. Scan flops are
+swapped in after the floorplan and stitched after the first global placement. The scan
+ports are declared in the RTL with their outputs tied low until then.
+
+Timing budgets
+--------------
+
+At SS 0.63 V 100 C a cycle of 666.7 ps keeps about 520 ps for logic and wire after 20 ps
+of uncertainty, the flop's clock-to-output and setup, and 5% OCV. The port budgets are
+the requirements' figures in every mode at 1.5 GHz: shared memory 300 ps, descriptor link
+367 ps and semaphore link 333 ps against ``clk``, APB 4 ns against ``pclk``, and TAP 10 ns
+against ``tck``. TDO launches on the falling edge of ``tck``, and its 10 ns is counted
+against that edge (R10).
+
+Verification
+------------
+
+The reference model (Python) and the throughput model are described in doc/model.rst,
+the protocol models in doc/protocol_models.rst. The self-checking testbench drives the
+top against a shared-memory model with a fixed three-cycle read latency and credit
+returns that are randomized in most runs and held at the four-cycle maximum in the
+throughput runs.

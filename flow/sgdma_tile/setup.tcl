@@ -1,0 +1,33 @@
+# sgdma_tile: settings of every stage
+
+source flow/lib/platform.tcl
+source flow/lib/stages.tcl
+
+set block sgdma_tile
+set out build/$block
+
+# Floorplan
+# The core is sized for 52% of it in cells with their scan flops. Timing-driven placement and
+# repair bring that near 55%, and taps, the clock tree and the hold and repair buffers bring
+# the routed tile to 62%.
+set utilization 0.52
+set aspect 1.25
+set core_margin 1.08
+set signal_layers M2-M6
+set pin_layer M5
+set supply_pin_layer M6
+
+# Memory-port registers lie in a band along the north edge, under their pins
+set port_band_utilization 0.5
+
+# Placement
+set placement_density 0.62
+
+# Scan
+set scan_clock clk
+set scan_chains 16
+set scan_enable scan_en
+set scan_inputs scan_in
+set scan_outputs scan_out
+set scan_skip_ports {}
+set scan_sweep north

@@ -1,0 +1,1 @@
+error "sgdma_top: the clock stage is not part of the flow yet"
