@@ -488,8 +488,10 @@ Resets
      - five ``tck`` cycles with ``tap_tms`` high
 
 From at most four ``clk`` cycles after ``rst_n`` falls until up to 20 ``clk`` cycles
-after it rises, ``desc_ready`` and ``sem_valid`` are low, the tiles take no descriptor and drive no memory request,
-and ``apb_pready`` stays low for any access. While ``presetn`` is low ``apb_pready`` is
+after it rises, ``desc_ready`` and ``sem_valid`` are low. The tiles drive no memory
+request from at most eight ``clk`` cycles after ``rst_n`` falls, since the reset reaches
+them through the synchronizer and two registers. The tiles take no descriptor while ``desc_ready`` is low after a reset, and
+``apb_pready`` stays low for any access while either reset is being applied. While ``presetn`` is low ``apb_pready`` is
 low. An APB access that is in progress when either reset is asserted completes after
 both have ended. The TAP must be reset through TMS before ``rst_n`` is released.
 

@@ -1,0 +1,2042 @@
+// Issoudun-SGDMA top-level testbench
+module sgdma_tb;
+  timeunit 1ns;
+  timeprecision 1ps;
+  import sgdma_tb_pkg::*;
+
+  // run settings
+  string test_name = "random";
+  string mixed_file = "tests/cases/mixed_stride.hex";
+  string stall_mode = "light";
+  int seed = 1;
+  bit verbose = 1'b0;
+  real clk_period_ns = 0.6667;
+  localparam real PCLK_PERIOD_NS = 10.0;
+  localparam real TCK_PERIOD_NS = 20.0;
+
+  // Minimum reset lengths, from the interface
+  localparam int RST_N_CLK_CYCLES = 64;
+  localparam int RST_N_PCLK_CYCLES = 4;
+  localparam int PRESETN_PCLK_CYCLES = 4;
+  localparam int PRESETN_CLK_CYCLES = 16;
+
+  // The ports may still move for this many clk cycles after rst_n falls, and desc_ready may
+  // stay low this long after it rises.
+  localparam int RESET_ENTRY_CYCLES = 4;
+  localparam int RESET_RECOVERY_CYCLES = 20;
+
+  // The BIST request crosses from tck, so desc_ready gets a few clk cycles to fall. March
+  // C- makes ten passes over 256 words, so a run holds the link at least that long.
+  localparam int BIST_REQUEST_CYCLES = 12;
+  localparam int MARCH_CYCLES = 2560;
+
+  // Descriptors ahead of a completing one are all in tiles or in the completion path.
+  localparam int OPEN_BOUND = TILES * OPEN_PER_TILE + 4;
+
+  // completion of a colliding descriptor behind a long copy
+  localparam int R5_BOUND = 300;
+
+  // clocks
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic tck = 1'b0;
+  bit   tck_run = 1'b1;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    #0.25;
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  initial begin
+    #1.37;
+    forever begin
+      #(PCLK_PERIOD_NS / 2.0);
+      pclk = ~pclk;
+    end
+  end
+
+  // tck parks low when tck_run is clear
+  initial begin
+    #3.1;
+    forever begin
+      #(TCK_PERIOD_NS / 2.0);
+      tck = tck_run ? ~tck : 1'b0;
+    end
+  end
+
+  // design ports
+  logic          rst_n = 1'b0;
+  logic          presetn = 1'b0;
+  logic          tap_tms;
+  logic          tap_tdi;
+  logic          tap_tdo;
+  logic          tap_tdo_en;
+  logic          desc_valid = 1'b0;
+  logic          desc_ready;
+  logic [255:0]  desc_data = '0;
+  logic          sem_valid;
+  logic          sem_ready = 1'b0;
+  logic [63:0]   sem_data;
+  logic          apb_psel;
+  logic          apb_penable;
+  logic          apb_pwrite;
+  logic [11:0]   apb_paddr;
+  logic [31:0]   apb_pwdata;
+  logic [3:0]    apb_pstrb;
+  logic [2:0]    apb_pprot;
+  logic [31:0]   apb_prdata;
+  logic          apb_pready;
+  logic          apb_pslverr;
+  logic [63:0]   mem_rd_valid;
+  logic [639:0]  mem_rd_row;
+  logic [2047:0] mem_rd_data;
+  logic [63:0]   mem_wr_valid;
+  logic [639:0]  mem_wr_row;
+  logic [2047:0] mem_wr_data;
+  logic [255:0]  mem_wr_strb;
+  logic [63:0]   mem_wr_credit;
+  logic          scan_en = 1'b0;
+  logic [7:0]    scan_in = '0;
+  logic [7:0]    scan_out;
+  logic [15:0]   scan_tile_in = '0;
+  logic [15:0]   scan_tile_out;
+
+  sgdma_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .tck(tck),
+    .tap_tms(tap_tms),
+    .tap_tdi(tap_tdi),
+    .tap_tdo(tap_tdo),
+    .tap_tdo_en(tap_tdo_en),
+    .desc_valid(desc_valid),
+    .desc_ready(desc_ready),
+    .desc_data(desc_data),
+    .sem_valid(sem_valid),
+    .sem_ready(sem_ready),
+    .sem_data(sem_data),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .mem_rd_valid(mem_rd_valid),
+    .mem_rd_row(mem_rd_row),
+    .mem_rd_data(mem_rd_data),
+    .mem_wr_valid(mem_wr_valid),
+    .mem_wr_row(mem_wr_row),
+    .mem_wr_data(mem_wr_data),
+    .mem_wr_strb(mem_wr_strb),
+    .mem_wr_credit(mem_wr_credit),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_tile_in(scan_tile_in),
+    .scan_tile_out(scan_tile_out)
+  );
+
+  sgdma_tb_memory memory (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rd_valid(mem_rd_valid),
+    .rd_row(mem_rd_row),
+    .rd_data(mem_rd_data),
+    .wr_valid(mem_wr_valid),
+    .wr_row(mem_wr_row),
+    .wr_data(mem_wr_data),
+    .wr_strb(mem_wr_strb),
+    .wr_credit(mem_wr_credit)
+  );
+
+  sgdma_tb_apb apb (
+    .pclk(pclk),
+    .psel(apb_psel),
+    .penable(apb_penable),
+    .pwrite(apb_pwrite),
+    .paddr(apb_paddr),
+    .pwdata(apb_pwdata),
+    .pstrb(apb_pstrb),
+    .pprot(apb_pprot),
+    .prdata(apb_prdata),
+    .pready(apb_pready),
+    .pslverr(apb_pslverr)
+  );
+
+  sgdma_tb_tap tap (
+    .tck(tck),
+    .tms(tap_tms),
+    .tdi(tap_tdi),
+    .tdo(tap_tdo),
+    .tdo_en(tap_tdo_en)
+  );
+
+  random_source random;
+  expected_image reference;
+  descriptor_maker maker;
+  random_source link_random;
+  random_source sem_random;
+
+  // cycle count and reset state
+  longint cycle = 0;
+  int rst_low_clk = 0;
+  int rst_low_pclk = 0;
+  int presetn_low_clk = 0;
+  int presetn_low_pclk = 0;
+  // The start state may be random, so outputs are judged once the first reset has had its
+  // minimum length to act. Later resets are judged from their first cycle.
+  bit armed = 1'b0;
+  longint rst_rise_cycle = -1;
+  longint ready_after_reset = -1;
+
+  // Messages carry the number of the cycle that the next rising edge ends.
+  always @(negedge clk) begin
+    now_cycle = cycle;
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+    rst_low_clk <= rst_n ? 0 : rst_low_clk + 1;
+    presetn_low_clk <= presetn ? 0 : presetn_low_clk + 1;
+    if (!rst_n && rst_low_clk >= RST_N_CLK_CYCLES) begin
+      armed <= 1'b1;
+    end
+  end
+
+  always @(posedge pclk) begin
+    rst_low_pclk <= rst_n ? 0 : rst_low_pclk + 1;
+    presetn_low_pclk <= presetn ? 0 : presetn_low_pclk + 1;
+  end
+
+  // No port takes a transfer while the logic behind it is in reset.
+  always @(posedge clk) begin
+    if (armed && !rst_n && rst_low_clk >= RESET_ENTRY_CYCLES) begin
+      if (desc_ready) begin
+        fail($sformatf("desc_ready is high %0d cycles after rst_n fell", rst_low_clk + 1));
+      end
+      if (sem_valid) begin
+        fail($sformatf("sem_valid is high %0d cycles after rst_n fell", rst_low_clk + 1));
+      end
+    end
+  end
+
+  always @(posedge pclk) begin
+    if (armed && !rst_n && rst_low_clk >= RESET_ENTRY_CYCLES && apb_pready) begin
+      fail("apb_pready is high while rst_n is low");
+    end
+    if (armed && !presetn && apb_pready) begin
+      fail("apb_pready is high while presetn is low");
+    end
+  end
+
+  // Descriptors, by the order in which the bench queues them for the link. That is also
+  // link order, since the link is a queue.
+  localparam byte QUEUED = 0;
+  localparam byte ACCEPTED = 1;
+  localparam byte COMPLETED = 2;
+  localparam byte LOST = 3;
+
+  descriptor_t sent [$];
+  byte         sent_state [$];
+  int          sent_group [$];
+  longint      sent_accept [$];
+  longint      sent_record [$];
+  int          sent_tile [$];
+  int          send_queue [$];
+  int          outstanding [$];
+  logic [15:0] tag_base = 16'h0;
+  longint      accepted_total = 0;
+
+  // A group is folded into the reference once all of its descriptors are resolved.
+  int group_id = 0;
+  bit group_break = 1'b0;
+  int folded = 0;
+
+  // descriptor link
+  bit     link_busy = 1'b0;
+  int     link_index = 0;
+  int     desc_gap_percent = 0;
+  longint link_stall_cycles = 0;
+
+  // a BIST request holds the link
+  bit     bist_watch = 1'b0;
+  longint bist_request_cycle = 0;
+  bit     bist_restart_pending = 1'b0;
+  bit     memory_watch = 1'b0;
+  longint update_dr_cycle = 0;
+
+  // The request is made by the end of Update-DR, at the rising edge that leaves it.
+  always @(posedge tck) begin
+    if (tap.in_update_dr()) begin
+      update_dr_cycle = cycle;
+    end
+  end
+
+  function automatic int send(descriptor_t d, bit keep_tag = 1'b0);
+    int index;
+    index = sent.size();
+    if (!keep_tag) begin
+      d.tag = tag_base + 16'(index);
+    end
+    sent.push_back(d);
+    sent_state.push_back(QUEUED);
+    sent_group.push_back(-1);
+    sent_accept.push_back(-1);
+    sent_record.push_back(-1);
+    sent_tile.push_back(-1);
+    reference.count_access(d);
+    send_queue.push_back(index);
+    return index;
+  endfunction
+
+  function automatic void accept(int index);
+    if (sent[index].fence || group_break) begin
+      group_id++;
+      group_break = 1'b0;
+    end
+    sent_group[index] = group_id;
+    sent_state[index] = ACCEPTED;
+    sent_accept[index] = cycle;
+    accepted_total++;
+
+    // Taken while rst_n is low, it is lost with the rest; the fault is reported elsewhere.
+    if (armed && !rst_n) begin
+      sent_state[index] = LOST;
+      group_break = 1'b1;
+      return;
+    end
+    outstanding.push_back(index);
+    memory_watch = 1'b0;
+    if (verbose) begin
+      note($sformatf("took descriptor %0d: %s", index, describe(sent[index])));
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    if (link_busy && desc_ready) begin
+      accept(link_index);
+      link_busy = 1'b0;
+    end else if (link_busy) begin
+      link_stall_cycles++;
+    end
+    if (!link_busy && send_queue.size() != 0 && !link_random.chance(desc_gap_percent)) begin
+      link_index = send_queue.pop_front();
+      link_busy = 1'b1;
+    end
+    desc_valid <= link_busy;
+    desc_data <= link_busy ? 256'(sent[link_index]) : {8{link_random.next()}};
+
+    if (rst_n && rst_rise_cycle >= 0 && ready_after_reset < 0 && desc_ready) begin
+      ready_after_reset = cycle - rst_rise_cycle;
+      if (ready_after_reset > RESET_RECOVERY_CYCLES) begin
+        fail($sformatf("desc_ready rose %0d cycles after rst_n, over %0d", ready_after_reset, RESET_RECOVERY_CYCLES));
+      end
+    end
+
+    if (bist_watch && cycle > bist_request_cycle + BIST_REQUEST_CYCLES && cycle < bist_request_cycle + MARCH_CYCLES && desc_ready) begin
+      fail($sformatf("desc_ready is high %0d cycles after the BIST request", cycle - bist_request_cycle));
+      bist_watch = 1'b0;
+    end
+    if (memory_watch && (mem_rd_valid != 0 || mem_wr_valid != 0)) begin
+      fail("memory request while the block is idle for memory BIST");
+      memory_watch = 1'b0;
+    end
+  end
+
+  // Anything seen moving on the links or the memory ports counts as progress.
+  localparam int HANG_CYCLES = 3000;
+  longint last_progress = 0;
+  longint requests_seen = 0;
+
+  always @(posedge clk) begin
+    if (desc_valid && desc_ready || sem_valid && sem_ready || memory.requests_total != requests_seen) begin
+      last_progress = cycle;
+    end
+    requests_seen = memory.requests_total;
+  end
+
+  // Semaphore link and the expected records
+  int          sem_ready_percent = 100;
+  bit          sem_hold = 1'b0;
+  bit          sem_waiting = 1'b0;
+  logic [63:0] sem_waiting_data = '0;
+  longint      sem_valid_since = 0;
+  bit          scoreboard_reset = 1'b0;
+
+  logic [15:0] sem_model [SEMAPHORES];
+  bit          sem_pending [SEMAPHORES];
+  logic [15:0] sem_pending_value [SEMAPHORES];
+  int          err_low = 0;
+  int          err_high = 0;
+  bit          err_pending = 1'b0;
+  int          err_window = 0;
+  int          expected_sequence = 0;
+  int          log_count_model = 0;
+  record_t     log_model [LOG_ENTRIES];
+  bit          log_valid [LOG_ENTRIES];
+  int          last_index_of_tile [TILES];
+  longint      records_total = 0;
+  int          open_seen_max = 0;
+
+  initial begin
+    for (int n = 0; n < SEMAPHORES; n++) begin
+      sem_model[n] = '0;
+      sem_pending[n] = 1'b0;
+      sem_pending_value[n] = '0;
+    end
+    for (int entry = 0; entry < LOG_ENTRIES; entry++) begin
+      log_model[entry] = '0;
+      log_valid[entry] = 1'b0;
+    end
+    for (int tile = 0; tile < TILES; tile++) begin
+      last_index_of_tile[tile] = -1;
+    end
+  end
+
+  // A memory BIST run loses the log and restarts LOG_COUNT, while the record sequence keeps
+  // counting from rst_n. Entries then follow LOG_COUNT.
+  function automatic void restart_log();
+    log_count_model = 0;
+    for (int entry = 0; entry < LOG_ENTRIES; entry++) begin
+      log_valid[entry] = 1'b0;
+    end
+  endfunction
+
+  // rst_n drops everything the block held
+  function automatic void reset_scoreboard();
+    foreach (outstanding[position]) begin
+      sent_state[outstanding[position]] = LOST;
+    end
+    outstanding.delete();
+    restart_log();
+    expected_sequence = 0;
+    for (int n = 0; n < SEMAPHORES; n++) begin
+      sem_model[n] = '0;
+      sem_pending[n] = 1'b0;
+    end
+    err_low = 0;
+    err_high = 0;
+    err_pending = 1'b0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      last_index_of_tile[tile] = -1;
+    end
+    group_break = 1'b1;
+    bist_restart_pending = 1'b0;
+  endfunction
+
+  // Each destination byte that no other descriptor writes must have been written by the
+  // completing tile, and the credit of its last write must be back before the record.
+  function automatic void check_writes_landed(int index, int tile, longint seen);
+    descriptor_t d;
+    int size;
+    d = sent[index];
+    if (!is_legal(d)) begin
+      return;
+    end
+    size = element_bytes(d.elem_type);
+    for (int i3 = 0; i3 < int'(d.count[3]); i3++) begin
+      for (int i2 = 0; i2 < int'(d.count[2]); i2++) begin
+        for (int i1 = 0; i1 < int'(d.count[1]); i1++) begin
+          for (int i0 = 0; i0 < int'(d.count[0]); i0++) begin
+            int base;
+            base = destination_address(d, i0, i1, i2, i3);
+            for (int offset = 0; offset < size; offset++) begin
+              int address;
+              longint credit;
+              address = (base + offset) & (MEM_BYTES - 1);
+              if (reference.writers[address] != 1) begin
+                continue;
+              end
+              if (memory.byte_tile[address] != tile || memory.byte_cycle[address] < sent_accept[index]) begin
+                fail($sformatf("descriptor %0d (tag %04h) completed on tile %0d before writing byte %04h", index, d.tag, tile, address));
+                return;
+              end
+              credit = memory.last_credit(address);
+              if (credit == -1 || (credit >= 0 && credit >= seen)) begin
+                fail($sformatf("descriptor %0d (tag %04h) completed in cycle %0d before the credit of its write to byte %04h (written in cycle %0d, credit %s)",
+                               index, d.tag, seen, address, memory.byte_cycle[address],
+                               credit < 0 ? "still owed" : $sformatf("in cycle %0d", credit)));
+                return;
+              end
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // A fenced descriptor runs only after every descriptor taken before it has completed, so
+  // each byte that those alone write must have been written, with its credit back, before
+  // the first read of the fenced one on its tile. Only source words that no other descriptor
+  // reads mark that first read. Records of different tiles may still come out in either order.
+  localparam int FENCE_LOOKBACK = 64;
+
+  function automatic void check_fence(int index, int tile);
+    descriptor_t d;
+    bit source_words [int];
+    longint first_read;
+    int size;
+    d = sent[index];
+    if (!is_legal(d)) begin
+      return;
+    end
+    size = element_bytes(d.elem_type);
+    for (int i3 = 0; i3 < int'(d.count[3]); i3++) begin
+      for (int i2 = 0; i2 < int'(d.count[2]); i2++) begin
+        for (int i1 = 0; i1 < int'(d.count[1]); i1++) begin
+          for (int i0 = 0; i0 < int'(d.count[0]); i0++) begin
+            int address;
+            address = source_address(d, i0, i1, i2, i3);
+            for (int offset = 0; offset < size; offset++) begin
+              int word;
+              word = ((address + offset) & (MEM_BYTES - 1)) / 4;
+              if (reference.readers[word] == 1) begin
+                source_words[word] = 1'b1;
+              end
+            end
+          end
+        end
+      end
+    end
+    first_read = -1;
+    for (int event_index = memory.first_read_index(sent_accept[index]); event_index < memory.read_log.size(); event_index++) begin
+      if (memory.read_log[event_index].tile == tile && source_words.exists(memory.read_log[event_index].word)) begin
+        first_read = memory.read_log[event_index].cycle;
+        break;
+      end
+    end
+    if (first_read < 0) begin
+      if (source_words.size() != 0) begin
+        fail($sformatf("fenced descriptor %0d (tag %04h) completed on tile %0d without reading its source", index, d.tag, tile));
+      end
+      return;
+    end
+    for (int earlier = (index > FENCE_LOOKBACK) ? index - FENCE_LOOKBACK : 0; earlier < index; earlier++) begin
+      descriptor_t e;
+      int e_size;
+      e = sent[earlier];
+      if (sent_state[earlier] == LOST || !is_legal(e)) begin
+        continue;
+      end
+      e_size = element_bytes(e.elem_type);
+      for (int i3 = 0; i3 < int'(e.count[3]); i3++) begin
+        for (int i2 = 0; i2 < int'(e.count[2]); i2++) begin
+          for (int i1 = 0; i1 < int'(e.count[1]); i1++) begin
+            for (int i0 = 0; i0 < int'(e.count[0]); i0++) begin
+              int base;
+              base = destination_address(e, i0, i1, i2, i3);
+              for (int offset = 0; offset < e_size; offset++) begin
+                int address;
+                longint credit;
+                address = (base + offset) & (MEM_BYTES - 1);
+                if (reference.writers[address] != 1) begin
+                  continue;
+                end
+                credit = memory.last_credit(address);
+                if (memory.byte_cycle[address] < sent_accept[earlier] || credit == -1 || credit >= first_read) begin
+                  fail($sformatf("fenced descriptor %0d (tag %04h) read on tile %0d in cycle %0d before descriptor %0d (tag %04h), taken ahead of it, had completed: its byte %04h was %s",
+                                 index, d.tag, tile, first_read, earlier, e.tag, address,
+                                 memory.byte_cycle[address] < sent_accept[earlier] ? "not yet written"
+                                 : credit == -1 ? $sformatf("written in cycle %0d with its credit still owed", memory.byte_cycle[address])
+                                 : $sformatf("written in cycle %0d with its credit back in cycle %0d", memory.byte_cycle[address], credit)));
+                  return;
+                end
+              end
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  function automatic void on_record(record_t r, longint seen);
+    int position;
+    int index;
+    descriptor_t d;
+    logic [15:0] expected_count;
+    position = -1;
+    records_total++;
+    if (r.reserved_23 != 0 || r.reserved_31_27 != 0) begin
+      fail($sformatf("record %s has reserved bits set (%016h)", describe_record(r), r));
+    end
+    foreach (outstanding[k]) begin
+      if (sent[outstanding[k]].tag == r.tag) begin
+        position = k;
+        break;
+      end
+    end
+    if (position < 0) begin
+      fail($sformatf("record %s matches no outstanding descriptor", describe_record(r)));
+      expected_sequence = int'(r.sequence_number) + 1;
+      return;
+    end
+    index = outstanding[position];
+    d = sent[index];
+    if (verbose) begin
+      note($sformatf("record for descriptor %0d: %s", index, describe_record(r)));
+    end
+
+    // BIST restarts the log; descriptors taken after the request run after it.
+    if (bist_restart_pending && sent_accept[index] > bist_request_cycle + BIST_REQUEST_CYCLES) begin
+      restart_log();
+      bist_restart_pending = 1'b0;
+    end
+
+    if (r.sem != d.sem || r.error != !is_legal(d)) begin
+      fail($sformatf("record %s for descriptor %0d, expected sem %0d error %0d", describe_record(r), index, d.sem, !is_legal(d)));
+    end
+    if (r.sequence_number != 16'(expected_sequence)) begin
+      fail($sformatf("record %s has sequence %0d, expected %0d", describe_record(r), r.sequence_number, 16'(expected_sequence)));
+    end
+    expected_sequence = int'(r.sequence_number) + 1;
+
+    expected_count = sem_model[r.sem] + 16'd1;
+    if (sem_pending[r.sem] && r.count == sem_pending_value[r.sem] + 16'd1) begin
+      sem_pending[r.sem] = 1'b0;
+    end else if (r.count != expected_count) begin
+      fail($sformatf("record %s carries count %0d, expected %0d", describe_record(r), r.count, expected_count));
+    end
+    sem_model[r.sem] = r.count;
+
+    if (last_index_of_tile[r.tile] > index) begin
+      fail($sformatf("tile %0d completed descriptor %0d after descriptor %0d, against dispatch order", r.tile, index,
+                     last_index_of_tile[r.tile]));
+    end
+    last_index_of_tile[r.tile] = index;
+
+    if (d.fence) begin
+      check_fence(index, int'(r.tile));
+    end
+    if (position > open_seen_max) begin
+      open_seen_max = position;
+    end
+    if (position > OPEN_BOUND) begin
+      fail($sformatf("descriptor %0d completed with %0d earlier descriptors still open, over %0d", index, position, OPEN_BOUND));
+    end
+
+    check_writes_landed(index, int'(r.tile), seen);
+
+    if (r.error) begin
+      err_low++;
+      err_high++;
+      if (err_pending) begin
+        err_window++;
+      end
+    end
+    log_model[log_count_model % LOG_ENTRIES] = r;
+    log_valid[log_count_model % LOG_ENTRIES] = 1'b1;
+    log_count_model++;
+    outstanding.delete(position);
+    sent_state[index] = COMPLETED;
+    sent_record[index] = seen;
+    sent_tile[index] = int'(r.tile);
+  endfunction
+
+  always @(posedge clk) begin
+    if (armed && !rst_n) begin
+      if (!scoreboard_reset) begin
+        reset_scoreboard();
+        scoreboard_reset = 1'b1;
+      end
+      sem_waiting = 1'b0;
+    end else if (armed) begin
+      scoreboard_reset = 1'b0;
+      if (sem_waiting && (!sem_valid || sem_data !== sem_waiting_data)) begin
+        fail($sformatf("sem_valid withdrawn or sem_data changed (%016h to %016h) before the record was taken", sem_waiting_data, sem_data));
+      end
+      if (sem_valid && !sem_waiting) begin
+        sem_valid_since = cycle;
+      end
+      if (sem_valid && sem_ready) begin
+        on_record(record_t'(sem_data), sem_valid_since);
+        sem_waiting = 1'b0;
+      end else begin
+        sem_waiting = sem_valid;
+        sem_waiting_data = sem_data;
+      end
+    end
+    sem_ready <= !sem_hold && sem_random.chance(sem_ready_percent);
+  end
+
+  // Resets. Each edge is placed between clk edges, so no process samples it in the cycle
+  // in which it moves.
+  task automatic assert_rst_n();
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n <= 1'b0;
+  endtask
+
+  task automatic release_rst_n();
+    wait (rst_low_clk >= RST_N_CLK_CYCLES && rst_low_pclk >= RST_N_PCLK_CYCLES);
+    #(clk_period_ns * 0.3);
+    rst_n <= 1'b1;
+    rst_rise_cycle = cycle;
+    ready_after_reset = -1;
+  endtask
+
+  task automatic assert_presetn();
+    @(posedge clk);
+    #(clk_period_ns * 0.4);
+    presetn <= 1'b0;
+  endtask
+
+  task automatic release_presetn();
+    wait (presetn_low_pclk >= PRESETN_PCLK_CYCLES && presetn_low_clk >= PRESETN_CLK_CYCLES);
+    #(clk_period_ns * 0.4);
+    presetn <= 1'b1;
+  endtask
+
+  task automatic pulse_rst_n();
+    assert_rst_n();
+    release_rst_n();
+  endtask
+
+  task automatic pulse_presetn();
+    assert_presetn();
+    release_presetn();
+  endtask
+
+  task automatic wait_cycles(input int count);
+    repeat (count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // Start-up: both resets low from time zero, the TAP reset through TMS while rst_n is low
+  task automatic start_up(input bit park_tck);
+    rst_n <= 1'b0;
+    presetn <= 1'b0;
+    tck_run = !park_tck;
+    wait_cycles(RST_N_CLK_CYCLES + 16);
+    tck_run = 1'b1;
+    tap.reset_tap();
+    tap.idle(1);
+    tck_run = !park_tck;
+    wait (rst_low_pclk >= RST_N_PCLK_CYCLES && presetn_low_pclk >= PRESETN_PCLK_CYCLES);
+    @(posedge pclk);
+    #(PCLK_PERIOD_NS * 0.3);
+    presetn <= 1'b1;
+    @(posedge clk);
+    #(clk_period_ns * 0.3);
+    rst_n <= 1'b1;
+    rst_rise_cycle = cycle;
+    ready_after_reset = -1;
+    wait_cycles(40);
+  endtask
+
+  // Wait until every queued descriptor has been taken and has completed. A block that stops
+  // moving ends the run, since every later check would wait on it too.
+  task automatic wait_idle(input longint limit, input string what);
+    longint start;
+    start = cycle;
+    last_progress = cycle;
+    while ((send_queue.size() != 0 || link_busy || outstanding.size() != 0) && cycle - start < limit
+           && cycle - last_progress < HANG_CYCLES) begin
+      @(posedge clk);
+    end
+    if (send_queue.size() != 0 || link_busy || outstanding.size() != 0) begin
+      if (outstanding.size() != 0) begin
+        fail($sformatf("%s: %0d descriptors still open, nothing moved for %0d cycles; the oldest %0d (%s) was taken in cycle %0d", what,
+                       outstanding.size(), cycle - last_progress, outstanding[0], describe(sent[outstanding[0]]), sent_accept[outstanding[0]]));
+      end else begin
+        fail($sformatf("%s: the link took no descriptor for %0d cycles (%0d waiting)", what, cycle - last_progress,
+                       send_queue.size() + link_busy));
+      end
+      finish_run();
+    end
+    start = cycle;
+    while (!memory.ports_idle() && cycle - start < 200) begin
+      @(posedge clk);
+    end
+    wait_cycles(8);
+
+    // whatever is sent from here on runs after all that came before
+    group_break = 1'b1;
+    maker.new_group();
+  endtask
+
+  // Fold every resolved group into the reference
+  function automatic void fold_groups();
+    group_break = 1'b1;
+    while (folded < sent.size() && sent_state[folded] != QUEUED && sent_state[folded] != ACCEPTED) begin
+      int group;
+      int last;
+      bit resolved;
+      group = sent_group[folded];
+      last = folded;
+      resolved = 1'b1;
+      while (last + 1 < sent.size() && sent_group[last + 1] == group) begin
+        last++;
+      end
+      for (int index = folded; index <= last; index++) begin
+        if (sent_state[index] == QUEUED || sent_state[index] == ACCEPTED) begin
+          resolved = 1'b0;
+        end
+      end
+      if (!resolved) begin
+        break;
+      end
+      for (int index = folded; index <= last; index++) begin
+        reference.add_descriptor(sent[index], sent_state[index] == LOST);
+      end
+      reference.close_group();
+      folded = last + 1;
+    end
+  endfunction
+
+  task automatic check_memory(input string what);
+    int mismatches;
+    fold_groups();
+    mismatches = 0;
+    for (int address = 0; address < MEM_BYTES; address++) begin
+      logic [7:0] value;
+      value = memory.peek(address);
+      if (!reference.accepts(address, value)) begin
+        mismatches++;
+        if (mismatches <= 8) begin
+          fail($sformatf("%s: byte %04h holds %02h, expected %s (last written by tile %0d in cycle %0d)", what, address, value,
+                         reference.expected(address), memory.byte_tile[address], memory.byte_cycle[address]));
+        end
+      end
+    end
+    if (mismatches > 8) begin
+      fail($sformatf("%s: %0d bytes differ from the expected image in all", what, mismatches));
+    end
+  endtask
+
+  function automatic void fill_memory(bit [63:0] fill_seed);
+    random_source fill;
+    fold_groups();
+    if (folded != sent.size()) begin
+      fail("memory refilled while descriptors are still open");
+    end
+    fill = new(fill_seed);
+    for (int address = 0; address < MEM_BYTES; address += 4) begin
+      logic [31:0] word;
+      word = fill.next();
+      for (int lane = 0; lane < 4; lane++) begin
+        memory.poke(address + lane, word[8*lane +: 8]);
+        reference.set_byte(address + lane, word[8*lane +: 8]);
+      end
+    end
+  endfunction
+
+  // register checks
+  task automatic check_semaphores(input int first, input int last);
+    for (int n = first; n <= last; n++) begin
+      apb.expect_read(REG_SEM + 12'(4 * n), {16'h0, sem_model[n]}, 32'hFFFF_FFFF, $sformatf("SEM[%0d]", n));
+    end
+  endtask
+
+  task automatic write_semaphore(input int n, input logic [15:0] value);
+    sem_pending[n] = 1'b1;
+    sem_pending_value[n] = value;
+    apb.expect_write(REG_SEM + 12'(4 * n), {16'h0, value}, 4'hF, $sformatf("SEM[%0d]", n));
+    if (sem_pending[n]) begin
+      sem_model[n] = value;
+      sem_pending[n] = 1'b0;
+    end
+  endtask
+
+  task automatic write_err_count(input logic [15:0] value);
+    err_pending = 1'b1;
+    err_window = 0;
+    apb.expect_write(REG_ERR_COUNT, {16'h0, value}, 4'hF, "ERR_COUNT");
+    err_low = int'(value);
+    err_high = int'(value) + err_window;
+    err_pending = 1'b0;
+  endtask
+
+  task automatic check_err_count();
+    logic [31:0] data;
+    bit error;
+    apb.read(REG_ERR_COUNT, data, error);
+    if (error || data[31:16] != 0 || int'(data[15:0]) < (err_low & 16'hFFFF) || int'(data[15:0]) > (err_high & 16'hFFFF)) begin
+      fail($sformatf("ERR_COUNT reads %08h (pslverr %0d), expected %0d%s", data, error, err_low & 16'hFFFF,
+                     err_high != err_low ? $sformatf(" to %0d", err_high & 16'hFFFF) : ""));
+    end else begin
+      err_low = int'(data[15:0]);
+      err_high = err_low;
+    end
+  endtask
+
+  task automatic check_status(input logic [31:0] value, input logic [31:0] mask, input string what);
+    apb.expect_read(REG_STATUS, value, mask, what);
+  endtask
+
+  task automatic check_log(input int samples);
+    int available;
+    available = log_count_model < LOG_ENTRIES ? log_count_model : LOG_ENTRIES;
+    apb.expect_read(REG_LOG_COUNT, 32'(16'(log_count_model)), 32'hFFFF_FFFF, "LOG_COUNT");
+    for (int sample = 0; sample < samples && sample < available; sample++) begin
+      int entry;
+      if (sample < 3) begin
+        entry = (log_count_model - 1 - sample) & (LOG_ENTRIES - 1);
+      end else if (sample == 3) begin
+        entry = (log_count_model - available) & (LOG_ENTRIES - 1);
+      end else begin
+        entry = (log_count_model - 1 - random.below(available)) & (LOG_ENTRIES - 1);
+      end
+      if (!log_valid[entry]) begin
+        continue;
+      end
+      apb.expect_write(REG_LOG_INDEX, 32'(entry), 4'hF, "LOG_INDEX");
+      apb.expect_read(REG_LOG_LO, log_model[entry][31:0], 32'hFFFF_FFFF, $sformatf("LOG_LO of entry %0d", entry));
+      apb.expect_read(REG_LOG_HI, log_model[entry][63:32], 32'hFFFF_FFFF, $sformatf("LOG_HI of entry %0d", entry));
+    end
+  endtask
+
+  // Final checks of a phase: memory image, semaphores, counters, log and idle status
+  task automatic check_everything(input string what, input int sem_first, input int sem_last, input int log_samples);
+    wait_idle(20000, what);
+    check_memory(what);
+    check_semaphores(sem_first, sem_last);
+    check_err_count();
+    check_log(log_samples);
+    check_status(32'h0, 32'hFFFF_FFFF, $sformatf("STATUS when idle after %s", what));
+  endtask
+
+  // Throughput of one tile from the memory port: bytes over the cycles from its first read
+  // request to its last write, and over its writing cycles alone.
+  function automatic real tile_rate(int tile);
+    longint span;
+    span = memory.tile_last_write[tile] - memory.tile_first_read[tile] + 1;
+    if (memory.tile_first_read[tile] < 0 || memory.tile_last_write[tile] < 0 || span <= 0) begin
+      return 0.0;
+    end
+    return real'(memory.tile_bytes[tile]) / real'(span);
+  endfunction
+
+  function automatic real tile_write_rate(int tile);
+    longint span;
+    span = memory.tile_last_write[tile] - memory.tile_first_write[tile] + 1;
+    if (memory.tile_first_write[tile] < 0 || span <= 0) begin
+      return 0.0;
+    end
+    return real'(memory.tile_bytes[tile]) / real'(span);
+  endfunction
+
+  // TAP helpers
+  task automatic expect_ir(input logic [3:0] code, input string what);
+    logic [3:0] captured;
+    tap.scan_ir(code, captured);
+    if (captured != IR_CAPTURE) begin
+      fail($sformatf("IR captured %04b loading %s, expected %04b", captured, what, IR_CAPTURE));
+    end
+  endtask
+
+  task automatic expect_idcode(input string what);
+    logic [63:0] captured;
+    logic [63:0] pattern;
+    pattern = {random.next(), random.next()};
+    tap.scan_dr(40, pattern, captured);
+    if (captured[31:0] != IDCODE_VALUE || captured[39:32] != pattern[7:0]) begin
+      fail($sformatf("%s: IDCODE shifted out %010h, expected %02h%08h", what, captured[39:0], pattern[7:0], IDCODE_VALUE));
+    end
+  endtask
+
+  task automatic expect_bypass(input string what);
+    logic [63:0] captured;
+    logic [63:0] pattern;
+    pattern = {random.next(), random.next()};
+    tap.scan_dr(17, pattern, captured);
+    if (captured[0] != 1'b0 || captured[16:1] != pattern[15:0]) begin
+      fail($sformatf("%s: bypass shifted out %05h for %04h in, expected a 0 then the input", what, captured[16:0], pattern[15:0]));
+    end
+  endtask
+
+  // MBIST status; bit 0 of what is shifted in requests a run
+  task automatic mbist_scan(input bit request, output logic [7:0] status);
+    logic [63:0] captured;
+    tap.scan_dr(8, {56'h0, 7'(random.next()) & 7'h7E, request}, captured);
+    status = captured[7:0];
+  endtask
+
+  task automatic mbist_run(input string what, output logic [7:0] status, output longint cycles);
+    logic [7:0] ignored;
+    longint start;
+    int polls;
+    expect_ir(IR_MBIST, "MBIST");
+    mbist_scan(1'b1, ignored);
+    bist_request_cycle = update_dr_cycle;
+    bist_restart_pending = 1'b1;
+    start = cycle;
+    polls = 0;
+    do begin
+      mbist_scan(1'b0, status);
+      polls++;
+    end while (status[0] && polls < 40);
+    cycles = cycle - start;
+    if (status[0]) begin
+      fail($sformatf("%s: memory BIST still busy after %0d polls", what, polls));
+      finish_run();
+    end
+    if (bist_restart_pending) begin
+      restart_log();
+      bist_restart_pending = 1'b0;
+    end
+    if (!status[1] || status[7:6] != 0) begin
+      fail($sformatf("%s: MBIST status %08b after a run, expected done set and bits 7:6 clear", what, status));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------
+  // Tests
+
+  // Unit-stride copies of random data on all eight tiles. Every copy takes a 2 KiB block of
+  // the lower half to the same offset in the upper half, so copies that overlap write equal
+  // values and the image is exact whatever the order.
+  task automatic test_workload();
+    int count;
+    longint first_read;
+    longint last_write;
+    longint total;
+    real worst;
+    realtime idle_start;
+    memory.configure(1'b1, 64'(seed) + 64'h31);
+    fill_memory(64'(seed) + 64'h77);
+    memory.latency_check = 1'b1;
+    memory.clear_figures();
+    count = 160;
+    for (int index = 0; index < count; index++) begin
+      descriptor_t d;
+      int offset;
+      logic [1:0] elem_type;
+      offset = 32 * random.below((16384 - 2048) / 32 + 1);
+      elem_type = (index % 5 == 4) ? BF16 : ((index % 7 == 6) ? FP8 : FP32);
+      d = unit_copy(elem_type, offset, 16384 + offset, 2048);
+      if (index % 3 == 1) begin
+        d.count[0] = 16'(256 / element_bytes(elem_type));
+        d.count[1] = 16'd8;
+        d.src_stride[1] = 16'd256;
+        d.dst_stride[1] = 16'd256;
+      end
+      d.sem = 6'(index % SEMAPHORES);
+      void'(send(d));
+    end
+    wait_cycles(600);
+    check_status(32'h00FF_0000, 32'h00FF_0000, "STATUS busy bits under the workload");
+    wait_idle(40000, "workload");
+    idle_start = $realtime;
+    first_read = -1;
+    last_write = -1;
+    total = 0;
+    worst = 1.0e9;
+    for (int tile = 0; tile < TILES; tile++) begin
+      real rate;
+      rate = tile_rate(tile);
+      $display("FIGURE tile%0d_bytes_per_cycle %0.3f", tile, rate);
+      if (rate < worst) begin
+        worst = rate;
+      end
+      total += memory.tile_bytes[tile];
+      if (first_read < 0 || memory.tile_first_read[tile] < first_read) begin
+        first_read = memory.tile_first_read[tile];
+      end
+      if (memory.tile_last_write[tile] > last_write) begin
+        last_write = memory.tile_last_write[tile];
+      end
+    end
+    $display("FIGURE workload_bytes_per_cycle %0.3f", real'(total) / real'(last_write - first_read + 1));
+    $display("FIGURE workload_worst_tile_bytes_per_cycle %0.3f", worst);
+    $display("FIGURE cycles %0d", last_write - first_read + 1);
+    $display("FIGURE read_to_write_cycles %0d", memory.latency_max);
+    $display("FIGURE words_matched %0d", memory.latency_matched);
+    $display("FIGURE workload_start_ns %0.1f", memory.first_read_time);
+    $display("FIGURE workload_end_ns %0.1f", memory.last_write_time);
+    if (memory.latency_matched < total / 8) begin
+      fail($sformatf("only %0d of %0d written words were matched to their reads", memory.latency_matched, total / 4));
+    end
+    memory.latency_check = 1'b0;
+
+    // idle with clocks running
+    wait_cycles(600);
+    $display("FIGURE idle_start_ns %0.1f", idle_start);
+    $display("FIGURE idle_end_ns %0.1f", $realtime);
+    check_everything("workload", 0, SEMAPHORES - 1, 6);
+  endtask
+
+  // The mixed-stride workload, in file order, with every credit at the four-cycle maximum
+  logic [255:0] mixed_image [0:4095];
+
+  task automatic test_mixed_stride();
+    int file;
+    int count;
+    real worst;
+    int worst_tile;
+    longint first_read;
+    longint last_write;
+    longint total;
+    void'($value$plusargs("mixed_file=%s", mixed_file));
+    file = $fopen(mixed_file, "r");
+    if (file == 0) begin
+      fail($sformatf("the mixed-stride workload %s cannot be read", mixed_file));
+      return;
+    end
+    $fclose(file);
+    for (int line = 0; line < 4096; line++) begin
+      mixed_image[line] = '0;
+    end
+    $readmemh(mixed_file, mixed_image);
+    count = int'(mixed_image[0]);
+    if (count <= 0 || count > 4095) begin
+      fail($sformatf("the mixed-stride workload %s gives %0d descriptors", mixed_file, count));
+      return;
+    end
+    memory.configure(1'b1, 64'(seed) + 64'h41);
+    fill_memory(64'h5EED_0001);
+    memory.clear_figures();
+    for (int index = 1; index <= count; index++) begin
+      void'(send(descriptor_t'(mixed_image[index]), 1'b1));
+    end
+    wait_idle(60000, "mixed-stride workload");
+    worst = 1.0e9;
+    worst_tile = 0;
+    first_read = -1;
+    last_write = -1;
+    total = 0;
+    for (int tile = 0; tile < TILES; tile++) begin
+      real rate;
+      rate = tile_rate(tile);
+      $display("FIGURE tile%0d_bytes_per_cycle %0.3f", tile, rate);
+      if (rate < worst) begin
+        worst = rate;
+        worst_tile = tile;
+      end
+      total += memory.tile_bytes[tile];
+      if (first_read < 0 || memory.tile_first_read[tile] < first_read) begin
+        first_read = memory.tile_first_read[tile];
+      end
+      if (memory.tile_last_write[tile] > last_write) begin
+        last_write = memory.tile_last_write[tile];
+      end
+    end
+    $display("FIGURE worst_tile_bytes_per_cycle %0.3f", worst);
+    $display("FIGURE worst_tile %0d", worst_tile);
+    $display("FIGURE mixed_stride_bytes %0d", total);
+    $display("FIGURE mixed_stride_cycles %0d", last_write - first_read + 1);
+    check_everything("mixed-stride workload", 0, SEMAPHORES - 1, 4);
+  endtask
+
+  // Random descriptors of every type, shape and stride, with illegal ones, fences, and
+  // back-pressure on both links
+  bit stalling = 1'b0;
+
+  task automatic test_random();
+    int count;
+    int max_bytes;
+    int zero_percent;
+    memory.configure(1'b0, 64'(seed) + 64'h51);
+    fill_memory(64'(seed) + 64'h99);
+    if (stall_mode == "heavy") begin
+      desc_gap_percent = 60;
+      sem_ready_percent = 25;
+      count = 180;
+      max_bytes = 160;
+      zero_percent = 15;
+    end else begin
+      desc_gap_percent = 30;
+      sem_ready_percent = 70;
+      count = 240;
+      max_bytes = 320;
+      zero_percent = 6;
+    end
+    for (int index = 0; index < count; index++) begin
+      void'(send(maker.make(max_bytes, 10, 6, 4, SEMAPHORES, zero_percent)));
+    end
+
+    // the semaphore link also stops for a while now and then
+    stalling = 1'b1;
+    fork
+      while (stalling) begin
+        wait_cycles(random.range(50, 300));
+        sem_hold = stalling;
+        wait_cycles(random.range(20, 200));
+        sem_hold = 1'b0;
+      end
+    join_none
+    apb.expect_read(REG_VERSION, VERSION_VALUE, 32'hFFFF_FFFF, "VERSION under traffic");
+    wait_idle(60000, "random descriptors");
+    stalling = 1'b0;
+    sem_hold = 1'b0;
+    desc_gap_percent = 0;
+    sem_ready_percent = 100;
+    check_everything("random descriptors", 0, SEMAPHORES - 1, 8);
+    $display("FIGURE random_descriptors %0d", count);
+    $display("FIGURE most_open_ahead %0d", open_seen_max);
+  endtask
+
+  // Every register, byte strobes, unmapped addresses, counters against completions, the
+  // races that the interface defines, and the TAP registers
+  task automatic test_registers();
+    logic [31:0] data;
+    bit error;
+    int index;
+    memory.configure(1'b0, 64'(seed) + 64'h61);
+    fill_memory(64'(seed) + 64'h13);
+
+    // reset values
+    apb.expect_read(REG_VERSION, VERSION_VALUE, 32'hFFFF_FFFF, "VERSION");
+    apb.expect_read(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after reset");
+    apb.expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after reset");
+    apb.expect_read(REG_ERR_COUNT, 32'h0, 32'hFFFF_FFFF, "ERR_COUNT after reset");
+    apb.expect_read(REG_LOG_COUNT, 32'h0, 32'hFFFF_FFFF, "LOG_COUNT after reset");
+    apb.expect_read(REG_LOG_INDEX, 32'h0, 32'hFFFF_FFFF, "LOG_INDEX after reset");
+    apb.expect_read(12'h001, VERSION_VALUE, 32'hFFFF_FFFF, "VERSION at byte address 001");
+    apb.expect_read(12'h103, 32'h0, 32'hFFFF_FFFF, "SEM[0] at byte address 103");
+
+    // read-only registers ignore writes without an error
+    apb.expect_write(REG_VERSION, 32'hFFFF_FFFF, 4'hF, "VERSION");
+    apb.expect_write(REG_STATUS, 32'hFFFF_FFFF, 4'hF, "STATUS");
+    apb.expect_write(REG_LOG_COUNT, 32'hFFFF_FFFF, 4'hF, "LOG_COUNT");
+    apb.expect_write(REG_LOG_LO, 32'hFFFF_FFFF, 4'hF, "LOG_LO");
+    apb.expect_write(REG_LOG_HI, 32'hFFFF_FFFF, 4'hF, "LOG_HI");
+    apb.expect_read(REG_VERSION, VERSION_VALUE, 32'hFFFF_FFFF, "VERSION after a write");
+    apb.expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after a write");
+    apb.expect_read(REG_LOG_COUNT, 32'h0, 32'hFFFF_FFFF, "LOG_COUNT after a write");
+
+    // CTRL and byte strobes
+    apb.expect_write(REG_CTRL, 32'hFFFF_FFFE, 4'hF, "CTRL");
+    apb.expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after writing 0");
+    apb.expect_write(REG_CTRL, 32'h0000_0001, 4'h0, "CTRL without strobes");
+    apb.expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a write without strobes");
+    apb.expect_write(REG_CTRL, 32'h0000_0001, 4'hE, "CTRL with the low strobe clear");
+    apb.expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a write with the low strobe clear");
+    apb.expect_write(REG_CTRL, 32'hFFFF_FFFF, 4'h1, "CTRL");
+    apb.expect_read(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after writing 1");
+
+    // ERR_COUNT, LOG_INDEX
+    write_err_count(16'h1234);
+    apb.expect_write(REG_ERR_COUNT, 32'hFFFF_FFFF, 4'h1, "ERR_COUNT low byte");
+    err_low = 16'h12FF;
+    err_high = err_low;
+    check_err_count();
+    apb.expect_write(REG_ERR_COUNT, 32'hFFFF_ABFF, 4'h2, "ERR_COUNT high byte");
+    err_low = 16'hABFF;
+    err_high = err_low;
+    check_err_count();
+    apb.expect_write(REG_LOG_INDEX, 32'h0000_01A5, 4'hF, "LOG_INDEX");
+    apb.expect_read(REG_LOG_INDEX, 32'h0000_00A5, 32'hFFFF_FFFF, "LOG_INDEX after writing 1A5");
+    apb.expect_write(REG_LOG_INDEX, 32'h0000_003C, 4'h2, "LOG_INDEX upper byte only");
+    apb.expect_read(REG_LOG_INDEX, 32'h0000_00A5, 32'hFFFF_FFFF, "LOG_INDEX after a write of its upper byte");
+    apb.expect_write(REG_LOG_INDEX, 32'h0, 4'hF, "LOG_INDEX");
+    write_err_count(16'h0);
+
+    // semaphores, each with its own value, then byte strobes
+    for (int n = 0; n < SEMAPHORES; n++) begin
+      sem_model[n] = 16'(n * 16'h0101 ^ 16'h5A5A);
+      apb.expect_write(REG_SEM + 12'(4 * n), {16'hFFFF, sem_model[n]}, 4'hF, $sformatf("SEM[%0d]", n));
+    end
+    check_semaphores(0, SEMAPHORES - 1);
+    apb.expect_write(REG_SEM + 12'd8, 32'h0000_00EE, 4'h1, "SEM[2] low byte");
+    sem_model[2][7:0] = 8'hEE;
+    apb.expect_write(REG_SEM + 12'd12, 32'h0000_DD00, 4'h2, "SEM[3] high byte");
+    sem_model[3][15:8] = 8'hDD;
+    apb.expect_write(REG_SEM + 12'd16, 32'h0000_7777, 4'hC, "SEM[4] upper bytes");
+    check_semaphores(2, 4);
+
+    // unmapped addresses
+    for (int address = 12'h020; address < 12'h100; address += (address < 12'h040 || address >= 12'h0E0) ? 4 : 12) begin
+      apb.read(12'(address), data, error);
+      if (!error || data != 0) begin
+        fail($sformatf("read of unmapped %03h gave %08h with pslverr %0d, expected 0 with pslverr", address, data, error));
+      end
+    end
+    for (int sample = 0; sample < 24; sample++) begin
+      int address;
+      address = (sample < 4) ? ((sample == 0) ? 12'h200 : (sample == 1) ? 12'h7FC : (sample == 2) ? 12'h800 : 12'hFFC)
+                             : 12'h200 + 4 * random.below(896);
+      apb.read(12'(address), data, error);
+      if (!error || data != 0) begin
+        fail($sformatf("read of unmapped %03h gave %08h with pslverr %0d, expected 0 with pslverr", address, data, error));
+      end
+      apb.write(12'(address), random.next(), 4'hF, error);
+      if (!error) begin
+        fail($sformatf("write of unmapped %03h completed without pslverr", address));
+      end
+    end
+    for (int address = 12'h020; address < 12'h100; address += 28) begin
+      apb.write(12'(address), random.next(), 4'hF, error);
+      if (!error) begin
+        fail($sformatf("write of unmapped %03h completed without pslverr", address));
+      end
+    end
+    check_semaphores(0, 7);
+    apb.expect_read(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after unmapped writes");
+
+    // completions: counters wrap, illegal descriptors count errors and still increment
+    write_semaphore(9, 16'hFFFE);
+    write_err_count(16'hFFFF);
+    for (int n = 0; n < 3; n++) begin
+      descriptor_t d;
+      d = unit_copy(FP32, 32 * n, 16384 + 32 * n, 32);
+      d.sem = 6'd9;
+      if (n == 1) begin
+        d.elem_type = ILLEGAL_TYPE;
+      end
+      void'(send(d));
+    end
+    wait_idle(4000, "semaphore wrap");
+    check_semaphores(9, 9);
+    check_err_count();
+
+    // queued but not dispatched while DISPATCH_EN is clear
+    apb.expect_write(REG_CTRL, 32'h0, 4'hF, "CTRL");
+    begin
+      longint requests;
+      longint records;
+      requests = memory.requests_total;
+      records = records_total;
+      for (int n = 0; n < 5; n++) begin
+        descriptor_t d;
+        d = unit_copy(BF16, 1024 + 64 * n, 20480 + 64 * n, 64);
+        d.sem = 6'(20 + n);
+        void'(send(d));
+      end
+      wait_cycles(200);
+      check_status(32'h0000_0005, 32'h0000_01FF, "STATUS queue count with dispatch disabled");
+      if (memory.requests_total != requests || records_total != records) begin
+        fail("descriptors ran while DISPATCH_EN was clear");
+      end
+    end
+    apb.expect_write(REG_CTRL, 32'h1, 4'hF, "CTRL");
+    wait_idle(4000, "dispatch enabled again");
+    check_semaphores(20, 24);
+
+    // APB write of a semaphore or of ERR_COUNT against its completion: either order
+    for (int round = 0; round < 6; round++) begin
+      descriptor_t d;
+      d = unit_copy(FP8, 0, 0, 4);
+      d.elem_type = ILLEGAL_TYPE;
+      d.sem = 6'd40;
+      void'(send(d));
+      wait_cycles(round * 7);
+      fork
+        write_semaphore(40, 16'(16'h0100 * round + 16'h10));
+        write_err_count(16'(16'h0200 + round));
+      join
+      wait_idle(4000, "register race");
+      check_semaphores(40, 40);
+      check_err_count();
+    end
+
+    // the log after these completions
+    check_log(8);
+    check_status(32'h0, 32'hFFFF_FFFF, "STATUS when idle");
+    wait_idle(1000, "registers");
+    check_memory("register test copies");
+
+    // TAP: IDCODE after Test-Logic-Reset, IR capture, BYPASS for every other code
+    expect_idcode("after Test-Logic-Reset");
+    expect_ir(IR_BYPASS, "BYPASS");
+    expect_bypass("BYPASS");
+    expect_ir(IR_IDCODE, "IDCODE");
+    expect_idcode("IDCODE instruction");
+    index = 0;
+    for (int code = 0; code < 16; code++) begin
+      if (code == IR_IDCODE || code == IR_MBIST || code == IR_SCAN_CTRL || code == IR_BYPASS) begin
+        continue;
+      end
+      index++;
+      if (index % 3 != 1) begin
+        continue;
+      end
+      expect_ir(4'(code), $sformatf("code %04b", code));
+      expect_bypass($sformatf("code %04b", code));
+    end
+
+    // SCAN_CTRL: captures test_mode, sets it in Update-DR, cleared by Test-Logic-Reset
+    begin
+      logic [63:0] captured;
+      expect_ir(IR_SCAN_CTRL, "SCAN_CTRL");
+      tap.scan_dr(9, 64'h0AC, captured);
+      if (captured[0] != 1'b0 || captured[8:1] != 8'hAC) begin
+        fail($sformatf("SCAN_CTRL shifted out %03h, expected test_mode 0 then the input", captured[8:0]));
+      end
+      tap.scan_dr(1, 64'h1, captured);
+      tap.scan_dr(1, 64'h0, captured);
+      if (captured[0] != 1'b1) begin
+        fail("SCAN_CTRL did not capture test_mode 1 after setting it");
+      end
+      tap.scan_dr(1, 64'h1, captured);
+      tap.reset_tap();
+      tap.idle(1);
+      expect_idcode("after Test-Logic-Reset from SCAN_CTRL");
+      expect_ir(IR_SCAN_CTRL, "SCAN_CTRL");
+      tap.scan_dr(1, 64'h0, captured);
+      if (captured[0] != 1'b0) begin
+        fail("test_mode still set after Test-Logic-Reset");
+      end
+    end
+
+    // MBIST register: nothing run since rst_n, and 8 bits long
+    begin
+      logic [63:0] captured;
+      expect_ir(IR_MBIST, "MBIST");
+      tap.scan_dr(16, 64'h5AA4, captured);
+      if (captured[7:0] != 8'h00 || captured[15:8] != 8'hA4) begin
+        fail($sformatf("MBIST shifted out %04h with no run since rst_n, expected status 00 then the input", captured[15:0]));
+      end
+      tap.scan_dr(8, 64'h0, captured);
+      if (captured[7:0] != 8'h00) begin
+        fail($sformatf("MBIST status %02h after shifting a request bit of 0, expected 00", captured[7:0]));
+      end
+    end
+    apb.expect_read(REG_VERSION, VERSION_VALUE, 32'hFFFF_FFFF, "VERSION after the TAP tests");
+    check_status(32'h0, 32'hFFFF_FFFF, "STATUS after the TAP tests");
+  endtask
+
+  // Queue, dispatch and completion limits: more than 256 descriptors and log records, short
+  // descriptors under a streaming link, all tiles busy, and a stalled semaphore link
+  task automatic test_queue();
+    longint start;
+    longint requests;
+    longint records;
+    int first;
+    int count;
+    logic [31:0] data;
+    bit error;
+    memory.configure(1'b0, 64'(seed) + 64'h71);
+    fill_memory(64'(seed) + 64'h21);
+
+    // R11: fill the queue with dispatch disabled, then drain it
+    apb.expect_write(REG_CTRL, 32'h0, 4'hF, "CTRL");
+    requests = memory.requests_total;
+    records = records_total;
+    maker.new_group();
+    for (int index = 0; index < 300; index++) begin
+      descriptor_t d;
+      if (index % 9 == 4) begin
+        d = unit_copy(FP32, 0, 0, 4);
+        d.count[2] = 16'd0;
+      end else begin
+        d = unit_copy(2'(index % 3), 64 * (index % 128), 8192 + 32 * index, 32);
+      end
+      d.sem = 6'(index % 48);
+      void'(send(d));
+    end
+    start = cycle;
+    while (link_stall_cycles < 200 && cycle - start < 4000) begin
+      @(posedge clk);
+    end
+    link_stall_cycles = 0;
+    wait_cycles(100);
+    if (link_stall_cycles < 90) begin
+      fail("the link kept taking descriptors with dispatch disabled and 300 sent");
+    end
+    apb.read(REG_STATUS, data, error);
+    $display("FIGURE queue_accepted_when_full %0d", accepted_total);
+    $display("FIGURE queue_status_when_full %0d", data[8:0]);
+    if (accepted_total < 256 || error || longint'(data[8:0]) != accepted_total) begin
+      fail($sformatf("with the queue full, %0d descriptors were taken and STATUS reads %08h", accepted_total, data));
+    end
+    if (memory.requests_total != requests || records_total != records) begin
+      fail("descriptors ran while DISPATCH_EN was clear");
+    end
+    apb.expect_write(REG_CTRL, 32'h1, 4'hF, "CTRL");
+    wait_idle(20000, "300 queued descriptors");
+    check_memory("300 queued descriptors");
+    check_log(10);
+    check_semaphores(0, 47);
+    check_err_count();
+
+    // R6: short descriptors back to back under a streaming link
+    maker.new_group();
+    count = 96;
+    first = sent.size();
+    for (int index = 0; index < count; index++) begin
+      descriptor_t d;
+      d = unit_copy(FP32, 32 * index, 16384 + 32 * index, 32);
+      d.sem = 6'(48 + index % 16);
+      void'(send(d));
+    end
+    wait_idle(10000, "short descriptors");
+    begin
+      longint span;
+      span = sent_record[first + count - 1] - sent_accept[first] + 1;
+      $display("FIGURE short_descriptor_cycles %0d", span);
+      $display("FIGURE short_descriptors_per_cycle %0.3f", real'(count) / real'(span));
+      if (span > 2 * count + 64) begin
+        fail($sformatf("%0d short descriptors took %0d cycles from the first taken to the last record, over %0d", count, span, 2 * count + 64));
+      end
+    end
+
+    // R7: all tiles busy with short descriptors, the semaphore link stalling at random
+    sem_ready_percent = 50;
+    for (int index = 0; index < 160; index++) begin
+      descriptor_t d;
+      int bytes;
+      bytes = (index % 2 == 0) ? 64 : 128;
+      d = unit_copy(2'(index % 3), 128 * (index % 64), 8192 + 128 * index, bytes);
+      d.sem = 6'(index % 64);
+      void'(send(d));
+    end
+    wait_idle(20000, "all tiles busy");
+    sem_ready_percent = 100;
+    $display("FIGURE most_open_ahead %0d", open_seen_max);
+
+    // R9: the semaphore link held low while all eight tiles finish
+    sem_hold = 1'b1;
+    first = sent.size();
+    for (int index = 0; index < 16; index++) begin
+      descriptor_t d;
+      d = unit_copy(FP32, 4096 + 64 * index, 28672 + 64 * index, 64);
+      d.sem = 6'(56 + index % 8);
+      void'(send(d));
+    end
+    wait_cycles(600);
+    if (!sem_valid) begin
+      fail("no record waiting on the semaphore link after its descriptors finished");
+    end
+    if (outstanding.size() != 16) begin
+      fail($sformatf("%0d of 16 descriptors are open with sem_ready low, expected all", outstanding.size()));
+    end
+    sem_hold = 1'b0;
+    wait_idle(4000, "stalled semaphore link");
+    wait_cycles(100);
+    check_everything("queue tests", 0, SEMAPHORES - 1, 8);
+  endtask
+
+  // Directed cases from the design review
+  task automatic test_directed();
+    int index;
+    descriptor_t d;
+    memory.configure(1'b1, 64'(seed) + 64'h81);
+    fill_memory(64'(seed) + 64'h45);
+
+    // R3: a contiguous 2-D FP32 copy with an inner count of 3 runs at 32 B/cycle
+    memory.clear_figures();
+    memory.latency_check = 1'b1;
+    d = unit_copy(FP32, 0, 16384, 12 * 512);
+    d.count[0] = 16'd3;
+    d.count[1] = 16'd512;
+    d.src_stride[1] = 16'd12;
+    d.dst_stride[1] = 16'd12;
+    index = send(d);
+    wait_idle(4000, "R3");
+    memory.latency_check = 1'b0;
+    begin
+      real rate;
+      rate = tile_write_rate(sent_tile[index]);
+      $display("FIGURE r3_bytes_per_cycle %0.3f", rate);
+      if (rate < 31.0) begin
+        fail($sformatf("R3: the 2-D copy with inner count 3 ran at %0.2f B/cycle, below 31", rate));
+      end
+    end
+    check_memory("R3");
+
+    // R4: an FP8 copy from byte 0 to byte 1 runs at about 30 B/cycle
+    memory.clear_figures();
+    d = unit_copy(FP8, 0, 16384 + 4096 + 1, 4096);
+    index = send(d);
+    wait_idle(4000, "R4");
+    begin
+      real rate;
+      rate = tile_write_rate(sent_tile[index]);
+      $display("FIGURE r4_bytes_per_cycle %0.3f", rate);
+      if (rate < 29.0) begin
+        fail($sformatf("R4: the FP8 copy from byte 0 to byte 1 ran at %0.2f B/cycle, below 29", rate));
+      end
+    end
+    check_memory("R4");
+
+    // R5: a colliding descriptor ahead of a 16 KiB copy on each tile. The long copies run in
+    // place, so the words they write equal the words they read, and the colliding ones write
+    // their own bank of the upper half. A long copy streams for at least 512 cycles, so a
+    // colliding descriptor that waited for it to end would take far over the bound.
+    begin
+      int colliding [TILES];
+      int long_copy [TILES];
+      int shared;
+      longint worst;
+      for (int n = 0; n < TILES; n++) begin
+        d = unit_copy(FP32, 16384 + 1024 * n, 24576 + 4 * n, 96);
+        d.dst_stride[0] = 16'd32;
+        d.sem = 6'(n);
+        colliding[n] = send(d);
+      end
+      for (int n = 0; n < TILES; n++) begin
+        d = unit_copy(FP32, 0, 0, 16384);
+        d.sem = 6'(8 + n);
+        long_copy[n] = send(d);
+      end
+      wait_idle(8000, "R5");
+      worst = 0;
+      shared = 0;
+      for (int n = 0; n < TILES; n++) begin
+        longint taken;
+        taken = sent_record[colliding[n]] - sent_accept[colliding[n]];
+        begin
+          longint first_write;
+          longint last_write;
+          first_write = -1;
+          last_write = -1;
+          for (int word = 0; word < 24; word++) begin
+            longint written;
+            written = memory.byte_cycle[24576 + 4 * n + 32 * word];
+            if (first_write < 0 || written < first_write) begin
+              first_write = written;
+            end
+            if (written > last_write) begin
+              last_write = written;
+            end
+          end
+          note($sformatf("R5: colliding descriptor %0d ran on tile %0d, wrote from %0d to %0d cycles and completed %0d cycles after it was taken",
+                         n, sent_tile[colliding[n]], first_write - sent_accept[colliding[n]], last_write - sent_accept[colliding[n]], taken));
+        end
+        if (taken > worst) begin
+          worst = taken;
+        end
+        for (int m = 0; m < TILES; m++) begin
+          if (sent_tile[colliding[n]] == sent_tile[long_copy[m]]) begin
+            shared++;
+            break;
+          end
+        end
+      end
+      $display("FIGURE r5_colliding_completion_cycles %0d", worst);
+      $display("FIGURE r5_tiles_with_both %0d", shared);
+      if (worst > R5_BOUND) begin
+        fail($sformatf("R5: a colliding descriptor took %0d cycles to complete behind a 16 KiB copy, over %0d", worst, R5_BOUND));
+      end
+      check_memory("R5");
+    end
+
+    // an overlapping copy, destination 256 bytes above its source: each byte old or new
+    d = unit_copy(FP32, 28672, 28672 + 256, 1024);
+    void'(send(d));
+    wait_idle(2000, "overlapping copy");
+    check_memory("overlapping copy");
+
+    // a fence orders a copy after the copy that writes its source
+    d = unit_copy(FP32, 4096, 8192, 4096);
+    void'(send(d));
+    d = unit_copy(BF16, 8192, 12288, 4096);
+    d.fence = 1'b1;
+    void'(send(d));
+    d = unit_copy(FP8, 20480, 20480 + 64, 64);
+    void'(send(d));
+    wait_idle(4000, "fenced copy");
+    check_memory("fenced copy");
+    for (int address = 0; address < 4096; address++) begin
+      if (memory.peek(12288 + address) != memory.peek(4096 + address)) begin
+        fail($sformatf("fenced copy: byte %04h holds %02h, not the %02h that the earlier copy wrote to its source", 12288 + address,
+                       memory.peek(12288 + address), memory.peek(4096 + address)));
+        break;
+      end
+    end
+
+    // A fenced copy that reads what the copy just ahead of it writes, taken 0 to 12 cycles
+    // after it. The first copy is strided FP8, so it runs for a while.
+    for (int gap = 0; gap <= 12; gap++) begin
+      int first;
+      first = sent.size();
+      d = unit_copy(FP8, 512 * gap, 8192 + 512 * gap, 48);
+      d.dst_stride[0] = 16'd5;
+      d.sem = 6'd14;
+      void'(send(d));
+      wait (sent_state[first] != QUEUED);
+      wait_cycles(gap);
+      d = unit_copy(FP8, 8192 + 512 * gap, 16384 + 512 * gap, 240);
+      d.fence = 1'b1;
+      d.sem = 6'd15;
+      void'(send(d));
+      wait_idle(4000, $sformatf("fenced copy %0d cycles behind", gap));
+    end
+    check_memory("fenced copies");
+    check_everything("directed cases", 0, 15, 4);
+  endtask
+
+  // Memory BIST: a clean run, a run under traffic, and seeded stuck bits
+  task automatic test_bist();
+    logic [7:0] status;
+    longint cycles;
+    logic [31:0] data;
+    bit error;
+    memory.configure(1'b0, 64'(seed) + 64'h91);
+    fill_memory(64'(seed) + 64'h57);
+
+    for (int index = 0; index < 20; index++) begin
+      void'(send(maker.make(256, 10, 0, 0, 16, 5)));
+    end
+    wait_idle(8000, "traffic before BIST");
+
+    // a run on an idle block, with the log unreadable meanwhile
+    fork
+      mbist_run("idle BIST", status, cycles);
+      begin
+        wait (bist_restart_pending);
+        wait_cycles(30);
+        apb.expect_read(REG_STATUS, 32'h0100_0000, 32'h0100_0000, "STATUS BIST bit during a run");
+        apb.read(REG_LOG_LO, data, error);
+        if (!error) begin
+          fail("LOG_LO read completed without pslverr during memory BIST");
+        end
+        apb.read(REG_LOG_HI, data, error);
+        if (!error) begin
+          fail("LOG_HI read completed without pslverr during memory BIST");
+        end
+      end
+    join
+    $display("FIGURE bist_cycles %0d", cycles);
+    if (status != 8'b0000_0010) begin
+      fail($sformatf("idle BIST ended with status %08b, expected done alone", status));
+    end
+    apb.expect_read(REG_LOG_COUNT, 32'h0, 32'hFFFF_FFFF, "LOG_COUNT after BIST");
+    check_status(32'h0, 32'hFFFF_FFFF, "STATUS after BIST");
+    check_semaphores(0, 15);
+    check_err_count();
+    for (int index = 0; index < 10; index++) begin
+      void'(send(maker.make(256, 10, 0, 0, 16, 5)));
+    end
+    wait_idle(8000, "traffic after BIST");
+    check_log(6);
+
+    // a run requested under live traffic loses no descriptor and moves no data of its own
+    fill_memory(64'(seed) + 64'h59);
+    maker.new_group();
+    group_break = 1'b1;
+    desc_gap_percent = 20;
+    for (int index = 0; index < 70; index++) begin
+      void'(send(maker.make(512, 8, 3, 0, 16, 5)));
+    end
+    wait_cycles(150);
+    fork
+      mbist_run("BIST under traffic", status, cycles);
+      begin
+        wait (bist_restart_pending);
+        bist_watch = 1'b1;
+        wait (outstanding.size() == 0);
+        wait_cycles(2);
+        memory_watch = bist_restart_pending;
+        wait (!bist_restart_pending);
+        memory_watch = 1'b0;
+        bist_watch = 1'b0;
+      end
+    join
+    if (status != 8'b0000_0010) begin
+      fail($sformatf("BIST under traffic ended with status %08b, expected done alone", status));
+    end
+    desc_gap_percent = 0;
+    check_everything("BIST under traffic", 0, 15, 6);
+
+    // seeded stuck bits: the log SRAM, then both descriptor SRAMs at one address
+    sgdma_sram_seed_pkg::stuck_instance = "";
+    sgdma_sram_seed_pkg::stuck_width = 64;
+    sgdma_sram_seed_pkg::stuck_address = 37;
+    sgdma_sram_seed_pkg::stuck_bit = 13;
+    sgdma_sram_seed_pkg::stuck_value = 1'b1;
+    sgdma_sram_seed_pkg::stuck_enable = 1'b1;
+    mbist_run("BIST with a stuck bit in the log SRAM", status, cycles);
+    if (status != 8'b0010_0110) begin
+      fail($sformatf("BIST with a stuck bit in the log SRAM ended with status %08b, expected done, fail and the log SRAM", status));
+    end
+    sgdma_sram_seed_pkg::stuck_width = 128;
+    sgdma_sram_seed_pkg::stuck_address = 200;
+    sgdma_sram_seed_pkg::stuck_bit = 100;
+    sgdma_sram_seed_pkg::stuck_value = 1'b0;
+    mbist_run("BIST with a stuck bit in both descriptor SRAMs", status, cycles);
+    if (status != 8'b0001_1110) begin
+      fail($sformatf("BIST with a stuck bit in both descriptor SRAMs ended with status %08b, expected done, fail and both", status));
+    end
+    sgdma_sram_seed_pkg::stuck_enable = 1'b0;
+    mbist_run("BIST after the stuck bit is removed", status, cycles);
+    if (status != 8'b0000_0010) begin
+      fail($sformatf("BIST after removing the stuck bit ended with status %08b, expected done alone", status));
+    end
+    for (int index = 0; index < 10; index++) begin
+      void'(send(maker.make(256, 10, 0, 0, 16, 5)));
+    end
+    check_everything("traffic after the stuck-bit runs", 0, 15, 6);
+  endtask
+
+  // An APB access across a reset completes once both resets have ended.
+  task automatic access_across(input bit write, input logic [11:0] address, input logic [31:0] value, output logic [31:0] data,
+                               output bit error, output realtime ended);
+    if (write) begin
+      apb.write(address, value, 4'hF, error);
+      data = value;
+    end else begin
+      apb.read(address, data, error);
+    end
+    ended = $realtime;
+  endtask
+
+  // Each reset alone in mid-traffic at its minimum length, then both together, and a TMS
+  // reset under traffic, each followed by an access in the first cycle after it ends
+  task automatic test_reset();
+    logic [31:0] data;
+    bit error;
+    realtime ended;
+    realtime released;
+    memory.configure(1'b0, 64'(seed) + 64'hA1);
+    fill_memory(64'(seed) + 64'h33);
+    desc_gap_percent = 10;
+
+    // rst_n alone, with an APB read in flight and descriptors waiting on the link
+    for (int index = 0; index < 60; index++) begin
+      void'(send(maker.make(256, 8, 3, 0, 48, 5)));
+    end
+    wait_cycles(300);
+    fork
+      access_across(1'b0, REG_VERSION, 0, data, error, ended);
+      begin
+        wait (apb_psel);
+        wait_cycles(random.range(2, 20));
+        assert_rst_n();
+        for (int index = 0; index < 4; index++) begin
+          void'(send(maker.make(256, 8, 0, 0, 48, 5)));
+        end
+        release_rst_n();
+        released = $realtime;
+        if (!link_busy) begin
+          fail("no descriptor waiting on the link when rst_n rose");
+        end
+      end
+    join
+    if (error || data != VERSION_VALUE || ended < released) begin
+      fail($sformatf("APB read across rst_n returned %08h with pslverr %0d, ending %0.1f ns after the reset ended", data, error,
+                     ended - released));
+    end
+    $display("FIGURE reset_to_ready_cycles %0d", ready_after_reset);
+    apb.expect_read(REG_CTRL, 32'h1, 32'hFFFF_FFFF, "CTRL after rst_n");
+    wait_idle(20000, "traffic after rst_n");
+    check_memory("rst_n in mid-traffic");
+    check_semaphores(0, 63);
+    check_err_count();
+    check_log(4);
+
+    // rst_n alone again, with an APB access started in the first pclk cycle after it
+    for (int index = 0; index < 30; index++) begin
+      void'(send(maker.make(256, 8, 3, 0, 48, 5)));
+    end
+    wait_cycles(120);
+    pulse_rst_n();
+    apb.expect_read(REG_SEM + 12'd4 * 12'd50, 32'h0, 32'hFFFF_FFFF, "SEM[50] in the first pclk cycle after rst_n");
+    apb.expect_read(REG_VERSION, VERSION_VALUE, 32'hFFFF_FFFF, "VERSION after rst_n");
+    wait_idle(20000, "traffic after the second rst_n");
+    check_memory("second rst_n in mid-traffic");
+
+    // presetn alone: the clk side keeps running, and a write in flight takes effect
+    for (int index = 0; index < 40; index++) begin
+      void'(send(maker.make(256, 8, 3, 0, 48, 5)));
+    end
+    wait_cycles(200);
+    fork
+      begin
+        access_across(1'b1, REG_SEM + 12'd4 * 12'd60, 32'h0000_6A6A, data, error, ended);
+        sem_model[60] = 16'h6A6A;
+      end
+      begin
+        wait (apb_psel);
+        wait_cycles(random.range(2, 20));
+        pulse_presetn();
+        released = $realtime;
+      end
+    join
+    if (error || ended < released) begin
+      fail($sformatf("APB write across presetn ended with pslverr %0d, %0.1f ns after the reset ended", error, ended - released));
+    end
+    apb.expect_read(REG_SEM + 12'd4 * 12'd60, 32'h0000_6A6A, 32'hFFFF_FFFF, "SEM[60] written across presetn");
+    wait_idle(20000, "traffic across presetn");
+    check_everything("presetn in mid-traffic", 0, 63, 4);
+
+    // presetn alone with an access started in the first pclk cycle after it ends
+    pulse_presetn();
+    apb.expect_read(REG_VERSION, VERSION_VALUE, 32'hFFFF_FFFF, "VERSION in the first pclk cycle after presetn");
+
+    // both together, each at its minimum length
+    for (int index = 0; index < 40; index++) begin
+      void'(send(maker.make(256, 8, 3, 0, 48, 5)));
+    end
+    wait_cycles(250);
+    fork
+      access_across(1'b1, REG_SEM + 12'd4 * 12'd61, 32'h0000_1111, data, error, ended);
+      begin
+        wait (apb_psel);
+        wait_cycles(3);
+        fork
+          pulse_rst_n();
+          pulse_presetn();
+        join
+        released = $realtime;
+      end
+    join
+    if (error || ended < released) begin
+      fail($sformatf("APB write across both resets ended with pslverr %0d, %0.1f ns after the resets ended", error, ended - released));
+    end
+    apb.read(REG_SEM + 12'd4 * 12'd61, data, error);
+    if (error || (data != 32'h0 && data != 32'h1111)) begin
+      fail($sformatf("SEM[61] written across rst_n reads %08h with pslverr %0d, expected 0 or 1111", data, error));
+    end
+    sem_model[61] = data[15:0];
+    wait_idle(20000, "traffic after both resets");
+    check_everything("both resets in mid-traffic", 0, 63, 4);
+
+    // TMS reset under traffic, then IDCODE in the first tck cycle after it
+    for (int index = 0; index < 30; index++) begin
+      void'(send(maker.make(256, 8, 3, 0, 48, 5)));
+    end
+    wait_cycles(200);
+    expect_ir(IR_BYPASS, "BYPASS");
+    tap.reset_tap();
+    tap.idle(1);
+    expect_idcode("right after a TMS reset under traffic");
+    desc_gap_percent = 0;
+    check_everything("TMS reset in mid-traffic", 0, 63, 4);
+  endtask
+
+  // Sweep the start of each reset across an APB access, one clk cycle at a time
+  task automatic test_reset_sweep();
+    logic [31:0] data;
+    bit error;
+    realtime ended;
+    realtime released;
+    realtime asserted;
+    int span;
+    memory.configure(1'b0, 64'(seed) + 64'hB1);
+    fill_memory(64'(seed) + 64'h35);
+
+    // length of an undisturbed access in clk cycles
+    apb.expect_read(REG_VERSION, VERSION_VALUE, 32'hFFFF_FFFF, "VERSION");
+    span = int'((apb.last_end - apb.last_start) / clk_period_ns) + 4;
+    $display("FIGURE apb_access_cycles %0d", span - 4);
+
+    for (int offset = 0; offset <= span; offset++) begin
+      fork
+        access_across(1'b0, REG_VERSION, 0, data, error, ended);
+        begin
+          wait (apb_psel);
+          wait_cycles(offset);
+          assert_rst_n();
+          asserted = $realtime;
+          release_rst_n();
+          released = $realtime;
+        end
+      join
+      if (error || data != VERSION_VALUE || (ended > asserted + RESET_ENTRY_CYCLES * clk_period_ns && ended < released)) begin
+        fail($sformatf("rst_n %0d cycles into an APB read: read %08h, pslverr %0d, ended %0.1f ns after the reset", offset, data, error,
+                       ended - released));
+      end
+    end
+    write_semaphore(5, 16'h1234);
+    for (int offset = 0; offset <= span; offset++) begin
+      bit write;
+      write = offset % 2;
+      fork
+        access_across(write, REG_SEM + 12'd20, 32'(16'h4000 + offset), data, error, ended);
+        begin
+          wait (apb_psel);
+          wait_cycles(offset);
+          assert_presetn();
+          asserted = $realtime;
+          release_presetn();
+          released = $realtime;
+        end
+      join
+      if (write) begin
+        sem_model[5] = 16'h4000 + 16'(offset);
+      end
+      if (error || (!write && data != {16'h0, sem_model[5]}) || (ended > asserted && ended < released)) begin
+        fail($sformatf("presetn %0d cycles into an APB %s: data %08h, pslverr %0d, ended %0.1f ns after the reset", offset,
+                       write ? "write" : "read", data, error, ended - released));
+      end
+      if (write) begin
+        check_semaphores(5, 5);
+      end
+    end
+    for (int index = 0; index < 16; index++) begin
+      void'(send(maker.make(256, 8, 3, 0, 16, 5)));
+    end
+    check_everything("reset sweep", 0, 15, 4);
+  endtask
+
+  // Random start state with tck parked until the TMS reset: no BIST may start, and normal
+  // operation works
+  task automatic test_random_start();
+    logic [7:0] status;
+    memory.configure(1'b0, 64'(seed) + 64'hC1);
+    fill_memory(64'(seed) + 64'h37);
+    check_status(32'h0, 32'hFFFF_FFFF, "STATUS after a random start");
+    for (int index = 0; index < 50; index++) begin
+      void'(send(maker.make(256, 10, 5, 2, SEMAPHORES, 5)));
+    end
+    wait_cycles(300);
+    check_status(32'h0, 32'h0100_0000, "STATUS BIST bit under traffic after a random start");
+    check_everything("random start", 0, SEMAPHORES - 1, 4);
+    tck_run = 1'b1;
+    expect_idcode("after a random start");
+    expect_ir(IR_MBIST, "MBIST");
+    mbist_scan(1'b0, status);
+    if (status != 8'h00) begin
+      fail($sformatf("MBIST status %08b after a random start with tck parked, expected no run", status));
+    end
+  endtask
+
+  //--------------------------------------------------------------------------------------
+  // Run
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, the first at %s", error_count, first_error);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    longint watchdog_ns;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stall=%s", stall_mode));
+    verbose = $test$plusargs("verbose");
+    random = new(64'(seed));
+    reference = new();
+    maker = new(64'(seed) + 64'h3000);
+    link_random = new(64'(seed) + 64'h1000);
+    sem_random = new(64'(seed) + 64'h2000);
+    tag_base = 16'(random.next());
+    // about three times what each test takes on a sound design
+    case (test_name)
+      "registers", "bist", "reset", "reset_sweep": watchdog_ns = 150000;
+      default: watchdog_ns = 80000;
+    endcase
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog: the test %s did not end within %0d ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    start_up(test_name == "random_start");
+    $display("NOTE test %s seed %0d clk period %0.4f ns", test_name, seed, clk_period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "mixed_stride": test_mixed_stride();
+      "random": test_random();
+      "registers": test_registers();
+      "queue": test_queue();
+      "directed": test_directed();
+      "bist": test_bist();
+      "reset": test_reset();
+      "reset_sweep": test_reset_sweep();
+      "random_start": test_random_start();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
