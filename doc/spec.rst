@@ -282,10 +282,17 @@ Tile
 ~~~~
 
 The tile is a landscape rectangle, width to height 1.25 to 1, sized so that the routed
-tile, with its taps, clock tree and repair buffers, sits at 62% utilization. The planned
-7,600 um2 of cells after repair need 7,600 / 0.62 = 12,260 um2 of core, which at 1.25 to
-1 is about 124 um by 99 um. An outline of 119 by 95 um would be full at 62% before taps,
-tree and repair, and end near 67% (R13).
+tile, with its taps, clock tree and repair buffers, sits at 62% utilization. The plan's
+estimate of 7,600 um2 of cells after repair would have needed 7,600 / 0.62 = 12,260 um2
+of core, about 124 um by 99 um. An outline of 119 by 95 um would have been full at 62%
+before taps, tree and repair, and ended near 67% (R13).
+
+The tile came out larger than that estimate (runs/trial-synthesis.rst). At
+``QUEUE_DEPTH`` 16 it synthesizes to 63,622 cells and 9,614 um2, and with scan flops and
+placement buffers it places 11,512 um2 of cells. Taps, the clock tree, and hold and repair
+buffers add about 12%, which brings it to about 12,900 um2, and 12,900 / 0.62 = 20,800
+um2. At 1.25 to 1 that is 161 um by 129 um. The outline is 164.5 um by 132.0 um (21,714
+um2, on the row and track grids), where placement reaches 55%.
 
 The shared-memory port fills the north edge, ordered by bank from west to east. The
 south edge faces the spine and carries ``disp_``, ``done_``, scan, test and the clock pin
@@ -309,6 +316,9 @@ clock, reset, TAP and scan pins are on the west edge, the semaphore link and APB
 east edge. The top routes signals on M1 to M7 and uses M8 and M9 for power. Over the
 tiles it routes only on M7, north to south, so all east-west top wiring stays in the
 spine.
+
+With the tiles at 164.5 um by 132.0 um and channels of 5.3 um, the top's die is
+676.2 um by 372.1 um.
 
 The clock enters on the west edge and runs along the spine. The top's tree reaches each
 tile's clock pin earlier than its own registers by about one tile insertion delay, so
@@ -349,6 +359,14 @@ the requirements' figures in every mode at 1.5 GHz: shared memory 300 ps, descri
 367 ps and semaphore link 333 ps against ``clk``, APB 4 ns against ``pclk``, and TAP 10 ns
 against ``tck``. TDO launches on the falling edge of ``tck``, and its 10 ns is counted
 against that edge (R10).
+
+The tile's own port budgets are derived from the top's. Its memory ports get 400 ps: the
+top's 300 ps at its own pins, plus 70 ps for the top's feed-through buffer in its edge
+strip and the few microns of wire to the tile pin (44 ps in and 64 ps out on the placed
+top), plus 30 ps for the offset between the mean clock arrival at the tile's registers
+and at the top's, within which the top's clock tree must keep them. The dispatch,
+completion and reset ports are registered at both ends, and the top keeps 400 ps of the
+cycle for its bus along the spine, so the tile also gets 400 ps there (R2).
 
 Verification
 ------------
