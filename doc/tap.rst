@@ -148,7 +148,7 @@ has been idle for four ``clk`` cycles in a row (descriptor queue and staging emp
 tile done with all it was sent, no completion waiting). March C- then makes 2,560
 accesses to all three SRAMs at once, one per ``clk`` cycle, with all-zero and all-one
 words: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up. In an idle block the
-run ends 2,570 ``clk`` cycles after the request has reached ``clk`` (about 1.7 us at
+run ends 2,573 ``clk`` cycles after the request has reached ``clk`` (about 1.7 us at
 1.5 GHz), so at 50 MHz a poll some 90 ``tck`` cycles after step 2 finds it done. The log's contents are lost and LOG_COUNT restarts at 0
 when the run ends.
 

@@ -1,8 +1,9 @@
-// Completions from the eight tiles land in one register per tile, and a round-robin
-// arbiter takes one of them per cycle. The next cycle increments the semaphore and
-// forms the record, which goes to the completion log and, through a small queue, to the
-// semaphore link. The arbiter counts records not yet sent, so the queue never fills
-// while sem_ready is low, and only the output register sees sem_ready itself.
+// Completions from the eight tiles land in one register per tile, and move on to a
+// two-place queue per tile at the round-robin arbiter, which takes one of them per
+// cycle. The next cycle increments the semaphore and forms the record, which goes to the
+// completion log and, through a small queue, to the semaphore link. The arbiter counts
+// records not yet sent, so the queue never fills while sem_ready is low, and only the
+// output register sees sem_ready itself.
 module sgdma_completion
   import sgdma_pkg::*;
 (
@@ -44,9 +45,16 @@ module sgdma_completion
   // sem_ready high, and four queue entries then always have room.
   localparam int IN_FLIGHT_LIMIT = 5;
 
-  logic [TILES-1:0]             buffer_valid;
-  done_info_t [TILES-1:0]       buffer_info;
-  logic [TILES-1:0]             buffer_next;
+  logic [TILES-1:0]             landing_valid;
+  done_info_t [TILES-1:0]       landing_info;
+  logic [TILES-1:0][1:0]        places;
+  logic [TILES-1:0][1:0]        places_next;
+  logic [TILES-1:0]             place_freed;
+  logic [TILES-1:0]             head_valid;
+  done_info_t [TILES-1:0]       head_info;
+  logic [TILES-1:0]             head_load;
+  logic [TILES-1:0]             spare_valid;
+  done_info_t [TILES-1:0]       spare_info;
   logic [TILES-1:0]             taken;
   logic [TILES-1:0]             upper;
   logic [TILES-1:0]             upper_next;
@@ -71,47 +79,83 @@ module sgdma_completion
   logic                         output_load;
   logic [63:0]                  output_next;
   logic [63:0]                  output_kept;
+  logic                         idle_now;
 
-  // one completion register per tile
-  // done_ready is exactly "register empty", so it also serves as the load enable.
-  assign done_taken = done_valid & done_ready;
+  // landing register of each tile
+  // The arbiter can be 550 um from a tile, so the handshake ends in a register of its own
+  // and the completion crosses to the arbiter from there. Each tile may have two
+  // completions on the way or waiting at the arbiter. done_ready is high while one of
+  // those places is free, and a place comes back a cycle after the arbiter takes from it.
+  always_ff @(posedge clk) begin
+    landing_info <= done_info;
+  end
+
+  always_comb begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      places_next[tile] = places[tile] - 2'(done_valid[tile] & done_ready[tile]) + 2'(place_freed[tile]);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int tile = 0; tile < TILES; tile++) begin
-      if (done_ready[tile]) begin
-        buffer_info[tile] <= done_info[tile];
+    if (reset) begin
+      landing_valid <= '0;
+      places <= {TILES{2'd2}};
+      done_ready <= '0;
+    end else begin
+      landing_valid <= done_valid & done_ready;
+      places <= places_next;
+      for (int tile = 0; tile < TILES; tile++) begin
+        done_ready[tile] <= places_next[tile] != 2'd0;
       end
     end
   end
 
-  assign buffer_next = done_ready & done_valid | ~done_ready & buffer_valid & ~taken;
+  assign done_taken = landing_valid;
+
+  // two places per tile at the arbiter
+  // The head is what the arbiter sees. A completion that lands while the head is held
+  // waits in the spare place.
+  assign head_load = ~head_valid | taken;
+
+  always_ff @(posedge clk) begin
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (head_load[tile]) begin
+        head_info[tile] <= spare_valid[tile] ? spare_info[tile] : landing_info[tile];
+      end
+      if (landing_valid[tile]) begin
+        spare_info[tile] <= landing_info[tile];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      buffer_valid <= '0;
-      done_ready <= '0;
+      head_valid <= '0;
+      spare_valid <= '0;
+      place_freed <= '0;
     end else begin
-      buffer_valid <= buffer_next;
-      done_ready <= ~buffer_next;
+      head_valid <= ~head_load | spare_valid | landing_valid;
+      spare_valid <= head_load & spare_valid & landing_valid | ~head_load & (spare_valid | landing_valid);
+      place_freed <= taken;
     end
   end
 
   // round-robin arbiter
   sgdma_round_robin #(.WIDTH(TILES)) u_pick (
-    .request    (buffer_valid),
+    .request    (head_valid),
     .upper      (upper),
     .grant      (pick),
     .index      (choice),
     .upper_next (upper_next)
   );
 
-  assign fire = |buffer_valid & ~hold & (in_flight < 3'(IN_FLIGHT_LIMIT));
+  assign fire = |head_valid & ~hold & (in_flight < 3'(IN_FLIGHT_LIMIT));
   assign taken = pick & {TILES{fire}};
 
   always_comb begin
     chosen = '0;
     for (int tile = 0; tile < TILES; tile++) begin
-      chosen = chosen | buffer_info[tile] & {$bits(done_info_t){pick[tile]}};
+      chosen = chosen | head_info[tile] & {$bits(done_info_t){pick[tile]}};
     end
   end
 
@@ -214,6 +258,18 @@ module sgdma_completion
     sem_data <= sem_ready ? output_next : output_kept;
   end
 
-  assign idle = ~|buffer_valid & ~increment_valid & ~record_valid & fifo_count == '0 & ~sem_valid;
+  // idle, a cycle late
+  // Dispatch counts a completion as open for two more cycles after it lands, and by then
+  // it shows in idle_now, so the late flag never hides one.
+  assign idle_now = ~|landing_valid & ~|head_valid & ~increment_valid & ~record_valid & fifo_count == '0
+                  & ~sem_valid;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      idle <= 1'b0;
+    end else begin
+      idle <= idle_now;
+    end
+  end
 
 endmodule

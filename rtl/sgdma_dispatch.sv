@@ -22,10 +22,14 @@ module sgdma_dispatch
 );
 
   desc_t                   staged;
+  logic                    enabled;
   logic [TILES-1:0]        credit;
+  logic [TILES-1:0]        completed;
   logic [TILES-1:0][1:0]   free_slots;
+  logic [TILES-1:0][1:0]   free_slots_next;
   logic [TILES-1:0][3:0]   open_count;
   logic [TILES-1:0]        has_slot;
+  logic                    any_slot;
   logic [TILES-1:0]        upper;
   logic [TILES-1:0]        upper_next;
   logic [TILES-1:0]        pick;
@@ -35,24 +39,32 @@ module sgdma_dispatch
 
   assign staged = desc_t'(staging_data);
 
-  // credit pulses from the tiles
+  // pulses from the tiles and the control register
+  // CTRL and the tiles' credits and completions come from across the spine, so each
+  // arrives in a register of its own here.
   always_ff @(posedge clk) begin
     if (reset) begin
+      enabled <= 1'b1;
       credit <= '0;
+      completed <= '0;
     end else begin
+      enabled <= enable;
       credit <= disp_credit;
+      completed <= done_taken;
     end
   end
 
   for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
-    assign has_slot[tile] = free_slots[tile] != 2'd0;
+    assign free_slots_next[tile] = free_slots[tile] - 2'(grant[tile]) + 2'(credit[tile]);
     assign tile_busy[tile] = open_count[tile] != 4'd0;
   end
 
   // The idle flag is a cycle old. A descriptor sent in that cycle shows in disp_valid,
   // and completions only make the flag late, so a fence never leaves early.
   assign fence_clear = ~staged.fence | tiles_idle & ~|disp_valid;
-  assign staging_leave = staging_valid & enable & |has_slot & fence_clear;
+
+  // The queue's SRAM access waits on this, so it is formed from registers only.
+  assign staging_leave = staging_valid & enabled & any_slot & fence_clear;
 
   sgdma_round_robin #(.WIDTH(TILES)) u_pick (
     .request    (has_slot),
@@ -69,16 +81,20 @@ module sgdma_dispatch
     if (reset) begin
       upper <= '1;
       free_slots <= {TILES{2'd2}};
+      has_slot <= '1;
+      any_slot <= 1'b1;
       open_count <= '0;
       tiles_idle <= 1'b1;
     end else begin
       if (staging_leave) begin
         upper <= upper_next;
       end
+      free_slots <= free_slots_next;
       for (int tile = 0; tile < TILES; tile++) begin
-        free_slots[tile] <= free_slots[tile] - 2'(grant[tile]) + 2'(credit[tile]);
-        open_count[tile] <= open_count[tile] + 4'(grant[tile]) - 4'(done_taken[tile]);
+        has_slot[tile] <= free_slots_next[tile] != 2'd0;
+        open_count[tile] <= open_count[tile] + 4'(grant[tile]) - 4'(completed[tile]);
       end
+      any_slot <= |free_slots_next;
       tiles_idle <= ~|tile_busy;
     end
   end

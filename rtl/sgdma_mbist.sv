@@ -3,8 +3,9 @@
 // A request from the TAP raises bist_hold, and the run starts once bist_idle has been
 // high for four cycles in a row. The sequencer then issues one operation per cycle from
 // registers to all three macros: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up.
-// Read data is registered before it is compared, and each macro keeps its own fault flag
-// until the next run.
+// Each wrapper registers the operation once more beside its macro, and each macro's read
+// data is registered and compared in a stage of its own next to it. The three fault flags
+// are kept until the next run, and the fail flag joins them a cycle later.
 module sgdma_mbist (
   input  logic         clk,
   input  logic         clk_reset,
@@ -40,9 +41,9 @@ module sgdma_mbist (
   localparam logic [1:0] IDLE_CYCLES_LAST = 2'd3;
   localparam logic [2:0] ELEMENT_LAST = 3'd5;
 
-  // The drain covers the three-stage read check and then two more cycles, so that the
-  // fault bits settle before busy falls in the status sent to tck.
-  localparam logic [2:0] DRAIN_LAST = 3'd5;
+  // The drain covers the six stages from an operation to the fail flag and then two more
+  // cycles, so that the fault bits settle before busy falls in the status sent to tck.
+  localparam logic [3:0] DRAIN_LAST = 4'd8;
 
   // request from tck
   logic request_clk;
@@ -67,7 +68,7 @@ module sgdma_mbist (
   // control
   bist_state_t state_q;
   logic [1:0]  idle_count_q;
-  logic [2:0]  drain_count_q;
+  logic [3:0]  drain_count_q;
   logic        hold_q;
   logic        active_q;
   logic        done_pulse_q;
@@ -132,7 +133,7 @@ module sgdma_mbist (
           end
         end
         DRAIN: begin
-          drain_count_q <= drain_count_q + 3'd1;
+          drain_count_q <= drain_count_q + 4'd1;
           if (drain_count_q == DRAIN_LAST) begin
             state_q <= IDLE;
             hold_q <= 1'b0;
@@ -167,10 +168,11 @@ module sgdma_mbist (
   end
 
   // operation registers
+  // Every bit of a March C- write has the same value, so one flop carries the data.
   logic         ce_q;
   logic         we_q;
   logic [7:0]   addr_q;
-  logic [127:0] wdata_q;
+  logic         write_value_q;
 
   always_ff @(posedge clk) begin
     if (clk_reset) begin
@@ -183,15 +185,15 @@ module sgdma_mbist (
   always_ff @(posedge clk) begin
     we_q <= operation_write;
     addr_q <= address_q;
-    wdata_q <= {128{write_value}};
+    write_value_q <= write_value;
   end
 
   assign bist_ce = ce_q;
   assign bist_we = we_q;
   assign bist_addr = addr_q;
-  assign bist_wdata = wdata_q;
+  assign bist_wdata = {128{write_value_q}};
 
-  // read check: issue, macro, read data register, compare
+  // read check: issue, wrapper register, macro, then one copy per macro
   logic [2:0] check_q;
   logic [2:0] expect_q;
 
@@ -207,41 +209,82 @@ module sgdma_mbist (
     expect_q <= {expect_q[1:0], expect_value};
   end
 
+  // one compare per macro
+  // Each macro gets its own copy of the check and the expected value, so that the wire to
+  // the far log SRAM runs from register to register and the compare sits by its macro.
+  logic         desc0_check_q;
+  logic         desc1_check_q;
+  logic         log_check_q;
+  logic         desc0_expect_q;
+  logic         desc1_expect_q;
+  logic         log_expect_q;
   logic [127:0] desc0_data_q;
   logic [127:0] desc1_data_q;
   logic [63:0]  log_data_q;
+  logic         desc0_mismatch_q;
+  logic         desc1_mismatch_q;
+  logic         log_mismatch_q;
 
   always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      desc0_check_q <= 1'b0;
+      desc1_check_q <= 1'b0;
+      log_check_q <= 1'b0;
+      desc0_mismatch_q <= 1'b0;
+      desc1_mismatch_q <= 1'b0;
+      log_mismatch_q <= 1'b0;
+    end else begin
+      desc0_check_q <= check_q[2];
+      desc1_check_q <= check_q[2];
+      log_check_q <= check_q[2];
+      desc0_mismatch_q <= desc0_check_q && desc0_data_q != {128{desc0_expect_q}};
+      desc1_mismatch_q <= desc1_check_q && desc1_data_q != {128{desc1_expect_q}};
+      log_mismatch_q <= log_check_q && log_data_q != {64{log_expect_q}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    desc0_expect_q <= expect_q[2];
+    desc1_expect_q <= expect_q[2];
+    log_expect_q <= expect_q[2];
     desc0_data_q <= desc0_rdata;
     desc1_data_q <= desc1_rdata;
     log_data_q <= log_rdata;
   end
 
-  logic desc0_mismatch;
-  logic desc1_mismatch;
-  logic log_mismatch;
-
-  assign desc0_mismatch = desc0_data_q != {128{expect_q[2]}};
-  assign desc1_mismatch = desc1_data_q != {128{expect_q[2]}};
-  assign log_mismatch = log_data_q != {64{expect_q[2]}};
-
   // results
+  // The flags clear in the cycle after the start, long before the first read is checked.
+  logic starting_q;
   logic fault_desc0_q;
   logic fault_desc1_q;
   logic fault_log_q;
   logic fail_q;
 
   always_ff @(posedge clk) begin
-    if (clk_reset || start_run) begin
+    if (clk_reset) begin
+      starting_q <= 1'b0;
+    end else begin
+      starting_q <= start_run;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clk_reset || starting_q) begin
       fault_desc0_q <= 1'b0;
       fault_desc1_q <= 1'b0;
       fault_log_q <= 1'b0;
+    end else begin
+      fault_desc0_q <= fault_desc0_q || desc0_mismatch_q;
+      fault_desc1_q <= fault_desc1_q || desc1_mismatch_q;
+      fault_log_q <= fault_log_q || log_mismatch_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
       fail_q <= 1'b0;
-    end else if (check_q[2]) begin
-      fault_desc0_q <= fault_desc0_q || desc0_mismatch;
-      fault_desc1_q <= fault_desc1_q || desc1_mismatch;
-      fault_log_q <= fault_log_q || log_mismatch;
-      fail_q <= fail_q || desc0_mismatch || desc1_mismatch || log_mismatch;
+    end else begin
+      fail_q <= fault_desc0_q || fault_desc1_q || fault_log_q;
     end
   end
 

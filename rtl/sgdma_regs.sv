@@ -78,6 +78,9 @@ module sgdma_regs
   logic        is_log;
   logic        mapped;
   logic [31:0] plain_data;
+  logic [8:0]  queue_count_q;
+  logic [TILES-1:0] tile_busy_q;
+  logic        bist_hold_q;
 
   // request fields, held for the whole access
   always_ff @(posedge clk) begin
@@ -89,6 +92,15 @@ module sgdma_regs
     end
   end
 
+  // STATUS sources
+  // The queue count, the tile flags and the BIST flag come from the far end of the spine,
+  // so STATUS reads them from registers here, a cycle late.
+  always_ff @(posedge clk) begin
+    queue_count_q <= queue_count;
+    tile_busy_q <= tile_busy;
+    bist_hold_q <= bist_hold;
+  end
+
   // decode
   assign is_sem = request_word[9:6] == 4'h1;
   assign is_log = request_word == WORD_LOG_LO | request_word == WORD_LOG_HI;
@@ -98,7 +110,7 @@ module sgdma_regs
     case (request_word)
       WORD_VERSION: plain_data = VERSION;
       WORD_CTRL: plain_data = {31'd0, dispatch_enable};
-      WORD_STATUS: plain_data = {7'd0, bist_hold, tile_busy, 7'd0, queue_count};
+      WORD_STATUS: plain_data = {7'd0, bist_hold_q, tile_busy_q, 7'd0, queue_count_q};
       WORD_ERR_COUNT: plain_data = {16'd0, error_count};
       WORD_LOG_COUNT: plain_data = {16'd0, log_count};
       WORD_LOG_INDEX: plain_data = {24'd0, log_index};

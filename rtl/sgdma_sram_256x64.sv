@@ -18,10 +18,28 @@ module sgdma_sram_256x64 (
   logic [7:0]   macro_addr;
   logic [63:0]  macro_wdata;
 
-  assign macro_ce = bist_sel ? bist_ce : ce;
-  assign macro_we = bist_sel ? bist_we : we;
-  assign macro_addr = bist_sel ? bist_addr : addr;
-  assign macro_wdata = bist_sel ? bist_wdata : wdata;
+  // BIST side, registered by the macro
+  // One controller drives all three macros, which lie up to 600 um apart, so each
+  // wrapper takes the BIST inputs a cycle late and the controller allows for it. The
+  // select follows bist_sel in every cycle, reset included, so it needs no reset.
+  logic         bist_sel_q;
+  logic         bist_ce_q;
+  logic         bist_we_q;
+  logic [7:0]   bist_addr_q;
+  logic [63:0]  bist_wdata_q;
+
+  always_ff @(posedge clk) begin
+    bist_sel_q <= bist_sel;
+    bist_ce_q <= bist_ce;
+    bist_we_q <= bist_we;
+    bist_addr_q <= bist_addr;
+    bist_wdata_q <= bist_wdata;
+  end
+
+  assign macro_ce = bist_sel_q ? bist_ce_q : ce;
+  assign macro_we = bist_sel_q ? bist_we_q : we;
+  assign macro_addr = bist_sel_q ? bist_addr_q : addr;
+  assign macro_wdata = bist_sel_q ? bist_wdata_q : wdata;
 
   fakeram_256x64 u_macro (
     .rd_out (rdata),

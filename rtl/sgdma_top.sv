@@ -54,6 +54,7 @@ module sgdma_top
   localparam int ROWS = BANKS * ROW_BITS;
   localparam int WORDS = BANKS * 32;
   localparam int STROBES = BANKS * 4;
+  localparam int COLUMNS = TILES / 2;
 
   // resets and test mode
   logic                    clk_reset;
@@ -108,6 +109,8 @@ module sgdma_top
   // tile side
   logic [TILES-1:0]        disp_valid;
   logic [255:0]            disp_data;
+  logic [TILES-1:0]        tile_disp_valid;
+  logic [COLUMNS-1:0][255:0] column_disp_data;
   logic [TILES-1:0]        disp_credit;
   logic [TILES-1:0]        done_valid;
   logic [TILES-1:0]        done_ready;
@@ -355,6 +358,23 @@ module sgdma_top
     .tile_busy     (tile_busy)
   );
 
+  // dispatch bus, registered again in each tile column
+  // The source register sits at the west end of the spine, about 500 um from the last
+  // column, and that wire does not fit in what the tiles' input budget leaves of a cycle.
+  // Column c drives tile c to the north and tile c + 4 to the south. Dispatch counts
+  // intake slots by credits, so the extra cycle cannot overrun an intake.
+  always_ff @(posedge clk) begin
+    if (clk_reset) begin
+      tile_disp_valid <= '0;
+    end else begin
+      tile_disp_valid <= disp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    column_disp_data <= {COLUMNS{disp_data}};
+  end
+
   // completions
   sgdma_completion u_completion (
     .clk             (clk),
@@ -444,8 +464,8 @@ module sgdma_top
   sgdma_tile u_tile0 (
     .clk           (clk),
     .rst_n         (tile_rst_n[0]),
-    .disp_valid    (disp_valid[0]),
-    .disp_data     (disp_data),
+    .disp_valid    (tile_disp_valid[0]),
+    .disp_data     (column_disp_data[0]),
     .disp_credit   (disp_credit[0]),
     .done_valid    (done_valid[0]),
     .done_ready    (done_ready[0]),
@@ -466,8 +486,8 @@ module sgdma_top
   sgdma_tile u_tile1 (
     .clk           (clk),
     .rst_n         (tile_rst_n[1]),
-    .disp_valid    (disp_valid[1]),
-    .disp_data     (disp_data),
+    .disp_valid    (tile_disp_valid[1]),
+    .disp_data     (column_disp_data[1]),
     .disp_credit   (disp_credit[1]),
     .done_valid    (done_valid[1]),
     .done_ready    (done_ready[1]),
@@ -488,8 +508,8 @@ module sgdma_top
   sgdma_tile u_tile2 (
     .clk           (clk),
     .rst_n         (tile_rst_n[2]),
-    .disp_valid    (disp_valid[2]),
-    .disp_data     (disp_data),
+    .disp_valid    (tile_disp_valid[2]),
+    .disp_data     (column_disp_data[2]),
     .disp_credit   (disp_credit[2]),
     .done_valid    (done_valid[2]),
     .done_ready    (done_ready[2]),
@@ -510,8 +530,8 @@ module sgdma_top
   sgdma_tile u_tile3 (
     .clk           (clk),
     .rst_n         (tile_rst_n[3]),
-    .disp_valid    (disp_valid[3]),
-    .disp_data     (disp_data),
+    .disp_valid    (tile_disp_valid[3]),
+    .disp_data     (column_disp_data[3]),
     .disp_credit   (disp_credit[3]),
     .done_valid    (done_valid[3]),
     .done_ready    (done_ready[3]),
@@ -532,8 +552,8 @@ module sgdma_top
   sgdma_tile u_tile4 (
     .clk           (clk),
     .rst_n         (tile_rst_n[4]),
-    .disp_valid    (disp_valid[4]),
-    .disp_data     (disp_data),
+    .disp_valid    (tile_disp_valid[4]),
+    .disp_data     (column_disp_data[0]),
     .disp_credit   (disp_credit[4]),
     .done_valid    (done_valid[4]),
     .done_ready    (done_ready[4]),
@@ -554,8 +574,8 @@ module sgdma_top
   sgdma_tile u_tile5 (
     .clk           (clk),
     .rst_n         (tile_rst_n[5]),
-    .disp_valid    (disp_valid[5]),
-    .disp_data     (disp_data),
+    .disp_valid    (tile_disp_valid[5]),
+    .disp_data     (column_disp_data[1]),
     .disp_credit   (disp_credit[5]),
     .done_valid    (done_valid[5]),
     .done_ready    (done_ready[5]),
@@ -576,8 +596,8 @@ module sgdma_top
   sgdma_tile u_tile6 (
     .clk           (clk),
     .rst_n         (tile_rst_n[6]),
-    .disp_valid    (disp_valid[6]),
-    .disp_data     (disp_data),
+    .disp_valid    (tile_disp_valid[6]),
+    .disp_data     (column_disp_data[2]),
     .disp_credit   (disp_credit[6]),
     .done_valid    (done_valid[6]),
     .done_ready    (done_ready[6]),
@@ -598,8 +618,8 @@ module sgdma_top
   sgdma_tile u_tile7 (
     .clk           (clk),
     .rst_n         (tile_rst_n[7]),
-    .disp_valid    (disp_valid[7]),
-    .disp_data     (disp_data),
+    .disp_valid    (tile_disp_valid[7]),
+    .disp_data     (column_disp_data[3]),
     .disp_credit   (disp_credit[7]),
     .done_valid    (done_valid[7]),
     .done_ready    (done_ready[7]),

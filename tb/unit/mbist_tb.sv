@@ -496,6 +496,22 @@ module mbist_tb;
     sgdma_sram_seed_pkg::stuck_value = $urandom % 2;
     run_bist(6'b100110);
 
+    // A fault that only the last read of the run can see, in the macro farthest from the
+    // controller. The fault bits must still settle before busy falls.
+    sgdma_sram_seed_pkg::stuck_enable = 1'b0;
+    sgdma_sram_seed_pkg::stuck_instance = "u_sram_log";
+    sgdma_sram_seed_pkg::stuck_width = 0;
+    sgdma_sram_seed_pkg::stuck_address = 255;
+    sgdma_sram_seed_pkg::stuck_bit = $urandom % 64;
+    sgdma_sram_seed_pkg::stuck_value = 1'b1;
+    fork
+      begin
+        wait (operation_index == MARCH_OPERATIONS - 4);
+        sgdma_sram_seed_pkg::stuck_enable = 1'b1;
+      end
+      run_bist(6'b100110);
+    join
+
     // a clean run clears the fault bits, here with the block idle from the start
     sgdma_sram_seed_pkg::stuck_enable = 1'b0;
     run_bist(6'b000010, 1'b1);

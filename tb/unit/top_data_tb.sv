@@ -673,6 +673,42 @@ module top_data_tb;
     wait_quiet("stalling tiles");
   endtask
 
+  // Every tile finishes four descriptors at once, and the arbiter must take one completion
+  // in every cycle until all are in.
+  task automatic test_completion_rate();
+    int     previous;
+    int     taken;
+    int     waited;
+    longint first;
+    longint last;
+    set_tiles(1, 1, 1'b1);
+    link_idle_percent = 0;
+    sem_ready_percent = 100;
+    previous = dispatched;
+    queue_descriptors(4 * TILES, 0, 0);
+    while (to_send.size() > 0 || desc_valid || dispatched - previous < 4 * TILES) @(negedge clk);
+    repeat (20) @(negedge clk);
+    set_tiles(1, 1, 1'b0);
+    taken = 0;
+    waited = 0;
+    first = 0;
+    last = 0;
+    while (taken < 4 * TILES && waited < 1000) begin
+      @(negedge clk);
+      waited++;
+      if (dut.increment_valid) begin
+        if (taken == 0) first = cycle;
+        last = cycle;
+        taken++;
+      end
+    end
+    $display("FIGURE completions_per_cycle_all_tiles %0.3f", real'(taken) / real'(last - first + 1));
+    if (taken != 4 * TILES || last - first + 1 != taken) begin
+      fail($sformatf("%0d completions from all tiles took %0d cycles", taken, last - first + 1));
+    end
+    wait_quiet("completion rate");
+  endtask
+
   task automatic test_fence_behind_bypass();
     set_tiles(8, 20, 1'b0);
     link_idle_percent = 0;
@@ -844,6 +880,7 @@ module top_data_tb;
     test_dispatch_floor();
     test_bypass_latency();
     test_status_and_fence();
+    test_completion_rate();
     test_fence_behind_bypass();
     test_stalling_tiles();
     test_meeting_points();
