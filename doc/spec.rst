@@ -205,8 +205,11 @@ Dispatch
 ~~~~~~~~
 
 Dispatch sends descriptors in queue order, round robin, to any tile whose intake has
-room. One 256-bit bus runs along the spine to all tiles, with a valid per tile,
-registered at the source and at each tile's input. Because both ends are registered,
+room. One 256-bit bus runs along the spine to all tiles, with a valid per tile. It is
+registered at the source, again in each tile column (one register drives the tile above
+and the tile below), and at each tile's input, because a single source register cannot
+reach the far tiles within the 400 ps that the tile's budget leaves the top. Because the
+bus is registered at both ends,
 dispatch keeps a count of each tile's free intake slots, spends one per descriptor and
 gets it back on a registered ``disp_credit`` pulse, so it never overruns the two-entry
 intake (R7). A descriptor with the fence bit waits at dispatch until every descriptor
@@ -229,7 +232,9 @@ each access into the ``clk`` domain, where the registers live. The TAP follows t
 IEEE 1149.1 controller of *Boundary-Scan Test Technology* (section on the TAP controller)
 with a 4-bit instruction register, BYPASS, IDCODE and private MBIST and SCAN_CTRL
 instructions (doc/tap.rst). One March C- controller on ``clk`` runs all three SRAMs at
-once through muxes in the SRAM wrappers. A run waits until the block is idle and holds
+once through muxes in the SRAM wrappers. Each wrapper registers the BIST inputs beside
+its SRAM and each SRAM's read data is compared in a registered stage of its own, since
+the log SRAM lies about 600 um from the descriptor SRAMs. A run waits until the block is idle and holds
 ``desc_ready`` low from the request on, so no accepted descriptor is ever overwritten.
 
 The kit's SRAM simulation models OR each write into the old word and read X while
