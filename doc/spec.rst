@@ -229,7 +229,7 @@ APB, TAP and memory BIST
 
 The APB4 port runs on ``pclk``. A four-phase request and acknowledge handshake carries
 each access into the ``clk`` domain, where the registers live. The TAP follows the
-IEEE 1149.1 controller of *Boundary-Scan Test Technology* (section on the TAP controller)
+IEEE 1149.1 controller as *Boundary Scan Test Technology* describes it (section 2.2.1)
 with a 4-bit instruction register, BYPASS, IDCODE and private MBIST and SCAN_CTRL
 instructions (doc/tap.rst). One March C- controller on ``clk`` runs all three SRAMs at
 once through muxes in the SRAM wrappers. Each wrapper registers the BIST inputs beside
