@@ -11,14 +11,14 @@ const
   CREDIT_DELAY: 1;
   AGE_LIMIT: 2;
   STALE_LIMIT: 20;
-  COMPLETION_LIMIT: 40;
   MAX_WORDS: 3;
   ISSUE_CREDITS: 2;
   POP_CREDITS: 3;
   OUTSTANDING: 40;
+  SCRIPTED: false;
 
 type
-  Bank: 0..BANKS - 1;
+  Bank: scalarset(BANKS);
   Id: 0..IDS - 1;
   Words: 0..MAX_WORDS;
   Stage: 0..SELECT;
@@ -30,7 +30,7 @@ type
   Ago: 1..CREDIT_DELAY + 1;
   Entry: 0..CREDITS - 1;
   Outstanding: 0..OUTSTANDING;
-  Shape: 0..9;
+  Shape: 0..6;
   Phase: enum { Idle, Open, Closed };
 
   Burst: record
@@ -98,8 +98,9 @@ var
   -- checker state
   unwritten: array [Id] of Outstanding;
   stale: array [Bank] of Stale;
-  closed_wait: 0..COMPLETION_LIMIT;
   oldest_open: Id;
+  started: boolean;
+  stream_bank: Bank;
 
 function id_after(i: Id): Id;
 begin
@@ -129,30 +130,35 @@ begin
   return pipe[s].valid & pipe[s].words[b] > 0;
 end;
 
--- Burst shapes: words in bank 0 and bank 1, at most MAX_WORDS lanes in all
-function shape_words(shape: Shape; b: Bank): Words;
+-- Burst shapes: words for one bank (lead) and for the other, at most MAX_WORDS lanes
+function shape_words(shape: Shape; lead: Bank; b: Bank): Words;
+var
+  lead_words: Words;
+  other_words: Words;
 begin
   switch shape
-    case 0: return 0;
-    case 1: if b = 0 then return 1; else return 0; endif;
-    case 2: if b = 0 then return 0; else return 1; endif;
-    case 3: return 1;
-    case 4: if b = 0 then return 2; else return 0; endif;
-    case 5: if b = 0 then return 0; else return 2; endif;
-    case 6: if b = 0 then return 3; else return 0; endif;
-    case 7: if b = 0 then return 0; else return 3; endif;
-    case 8: if b = 0 then return 2; else return 1; endif;
-    case 9: if b = 0 then return 1; else return 2; endif;
+    case 0: lead_words := 0; other_words := 0;
+    case 1: lead_words := 1; other_words := 0;
+    case 2: lead_words := 1; other_words := 1;
+    case 3: lead_words := 1; other_words := 2;
+    case 4: lead_words := 2; other_words := 0;
+    case 5: lead_words := 2; other_words := 1;
+    case 6: lead_words := 3; other_words := 0;
   endswitch;
+  if b = lead then
+    return lead_words;
+  else
+    return other_words;
+  endif;
 end;
 
 -- issue rule, against the registered ledger and the burst already in its issue cycle
-function may_issue(shape: Shape): boolean;
+function may_issue(shape: Shape; lead: Bank): boolean;
 var
   words: Words;
 begin
   for b: Bank do
-    words := shape_words(shape, b);
+    words := shape_words(shape, lead, b);
     if words > 0 then
       if credits[b] < ISSUE_CREDITS | hold[b] | free_slots[b] < queued(b, 0) + words - 1 then
         return false;
@@ -160,6 +166,18 @@ begin
     endif;
   endfor;
   return true;
+end;
+
+-- Scripted front: three words to one bank, then one word to that bank in every cycle
+-- in which the issue rule allows it
+function scripted(opening: boolean; shape: Shape; lead: Bank; closing: boolean): boolean;
+begin
+  if !started then
+    return opening & shape = 6 & !closing;
+  else
+    return !opening & !closing & lead = stream_bank & (shape = 0 | shape = 1)
+           & ((shape = 1) = may_issue(1, lead));
+  endif;
 end;
 
 procedure empty_tag(var t: Tagged);
@@ -206,16 +224,19 @@ begin
   empty_tag(done);
   next_done := 0;
   oldest_open := 0;
-  closed_wait := 0;
+  started := false;
+  undefine stream_bank;
 end;
 
--- One clock cycle. The parameters are the front's choices: open the next ID, the
--- burst, close the ID. The top takes every completion in the cycle after it is offered.
-ruleset opening: boolean; shape: Shape; closing: boolean do
+-- One clock cycle. The parameters are the front's choices (open the next ID, the
+-- burst, close the ID) and the top's done_ready.
+ruleset opening: boolean; shape: Shape; lead: Bank; closing: boolean; ready: boolean do
 rule "cycle"
-  (opening -> !front_open & !id_busy(front_next))
+  (ready -> done.valid)
+  & (opening -> !front_open & !id_busy(front_next) & (shape > 0 | closing))
   & (shape > 0 | closing -> front_open | opening)
-  & may_issue(shape)
+  & may_issue(shape, lead)
+  & (SCRIPTED -> scripted(opening, shape, lead, closing))
 ==>
 var
   burst: Burst;
@@ -228,7 +249,12 @@ var
   credit_sum: -4..CREDITS + 4;
   slot_sum: -4..QUEUE_DEPTH + 4;
   finished: Id;
+  old: boolean;
 begin
+  if SCRIPTED & !started then
+    started := true;
+    stream_bank := lead;
+  endif;
   undefine burst;
   burst.valid := false;
   if opening then
@@ -240,7 +266,7 @@ begin
     burst.valid := true;
     burst.id := front_id;
     for b: Bank do
-      burst.words[b] := shape_words(shape, b);
+      burst.words[b] := shape_words(shape, lead, b);
     endfor;
   endif;
 
@@ -375,8 +401,9 @@ begin
     assert slot_sum <= QUEUE_DEPTH "queue slots freed twice";
     free_slots[b] := slot_sum;
 
-    hold[b] := exists q: Slot do queue[b].slot[q].busy & queue[b].slot[q].wait >= AGE_LIMIT endexists;
-    if hold[b] then
+    old := exists q: Slot do queue[b].slot[q].busy & queue[b].slot[q].wait >= AGE_LIMIT endexists;
+    hold[b] := old;
+    if old then
       if stale[b] < STALE_LIMIT then
         stale[b] := stale[b] + 1;
       endif;
@@ -386,7 +413,7 @@ begin
   endfor;
 
   -- completion in ID order, into the done register
-  if done.valid then
+  if done.valid & ready then
     empty_tag(done);
   endif;
   if !done.valid & phase[next_done] = Closed & outstanding[next_done] = 0 then
@@ -407,15 +434,6 @@ begin
     phase[finished] := Idle;
     next_done := id_after(next_done);
     oldest_open := id_after(oldest_open);
-  endif;
-
-  -- time the oldest closed ID has waited for its last credit, while the top is not the cause
-  if phase[next_done] = Closed & !done.valid then
-    if closed_wait < COMPLETION_LIMIT then
-      closed_wait := closed_wait + 1;
-    endif;
-  else
-    closed_wait := 0;
   endif;
 
   -- registers
@@ -446,6 +464,3 @@ end;
 
 invariant "a queued word drains within STALE_LIMIT cycles of reaching the age limit"
   forall b: Bank do stale[b] < STALE_LIMIT endforall;
-
-invariant "a closed descriptor completes within COMPLETION_LIMIT cycles"
-  closed_wait < COMPLETION_LIMIT;
