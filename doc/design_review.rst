@@ -25,21 +25,21 @@ not yet passed.
      - 24 credits per bank. Issue reserves a credit only for each bank's first word, and a
        collided word takes its credit when popped. L never exceeds 6. The loop is derived in
        the specification.
-     - TESTS_R1
+     - Bench runs ``+test=workload`` (31.8 B/cycle per tile) and ``+test=mixed_stride`` with every credit at the four-cycle maximum; the model's credit-loop figures (doc/model.rst); the Murphi pipeline model.
    * - R2
      - Registering the top's memory ports makes the collision-free latency 8 cycles at the
        top pins, over the limit of 7, and adds 5,824 flops.
      - medium
      - The top's memory ports are buffered feed-throughs. The tile's memory-port budgets
        are derived from the top's 300 ps.
-     - TESTS_R2
+     - Bench ``+test=workload``: ``read_to_write_cycles`` 5 at the top pins. Top timing of the memory ports: placed only, open until the top is routed.
    * - R3
      - Bursts that end at each innermost row run a contiguous 2-D FP32 copy with an inner
        count of 3 at 12 B/cycle (FP8 at 3 B/cycle).
      - high
      - Contiguous dimensions are merged at decode. Crossing a row boundary is decided
        from the model's figures.
-     - TESTS_R3
+     - Bench ``+test=directed``: 32.0 B/cycle.
    * - R4
      - An FP8 or BF16 unit-stride copy whose source and destination differ within a word
        reaches about 30 B/cycle, not 32.
@@ -47,7 +47,7 @@ not yet passed.
      - No datapath change, since the crossbar is 32 by 32 and an unaligned 32-byte window
        needs two rows of one bank. The specification defines a conflict-free copy and the
        model derives the rate.
-     - TESTS_R4
+     - Bench ``+test=directed``: 29.9 B/cycle, against 30 derived in the model.
    * - R5
      - Words left in a queue by a colliding descriptor never drain while a long
        collision-free copy fills every write slot, and a count in issue order could report
@@ -55,34 +55,34 @@ not yet passed.
      - medium
      - The queue age limit forces a free write slot. Each bank retires its writes'
        descriptors in write order with its credit pulses.
-     - TESTS_R5
+     - Bench ``+test=directed``: the colliding descriptor completes in 236 cycles against a bound of 300, and the memory model fails any completion before its last credit; the tile-back unit bench.
    * - R6
      - Single-ported descriptor SRAMs give dispatch half a descriptor per cycle at most, and
        none while the link streams if enqueue has priority.
      - medium
      - Dequeue wins when staging is empty, an empty queue passes a descriptor straight to
        staging, and the 448-byte floor is derived and respected by the workload.
-     - TESTS_R6
+     - Bench ``+test=queue``: 0.434 short descriptors per cycle under a streaming link; the model's dispatch-floor figures.
    * - R7
      - With valid and ready registered at both ends, round robin could send three more
        descriptors to a tile whose two-entry intake had just filled.
      - medium
      - Dispatch counts each tile's free intake slots, returned by ``disp_credit``.
-     - TESTS_R7
+     - Bench ``+test=queue``: all tiles busy with short descriptors and a bound on open descriptors; the top-datapath unit bench.
    * - R8
      - A synchronous reset behind a closed root clock gate leaves gated control state
        unknown, or a write valid stuck at 1.
      - high
      - The gate is enabled while the tile's reset is asserted, and the minimum reset
        length covers every stage.
-     - TESTS_R8
+     - Bench ``+test=random_start`` and ``+test=reset`` from random and all-ones start states; the four-state reset check (``make xcheck``).
    * - R9
      - With the completion handshake behind the root gate, the gate could close with
        ``done_valid`` high, and the top would count one completion many times or never.
      - medium
      - A pending completion keeps the gate open, and the handshake runs on the ungated
        clock.
-     - TESTS_R9
+     - Bench ``+test=queue``: ``sem_ready`` held low while all eight tiles finish, each completion counted once.
    * - R10
      - TDO launches on the falling edge of TCK, so a 10 ns output delay against the next
        rising edge leaves no time, and the APB and TAP budgets had been put against
@@ -90,27 +90,27 @@ not yet passed.
      - high
      - APB budgets are against ``pclk`` and TAP budgets against ``tck``. TDO's 10 ns counts
        from the falling edge that launches it.
-     - TESTS_R10
+     - Constraints (TDO against the falling edge) pass sign-off's early ``sdc`` check at the top. Sign-off timing of the TAP ports: open until the top is routed.
    * - R11
      - The kit's SRAM models OR each write into the old word, so March C- fails on a
        fault-free netlist and the descriptor ring corrupts when it wraps.
      - high
      - The project's own models of both macros, with a plain overwrite and a stuck-bit
        seed, in every RTL and netlist run.
-     - TESTS_R11
+     - Bench ``+test=bist`` (pass, and stuck bits flagged in each SRAM) and ``+test=queue`` (over 256 descriptors and log records). BIST on the final netlist: open.
    * - R12
      - At 2 to 3 W/mm2, with each rail's bumps 71 um apart, the top's drop could reach 3.5 to
        5% against a 1.6% share, while the tile's share went mostly unused.
      - medium
      - Shares of 0.5% for the tile and 1.9% for the top at workload power. The M8 and M9
        mesh is sized from an early top IR run fed at the bumps.
-     - TESTS_R12
+     - Open: sign-off ``ir`` has not run at either level, and the early top IR run is not done.
    * - R13
      - 119 by 95 um is 7,000 um2 at 62% before taps, tree and repair, which bring the tile
        to about 67%.
      - medium
      - The outline is sized so that the routed tile sits at 62%.
-     - TESTS_R13
+     - The floorplan check (``make check-tile``) on the placed tile; the routed tile's utilization in runs/sgdma_tile-clock.rst.
    * - S1
      - The TAP flops have no reset and ``rst_n`` does not reach them. With ``tck`` parked,
        ``test_mode`` can power up at 1 and block every APB access, or the BIST start can
@@ -119,7 +119,7 @@ not yet passed.
      - Test-Logic-Reset clears ``test_mode``. The BIST request is a toggle whose ``clk``
        side reference is loaded in reset, so no power-up state starts a run. Five TCK
        cycles with TMS high are required before ``rst_n`` is released.
-     - TESTS_S1
+     - The TAP unit bench (random power-up state, five TMS-high cycles) and bench ``+test=random_start``.
    * - S2
      - A minimum ``rst_n`` pulse of a few ``clk`` cycles can fall between two ``pclk``
        edges, so the ``pclk`` half of the APB bridge is never reset and the halves
@@ -128,7 +128,7 @@ not yet passed.
      - The minimum length is derived from ``pclk`` as well (64 ``clk`` and four ``pclk``
        cycles), ``rst_n`` is synchronized into ``pclk``, and the ``clk`` half's reset is
        stretched until the ``pclk`` half has been reset.
-     - TESTS_S2
+     - The APB bridge unit bench (resets at 219 points of an access) and bench ``+test=reset`` and ``+test=reset_sweep``.
    * - S3
      - A BIST run started under live traffic makes queue control read March data as
        descriptors, and descriptors accepted meanwhile are lost.
@@ -136,11 +136,11 @@ not yet passed.
      - A BIST request holds ``desc_ready`` low, and the run starts only once the queue and
        staging are empty and every tile has completed. Log contents are lost and the
        specification says so.
-     - TESTS_S3
+     - Bench ``+test=bist``: BIST requested under live traffic, no descriptor lost and no test pattern dispatched; the BIST unit bench.
    * - S4
      - The result of a copy whose source and destination overlap depends on stalls, and
        the specification did not say what a read of a byte being written returns.
      - medium
      - The interface specification states that each such byte reads its old or its new
        value. The reference model and the testbench accept both.
-     - TESTS_S4
+     - Bench ``+test=directed``: an overlapping copy checked against old or new values per byte; the reference model's order-free bytes.
