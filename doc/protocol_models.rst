@@ -88,13 +88,21 @@ Pipeline model
 
 The pipeline model keeps every table that the tile's issue, queue and credit logic
 owns, and nothing else: the burst in each stage from its issue cycle to write select,
-each bank's reorder queue with its round-robin pointer and a wait counter per slot, the
-write output register, the credit input register, the ledger (unreserved credits,
-unreserved slots, ``bank_hold``), each bank's FIFO of descriptor IDs, the state and
-outstanding-word count of each ID, and the completion register. The front is free to
-open the next ID when ``id_busy`` allows it, to send any burst shape that the issue rule
-allows, and to close the ID at any time from its last burst on. The top takes a
-completion whenever it likes.
+each bank's reorder queue with the age of every word, the write output register, the
+credit input register, the ledger (unreserved credits, unreserved slots, and the gap
+counter behind ``bank_hold``), each bank's FIFO of descriptor IDs, the state and
+outstanding-word count of each ID, and the completion register.
+
+The model's front sets the front's outputs for the current cycle. In each cycle it may
+open the next ID when ``id_busy`` allows it, issue any burst shape that passes the ledger
+check of that cycle, and close the ID at any time from its last burst on. A cycle in
+which the RTL keeps a burst waiting in its issue register is a cycle in which the
+model's front issues nothing. The top takes a completion whenever it likes.
+
+A queue fills its slots in order and the round-robin pointer follows the same order, so
+the arbiter always pops the oldest word. The model therefore keeps each queue as a FIFO
+with the oldest word in front, which also counts states that differ only in slot
+positions once.
 
 The latencies are cut where the structure allows it, as follows.
 
@@ -110,21 +118,31 @@ The latencies are cut where the structure allows it, as follows.
    * - read data at the port
      - 4
      - 2
-   * - collided words written into the queue (end of cycle)
+   * - fixed path or pop decided, and the pop's credit reserved
      - 7
-     - 2
-   * - write select (fixed path or one pop)
+     - 3
+   * - write select into the write register
      - 8
      - 3
    * - write on the pins
      - 9
      - 4
+   * - earliest write of a collided word
+     - 10
+     - 5
    * - credit pulse at the port
      - 11 to 14
      - 6
-   * - credit counted in the ledger
+   * - credit in the input register, usable by a pop
      - 12 to 15
      - 7
+   * - credit in the ledger, usable by issue
+     - 13 to 16
+     - 8
+
+The RTL decides each pop one cycle ahead of the write select, from next-state values,
+and reserves its credit in that cycle. The model decides and selects in one cycle. In
+both, a queue slot is given back when its word leaves the queue.
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +170,10 @@ The latencies are cut where the structure allows it, as follows.
      - 2
    * - ``QUEUE_AGE_LIMIT``
      - 64
-     - 2
+     - 3
+   * - cycles without a hold between two holds of one bank
+     - 9
+     - 4
 
 A burst carries only its ID and its number of words in each bank (the first on the fixed
 path, the rest queued), which gives nine shapes. The banks are declared as a scalarset,
@@ -180,38 +201,41 @@ so rumur folds the two mirror images of every state into one.
        flight. IDs complete in the order they were opened, and each pulse retires the ID
        of the write it belongs to.
    * - drain
-     - No bank holds a word that has reached the age limit for 20 cycles in a row,
-       whatever the front sends.
+     - No bank keeps its oldest word over the age limit for 20 cycles in a row, whatever
+       the front sends.
 
 With three credits the front cannot write a bank in every cycle, because a credit is
-back in use only about nine cycles after its burst issued. The continuous collision-free
-stream that the age limit is there for therefore needs a second configuration. In it the
-model has 12 credits and a scripted front: one burst puts three words into one bank (one
-on the fixed path, two queued in the same cycle), and from then on the front sends one
-word to that bank in every cycle in which the issue rule lets it. ``make model`` builds
-this configuration from the same file (``SCRIPTED`` and ``CREDITS`` are the only
-changes) and checks the drain bound on it. Both queued words leave within 6 cycles of
-reaching the age limit.
+back in the ledger only eight cycles after its burst issued. The stream that the age
+limit is there for therefore needs a second configuration, with 12 credits and a front
+that writes one bank. It opens with one burst of three words to that bank (one on the
+fixed path, two queued in the same cycle) and then sends a single word to that bank, or
+nothing, in every cycle, as the issue rule allows. This covers a continuous stream as
+well as every pattern of gaps in it. ``make model`` builds this configuration from the
+same file (``STREAM`` and ``CREDITS`` are the only changes). We also ran both
+configurations with lower drain limits to find the longest run over the limit. It is 11
+cycles in the two-bank configuration and 10 in the stream, where the two queued words
+leave 4 and 9 cycles after the first hold.
 
 What the models leave out
 -------------------------
 
 The pipeline model returns every credit exactly one cycle after the take, which is the
 fastest the memory may do. The spread of one to four cycles and the order of credits are
-checked in the memory-port model only. The pipeline model also opens an ID only in the
-cycle of its first burst or its close, where the interface allows it earlier. Both cuts
-keep the run under five minutes.
+checked in the memory-port model only. This cut keeps the run under five minutes. A run
+in which the memory could return each credit one or two cycles after the take, chosen
+for each bank in every cycle, had explored 6 million states without an error when we
+stopped it after ten minutes.
 
-A run with the memory free to return each credit one or two cycles after the take did
-not finish in 15 minutes. An earlier form of the pipeline model, before the bank
-symmetry and the cut on opening, ran once with a timer on the oldest closed ID as a
-direct check that every descriptor completes within 40 cycles. It found no error in 56
-million states and 641 seconds, and the timer is not part of ``make model``. Everything
-between issue and retirement other than the queue has a fixed latency in the model, so
-the drain bound covers the same ground as the timer. A rumur liveness property over the
-whole pipeline state space did not finish. An exhaustive run with enough credits for a
-continuous stream did not finish either (more than 10 million states in three minutes
-with only single-bank bursts), so the stream is checked for the scripted front only.
+The two-bank configuration never writes a bank in every cycle. The same configuration
+with nine credits, enough for a stream, had explored 19 million states without an error
+when we stopped it after ten minutes, so the stream is checked with the single-bank
+front only. A rumur liveness property over the whole pipeline state space did not
+finish. An earlier form of the model, with the registered issue timing
+described below, ran once with a timer on the oldest closed ID as a direct check that
+every descriptor completes within 40 cycles, and found no error in 56 million states.
+The timer is not part of ``make model`` and was not run with the present timing.
+Everything between issue and retirement other than the queue has a fixed latency in the
+model, so the drain bound covers the same ground.
 
 Neither model holds data bytes, the crossbar, the burst former or the clock gate. The
 pipeline model has one tile and no reset.
@@ -230,21 +254,21 @@ Results
    * - memport
      - 90,940
      - 1,217,052
-     - 9 s
+     - 7 s
      - small
    * - pipeline
-     - 11,662,924
-     - 44,956,576
-     - 193 s
-     - 0.9 GB
-   * - pipeline, scripted stream
-     - 21
-     - 22
+     - 3,413,938
+     - 18,138,844
+     - 74 s
+     - 0.3 GB
+   * - pipeline, stream
+     - 328
+     - 632
      - 0 s
      - small
 
-All three pass. The times are from one ``make model`` on four threads of a shared
-15-core machine.
+All three pass. One ``make model`` took 89 s on four threads of a shared 15-core
+machine, compilation included.
 
 Rules for the specification
 ---------------------------
@@ -279,55 +303,65 @@ Memory port
 Tile pipeline
 ~~~~~~~~~~~~~
 
-#. The issue rule reads a ledger that counts reservations up to the previous cycle. If
-   ``burst_valid`` is a plain register, the front decides a burst one cycle before its
-   issue cycle, while the burst now on ``burst_valid`` is not yet counted. The model
-   takes this reading, so ``credit_avail[b]`` means at least two unreserved credits
-   (p4), and the front needs ``slot_avail[b]`` to cover the queued lanes of bank b in
-   both the new burst and the burst now on ``burst_valid`` (p5). With ``slot_avail``
-   saturated at 3, two bursts in a row with two queued lanes in one bank then go out a
-   cycle apart, which the depth-2 model cannot show.
-#. The other way out is to qualify ``burst_valid`` with the ledger check in the issue
-   cycle itself, so that the ledger is exact, ``credit_avail[b]`` means at least one,
-   and a pop needs one credit left after that cycle's issue. A copy of the model with
-   this timing passed with 11,079,266 states (434 s on two threads), and so did one with
-   only two credits (1,286,094 states). The price is a path from the ledger registers
-   through the issue check into ``burst_valid`` and on into the ledger's next state, all
-   in one cycle. The specification must name one of the two.
-#. With the registered timing, the arbiter of bank b pops only while at least three
-   credits are unreserved: one for the burst in its issue cycle, one for the burst the
-   front is deciding and one for the pop. This needs no path from ``burst_valid`` into
-   the one-cycle pop loop. Leaving one credit after this cycle's issue is not enough
-   (p6). ``WRITE_CREDITS`` must then be at least 3, or no word is ever popped (p1). At
-   full size a bank has at most 17 credits in use (the 16 of the specification's credit
-   loop at L = 5, plus the burst being decided), or 18 at L = 6, so with 24 neither
-   threshold ever binds and issue never stalls on credits.
-#. ``bank_hold[b]`` must be asserted in every cycle in which bank b holds a word that has
-   waited ``QUEUE_AGE_LIMIT`` cycles or more, and not only in the cycle in which it
-   reaches the limit. The two collided words of one burst reach the limit together, and
-   the single write slot that one hold frees pops only one of them. The round-robin
-   arbiter may also spend it on a younger word. Under a continuous stream the other old
-   word then waits forever (p3).
-#. At full size a held bank gets its first free write slot 9 cycles after the hold, and
-   from then on one pop per cycle, so an old word leaves within 16 pops. A queued word
-   is therefore written at most about ``QUEUE_AGE_LIMIT`` + 1 + 9 + 16 = 90 cycles
-   after it entered the queue.
+#. Issue timing. The front registers the burst record, and ``burst_valid`` is that
+   register's valid gated by the ledger check of the same cycle (credits, slots and
+   holds of every bank the burst writes). The ledger of a cycle counts every burst up to
+   the previous cycle, so the check sees exactly what is left. ``credit_avail[b]``
+   means at least one unreserved credit, and ``slot_avail[b]`` must cover the queued
+   lanes of bank b in the new burst alone (p1, p4). A burst that fails the check stays
+   in the register, and the stages before it stall.
+
+   The other timing, a plain registered ``burst_valid``, decides a burst one cycle
+   before its issue cycle, against a ledger that does not yet count the burst now on
+   ``burst_valid``. An earlier form of the model took that reading. It needed two
+   credits for issue, three for a pop and a slot check over both bursts, and with one
+   credit for issue the credits went below zero. We chose the gated timing, which the
+   RTL has. Its cost is a path from the ledger registers through the check into
+   ``burst_valid`` and on into the ledger's next state, all in one cycle.
+#. A pop takes a credit only if one is left after the issue of the same cycle (p5). It
+   may use a pulse in the credit input register, which reaches the ledger register and
+   issue one cycle later, so a returning credit goes to a waiting pop first. Every pop
+   takes its credit (p10).
+#. Age hold. The age of a queued word is 1 in its first cycle in the queue. The back
+   decides a hold in a cycle in which the oldest word of bank b has age
+   ``QUEUE_AGE_LIMIT`` - 1 or more and is not popped, so ``bank_hold[b]`` is high for one
+   cycle once that word has waited ``QUEUE_AGE_LIMIT`` cycles. After a hold,
+   ``bank_hold[b]`` stays low for at least 9 cycles. In the ninth the back decides
+   again, and if the oldest word, which may be another word by then, is still over the
+   limit and is not popped, ``bank_hold[b]`` is asserted in the next cycle. The hold
+   frees the write slot 9 cycles after it, so the new decision is made just after the
+   word that used that slot has left the queue. A hold that is not asserted again is a
+   fault. The two collided words of one burst reach the limit together, one free slot
+   pops only one of them, and under a stream the other waits as long as the stream lasts
+   (p3, p3b). Without the hold, the first one waits as well (p2).
+#. The hold frees a write slot, not a credit, and in the pop's cycle the front may take
+   the last credit of the bank with a new burst. With two credits in the model, a front
+   that writes one bank does this at every freed slot, and the queue never drains
+   (p12). At full size the specification's credit loop keeps at most 16 credits of a
+   bank in use (17 at L = 6), so with 24 a pop always finds one left after the issue.
+#. At full size, under a stream that leaves no other free write slot in a bank, holds
+   come every 10 cycles, and each one lets the oldest word be written 9 cycles later. A
+   word with k older words in its queue is therefore written at most
+   ``QUEUE_AGE_LIMIT`` + 9 + 10k cycles after it entered the queue. That is 83 cycles
+   for the second of two collided words, and 223 cycles for the newest word of a full
+   queue at depth 16.
 #. Each bank pushes an ID into its FIFO when a write leaves the tile, not when it is
-   issued, and a descriptor counts a word as done only on its credit (p9, p12). IDs
+   issued, and a descriptor counts a word as done only on its credit (p8, p11). IDs
    complete strictly in the order they were opened, even when a later ID, for example
-   an illegal descriptor with no burst, is ready first (p10).
+   an illegal descriptor with no burst, is ready first (p9).
 
 Broken variants
 ---------------
 
 Every property was seen to fail on a deliberately broken copy of its model. The copies
 are made by a scratch script under ``build/model/murphi/`` and are not kept. The memory
-port copies and p1 ran on to ten errors, and the other pipeline copies stopped at the
-first. Without the scripted front, p2 ran for 24 minutes and about 60 million states
-without an error, because three credits leave free write slots (see the stream
-configuration above).
-``make model`` itself was seen to fail on m5, on m1 (whose checker exits with 0) and on
-a time limit of two seconds.
+port copies ran on to ten errors, and the pipeline copies ran on two threads and
+stopped at the first. State counts of runs on several threads vary from run to run.
+Variants p2, p3, p3b and p12 are copies of the stream configuration. On the two-bank
+configuration, whose three credits leave free write slots, p3 and p3b found no error
+(2,034,298 states in 81 s and 8,817,046 states in 365 s). ``make model`` itself was seen
+to fail on m5, on m1 (whose checker exits with 0), on p3 and on a time limit of two
+seconds.
 
 .. list-table::
    :header-rows: 1
@@ -369,57 +403,61 @@ a time limit of two seconds.
      - liveness: every credit can come back
      - 111,916
    * - p1
-     - ``WRITE_CREDITS`` = 2
-     - a queued word drains within 20 cycles
-     - 34,101
+     - issue ignores ``credit_avail``
+     - credits below zero
+     - 2,842
    * - p2
-     - no age limit, scripted stream
+     - no age hold, stream
      - a queued word drains within 20 cycles
-     - 25
+     - 682
    * - p3
-     - hold only in the cycle the limit is reached, scripted stream
+     - hold only in the cycle in which the oldest word reaches the limit, stream
      - a queued word drains within 20 cycles
-     - 25
+     - 448
+   * - p3b
+     - the gap after a hold never runs out, so no hold is asserted again, stream
+     - a queued word drains within 20 cycles
+     - 600
    * - p4
-     - ``credit_avail`` means at least one credit
-     - credits below zero
-     - 5,740
-   * - p5
-     - front ignores the queued lanes of the burst on ``burst_valid``
+     - issue ignores ``slot_avail``
      - queue slots reserved beyond the depth
-     - 1,855
-   * - p6
-     - pop needs one credit left after this cycle's issue
+     - 236
+   * - p5
+     - a pop ignores the credit that the issue of its cycle takes
      - credits below zero
-     - 512,627
-   * - p7
+     - 92,094
+   * - p6
      - a pop may take the write slot of a fixed-path word
      - fixed-path word missed its write slot
-     - 60,481
-   * - p8
-     - a pop leaves its slot busy
+     - 15,668
+   * - p7
+     - a pop leaves its word in the queue
      - queue slots freed twice
-     - 1,807,749
-   * - p8b
+     - 381,406
+   * - p7b
      - the write register repeats its last write
      - word written twice or never issued
-     - 27,901
-   * - p9
+     - 41,242
+   * - p8
      - IDs pushed into the FIFO at issue
      - credit retired the wrong descriptor
-     - 1,117,018
-   * - p10
+     - 1,433,712
+   * - p9
      - any finished ID may complete
      - completion out of order
-     - 662
-   * - p11
+     - 79
+   * - p10
      - a pop takes no credit
      - credits above ``WRITE_CREDITS``
-     - 2,743,997
-   * - p12
+     - 3,504,946
+   * - p11
      - a word counts as done when written
      - completion before the last credit
-     - 30,085
+     - 6,513
+   * - p12
+     - ``WRITE_CREDITS`` = 2, stream
+     - a queued word drains within 20 cycles
+     - 97
 
 Bench cases
 -----------
@@ -448,22 +486,29 @@ Each counterexample becomes a testbench case. The first column is the name to us
        passes (m2)
    * - ``age_hold_round_robin``
      - one burst that writes three words to one bank, then a unit-stride collision-free
-       copy that writes that bank in every cycle
-     - both collided words are written within 90 cycles of entering the queue, and the
-       first descriptor completes (p2, p3)
+       copy that writes that bank in every cycle, with every credit returned at the
+       four-cycle maximum
+     - both collided words are written at most 83 cycles after they entered the
+       queue, and the first descriptor completes. If the copy leaves that bank no free
+       write slot before the limit, ``bank_hold`` of the bank is high twice, 10 cycles
+       apart, and the words are written 9 and 19 cycles after the first hold (p2, p3,
+       p3b, p12).
    * - ``issue_last_credits``
-     - with ``WRITE_CREDITS`` set to 3 in the package, back-to-back single-bank bursts
-       while credits return at the four-cycle maximum
-     - an assertion that the ledger never goes below zero holds (p4, p6)
+     - with ``WRITE_CREDITS`` set to 3 in the package, a burst with two collided words in
+       one bank, then back-to-back single-bank bursts to that bank while credits return
+       at the four-cycle maximum
+     - an assertion that the ledger never goes below zero holds, and no write leaves
+       without a credit (p1, p5)
    * - ``issue_back_to_back_collided``
      - at ``QUEUE_DEPTH`` = 4, two bursts in a row that each put two collided words into
        one bank with two slots free
-     - the second burst waits, and no queue overflows (p5)
+     - the second burst waits in the issue register until two slots are free again,
+       and no queue overflows (p4)
    * - ``pop_against_fixed_path``
      - a queue with words waiting while fixed-path words of the same bank arrive every
        cycle
-     - ``read_to_write_cycles`` stays at 5 for every fixed-path word (p7)
+     - ``read_to_write_cycles`` stays at 5 for every fixed-path word (p6)
    * - ``colliding_then_illegal``
      - a descriptor with collisions followed by an illegal descriptor
      - the illegal descriptor completes second, and the first completes only after the
-       credit of its last write (p9, p10, p12)
+       credit of its last write (p8, p9, p11)

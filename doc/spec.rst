@@ -89,6 +89,10 @@ reads go out. A burst issues only if every destination bank it writes has an unr
 write credit for its first word, enough unreserved queue slots for its collided words,
 and no age hold in that cycle. A collided word takes its credit later, when it is popped.
 
+The burst record is registered, and its valid is gated by this check in the cycle it is
+presented, against a ledger that counts every burst up to the previous cycle. A ledger one
+cycle old could not cover a registered valid decided a cycle earlier (doc/protocol_models.rst).
+
 Pipeline
 ~~~~~~~~
 
@@ -129,7 +133,9 @@ write register free and an unreserved credit is left. The select, the pop and th
 pointer update close in one cycle. A long collision-free copy would leave no free
 cycle, so when a bank's oldest queued word has waited ``QUEUE_AGE_LIMIT`` cycles, issue
 holds for one cycle any burst that writes that bank. Because the path is fixed, that
-leaves the bank's write port free exactly nine cycles later, and the arbiter uses it.
+leaves the bank's write port free exactly nine cycles later, and the arbiter uses it. The
+hold is asserted again after nine cycles for as long as the oldest word is over the limit,
+since two collided words can reach it together and one free slot pops only one of them.
 
 Credits and completion
 ~~~~~~~~~~~~~~~~~~~~~~

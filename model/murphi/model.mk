@@ -10,12 +10,12 @@ model: $(MODEL_NAMES:%=$(MODEL_DIR)/%.log)
 
 $(MODEL_NAMES:%=$(MODEL_DIR)/%.log): model/murphi/model.mk
 
-# The stream configuration is the pipeline model with the scripted front and enough
-# credits to write one bank in every cycle.
+# The stream configuration is the pipeline model with a front that writes one bank,
+# and enough credits to write it in every cycle.
 $(MODEL_DIR)/pipeline_stream.m: model/murphi/pipeline.m
 	mkdir -p $(MODEL_DIR)
-	sed -e 's/^  SCRIPTED: false;/  SCRIPTED: true;/' -e 's/^  CREDITS: 3;/  CREDITS: 12;/' $< > $@.new
-	grep -q '^  SCRIPTED: true;' $@.new
+	sed -e 's/^  STREAM: false;/  STREAM: true;/' -e 's/^  CREDITS: 3;/  CREDITS: 12;/' $< > $@.new
+	grep -q '^  STREAM: true;' $@.new
 	grep -q '^  CREDITS: 12;' $@.new
 	mv $@.new $@
 
@@ -29,10 +29,6 @@ $(MODEL_DIR)/%.c: $(MODEL_DIR)/%.m
 RUMUR_FLAGS = --threads $(MODEL_THREADS) --pack-state off --set-capacity $(MODEL_SET_BYTES)
 MODEL_SET_BYTES := 8388608
 $(MODEL_DIR)/pipeline.c: MODEL_SET_BYTES := 1073741824
-
-# A scripted front settles into a cycle that repeats one state, which rumur would call
-# a deadlock.
-$(MODEL_DIR)/pipeline_stream.c: RUMUR_FLAGS += --deadlock-detection off
 
 $(MODEL_DIR)/%.checker: $(MODEL_DIR)/%.c
 	gcc -std=c11 -O2 -mcx16 -o $@ $< -lpthread

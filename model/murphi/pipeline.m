@@ -9,24 +9,26 @@ const
   WRITE_LATENCY: 2;
   SELECT: READ_LATENCY + WRITE_LATENCY;
   CREDIT_DELAY: 1;
-  AGE_LIMIT: 2;
+  AGE_LIMIT: 3;
+  -- A hold leaves the write register free SELECT + 1 cycles later (9 at full size),
+  -- and the next hold is judged once the pop into that slot has taken effect.
+  HOLD_SPACING: SELECT + 1;
   STALE_LIMIT: 20;
   MAX_WORDS: 3;
-  ISSUE_CREDITS: 2;
-  POP_CREDITS: 3;
   OUTSTANDING: 40;
-  SCRIPTED: false;
+  STREAM: false;
 
 type
   Bank: scalarset(BANKS);
   Id: 0..IDS - 1;
   Words: 0..MAX_WORDS;
-  Stage: 0..SELECT;
+  Stage: 1..SELECT;
   Slot: 0..QUEUE_DEPTH - 1;
-  Wait: 0..AGE_LIMIT;
+  SlotCount: 0..QUEUE_DEPTH;
+  Age: 1..AGE_LIMIT - 1;
+  Gap: 0..HOLD_SPACING;
   Stale: 0..STALE_LIMIT;
   CreditCount: 0..CREDITS;
-  SlotCount: 0..QUEUE_DEPTH;
   Ago: 1..CREDIT_DELAY + 1;
   Entry: 0..CREDITS - 1;
   Outstanding: 0..OUTSTANDING;
@@ -40,14 +42,15 @@ type
   end;
 
   Queued: record
-    busy: boolean;
     id: Id;
-    wait: Wait;
+    age: Age;
   end;
 
+  -- Slots fill in order and the round-robin pointer follows them, so the queue is
+  -- kept as a FIFO with its oldest word in slot 0.
   Queue: record
+    count: SlotCount;
     slot: array [Slot] of Queued;
-    pointer: Slot;
   end;
 
   Tagged: record
@@ -71,10 +74,8 @@ var
   front_open: boolean;
   front_id: Id;
   front_next: Id;
-  open_message: Tagged;
-  close_message: Tagged;
 
-  -- back: bursts from the issue cycle to write select
+  -- back: bursts issued 1 to SELECT cycles ago
   pipe: array [Stage] of Burst;
   queue: array [Bank] of Queue;
   write_out: array [Bank] of Write;
@@ -83,7 +84,7 @@ var
   -- ledger
   credits: array [Bank] of CreditCount;
   free_slots: array [Bank] of SlotCount;
-  hold: array [Bank] of boolean;
+  hold_gap: array [Bank] of Gap;
 
   -- completion
   retire: array [Bank] of Retire;
@@ -116,18 +117,24 @@ begin
   return phase[i] != Idle | (done.valid & done.id = i);
 end;
 
-function queued(b: Bank; s: Stage): Words;
+function first_word(p: Burst; b: Bank): boolean;
 begin
-  if pipe[s].valid & pipe[s].words[b] > 1 then
-    return pipe[s].words[b] - 1;
+  return p.valid & p.words[b] > 0;
+end;
+
+function queued(p: Burst; b: Bank): Words;
+begin
+  if p.valid & p.words[b] > 1 then
+    return p.words[b] - 1;
   else
     return 0;
   endif;
 end;
 
-function first_word(b: Bank; s: Stage): boolean;
+-- bank_hold is high in the cycle after the hold is decided, when the gap is loaded
+function hold(b: Bank): boolean;
 begin
-  return pipe[s].valid & pipe[s].words[b] > 0;
+  return hold_gap[b] = HOLD_SPACING;
 end;
 
 -- Burst shapes: words for one bank (lead) and for the other, at most MAX_WORDS lanes
@@ -152,7 +159,7 @@ begin
   endif;
 end;
 
--- issue rule, against the registered ledger and the burst already in its issue cycle
+-- issue rule, against the ledger registers of the issue cycle itself
 function may_issue(shape: Shape; lead: Bank): boolean;
 var
   words: Words;
@@ -160,7 +167,7 @@ begin
   for b: Bank do
     words := shape_words(shape, lead, b);
     if words > 0 then
-      if credits[b] < ISSUE_CREDITS | hold[b] | free_slots[b] < queued(b, 0) + words - 1 then
+      if credits[b] = 0 | hold(b) | free_slots[b] < words - 1 then
         return false;
       endif;
     endif;
@@ -168,15 +175,14 @@ begin
   return true;
 end;
 
--- Scripted front: three words to one bank, then one word to that bank in every cycle
--- in which the issue rule allows it
-function scripted(opening: boolean; shape: Shape; lead: Bank; closing: boolean): boolean;
+-- Stream front: three words to one bank, then single words to that bank in any
+-- cycle, so that it can fill every write slot or leave any of them free
+function stream_front(opening: boolean; shape: Shape; lead: Bank; closing: boolean): boolean;
 begin
   if !started then
     return opening & shape = 6 & !closing;
   else
-    return !opening & !closing & lead = stream_bank & (shape = 0 | shape = 1)
-           & ((shape = 1) = may_issue(1, lead));
+    return !opening & !closing & lead = stream_bank & (shape = 0 | shape = 1);
   endif;
 end;
 
@@ -191,24 +197,19 @@ begin
   front_open := false;
   undefine front_id;
   front_next := 0;
-  empty_tag(open_message);
-  empty_tag(close_message);
   for s: Stage do
     undefine pipe[s];
     pipe[s].valid := false;
   endfor;
   for b: Bank do
-    for q: Slot do
-      undefine queue[b].slot[q];
-      queue[b].slot[q].busy := false;
-    endfor;
-    queue[b].pointer := 0;
+    undefine queue[b].slot;
+    queue[b].count := 0;
     undefine write_out[b];
     write_out[b].valid := false;
     empty_tag(credit_in[b]);
     credits[b] := CREDITS;
     free_slots[b] := QUEUE_DEPTH;
-    hold[b] := false;
+    hold_gap[b] := 0;
     stale[b] := 0;
     undefine retire[b];
     retire[b].count := 0;
@@ -228,33 +229,33 @@ begin
   undefine stream_bank;
 end;
 
--- One clock cycle. The parameters are the front's choices (open the next ID, the
--- burst, close the ID) and the top's done_ready.
+-- One clock cycle. The parameters are the front's outputs in this cycle (open the
+-- next ID, the burst that issues, close the ID) and the top's done_ready.
 ruleset opening: boolean; shape: Shape; lead: Bank; closing: boolean; ready: boolean do
 rule "cycle"
   (ready -> done.valid)
-  & (opening -> !front_open & !id_busy(front_next) & (shape > 0 | closing))
+  & (opening -> !front_open & !id_busy(front_next))
   & (shape > 0 | closing -> front_open | opening)
   & may_issue(shape, lead)
-  & (SCRIPTED -> scripted(opening, shape, lead, closing))
+  & (STREAM -> stream_front(opening, shape, lead, closing))
 ==>
 var
   burst: Burst;
+  over_limit: array [Bank] of boolean;
   pop: array [Bank] of boolean;
-  chosen: Slot;
-  found: boolean;
   next_write: array [Bank] of Write;
   pulse: array [Bank] of Tagged;
   arriving: Words;
   credit_sum: -4..CREDITS + 4;
   slot_sum: -4..QUEUE_DEPTH + 4;
   finished: Id;
-  old: boolean;
 begin
-  if SCRIPTED & !started then
+  if STREAM & !started then
     started := true;
     stream_bank := lead;
   endif;
+
+  -- front
   undefine burst;
   burst.valid := false;
   if opening then
@@ -271,71 +272,69 @@ begin
   endif;
 
   -- back: descriptor messages and the burst in its issue cycle
-  if open_message.valid then
-    assert phase[open_message.id] = Idle "open of an ID that is still busy";
-    assert outstanding[open_message.id] = 0 "open of an ID with words outstanding";
-    phase[open_message.id] := Open;
+  if opening then
+    assert phase[front_id] = Idle "open of an ID that is still busy";
+    assert outstanding[front_id] = 0 "open of an ID with words outstanding";
+    phase[front_id] := Open;
   endif;
-  if pipe[0].valid then
-    assert phase[pipe[0].id] = Open "burst of an ID that is not open";
+  if burst.valid then
+    assert phase[burst.id] = Open "burst of an ID that is not open";
     for b: Bank do
-      outstanding[pipe[0].id] := outstanding[pipe[0].id] + pipe[0].words[b];
-      unwritten[pipe[0].id] := unwritten[pipe[0].id] + pipe[0].words[b];
+      outstanding[burst.id] := outstanding[burst.id] + burst.words[b];
+      unwritten[burst.id] := unwritten[burst.id] + burst.words[b];
     endfor;
   endif;
-  if close_message.valid then
-    assert phase[close_message.id] = Open "close of an ID that is not open";
-    phase[close_message.id] := Closed;
+  if closing then
+    assert phase[front_id] = Open "close of an ID that is not open";
+    phase[front_id] := Closed;
+    front_open := false;
+    undefine front_id;
   endif;
 
-  -- write select: the fixed path first, otherwise one round-robin pop
+  -- write select: the fixed path first, otherwise a pop if a credit is left after
+  -- this cycle's issue, counting the pulse in the credit input register
   for b: Bank do
+    over_limit[b] := queue[b].count > 0 & queue[b].slot[0].age >= AGE_LIMIT - 1;
     undefine next_write[b];
     next_write[b].valid := false;
     pop[b] := false;
-    if first_word(b, SELECT) then
+    if first_word(pipe[SELECT], b) then
       next_write[b].valid := true;
       next_write[b].id := pipe[SELECT].id;
       next_write[b].fixed := true;
-    elsif credits[b] >= POP_CREDITS then
-      found := false;
-      undefine chosen;
-      for n: Slot do
-        if !found & queue[b].slot[(queue[b].pointer + n) % QUEUE_DEPTH].busy then
-          found := true;
-          chosen := (queue[b].pointer + n) % QUEUE_DEPTH;
+    elsif queue[b].count > 0
+          & credits[b] + (credit_in[b].valid ? 1 : 0) - (first_word(burst, b) ? 1 : 0) >= 1 then
+      pop[b] := true;
+      next_write[b].valid := true;
+      next_write[b].id := queue[b].slot[0].id;
+      next_write[b].fixed := false;
+      for q: Slot do
+        if q < queue[b].count - 1 then
+          queue[b].slot[q] := queue[b].slot[q + 1];
         endif;
       endfor;
-      if found then
-        pop[b] := true;
-        next_write[b].valid := true;
-        next_write[b].id := queue[b].slot[chosen].id;
-        next_write[b].fixed := false;
-        undefine queue[b].slot[chosen];
-        queue[b].slot[chosen].busy := false;
-        queue[b].pointer := (chosen + 1) % QUEUE_DEPTH;
-      endif;
+      undefine queue[b].slot[queue[b].count - 1];
+      queue[b].count := queue[b].count - 1;
     endif;
-    assert !(first_word(b, SELECT) & !next_write[b].fixed) "fixed-path word missed its write slot";
+    assert !(first_word(pipe[SELECT], b) & !next_write[b].fixed) "fixed-path word missed its write slot";
   endfor;
 
   -- queue wait, then the queued words of the burst leaving the crossbar
   for b: Bank do
     for q: Slot do
-      if queue[b].slot[q].busy & queue[b].slot[q].wait < AGE_LIMIT then
-        queue[b].slot[q].wait := queue[b].slot[q].wait + 1;
+      if q < queue[b].count & queue[b].slot[q].age < AGE_LIMIT - 1 then
+        queue[b].slot[q].age := queue[b].slot[q].age + 1;
       endif;
     endfor;
-    arriving := queued(b, SELECT - 1);
-    for q: Slot do
-      if arriving > 0 & !queue[b].slot[q].busy then
-        queue[b].slot[q].busy := true;
-        queue[b].slot[q].id := pipe[SELECT - 1].id;
-        queue[b].slot[q].wait := 0;
-        arriving := arriving - 1;
+    arriving := queued(pipe[SELECT - 1], b);
+    for n: Words do
+      if n < arriving then
+        assert queue[b].count < QUEUE_DEPTH "reorder queue overflow";
+        queue[b].slot[queue[b].count].id := pipe[SELECT - 1].id;
+        queue[b].slot[queue[b].count].age := 1;
+        queue[b].count := queue[b].count + 1;
       endif;
     endfor;
-    assert arriving = 0 "reorder queue overflow";
   endfor;
 
   -- memory: every credit comes back CREDIT_DELAY cycles after the take
@@ -380,7 +379,7 @@ begin
   -- ledger
   for b: Bank do
     credit_sum := credits[b];
-    if first_word(b, 0) then
+    if first_word(burst, b) then
       credit_sum := credit_sum - 1;
     endif;
     if pop[b] then
@@ -393,7 +392,7 @@ begin
     assert credit_sum <= CREDITS "credits above WRITE_CREDITS";
     credits[b] := credit_sum;
 
-    slot_sum := free_slots[b] - queued(b, 0);
+    slot_sum := free_slots[b] - queued(burst, b);
     if pop[b] then
       slot_sum := slot_sum + 1;
     endif;
@@ -401,9 +400,15 @@ begin
     assert slot_sum <= QUEUE_DEPTH "queue slots freed twice";
     free_slots[b] := slot_sum;
 
-    old := exists q: Slot do queue[b].slot[q].busy & queue[b].slot[q].wait >= AGE_LIMIT endexists;
-    hold[b] := old;
-    if old then
+    -- Age hold: once the oldest word is over the limit and is not leaving now, and
+    -- again each time the gap runs out while the oldest word is still over it.
+    if over_limit[b] & !pop[b] & hold_gap[b] = 0 then
+      hold_gap[b] := HOLD_SPACING;
+    elsif hold_gap[b] > 0 then
+      hold_gap[b] := hold_gap[b] - 1;
+    endif;
+
+    if over_limit[b] then
       if stale[b] < STALE_LIMIT then
         stale[b] := stale[b] + 1;
       endif;
@@ -442,23 +447,11 @@ begin
   endfor;
   write_out := next_write;
   for s: Stage do
-    if s > 0 then
+    if s < SELECT then
       pipe[SELECT + 1 - s] := pipe[SELECT - s];
     endif;
   endfor;
-  pipe[0] := burst;
-  empty_tag(open_message);
-  if opening then
-    open_message.valid := true;
-    open_message.id := front_id;
-  endif;
-  empty_tag(close_message);
-  if closing then
-    close_message.valid := true;
-    close_message.id := front_id;
-    front_open := false;
-    undefine front_id;
-  endif;
+  pipe[1] := burst;
 end;
 end;
 
