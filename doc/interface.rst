@@ -208,6 +208,9 @@ Dispatch keeps a count of each tile's free intake slots, which starts at 2 after
 It sends a descriptor only to a tile with a free slot, and a ``disp_credit`` pulse gives
 one slot back.
 
+The descriptor link takes up to 257 descriptors that are not yet dispatched (256 in the
+queue SRAMs and one in staging), and holds ``desc_ready`` low while that many are waiting.
+
 Descriptor format
 -----------------
 
@@ -393,7 +396,8 @@ written.
 
 Semaphore counters wrap modulo 65536. The log keeps the last 256 records. An entry that
 has not been written since reset reads as an unknown value. While memory BIST is
-pending or running, a LOG_LO or LOG_HI read completes with ``apb_pslverr`` high.
+pending or running, a LOG_LO or LOG_HI read completes with ``apb_pslverr`` high. A log read
+that the ``clk`` side had already taken when the request arrived completes with its data.
 
 TAP
 ---

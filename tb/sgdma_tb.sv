@@ -559,6 +559,103 @@ module sgdma_tb;
     end
   endfunction
 
+  // Age limit. A queued word that is its bank's oldest and has waited QUEUE_AGE_LIMIT
+  // cycles gets an issue hold, and leaves when the hold frees the write port nine cycles
+  // later. On each tile and bank the k-th queued word to leave therefore does so by the
+  // later of the word before it and the age limit of the k-th oldest, plus those nine
+  // cycles. A word enters its queue at most seven cycles after its read request, and the
+  // slack covers where the counts start.
+  localparam int QUEUE_AGE_LIMIT = 64;
+  localparam int HOLD_TO_WRITE = 9;
+  localparam int READ_TO_QUEUE = 7;
+  localparam int AGE_SLACK = 3;
+  longint age_margin_worst = 0;
+
+  function automatic longint last_read_of(int index);
+    descriptor_t d;
+    bit source_words [int];
+    longint last;
+    d = sent[index];
+    for (int i3 = 0; i3 < int'(d.count[3]); i3++) begin
+      for (int i2 = 0; i2 < int'(d.count[2]); i2++) begin
+        for (int i1 = 0; i1 < int'(d.count[1]); i1++) begin
+          for (int i0 = 0; i0 < int'(d.count[0]); i0++) begin
+            source_words[source_address(d, i0, i1, i2, i3) / 4] = 1'b1;
+          end
+        end
+      end
+    end
+    last = -1;
+    for (int event_index = memory.first_read_index(sent_accept[index]); event_index < memory.read_log.size(); event_index++) begin
+      if (memory.read_log[event_index].tile == sent_tile[index] && source_words.exists(memory.read_log[event_index].word)) begin
+        last = memory.read_log[event_index].cycle;
+      end
+    end
+    return last;
+  endfunction
+
+  // For FP32 descriptors whose bursts all take the same number of elements from the start
+  // of a row, with the first words of the banks they write in the leading lanes, such as
+  // rows in one bank (destination stride 32, bursts of up to three elements).
+  function automatic void check_age_limit(int indices [$], int burst, int first_lanes, string what);
+    longint last_reads [int];
+    for (int tile = 0; tile < TILES; tile++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        longint entered [$];
+        longint left [$];
+        longint previous;
+        foreach (indices[position]) begin
+          int index;
+          descriptor_t d;
+          longint last_read;
+          index = indices[position];
+          d = sent[index];
+          if (sent_tile[index] != tile) begin
+            continue;
+          end
+          if (!last_reads.exists(index)) begin
+            last_reads[index] = last_read_of(index);
+          end
+          last_read = last_reads[index];
+          for (int i3 = 0; i3 < int'(d.count[3]); i3++) begin
+            for (int i2 = 0; i2 < int'(d.count[2]); i2++) begin
+              for (int i1 = 0; i1 < int'(d.count[1]); i1++) begin
+                for (int i0 = 0; i0 < int'(d.count[0]); i0++) begin
+                  int address;
+                  address = destination_address(d, i0, i1, i2, i3);
+                  if (i0 % burst >= first_lanes && (address / 4) % BANKS == bank) begin
+                    entered.push_back(last_read + READ_TO_QUEUE);
+                    left.push_back(memory.byte_cycle[address]);
+                  end
+                end
+              end
+            end
+          end
+        end
+        entered.sort();
+        left.sort();
+        previous = -1;
+        foreach (left[k]) begin
+          longint limit;
+          limit = entered[k] + QUEUE_AGE_LIMIT;
+          if (previous > limit) begin
+            limit = previous;
+          end
+          limit = limit + HOLD_TO_WRITE + AGE_SLACK;
+          if (left[k] > limit) begin
+            fail($sformatf("%s: queued word %0d of %0d on tile %0d bank %0d left in cycle %0d, after the age limit allows (cycle %0d)",
+                           what, k + 1, left.size(), tile, bank, left[k], limit));
+            return;
+          end
+          if (left[k] - limit > age_margin_worst) begin
+            age_margin_worst = left[k] - limit;
+          end
+          previous = left[k];
+        end
+      end
+    end
+  endfunction
+
   function automatic void on_record(record_t r, longint seen);
     int position;
     int index;
@@ -990,6 +1087,207 @@ module sgdma_tb;
     end
   endtask
 
+  // TAP paths that the plain scans leave out: the pause states, Exit2 back to Shift and on
+  // to Update, Capture straight to Exit1, and Update straight to Select-DR-Scan. A walk is
+  // built as TMS and TDI per rising edge, from Run-Test/Idle back to it.
+  logic [127:0] walk_modes;
+  logic [127:0] walk_inputs;
+  int           walk_length;
+
+  function automatic void walk_clear();
+    walk_modes = '0;
+    walk_inputs = '0;
+    walk_length = 0;
+  endfunction
+
+  function automatic void walk_add(input bit mode, input int count = 1);
+    repeat (count) begin
+      walk_modes[walk_length] = mode;
+      walk_length++;
+    end
+  endfunction
+
+  // Edges in Shift-xR, the last one leaving for Exit1-xR. Returns the first edge's position.
+  function automatic int walk_shift(input int count, input logic [63:0] data);
+    int first;
+    first = walk_length;
+    for (int position = 0; position < count; position++) begin
+      walk_modes[walk_length] = (position == count - 1);
+      walk_inputs[walk_length] = data[position];
+      walk_length++;
+    end
+    return first;
+  endfunction
+
+  function automatic logic [63:0] walk_bits(input logic [127:0] outputs, input int first, input int count);
+    logic [63:0] bits;
+    bits = '0;
+    for (int position = 0; position < count; position++) begin
+      bits[position] = outputs[first + position];
+    end
+    return bits;
+  endfunction
+
+  // Read test_mode through SCAN_CTRL and write it back unchanged
+  task automatic expect_test_mode(input bit value, input string what);
+    logic [63:0] captured;
+    expect_ir(IR_SCAN_CTRL, "SCAN_CTRL");
+    tap.scan_dr(1, 64'(value), captured);
+    if (captured[0] != value) begin
+      fail($sformatf("%s: SCAN_CTRL captured test_mode %0b, expected %0b", what, captured[0], value));
+    end
+  endtask
+
+  task automatic test_tap_paths();
+    logic [127:0] outputs;
+    logic [63:0] pattern;
+    logic [63:0] bits;
+    int first;
+    int second;
+    int third;
+
+    // IDCODE shifted in three pieces with pauses of different lengths between them
+    expect_ir(IR_IDCODE, "IDCODE");
+    pattern = {random.next(), random.next()};
+    walk_clear();
+    walk_add(1'b1);
+    walk_add(1'b0, 2);
+    first = walk_shift(9, pattern);
+    walk_add(1'b0, 4);
+    walk_add(1'b1);
+    walk_add(1'b0);
+    second = walk_shift(20, pattern >> 9);
+    walk_add(1'b0);
+    walk_add(1'b1);
+    walk_add(1'b0);
+    third = walk_shift(19, pattern >> 29);
+    walk_add(1'b1);
+    walk_add(1'b0);
+    tap.walk(walk_length, walk_modes, walk_inputs, outputs);
+    bits = walk_bits(outputs, first, 9) | (walk_bits(outputs, second, 20) << 9) | (walk_bits(outputs, third, 19) << 29);
+    if (bits[31:0] != IDCODE_VALUE || bits[47:32] != pattern[15:0]) begin
+      fail($sformatf("IDCODE through Pause-DR and Exit2-DR shifted out %012h, expected %04h%08h", bits[47:0], pattern[15:0],
+                     IDCODE_VALUE));
+    end
+
+    // Capture-DR straight to Exit1-DR, a pause, then the whole register from Exit2-DR
+    pattern = {random.next(), random.next()};
+    walk_clear();
+    walk_add(1'b1);
+    walk_add(1'b0);
+    walk_add(1'b1);
+    walk_add(1'b0, 3);
+    walk_add(1'b1);
+    walk_add(1'b0);
+    first = walk_shift(36, pattern);
+    walk_add(1'b1);
+    walk_add(1'b0);
+    tap.walk(walk_length, walk_modes, walk_inputs, outputs);
+    bits = walk_bits(outputs, first, 36);
+    if (bits[31:0] != IDCODE_VALUE || bits[35:32] != pattern[3:0]) begin
+      fail($sformatf("IDCODE shifted from Exit2-DR after Capture-DR, Exit1-DR and Pause-DR gave %09h, expected %01h%08h", bits[35:0],
+                     pattern[3:0], IDCODE_VALUE));
+    end
+
+    // Instruction shifted in two halves around Pause-IR, the captured 0101 coming out
+    walk_clear();
+    walk_add(1'b1, 2);
+    walk_add(1'b0, 2);
+    first = walk_shift(2, 64'(IR_BYPASS));
+    walk_add(1'b0, 3);
+    walk_add(1'b1);
+    walk_add(1'b0);
+    second = walk_shift(2, 64'(IR_BYPASS >> 2));
+    walk_add(1'b1);
+    walk_add(1'b0);
+    tap.walk(walk_length, walk_modes, walk_inputs, outputs);
+    bits = walk_bits(outputs, first, 2) | (walk_bits(outputs, second, 2) << 2);
+    if (bits[3:0] != IR_CAPTURE) begin
+      fail($sformatf("IR shifted through Pause-IR and Exit2-IR captured %04b, expected %04b", bits[3:0], IR_CAPTURE));
+    end
+    expect_bypass("BYPASS loaded through Pause-IR");
+
+    // Eight bits through the IR with a pause, leaving by Exit2-IR straight to Update-IR.
+    // The last four bits in are the instruction.
+    pattern = 64'({IR_IDCODE, 4'b1010});
+    walk_clear();
+    walk_add(1'b1, 2);
+    walk_add(1'b0, 2);
+    first = walk_shift(5, pattern);
+    walk_add(1'b0);
+    walk_add(1'b1);
+    walk_add(1'b0);
+    second = walk_shift(3, pattern >> 5);
+    walk_add(1'b0, 2);
+    walk_add(1'b1, 2);
+    walk_add(1'b0);
+    tap.walk(walk_length, walk_modes, walk_inputs, outputs);
+    bits = walk_bits(outputs, first, 5) | (walk_bits(outputs, second, 3) << 5);
+    if (bits[3:0] != IR_CAPTURE || bits[7:4] != pattern[3:0]) begin
+      fail($sformatf("eight bits through the IR shifted out %02h, expected %01h then %04b", bits[7:0], pattern[3:0], IR_CAPTURE));
+    end
+    expect_idcode("IDCODE loaded by Exit2-IR to Update-IR");
+
+    // test_mode set by Exit2-DR straight to Update-DR, then cleared by a scan that starts
+    // from Update-DR through Select-DR-Scan without going back to Run-Test/Idle
+    expect_ir(IR_SCAN_CTRL, "SCAN_CTRL");
+    walk_clear();
+    walk_add(1'b1);
+    walk_add(1'b0, 2);
+    first = walk_shift(1, 64'h1);
+    walk_add(1'b0, 2);
+    walk_add(1'b1, 2);
+    walk_add(1'b1);
+    walk_add(1'b0, 2);
+    second = walk_shift(1, 64'h0);
+    walk_add(1'b1);
+    walk_add(1'b0);
+    tap.walk(walk_length, walk_modes, walk_inputs, outputs);
+    if (outputs[first] != 1'b0 || outputs[second] != 1'b1) begin
+      fail($sformatf("SCAN_CTRL through Exit2-DR to Update-DR captured test_mode %0b then %0b, expected 0 then 1", outputs[first],
+                     outputs[second]));
+    end
+    expect_test_mode(1'b0, "after clearing test_mode from Update-DR");
+
+    // A pause and Exit2-DR back to Shift-DR change nothing until Update-DR
+    walk_clear();
+    walk_add(1'b1);
+    walk_add(1'b0, 2);
+    first = walk_shift(1, 64'h1);
+    walk_add(1'b0, 2);
+    walk_add(1'b1);
+    walk_add(1'b0);
+    second = walk_shift(1, 64'h0);
+    walk_add(1'b1);
+    walk_add(1'b0);
+    tap.walk(walk_length, walk_modes, walk_inputs, outputs);
+    if (outputs[first] != 1'b0 || outputs[second] != 1'b1) begin
+      fail($sformatf("SCAN_CTRL shifted %0b then %0b around Pause-DR, expected the captured 0 then the 1 shifted in", outputs[first],
+                     outputs[second]));
+    end
+    expect_test_mode(1'b0, "after a scan that shifted 1 then 0 around Pause-DR");
+
+    // Update-IR straight to Select-DR-Scan, then Test-Logic-Reset from Select-IR-Scan
+    walk_clear();
+    walk_add(1'b1, 2);
+    walk_add(1'b0, 2);
+    first = walk_shift(4, 64'(IR_BYPASS));
+    walk_add(1'b1);
+    walk_add(1'b1);
+    walk_add(1'b0, 2);
+    second = walk_shift(2, 64'h2);
+    walk_add(1'b1);
+    walk_add(1'b1);
+    walk_add(1'b1, 2);
+    walk_add(1'b0);
+    tap.walk(walk_length, walk_modes, walk_inputs, outputs);
+    if (walk_bits(outputs, first, 4) != 64'(IR_CAPTURE) || outputs[second] != 1'b0 || outputs[second + 1] != 1'b0) begin
+      fail($sformatf("BYPASS scanned from Update-IR through Select-DR-Scan shifted out %02b after IR capture %04b, expected 00 after %04b",
+                     walk_bits(outputs, second, 2), walk_bits(outputs, first, 4), IR_CAPTURE));
+    end
+    expect_idcode("after Test-Logic-Reset from Select-IR-Scan");
+  endtask
+
   //--------------------------------------------------------------------------------------
   // Tests
 
@@ -1392,6 +1690,7 @@ module sgdma_tb;
         fail($sformatf("MBIST status %02h after shifting a request bit of 0, expected 00", captured[7:0]));
       end
     end
+    test_tap_paths();
     apb.expect_read(REG_VERSION, VERSION_VALUE, 32'hFFFF_FFFF, "VERSION after the TAP tests");
     check_status(32'h0, 32'hFFFF_FFFF, "STATUS after the TAP tests");
   endtask
@@ -1609,6 +1908,15 @@ module sgdma_tb;
       if (worst > R5_BOUND) begin
         fail($sformatf("R5: a colliding descriptor took %0d cycles to complete behind a 16 KiB copy, over %0d", worst, R5_BOUND));
       end
+      begin
+        int aged [$];
+        for (int n = 0; n < TILES; n++) begin
+          aged.push_back(colliding[n]);
+        end
+        age_margin_worst = -1000;
+        check_age_limit(aged, 3, 1, "R5");
+        $display("FIGURE r5_age_limit_margin_cycles %0d", age_margin_worst);
+      end
       check_memory("R5");
     end
 
@@ -1657,9 +1965,140 @@ module sgdma_tb;
     check_everything("directed cases", 0, 15, 4);
   endtask
 
-  // Memory BIST: a clean run, a run under traffic, and seeded stuck bits
+  // Queue-filling scatters. In the first kind every FP32 burst puts three words on each of
+  // two banks, and in the second three words on one bank, so each bank gets two collided
+  // words per burst while its write port drains one a cycle. Queues fill and the slot
+  // ledger runs at its limit. Each descriptor walks all eight banks, and each round sends
+  // one per tile.
+  function automatic descriptor_t pair_scatter(int source, int destination, int rows);
+    descriptor_t d;
+    d = unit_copy(FP32, source, destination, 4);
+    d.count[0] = 16'd6;
+    d.count[1] = 16'(rows);
+    d.count[2] = 16'd4;
+    d.src_stride[1] = 16'd24;
+    d.src_stride[2] = 16'(24 * rows);
+    d.dst_stride[0] = 16'd16;
+    d.dst_stride[1] = 16'd96;
+    d.dst_stride[2] = 16'd4;
+    return d;
+  endfunction
+
+  function automatic descriptor_t bank_scatter(logic [1:0] elem_type, int source, int destination, int rows, bit downward);
+    descriptor_t d;
+    int size;
+    size = element_bytes(elem_type);
+    d = unit_copy(elem_type, source, destination, size);
+    d.count[0] = 16'd3;
+    d.count[1] = 16'(rows);
+    d.count[2] = 16'd8;
+    d.src_stride[1] = 16'(3 * size);
+    d.src_stride[2] = 16'(3 * size * rows);
+    d.dst_stride[0] = 16'd32;
+    d.dst_stride[1] = 16'd96;
+    d.dst_stride[2] = downward ? -16'sd4 : 16'd4;
+    return d;
+  endfunction
+
+  // Rows of two FP32 words 32 bytes apart, both in one bank
+  function automatic descriptor_t bank_rows(int source, int destination, int rows);
+    descriptor_t d;
+    d = unit_copy(FP32, source, destination, 8);
+    d.count[1] = 16'(rows);
+    d.src_stride[1] = 16'd8;
+    d.dst_stride[0] = 16'd32;
+    d.dst_stride[1] = 16'd256;
+    return d;
+  endfunction
+
+  task automatic test_collisions();
+    int first;
+    memory.configure(1'b0, 64'(seed) + 64'hD1);
+    fill_memory(64'(seed) + 64'h3B);
+
+    // Conflict-free FP32 copies of exactly eight full bursts, with the destination starting
+    // at each word of a row in turn, so that every lane carries the first word of every
+    // bank. Each round needs the credits of the round before it back.
+    for (int offset = 0; offset < BANKS; offset++) begin
+      for (int n = 0; n < TILES; n++) begin
+        descriptor_t d;
+        d = unit_copy(FP32, 1024 * n + 4 * ((n + 3 * offset) % BANKS), 16384 + 1024 * n + 4 * offset, 256);
+        d.sem = 6'(16 + n);
+        void'(send(d));
+      end
+      wait_idle(4000, $sformatf("copies starting at word %0d of a row", offset));
+    end
+    check_memory("copies starting at each word of a row");
+
+    // Age limit, one bank at a time. Rows of two FP32 words 32 bytes apart put two words on
+    // the bank, one of them queued, and in-place copies stream between and behind them, so
+    // the bank's write port is never left free and only its age holds drain the queue.
+    // The first five rows move the queue's fill point on, and the thirteen that come some
+    // 200 cycles later wrap round the slots, so the later words sit in slots whose previous
+    // words were queued about 256 cycles before. An age count that wraps there, or one
+    // taken from the wrong slot, would make them look young.
+    age_margin_worst = -1000;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      int colliding [$];
+      for (int n = 0; n < TILES; n++) begin
+        colliding.push_back(send(bank_rows(29696 + 64 * n, 24576 + 2048 * (n / 4) + 64 * (n % 4) + 4 * bank, 5)));
+      end
+      for (int n = 0; n < TILES; n++) begin
+        void'(send(unit_copy(FP32, 0, 0, 6336)));
+      end
+      for (int n = 0; n < TILES; n++) begin
+        colliding.push_back(send(bank_rows(28672 + 128 * n, 16384 + 4096 * (n / 4) + 64 * (n % 4) + 4 * bank, 13)));
+      end
+      for (int n = 0; n < TILES; n++) begin
+        void'(send(unit_copy(FP32, 8192, 8192, 8192)));
+      end
+      wait_idle(6000, $sformatf("collisions on bank %0d between in-place copies", bank));
+      check_age_limit(colliding, 2, 1, $sformatf("collisions on bank %0d between in-place copies", bank));
+    end
+    $display("FIGURE age_limit_margin_cycles %0d", age_margin_worst);
+    check_memory("collisions between in-place copies");
+
+    for (int round = 0; round < 2; round++) begin
+      first = sent.size();
+      for (int n = 0; n < TILES; n++) begin
+        descriptor_t d;
+        d = pair_scatter(round * 16384 + 1536 * n, (1 - round) * 16384 + 1600 * n + 4 * (n % 2), 16);
+        d.sem = 6'(n);
+        void'(send(d));
+      end
+      wait_idle(20000, $sformatf("two-bank scatters, round %0d", round));
+      check_memory($sformatf("two-bank scatters, round %0d", round));
+      begin
+        string tiles;
+        tiles = "";
+        for (int n = first; n < sent.size(); n++) begin
+          tiles = {tiles, $sformatf(" %0d", sent_tile[n])};
+        end
+        note($sformatf("two-bank scatters of round %0d ran on tiles%s", round, tiles));
+      end
+    end
+
+    for (int round = 0; round < 2; round++) begin
+      for (int n = 0; n < TILES; n++) begin
+        descriptor_t d;
+        logic [1:0] elem_type;
+        elem_type = (n % 2 == 0) ? FP32 : BF16;
+        d = bank_scatter(elem_type, round * 16384 + 960 * n, (1 - round) * 16384 + 1920 * n + 28 * (n % 2), 10, n % 2);
+        d.sem = 6'(8 + n);
+        void'(send(d));
+      end
+      wait_idle(20000, $sformatf("one-bank scatters, round %0d", round));
+      check_memory($sformatf("one-bank scatters, round %0d", round));
+    end
+    check_everything("queue-filling scatters", 0, 23, 8);
+  endtask
+
+  // Memory BIST: a clean run, a run under traffic, runs against APB accesses, and seeded
+  // stuck bits
   task automatic test_bist();
     logic [7:0] status;
+    int race_answered;
+    int race_refused;
     longint cycles;
     logic [31:0] data;
     bit error;
@@ -1729,6 +2168,52 @@ module sgdma_tb;
     end
     desc_gap_percent = 0;
     check_everything("BIST under traffic", 0, 15, 6);
+
+    // A request raised while a log read or a semaphore write is in flight, its Update-DR
+    // swept across the access. A log read that the request overtakes completes with
+    // pslverr, and one that completes without it returns the entry as it was before the run.
+    race_answered = 0;
+    race_refused = 0;
+    for (int trial = 0; trial < 8; trial++) begin
+      logic [31:0] read_data;
+      bit read_error;
+      int entry;
+      for (int index = 0; index < 3; index++) begin
+        void'(send(maker.make(128, 0, 0, 0, 16, 5)));
+      end
+      wait_idle(8000, "traffic before a BIST request against an APB access");
+      entry = (log_count_model - 2) & (LOG_ENTRIES - 1);
+      apb.expect_write(REG_LOG_INDEX, 32'(entry), 4'hF, "LOG_INDEX");
+      fork
+        mbist_run($sformatf("BIST requested against APB access %0d", trial), status, cycles);
+        begin
+          do begin
+            @(posedge tck);
+          end while (!tap.in_shift_dr());
+          #(160.0 + 10.0 * trial);
+          if (trial % 4 == 3) begin
+            write_semaphore(trial, 16'(16'hB000 + trial));
+          end else begin
+            apb.read(REG_LOG_LO, read_data, read_error);
+            if (read_error) begin
+              race_refused++;
+            end else begin
+              race_answered++;
+            end
+            if (!read_error && read_data != log_model[entry][31:0]) begin
+              fail($sformatf("LOG_LO read against BIST request %0d returned %08h without pslverr, expected %08h", trial, read_data,
+                             log_model[entry][31:0]));
+            end
+          end
+        end
+      join
+      if (status != 8'b0000_0010) begin
+        fail($sformatf("BIST requested against APB access %0d ended with status %08b, expected done alone", trial, status));
+      end
+    end
+    $display("FIGURE bist_race_reads_answered %0d", race_answered);
+    $display("FIGURE bist_race_reads_refused %0d", race_refused);
+    check_semaphores(0, 15);
 
     // seeded stuck bits: the log SRAM, then both descriptor SRAMs at one address
     sgdma_sram_seed_pkg::stuck_instance = "";
@@ -2034,6 +2519,7 @@ module sgdma_tb;
       "reset": test_reset();
       "reset_sweep": test_reset_sweep();
       "random_start": test_random_start();
+      "collisions": test_collisions();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();

@@ -60,23 +60,30 @@ module sgdma_tb_tap
   localparam int IDLE = 1;
   localparam int SCAN_IR = 2;
   localparam int SCAN_DR = 3;
+  localparam int WALK = 4;
+  localparam int WALK_STEPS = 128;
 
   typedef struct {
-    int          kind;
-    int          length;
-    logic [63:0] data;
+    int                      kind;
+    int                      length;
+    logic [63:0]             data;
+    logic [WALK_STEPS-1:0]   modes;
+    logic [WALK_STEPS-1:0]   inputs;
   } request_t;
 
-  request_t    requests [$];
-  int          posted = 0;
-  int          completed = 0;
-  logic [63:0] result;
+  request_t               requests [$];
+  int                     posted = 0;
+  int                     completed = 0;
+  logic [63:0]            result;
+  logic [WALK_STEPS-1:0]  walk_result;
 
   function automatic int post(int kind, int length, logic [63:0] data);
     request_t request;
     request.kind = kind;
     request.length = length;
     request.data = data;
+    request.modes = '0;
+    request.inputs = '0;
     requests.push_back(request);
     posted++;
     return posted;
@@ -116,6 +123,13 @@ module sgdma_tb_tap
         IDLE: begin
           repeat (request.length) begin
             step(1'b0, 1'b0, out);
+          end
+        end
+        WALK: begin
+          walk_result = '0;
+          for (int position = 0; position < request.length; position++) begin
+            step(request.modes[position], request.inputs[position], out);
+            walk_result[position] = out;
           end
         end
         default: begin
@@ -164,8 +178,30 @@ module sgdma_tb_tap
     captured = result;
   endtask
 
+  // Any path through the controller: TMS and TDI for each rising edge, and TDO as it was
+  // sampled on that edge. The caller ends it where it began.
+  task automatic walk(input int steps, input logic [WALK_STEPS-1:0] modes, input logic [WALK_STEPS-1:0] inputs,
+                      output logic [WALK_STEPS-1:0] outputs);
+    request_t request;
+    int ticket;
+    request.kind = WALK;
+    request.length = steps;
+    request.data = '0;
+    request.modes = modes;
+    request.inputs = inputs;
+    requests.push_back(request);
+    posted++;
+    ticket = posted;
+    wait (completed >= ticket);
+    outputs = walk_result;
+  endtask
+
   function automatic bit in_update_dr();
     return tracking && state == UPDATE_DR;
+  endfunction
+
+  function automatic bit in_shift_dr();
+    return tracking && state == SHIFT_DR;
   endfunction
 
 endmodule
