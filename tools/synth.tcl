@@ -39,7 +39,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # as ideal here, or every port path would lose the depth of the tree to come
 set_clock_latency 0 [all_clocks]
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Inner stages guide the equivalence check, and the netlist is the same without them
+set stages [file join [file dirname $out] stages]
+file delete -force $stages
+synthesize -effort $::env(SYNTH_EFFORT) -stages $stages
 
 report_results > $reports/results.txt
 report_estimate > $reports/estimate.txt

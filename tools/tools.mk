@@ -20,3 +20,5 @@ synthesize = TMPDIR=/tmp SYNTH_TOP='$(1)' SYNTH_FILES='$(2)' SYNTH_SDC='$(3)' SY
 
 # $(call layout,script,log): one stage of the layout in a session of its own
 layout = $(PNR_TOOL) -no_init -no_splash -threads $(THREADS) -exit $(1) > $(2) 2>&1
+
+include tools/equiv.mk
