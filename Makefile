@@ -22,12 +22,25 @@ CORNERS := SS TT FF
 TILE_VIEWS = $(TILE_OUT)/abstract/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE_OUT)/abstract/$(TILE)_$(corner).lib)
 
 .PHONY: all ci synth-tile synth-top counts-tile counts-top floorplan-tile floorplan-top place-tile place-top \
-	abstract-tile check-tile check-top early-tile early-top clean FORCE
+	abstract-tile check-tile check-top early-tile early-top equiv-tile equiv-top clean FORCE
 .DELETE_ON_ERROR:
 
-all: place-tile place-top
+all: finish-tile place-top
 
-ci: check-tile check-top early-tile early-top
+# CI: the sources, then the flow of both levels as far as it goes (the tile to GDS, the top
+# to detailed placement), then equivalence.
+# The first step that fails stops the run.
+CI_OUT := build/ci
+
+ci:
+	signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/$(TILE)
+	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/$(TOP)
+	$(PYTHON) tests/model/test_model.py
+	$(MAKE) finish-tile place-top
+	$(MAKE) check-tile check-top
+	$(MAKE) early-tile early-top EARLY_OUT=$(CI_OUT)
+	$(PYTHON) scripts/check_placed_slack.py $(TILE) $(TOP) --build build --pending $(SIGNOFF_DIR)/pending
+	$(MAKE) equiv-tile equiv-top
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp holds
@@ -112,8 +125,8 @@ $(TOP_OUT)/placed.odb: $(TOP_OUT)/stamps/place
 # The tile's abstract and timing views for the top, one session a corner
 abstract-tile: $(TILE_OUT)/abstract/$(TILE).lef
 
-$(TILE_OUT)/stamps/abstract: $(TILE_OUT)/placed.odb FORCE
-	$(call stamp,$< $(FLOW_LIB) $(TILE_SDC) flow/$(TILE)/setup.tcl flow/$(TILE)/abstract.tcl tools/tools.mk,$(PNR_VERSION) $(CORNERS))
+$(TILE_OUT)/stamps/abstract: $(TILE_OUT)/final.gds FORCE
+	$(call stamp,$(TILE_OUT)/final.odb $(TILE_OUT)/final.spef $(FLOW_LIB) $(TILE_SDC) flow/$(TILE)/setup.tcl flow/$(TILE)/abstract.tcl tools/tools.mk,$(PNR_VERSION) $(CORNERS))
 
 $(TILE_OUT)/abstract/$(TILE).lef: $(TILE_OUT)/stamps/abstract
 	@mkdir -p $(@D)
@@ -127,17 +140,112 @@ check-tile: $(TILE_OUT)/placed.odb
 check-top: $(TOP_OUT)/placed.odb
 	$(PYTHON) scripts/check_floorplan.py $(TOP) $(TOP_OUT)
 
+EARLY_OUT ?= build/signoff
+
 early-tile: $(TILE_OUT)/placed.odb
-	signoff run $(SIGNOFF_DIR)/$(TILE).toml --early $(TILE_OUT)/placed.def
+	signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS) --early $(TILE_OUT)/placed.def --out $(EARLY_OUT)/$(TILE).early
 
 early-top: $(TOP_OUT)/placed.odb
-	signoff run $(SIGNOFF_DIR)/$(TOP).toml --early $(TOP_OUT)/placed.def
+	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) --early $(TOP_OUT)/placed.def --out $(EARLY_OUT)/$(TOP).early
+
+# Equivalence of the last netlist of the flow with the RTL. The top's tiles and SRAMs are
+# compared at their pins, and scan is held off.
+TILE_LAST ?= $(TILE_OUT)/final.v
+TOP_LAST ?= $(TOP_OUT)/placed.v
+
+equiv-tile: $(TILE_OUT)/final.gds
+	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_LAST),$(TILE_OUT),clk,,scan_out,scan_en=0)
+
+equiv-top: $(TOP_OUT)/placed.odb
+	$(call equivalence,$(TOP),$(TOP_RTL),$(TOP_LAST),$(TOP_OUT),clk pclk tck,$(TILE),scan_out scan_tile_out,scan_en=0)
+
+# Clock tree of the tile, with setup and hold repair at both corners
+.PHONY: clock-tile route-tile finish-tile
+clock-tile: $(TILE_OUT)/clock.odb
+
+$(TILE_OUT)/stamps/clock: $(TILE_OUT)/placed.odb FORCE
+	$(call stamp,$< $(FLOW_LIB) $(TILE_SDC) flow/$(TILE)/setup.tcl flow/$(TILE)/clock.tcl tools/tools.mk,$(PNR_VERSION))
+
+$(TILE_OUT)/clock.odb: $(TILE_OUT)/stamps/clock
+	@mkdir -p $(TILE_OUT)/reports/clock
+	$(call layout,flow/$(TILE)/clock.tcl,$(TILE_OUT)/reports/clock/clock.log)
+
+# Global route, repair on global routes, detailed route and extraction
+route-tile: $(TILE_OUT)/routed.odb
+
+$(TILE_OUT)/stamps/route: $(TILE_OUT)/clock.odb FORCE
+	$(call stamp,$< $(FLOW_LIB) $(TILE_SDC) flow/$(TILE)/setup.tcl flow/$(TILE)/route.tcl tools/tools.mk,$(PNR_VERSION))
+
+$(TILE_OUT)/routed.odb: $(TILE_OUT)/stamps/route
+	@mkdir -p $(TILE_OUT)/reports/route
+	$(call layout,flow/$(TILE)/route.tcl,$(TILE_OUT)/reports/route/route.log)
+
+# Fill, final DEF, netlist, parasitics and GDS
+finish-tile: $(TILE_OUT)/final.gds
+
+$(TILE_OUT)/stamps/finish: $(TILE_OUT)/routed.odb FORCE
+	$(call stamp,$< $(FLOW_LIB) flow/lib/stream_gds.py flow/$(TILE)/setup.tcl flow/$(TILE)/finish.tcl tools/tools.mk,$(PNR_VERSION))
+
+$(TILE_OUT)/final.gds: $(TILE_OUT)/stamps/finish
+	@mkdir -p $(TILE_OUT)/reports/finish
+	$(call layout,flow/$(TILE)/finish.tcl,$(TILE_OUT)/reports/finish/finish.log)
 
 # Later stages
-.PHONY: clock-tile clock-top route-tile route-top eco-tile eco-top finish-tile finish-top signoff
-clock-tile clock-top route-tile route-top eco-tile eco-top finish-tile finish-top signoff:
+.PHONY: clock-top route-top eco-tile eco-top finish-top signoff
+clock-top route-top eco-tile eco-top finish-top signoff:
 	@echo "$@: this stage is not part of the flow yet" >&2
 	@exit 1
 
 clean:
 	rm -rf $(TILE_OUT) $(TOP_OUT)
+
+# Protocol models, outside CI (they need Debian's rumur)
+include model/murphi/model.mk
+
+# Scan shift simulation of a level's netlist against its chain files, and the four-state
+# start-up check of the RTL
+include tools/sim.mk
+
+.PHONY: scan-sim-tile scan-sim-top xcheck
+CHECKS := build/checks
+SRAM_MODELS := tb/models/sgdma_sram_seed_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
+SCAN_TILE_NETLIST ?= $(TILE_OUT)/placed.v
+SCAN_TOP_NETLIST ?= $(TOP_OUT)/placed.v
+SCAN_TILE_CHAINS ?= $(TILE_OUT)/scan/chains.txt
+SCAN_TOP_CHAINS ?= $(TOP_OUT)/scan/chains.txt
+SCAN_TOP_ORDER ?= $(TOP_OUT)/scan/tile_chains.txt
+SCAN_TILE_SECONDS ?= 900
+SCAN_TOP_SECONDS ?= 5400
+
+scan-sim-tile: $(SCAN_TILE_NETLIST) $(SCAN_TILE_CHAINS)
+	@mkdir -p $(CHECKS)/scan_tile
+	$(PYTHON) scripts/scan_sim.py models $(CHECKS)/scan_tile/cells.v --netlist $(SCAN_TILE_NETLIST)
+	$(PYTHON) scripts/scan_sim.py bench tile --netlist $(SCAN_TILE_NETLIST) --chains $(SCAN_TILE_CHAINS) \
+		--out $(CHECKS)/scan_tile
+	timeout $(SCAN_TILE_SECONDS) $(call simulate,scan_tb,$(CHECKS)/scan_tile/cells.v $(SCAN_TILE_NETLIST) \
+		$(CHECKS)/scan_tile/scan_tb.sv,$(CHECKS)/scan_tile/sim.log); echo $$? > $(CHECKS)/scan_tile/status
+	$(PYTHON) scripts/scan_sim.py verdict $(CHECKS)/scan_tile $(CHECKS)/scan_tile/sim.log
+
+scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN_TOP_ORDER) \
+		$(SCAN_TILE_CHAINS)
+	@mkdir -p $(CHECKS)/scan_top
+	$(PYTHON) scripts/scan_sim.py models $(CHECKS)/scan_top/cells.v --netlist $(SCAN_TOP_NETLIST) \
+		$(SCAN_TILE_NETLIST) --sources $(SRAM_MODELS)
+	$(PYTHON) scripts/scan_sim.py bench top --netlist $(SCAN_TOP_NETLIST) --chains $(SCAN_TOP_CHAINS) \
+		--tile-chains $(SCAN_TILE_CHAINS) --tile-order $(SCAN_TOP_ORDER) --out $(CHECKS)/scan_top
+	timeout $(SCAN_TOP_SECONDS) $(call simulate,scan_tb,$(CHECKS)/scan_top/cells.v $(SRAM_MODELS) \
+		$(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(CHECKS)/scan_top/scan_tb.sv,$(CHECKS)/scan_top/sim.log); \
+		echo $$? > $(CHECKS)/scan_top/status
+	$(PYTHON) scripts/scan_sim.py verdict $(CHECKS)/scan_top $(CHECKS)/scan_top/sim.log
+
+# XCHECK_ARGS takes plusargs, such as +reset_clk_cycles=N for a shorter reset
+XCHECK_RTL = $(shell $(PYTHON) flow/lib/rtl_files.py $(TOP) $(RTL_DIR) || echo rtl-incomplete)
+XCHECK_ARGS ?=
+
+xcheck:
+	@mkdir -p $(CHECKS)/xcheck
+	$(PYTHON) scripts/scan_sim.py models $(CHECKS)/xcheck/cells.v
+	timeout 600 $(call simulate,xcheck_tb,$(SRAM_MODELS) $(XCHECK_RTL) $(CHECKS)/xcheck/cells.v tb/xcheck/xcheck_tb.sv,\
+		$(CHECKS)/xcheck/sim.log,$(XCHECK_ARGS)); echo $$? > $(CHECKS)/xcheck/status
+	@grep -E 'reset released|XCHECK' $(CHECKS)/xcheck/sim.log || tail -5 $(CHECKS)/xcheck/sim.log
+	@test "$$(cat $(CHECKS)/xcheck/status)" = 0 && grep -q '^XCHECK PASS' $(CHECKS)/xcheck/sim.log

@@ -1,0 +1,90 @@
+Runs
+====
+
+One row for each run that decided something. Slacks are at the slow corner (setup) and
+the fast corner (hold), in ps; placed figures use placement estimates and ideal clocks,
+routed figures use extracted wires. Each record gives the detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - router DRC
+     - area or utilization
+     - record
+   * - trial synthesis, depths 4, 8 and 16
+     - tile, top
+     - synthesis
+     - -78 to -124 (estimate)
+     -
+     -
+     -
+     -
+     - tile 9,614 um2 at depth 16
+     - trial-synthesis.rst
+   * - first placement (9528c48)
+     - tile
+     - detailed placement
+     - 0 (+23.4)
+     - 0
+     - -11.2 (ideal clocks)
+     -
+     -
+     - 54.9%
+     - trial-synthesis.rst
+   * - first placement (9528c48)
+     - top
+     - detailed placement
+     - -133.3
+     - -12,340.6
+     - +6.4 (ideal clocks)
+     -
+     -
+     - 72.4% with macros
+     - top-placement-timing.rst
+   * - top RTL timing fixes (43e68e5)
+     - top
+     - detailed placement
+     - 0 (+71.3)
+     - 0
+     - +6.0 (ideal clocks)
+     -
+     -
+     - 72.7% with macros
+     - top-placement-timing.rst
+   * - clock tree, SLVT buffers, port buffers
+     - tile
+     - clock tree
+     - 0 (+7.2)
+     - 0
+     - +10.0
+     -
+     -
+     - 56.2%
+     - sgdma_tile-clock.rst
+   * - routing and finish
+     - tile
+     - GDS and views
+     - 0 (+9.8; sign-off partial +14.8)
+     - 0
+     - +10.0 (sign-off partial +7.3)
+     - 0
+     - 0
+     - 56.3%
+     - sgdma_tile-route.rst, sgdma_tile-finish.rst
+   * - top placed on the routed tile's views, scan false paths in at-speed modes
+     - top
+     - detailed placement
+     - 0 (+4.5)
+     - 0
+     - +4.0 (ideal clocks)
+     -
+     -
+     - 72.7% with macros
+     - this table
