@@ -11,32 +11,39 @@ eight times in the top (`sgdma_top`).
 ![sgdma_top after placement](runs/sgdma_top-placed.png)
 
 **Status: trial layout, not signed off.** Both levels are synthesized and placed at full
-size. Clock trees, routing, GDS and the full sign-off run are not done yet.
+size, and the tile is routed to GDS. The top's clock tree and routing and the full
+sign-off runs are not done yet.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C | tile placed setup +23.4 ps; top placed setup -133 ps | placement, commit 9528c48 |
+| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF | routed: setup +9.8 ps (SS), hold +10.0 ps (FF), flow's extraction | runs/sgdma_tile-route.rst, commit 917d3f6 |
+| clock, top | the same | placed: setup +4.5 ps, ideal clocks | runs/runs.rst, commit 917d3f6 |
 | worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.5 B/cycle | bench `+test=mixed_stride`, commit ec9f0a2 |
 | same at depth 4 | at least 20 B/cycle | 17.2 B/cycle (miss) | `scripts/throughput_depth4.py`, commit ec9f0a2 |
 | read data to write, no collision | at most 7 cycles | 5 cycles | bench `+test=workload`, commit ec9f0a2 |
+| skew within the tile | at most 60 ps | 20.5 ps at SS (partial sign-off run) | runs/sgdma_tile-route.rst |
+| tile outline | 1.25:1, 62% when routed | 164.5 x 132.0 um, 56.3% routed (under the target) | runs/sgdma_tile-route.rst |
+| scan | 16 chains per tile, 8 at the top, within 1% | tile 911 to 912 flops (0.07%), top within 0.20% | placement, commit 9528c48 |
 | tile size | about 38,000 cells | 63,622 cells at depth 16 | runs/trial-synthesis.rst |
 | whole design | about 325,000 cells | about 529,000 cells | runs/trial-synthesis.rst |
-| tile outline | 1.25:1, 62% when routed | 164.5 x 132.0 um, 55% placed | placement, commit 9528c48 |
-| scan | 16 chains per tile, 8 at the top, within 1% | tile 911 to 912 flops (0.07%), top 439 to 440 (0.20%) | placement, commit 9528c48 |
-| skew, IR drop, idle power, SLVT share, BIST and IDCODE on the final netlist | see doc/spec.rst | not measured yet | |
+| skew across the hierarchy, IR drop, idle power, SLVT share, BIST and IDCODE on the final netlist | see doc/spec.rst | not measured yet | |
 
 ## Closed and open
 
 Closed at this commit: the interface specification, the reference and throughput models,
-the protocol models, the RTL of every unit, a self-checking testbench whose eleven runs all
-pass, synthesis and placement of both levels with scan, and sign-off's `lock`, `design` and
-`bench` checks at both levels.
+the protocol models, the RTL of every unit, a self-checking testbench whose twelve runs
+all pass, sign-off's `lock`, `design`, `bench` and `mutants` checks at the top (27 of 30
+and 14 of 20 mutants caught), synthesis and placement of both levels with scan, the
+tile's clock tree, routing and GDS, and equivalence of the last netlist of each level with
+the RTL.
 
-Open: the top's placed timing, mutants, coverage, the clock trees, routing, GDS, every
-layout and timing sign-off check, the size against the estimate, and the throughput at
-queue depth 4. `signoff/pending` lists every open sign-off item with its figure.
+Open: the top's clock tree and routing, coverage, the whole sign-off run at each level,
+the throughput at queue depth 4, the tile's routed utilization (56.3% against 62%), and the
+size against the estimate. `signoff/pending` lists every open sign-off item that CI
+runs. The throughput and size figures are judged by the specification's goals, which only
+the whole sign-off run checks.
 
 ## Layout of the repository
 
@@ -57,6 +64,8 @@ queue depth 4. `signoff/pending` lists every open sign-off item with its figure.
 
 The test command is `make ci`. It needs the machine's sign-off command `signoff`, the ASAP7
 platform under `$FLOW_HOME`, Verilator, Python 3, and the synthesis, layout, simulation and
-equivalence tools named in `tools/README.rst`. `.ci/run` installs what is missing and runs
-it. `make place-tile place-top` builds both levels to detailed placement under `build/`.
-`make model` runs the protocol models (they need Debian's `rumur`).
+equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
+`.ci/run` installs what is missing and runs it. `make finish-tile place-top` builds the
+tile to GDS and the top to detailed placement under `build/`. `make scan-sim-tile`,
+`make scan-sim-top` and `make xcheck` run the scan shift simulation and the four-state
+reset check, and `make model` the protocol models (they need Debian's `rumur`).
