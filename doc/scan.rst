@@ -211,8 +211,9 @@ Checking the chains
 -------------------
 
 ``make scan-sim-tile`` and ``make scan-sim-top`` shift a pattern through every chain of a
-level's netlist and compare it with the chain files. The netlist is the placed one unless
-``SCAN_TILE_NETLIST`` or ``SCAN_TOP_NETLIST`` names another. The top's run uses eight
+level's netlist and compare it with the chain files. The netlists and chain files are the
+placed ones unless ``SCAN_TILE_NETLIST``, ``SCAN_TOP_NETLIST``, ``SCAN_TILE_CHAINS``,
+``SCAN_TOP_CHAINS`` or ``SCAN_TOP_ORDER`` name others. The top's run uses eight
 copies of the tile's netlist, so the tile chains are checked end to end through all eight
 tiles. Cells are modelled from the kit's Liberty, with the clock gates written from their
 state table, and the simulation runs in four states from an unknown start. It holds
@@ -238,7 +239,7 @@ the output pin. An unknown value anywhere counts as wrong.
      - 16
      - 14,586
      - 1,832
-     - 9 s
+     - 6 s
      - pass
    * - ``make scan-sim-tile``, routed tile (``SCAN_TILE_NETLIST=build/sgdma_tile/final.v``)
      - 16
@@ -250,7 +251,7 @@ the output pin. An unknown value anywhere counts as wrong.
      - 24
      - 121,921
      - 8,328
-     - 33 min
+     - 29 min
      - pass
    * - ``make scan-sim-tile`` on a copy of the placed tile in which flop 400 of chain 5 takes
        its scan input from the net before flop 399

@@ -90,6 +90,14 @@ module sgdma_apb_bridge (
     end
     if (request_q && acknowledge_pclk && apb_penable) begin
       prdata_q <= response_rdata_q;
+    end
+  end
+
+  // apb_pslverr is a control output, so it is cleared in reset and never left unknown
+  always_ff @(posedge pclk) begin
+    if (bridge_reset_pclk) begin
+      pslverr_q <= 1'b0;
+    end else if (request_q && acknowledge_pclk && apb_penable) begin
       pslverr_q <= response_error_q;
     end
   end

@@ -132,3 +132,56 @@ the flow keeps to OpenROAD's commands.
 
 Slacks in the table are from the flow's own extraction.
 
+Final route
+-----------
+
+::
+
+   slack on global routes after repair (setup, hold in ps): SS {8.146057 30.160385} FF {102.202087 10.017623}
+   Total          3666863        919406           25.07%             0 /  0 /  0
+   Total wire length = 535748 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow
+     - sign-off, partial run
+   * - global route overflow
+     - 0
+     -
+   * - router markers
+     - 0 after the route and on a fresh check
+     - 0
+   * - antenna violations
+     - 0 (the platform's LEF has no antenna rules)
+     - not run
+   * - wire length
+     - 535,748 um, 868,290 vias
+     - 535,748 um
+   * - setup at SS, extracted
+     - +11.4 ps
+     - +13.8 ps
+   * - hold at FF, extracted
+     - +10.9 ps
+     - +10.2 ps
+   * - clock skew at SS
+     - 14.1 ps in the tree builder, before routing
+     - 19.5 ps
+   * - port registers off the mean clock arrival
+     -
+     - 13.3 ps, against 33 ps
+   * - clock slew at the typical corner
+     - 38.8 ps at a leaf buffer input
+     - 31.0 ps at the register clock pins
+   * - utilization
+     - 56.7%
+     - 56.7%
+   * - stage time, 8 threads
+     - 43 to 78 s while other jobs run
+     -
+
+The sign-off run covered timing in all three modes at SS, TT and FF, placement, the grid,
+routing, DRC (48 of 238 windows, with the 22,528 markers of rules that stock blocks also
+break left out) and LVS by metal trace, on this layout. It did not run power, IR drop,
+antennas, the bench, equivalence or the other logic checks.

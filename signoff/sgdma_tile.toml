@@ -3,7 +3,7 @@ design = "designs/sgdma_tile.json"
 
 [files]
 synth = "build/sgdma_tile/synth.v"
-def = "build/sgdma_tile/placed.def"
+def = "build/sgdma_tile/final.def"
 gds = "build/sgdma_tile/final.gds"
 
 [[mode]]
