@@ -61,7 +61,7 @@ routed figures use extracted wires. Each record gives the detail.
    * - clock tree, SLVT buffers, port buffers
      - tile
      - clock tree
-     - 0 (+7.2)
+     - 0 (+11.8)
      - 0
      - +10.0
      -
@@ -71,12 +71,12 @@ routed figures use extracted wires. Each record gives the detail.
    * - routing and finish
      - tile
      - GDS and views
-     - 0 (+9.8; sign-off partial +14.8)
+     - 0 (+11.4; sign-off partial +13.8)
      - 0
-     - +10.0 (sign-off partial +7.3)
+     - +10.9 (sign-off partial +10.2)
      - 0
      - 0
-     - 56.3%
+     - 56.7%
      - sgdma_tile-route.rst, sgdma_tile-finish.rst
    * - top placed on the routed tile's views, scan false paths in at-speed modes
      - top

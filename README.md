@@ -18,13 +18,13 @@ sign-off runs are not done yet.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF | routed: setup +9.8 ps (SS), hold +10.0 ps (FF), flow's extraction | runs/sgdma_tile-route.rst, commit 917d3f6 |
+| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF | routed: setup +11.4 ps (SS), hold +10.9 ps (FF); partial sign-off run +13.8 and +10.2 | runs/sgdma_tile-route.rst, commit 448a814 |
 | clock, top | the same | placed: setup +4.5 ps, ideal clocks | runs/runs.rst, commit 917d3f6 |
 | worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.5 B/cycle | bench `+test=mixed_stride`, commit ec9f0a2 |
 | same at depth 4 | at least 20 B/cycle | 17.2 B/cycle (miss) | `scripts/throughput_depth4.py`, commit ec9f0a2 |
 | read data to write, no collision | at most 7 cycles | 5 cycles | bench `+test=workload`, commit ec9f0a2 |
-| skew within the tile | at most 60 ps | 20.5 ps at SS (partial sign-off run) | runs/sgdma_tile-route.rst |
-| tile outline | 1.25:1, 62% when routed | 164.5 x 132.0 um, 56.3% routed (under the target) | runs/sgdma_tile-route.rst |
+| skew within the tile | at most 60 ps | 19.5 ps (partial sign-off run) | runs/sgdma_tile-route.rst |
+| tile outline | 1.25:1, 62% when routed | 164.5 x 132.0 um, 56.7% routed (under the target) | runs/sgdma_tile-route.rst |
 | scan | 16 chains per tile, 8 at the top, within 1% | tile 911 to 912 flops (0.07%), top within 0.20% | placement, commit 9528c48 |
 | tile size | about 38,000 cells | 63,622 cells at depth 16 | runs/trial-synthesis.rst |
 | whole design | about 325,000 cells | about 529,000 cells | runs/trial-synthesis.rst |
@@ -40,7 +40,7 @@ tile's clock tree, routing and GDS, and equivalence of the last netlist of each 
 the RTL.
 
 Open: the top's clock tree and routing, coverage, the whole sign-off run at each level,
-the throughput at queue depth 4, the tile's routed utilization (56.3% against 62%), and the
+the throughput at queue depth 4, the tile's routed utilization (56.7% against 62%), and the
 size against the estimate. `signoff/pending` lists every open sign-off item that CI
 runs. The throughput and size figures are judged by the specification's goals, which only
 the whole sign-off run checks.
