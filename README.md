@@ -36,8 +36,9 @@ Closed at this commit: the interface specification, the reference and throughput
 the protocol models, the RTL of every unit, a self-checking testbench whose twelve runs
 all pass, sign-off's `lock`, `design`, `bench` and `mutants` checks at the top (27 of 30
 and 14 of 20 mutants caught), synthesis and placement of both levels with scan, the
-tile's clock tree, routing and GDS, and equivalence of the last netlist of each level with
-the RTL.
+tile's clock tree, routing and GDS, equivalence of the last netlist of each level with
+the RTL, the scan shift simulation through every chain of both placed levels (doc/scan.rst),
+and the four-state reset check.
 
 Open: the top's clock tree and routing, coverage, the whole sign-off run at each level,
 the throughput at queue depth 4, the tile's routed utilization (56.7% against 62%), and the
