@@ -71,6 +71,7 @@
       "+test=registers",
       "+test=queue",
       "+test=directed",
+      "+test=collisions +seed=3",
       "+test=bist",
       "+test=reset",
       "+test=reset_sweep",

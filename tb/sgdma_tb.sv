@@ -2036,7 +2036,8 @@ module sgdma_tb;
     // The first five rows move the queue's fill point on, and the thirteen that come some
     // 200 cycles later wrap round the slots, so the later words sit in slots whose previous
     // words were queued about 256 cycles before. An age count that wraps there, or one
-    // taken from the wrong slot, would make them look young.
+    // taken from the wrong slot, would make them look young. The later copies start on the
+    // bank under test, so the hold must stop bursts whose first lane alone writes that bank.
     age_margin_worst = -1000;
     for (int bank = 0; bank < BANKS; bank++) begin
       int colliding [$];
@@ -2050,7 +2051,7 @@ module sgdma_tb;
         colliding.push_back(send(bank_rows(28672 + 128 * n, 16384 + 4096 * (n / 4) + 64 * (n % 4) + 4 * bank, 13)));
       end
       for (int n = 0; n < TILES; n++) begin
-        void'(send(unit_copy(FP32, 8192, 8192, 8192)));
+        void'(send(unit_copy(FP32, 8192 + 4 * bank, 8192 + 4 * bank, 8192)));
       end
       wait_idle(6000, $sformatf("collisions on bank %0d between in-place copies", bank));
       check_age_limit(colliding, 2, 1, $sformatf("collisions on bank %0d between in-place copies", bank));

@@ -34,8 +34,8 @@ sign-off runs are not done yet.
 
 Closed at this commit: the interface specification, the reference and throughput models,
 the protocol models, the RTL of every unit, a self-checking testbench whose twelve runs
-all pass, sign-off's `lock`, `design`, `bench` and `mutants` checks at the top (27 of 30
-and 14 of 20 mutants caught), synthesis and placement of both levels with scan, the
+all pass, sign-off's `lock`, `design`, `bench` and `mutants` checks at both levels (top 27 of 30
+and 14 of 20 mutants caught, tile 26 of 30 and 17 of 20), synthesis and placement of both levels with scan, the
 tile's clock tree, routing and GDS, equivalence of the last netlist of each level with
 the RTL, the scan shift simulation through every chain of both placed levels (doc/scan.rst),
 and the four-state reset check.
