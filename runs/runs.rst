@@ -79,9 +79,10 @@ routed figures use extracted wires. Each record gives the detail.
      - 56.7%
      - sgdma_tile-route.rst, sgdma_tile-finish.rst
    * - top placed on the routed tile's views, scan false paths in at-speed modes
+       (+4.5 on views of a tile routed with 8 threads; +75.1 in the clean CI build, 1b69485)
      - top
      - detailed placement
-     - 0 (+4.5)
+     - 0 (+75.1)
      - 0
      - +4.0 (ideal clocks)
      -

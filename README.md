@@ -19,7 +19,7 @@ sign-off runs are not done yet.
 | target | requirement | measured | run |
 |---|---|---|---|
 | clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF | routed: setup +11.4 ps (SS), hold +10.9 ps (FF); partial sign-off run +13.8 and +10.2 | runs/sgdma_tile-route.rst, commit 448a814 |
-| clock, top | the same | placed: setup +4.5 ps, ideal clocks | runs/runs.rst, commit 917d3f6 |
+| clock, top | the same | placed: setup +75.1 ps, ideal clocks (+4.5 ps on views from a tile routed with 8 threads) | CI run from a clean clone, commit 1b69485 |
 | worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.5 B/cycle | bench `+test=mixed_stride`, commit ec9f0a2 |
 | same at depth 4 | at least 20 B/cycle | 17.2 B/cycle (miss) | `scripts/throughput_depth4.py`, commit ec9f0a2 |
 | read data to write, no collision | at most 7 cycles | 5 cycles | bench `+test=workload`, commit ec9f0a2 |
