@@ -25,10 +25,10 @@ TILE_VIEWS = $(TILE_OUT)/abstract/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE
 	abstract-tile check-tile check-top early-tile early-top equiv-tile equiv-top clean FORCE
 .DELETE_ON_ERROR:
 
-all: finish-tile place-top
+all: finish-tile finish-top
 
-# CI: the sources, then the flow of both levels as far as it goes (the tile to GDS, the top
-# to detailed placement), then equivalence.
+# CI: the sources, then the flow of both levels to GDS, the checks of the layout, and the
+# equivalence of each level's last netlist with the RTL.
 # The first step that fails stops the run.
 CI_OUT := build/ci
 
@@ -36,7 +36,7 @@ ci:
 	signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/$(TILE)
 	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/$(TOP)
 	$(PYTHON) tests/model/test_model.py
-	$(MAKE) finish-tile place-top
+	$(MAKE) finish-tile finish-top
 	$(MAKE) check-tile check-top
 	$(MAKE) early-tile early-top EARLY_OUT=$(CI_OUT)
 	$(PYTHON) scripts/check_placed_slack.py $(TILE) $(TOP) --build build --pending $(SIGNOFF_DIR)/pending
@@ -151,12 +151,12 @@ early-top: $(TOP_OUT)/placed.odb
 # Equivalence of the last netlist of the flow with the RTL. The top's tiles and SRAMs are
 # compared at their pins, and scan is held off.
 TILE_LAST ?= $(TILE_OUT)/final.v
-TOP_LAST ?= $(TOP_OUT)/placed.v
+TOP_LAST ?= $(TOP_OUT)/final.v
 
 equiv-tile: $(TILE_OUT)/final.gds
 	$(call equivalence,$(TILE),$(TILE_RTL),$(TILE_LAST),$(TILE_OUT),clk,,scan_out,scan_en=0)
 
-equiv-top: $(TOP_OUT)/placed.odb
+equiv-top: $(TOP_OUT)/final.gds
 	$(call equivalence,$(TOP),$(TOP_RTL),$(TOP_LAST),$(TOP_OUT),clk pclk tck,$(TILE),scan_out scan_tile_out,scan_en=0)
 
 # Clock tree of the tile, with setup and hold repair at both corners
@@ -190,9 +190,69 @@ $(TILE_OUT)/final.gds: $(TILE_OUT)/stamps/finish
 	@mkdir -p $(TILE_OUT)/reports/finish
 	$(call layout,flow/$(TILE)/finish.tcl,$(TILE_OUT)/reports/finish/finish.log)
 
+# Clock tree of the top, with the SRAMs on the register tree
+.PHONY: clock-top route-top finish-top
+clock-top: $(TOP_OUT)/clock.odb
+
+$(TOP_OUT)/stamps/clock: $(TOP_OUT)/placed.odb FORCE
+	$(call stamp,$< $(TILE_VIEWS) $(FLOW_LIB) $(TOP_SDC) flow/$(TOP)/setup.tcl flow/$(TOP)/clock.tcl tools/tools.mk,$(PNR_VERSION))
+
+$(TOP_OUT)/clock.odb: $(TOP_OUT)/stamps/clock
+	@mkdir -p $(TOP_OUT)/reports/clock
+	$(call layout,flow/$(TOP)/clock.tcl,$(TOP_OUT)/reports/clock/clock.log)
+
+route-top: $(TOP_OUT)/routed.odb
+
+$(TOP_OUT)/stamps/route: $(TOP_OUT)/clock.odb FORCE
+	$(call stamp,$< $(TILE_VIEWS) $(FLOW_LIB) $(TOP_SDC) flow/$(TOP)/setup.tcl flow/$(TOP)/route.tcl tools/tools.mk,$(PNR_VERSION))
+
+$(TOP_OUT)/routed.odb: $(TOP_OUT)/stamps/route
+	@mkdir -p $(TOP_OUT)/reports/route
+	$(call layout,flow/$(TOP)/route.tcl,$(TOP_OUT)/reports/route/route.log)
+
+# Repair on the routed database, from extracted wires
+.PHONY: eco-top
+eco-top: $(TOP_OUT)/eco.odb
+
+$(TOP_OUT)/stamps/eco: $(TOP_OUT)/routed.odb FORCE
+	$(call stamp,$< $(TOP_OUT)/routed.spef $(TILE_VIEWS) $(FLOW_LIB) $(TOP_SDC) flow/$(TOP)/setup.tcl flow/$(TOP)/eco.tcl tools/tools.mk,$(PNR_VERSION))
+
+$(TOP_OUT)/eco.odb: $(TOP_OUT)/stamps/eco
+	@mkdir -p $(TOP_OUT)/reports/eco
+	$(call layout,flow/$(TOP)/eco.tcl,$(TOP_OUT)/reports/eco/eco.log)
+
+finish-top: $(TOP_OUT)/final.gds
+
+$(TOP_OUT)/stamps/finish: $(TOP_OUT)/eco.odb $(TILE_OUT)/final.gds FORCE
+	$(call stamp,$< $(TILE_OUT)/final.gds $(FLOW_LIB) flow/lib/stream_gds.py flow/$(TOP)/setup.tcl flow/$(TOP)/finish.tcl tools/tools.mk,$(PNR_VERSION))
+
+$(TOP_OUT)/final.gds: $(TOP_OUT)/stamps/finish
+	@mkdir -p $(TOP_OUT)/reports/finish
+	$(call layout,flow/$(TOP)/finish.tcl,$(TOP_OUT)/reports/finish/finish.log)
+
+# Hand-off views of both levels: GDS, abstract, Liberty at each corner, netlist,
+# parasitics and the SDC of each mode
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: $(HANDOFF)/$(TILE)/$(TILE).gds $(HANDOFF)/$(TOP)/$(TOP).gds
+
+$(HANDOFF)/$(TILE)/$(TILE).gds: $(TILE_OUT)/final.gds $(TILE_SDC) flow/handoff.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(foreach corner,$(CORNERS),LEVEL=$(TILE) CORNER=$(corner) $(call layout,flow/handoff.tcl,$(@D)/handoff_$(corner).log) &&) true
+	cp $(TILE_OUT)/final.v $(@D)/$(TILE).v
+	cp $(TILE_OUT)/final.spef $(@D)/$(TILE).spef
+	cp $(TILE_OUT)/final.gds $@
+
+$(HANDOFF)/$(TOP)/$(TOP).gds: $(TOP_OUT)/final.gds $(TOP_SDC) flow/handoff.tcl
+	rm -rf $(@D) && mkdir -p $(@D)
+	$(foreach corner,$(CORNERS),LEVEL=$(TOP) CORNER=$(corner) $(call layout,flow/handoff.tcl,$(@D)/handoff_$(corner).log) &&) true
+	cp $(TOP_OUT)/final.v $(@D)/$(TOP).v
+	cp $(TOP_OUT)/final.spef $(@D)/$(TOP).spef
+	cp $(TOP_OUT)/final.gds $@
+
 # Later stages
-.PHONY: clock-top route-top eco-tile eco-top finish-top signoff
-clock-top route-top eco-tile eco-top finish-top signoff:
+.PHONY: eco-tile signoff
+eco-tile signoff:
 	@echo "$@: this stage is not part of the flow yet" >&2
 	@exit 1
 
@@ -205,12 +265,13 @@ include model/murphi/model.mk
 # Scan shift simulation of a level's netlist against its chain files, and the four-state
 # start-up check of the RTL
 include tools/sim.mk
+include make/netlist.mk
 
 .PHONY: scan-sim-tile scan-sim-top xcheck
 CHECKS := build/checks
 SRAM_MODELS := tb/models/sgdma_sram_seed_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
-SCAN_TILE_NETLIST ?= $(TILE_OUT)/placed.v
-SCAN_TOP_NETLIST ?= $(TOP_OUT)/placed.v
+SCAN_TILE_NETLIST ?= $(TILE_OUT)/final.v
+SCAN_TOP_NETLIST ?= $(TOP_OUT)/final.v
 SCAN_TILE_CHAINS ?= $(TILE_OUT)/scan/chains.txt
 SCAN_TOP_CHAINS ?= $(TOP_OUT)/scan/chains.txt
 SCAN_TOP_ORDER ?= $(TOP_OUT)/scan/tile_chains.txt

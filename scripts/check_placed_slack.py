@@ -75,10 +75,12 @@ def held(value, key, rows, what):
 
 
 def check_routed(level, reports, rows):
-    """A level that has routed is held to its extracted slack and the router's markers."""
-    summary = reports / "route/summary.txt"
-    if not summary.is_file():
+    """A level that has routed is held to its extracted slack and the router's markers, from
+    the repair on the routed database where the level has one."""
+    stage = next((name for name in ("eco", "route") if (reports / name / "summary.txt").is_file()), None)
+    if stage is None:
         return []
+    summary = reports / stage / "summary.txt"
     faults = []
     text = summary.read_text()
     for kind, key in (("max", f"routed_setup_{level}"), ("min", f"routed_hold_{level}")):
@@ -87,7 +89,7 @@ def check_routed(level, reports, rows):
             faults.append(f"{summary} gives no worst slack {kind}")
             continue
         faults += held(float(match.group(1)), key, rows, f"routed worst slack {kind} (ps)")
-    markers = reports / "route/drc_check.rpt"
+    markers = reports / stage / "drc_check.rpt"
     if not markers.is_file():
         faults.append(f"missing {markers}")
     else:

@@ -1,9 +1,9 @@
-include = "signoff/sgdma_top.limits.toml"
+include = ["signoff/sgdma_top.limits.toml", "signoff/sgdma_top.bumps.toml"]
 design = "design.json"
 
 [files]
 synth = "build/sgdma_top/synth.v"
-def = "build/sgdma_top/placed.def"
+def = "build/sgdma_top/final.def"
 gds = "build/sgdma_top/final.gds"
 
 [[mode]]
@@ -30,7 +30,7 @@ model = ["tb/models/sgdma_sram_seed_pkg.sv", "tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/sgdma_sram_seed_pkg.sv", "tb/models/fakeram_256x64.sv"]
 
-# The tile's views are written from the placed tile until it is routed
+# The tile's views are written from the routed tile, one corner a session
 [[macro]]
 name = "sgdma_tile"
 lef = "build/sgdma_tile/abstract/sgdma_tile.lef"

@@ -36,19 +36,23 @@ set_output_delay {*}$outside -max $scan_output_budget $scan_output_ports
 set_output_delay {*}$outside -min 0 $scan_output_ports
 
 # APB4 on pclk
+# The APB and TAP budgets also count from the mean clock arrival at their registers, so
+# that the trees of the slow clocks are not taken as hold time at the pins.
+set apb_clock [at_mean_arrival pclk]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-set_input_delay -clock pclk -max 4000 $apb_inputs
-set_input_delay -clock pclk -min 0 $apb_inputs
-set_output_delay -clock pclk -max 4000 $apb_outputs
-set_output_delay -clock pclk -min 0 $apb_outputs
+set_input_delay {*}$apb_clock -max 4000 $apb_inputs
+set_input_delay {*}$apb_clock -min 0 $apb_inputs
+set_output_delay {*}$apb_clock -max 4000 $apb_outputs
+set_output_delay {*}$apb_clock -min 0 $apb_outputs
 
 # TAP on tck
-set_input_delay -clock tck -max 10000 [get_ports {tap_tms tap_tdi}]
-set_input_delay -clock tck -min 0 [get_ports {tap_tms tap_tdi}]
+set tap_clock [at_mean_arrival tck]
+set_input_delay {*}$tap_clock -max 10000 [get_ports {tap_tms tap_tdi}]
+set_input_delay {*}$tap_clock -min 0 [get_ports {tap_tms tap_tdi}]
 # TDO and its enable change on the falling edge of tck, as IEEE 1149.1 has it, so that the
 # tester's rising-edge sample gets half a period to settle. Against the next rising edge
 # the 10 ns budget would leave the path no time, so it is counted against the falling edge
 # that launches it, and the integration notes give the clock-to-TDO time.
-set_output_delay -clock tck -clock_fall -max 10000 [get_ports {tap_tdo tap_tdo_en}]
-set_output_delay -clock tck -clock_fall -min 0 [get_ports {tap_tdo tap_tdo_en}]
+set_output_delay {*}$tap_clock -clock_fall -max 10000 [get_ports {tap_tdo tap_tdo_en}]
+set_output_delay {*}$tap_clock -clock_fall -min 0 [get_ports {tap_tdo tap_tdo_en}]

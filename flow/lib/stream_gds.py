@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Stream a routed DEF to GDS, with the cells' own layouts in place of their LEF views."""
 import argparse
+import fnmatch
 import sys
 
 import klayout.db as db
@@ -14,6 +15,8 @@ def main():
     parser.add_argument("--tech", required=True, help="KLayout technology file with the LEF/DEF layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first, then the cells'")
     parser.add_argument("--cells", nargs="+", required=True, help="GDS files of the cells")
+    parser.add_argument("--black-boxes", nargs="*", default=[],
+                        help="patterns of macros that have no layout and stay empty cells")
     args = parser.parse_args()
 
     technology = db.Technology()
@@ -43,8 +46,12 @@ def main():
     # Cells that no GDS file held stay empty, and the layout would pass for complete
     empty = sorted({layout.cell(inst.cell_index).name for inst in top.each_inst()
                     if layout.cell(inst.cell_index).is_empty()})
-    if empty:
-        sys.exit(f"no layout for {len(empty)} cells: {' '.join(empty[:10])}")
+    boxes = [name for name in empty if any(fnmatch.fnmatch(name, pattern) for pattern in args.black_boxes)]
+    missing = [name for name in empty if name not in boxes]
+    if missing:
+        sys.exit(f"no layout for {len(missing)} cells: {' '.join(missing[:10])}")
+    for name in boxes:
+        print(f"{name}: black box, an empty cell in the GDS")
 
     # Pin shapes are copied onto the drawn metal of their layer, so that a wire of the level
     # above that ends on a pin meets metal in the GDS, not only a pin marker

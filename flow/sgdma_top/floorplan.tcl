@@ -125,7 +125,13 @@ foreach index [dict keys $tiles] {
 
 # West edge: descriptor link, clock, reset, TAP and scan; east edge: semaphore link and APB
 set centre [expr {($spine_low + $spine_high) / 2}]
-place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0.096 $centre] -pin_size {0.192 0.024}
+set clock_track ""
+foreach track [free_edge_tracks west [expr {$centre - 1}] [expr {$centre + 1}] $pin_layer_horizontal] {
+    if {$clock_track eq "" || abs([microns $track] - $centre) < abs([microns $clock_track] - $centre)} {
+        set clock_track $track
+    }
+}
+place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0.096 [microns $clock_track]] -pin_size {0.192 0.024}
 set west_low [concat [port_bits scan_tile_out] [port_bits scan_tile_in] [port_bits scan_out] [port_bits scan_in] \
     scan_en tap_tdo_en tap_tdo tap_tdi tap_tms tck rst_n]
 set west_high [concat desc_valid desc_ready [port_bits desc_data]]

@@ -30,6 +30,14 @@ set supply_pin_layer M9
 # Placement
 set placement_density 0.6
 
+# Clock tree
+set clock_layers M4-M6
+set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set trunk_buffer BUFx24_ASAP7_75t_SL
+set trunk_repeater_distance 60.0
+set delay_buffer BUFx4f_ASAP7_75t_SL
+set alignment_tolerance 8.0
+
 # Scan: the top's own clk registers, and the tile chains that run through the top
 set scan_clock clk
 set scan_chains 8
