@@ -250,11 +250,36 @@ $(HANDOFF)/$(TOP)/$(TOP).gds: $(TOP_OUT)/final.gds $(TOP_SDC) flow/handoff.tcl
 	cp $(TOP_OUT)/final.spef $(@D)/$(TOP).spef
 	cp $(TOP_OUT)/final.gds $@
 
-# Later stages
-.PHONY: eco-tile signoff
-eco-tile signoff:
-	@echo "$@: this stage is not part of the flow yet" >&2
-	@exit 1
+# Project checks of the final layout that the sign-off command does not make
+.PHONY: check-outline throughput-depth4
+check-outline: $(TILE_OUT)/final.gds
+	$(PYTHON) scripts/check_tile_outline.py $(TILE_OUT)/final.def $(TILE_OUT)/reports/route/utilization.txt
+
+throughput-depth4:
+	$(PYTHON) scripts/throughput_depth4.py
+
+# Sign-off
+# Both levels are built to GDS with their hand-off views, the command runs on the tile and
+# then on the top, and then every project check runs. Each check's exit code goes to
+# build/checks/results. A check that fails must stand in signoff/pending under its key,
+# and a failed command run fails the target.
+RESULTS := $(CHECKS)/results
+PROJECT_CHECKS := scan_chains_tile:scan-sim-tile scan_chains_top:scan-sim-top reset_xcheck:xcheck \
+	netlist_test:netlist-test slvt_share:check-vt idle_power:check-power flat_timing:flat-timing \
+	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4
+.PHONY: signoff
+signoff:
+	$(MAKE) finish-tile finish-top handoff
+	@rm -rf $(RESULTS) && mkdir -p $(RESULTS)
+	signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS); echo $$? > $(RESULTS)/command_$(TILE).status
+	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS); echo $$? > $(RESULTS)/command_$(TOP).status
+	$(foreach check,$(PROJECT_CHECKS),$(MAKE) $(lastword $(subst :, ,$(check))); \
+		echo $$? > $(RESULTS)/$(firstword $(subst :, ,$(check))).status; ) true
+	$(PYTHON) scripts/check_pending.py $(RESULTS) $(foreach check,$(PROJECT_CHECKS),$(firstword $(subst :, ,$(check)))) \
+		--pending $(SIGNOFF_DIR)/pending
+	@for level in $(TILE) $(TOP); do \
+		test "$$(cat $(RESULTS)/command_$$level.status)" = 0 || { echo "the sign-off run of $$level failed"; exit 1; }; \
+	done
 
 clean:
 	rm -rf $(TILE_OUT) $(TOP_OUT)

@@ -302,8 +302,11 @@ The tile came out larger than that estimate (runs/trial-synthesis.rst). At
 ``QUEUE_DEPTH`` 16 it synthesizes to 63,622 cells and 9,614 um2, and with scan flops and
 placement buffers it places 11,512 um2 of cells. Taps, the clock tree, and hold and repair
 buffers add about 12%, which brings it to about 12,900 um2, and 12,900 / 0.62 = 20,800
-um2. At 1.25 to 1 that is 161 um by 129 um. The outline is 164.5 um by 132.0 um (21,714
-um2, on the row and track grids), where placement reaches 55%.
+um2. At 1.25 to 1 that is 161 um by 129 um. The first layout used 164.5 um by 132.0 um
+and routed at only 56.7%, because the routed cells came to 11,887 um2, well under the
+12,900 um2 assumed. The core is now sized so that the synthesized cells fill 57% of it,
+which gives an outline of 157.0 um by 126.1 um (19,193 um2 of core, on the row and track
+grids). Placement reaches 60% there and the routed tile 62.2%.
 
 The shared-memory port fills the north edge, ordered by bank from west to east. The
 south edge faces the spine and carries ``disp_``, ``done_``, scan, test and the clock pin
@@ -328,12 +331,33 @@ east edge. The top routes signals on M1 to M7 and uses M8 and M9 for power. Over
 tiles it routes only on M7, north to south, so all east-west top wiring stays in the
 spine.
 
-With the tiles at 164.5 um by 132.0 um and channels of 5.3 um, the top's die is
-676.2 um by 372.1 um.
+With the tiles at 157.0 um by 126.1 um and channels of 5.3 um, the top's die is
+646.7 um by 360.2 um.
 
 The clock enters on the west edge and runs along the spine. The top's tree reaches each
 tile's clock pin earlier than its own registers by about one tile insertion delay, so
 that registers at both levels meet within 120 ps.
+
+As built, a trunk of six BUFx24 repeaters about 56 um apart runs along the spine's centre
+line from the clock pin to the midpoint of the eight tile clock pins (x = 323 um), where
+two roots sit side by side. One feeds the tree builder's tree to the tile clock pins, the
+other the tree of the top's own registers. Before that second root stands a chain of
+small delay buffers, added one at a time until the mean arrival at the top's registers
+is within 8 ps of the mean arrival at the tile pins plus the tile's insertion delay. The
+insertion delay is read from the tile's slow timing view, as the mean of its early and
+late clock tree paths at a 40 ps input slew (192 ps). The SRAM clock pins are taken off
+the net while the trees are built, because the tree builder would put them on the tiles'
+tree, and are then joined to the nearest leaf of the register tree.
+
+At SS on placement estimates the trunk takes 220 ps, the tile tree 158 ps and the
+register tree 220 ps, and the delay buffers add 123 ps. The top's registers see the clock
+at 566 ps on average and the tiles' registers at 571 ps. The trees are routed on M6 and
+M7 only, which have about 40% less resistance than M4 and M5. That took 30 to 50 ps off
+the latency and brought the top from -14 ps to about -8 ps after routing. The long
+latency still has a cost at the ports. The budgets count from the mean arrival, and the
+5% derates then take about 55 ps from every path between a port and its register, at
+setup and at hold alike. This is what leaves the descriptor inputs short after routing
+(see the run records).
 
 Power
 -----

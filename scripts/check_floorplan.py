@@ -15,7 +15,7 @@ TARGETS = {
     "sgdma_tile": {
         "aspect": 1.25,
         "aspect_tolerance": 0.02,
-        "utilization": (52.0, 58.0),
+        "utilization": (57.0, 63.0),
         "signal_top": "M6",
         "supply_pin_layer": "M6",
         "clock_from_centre_um": 2.0,

@@ -68,3 +68,19 @@ reason = "scan flops, chains and lockup latches are added after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a chain leaves a gated clock branch or the tile"
+
+# Descriptor bits that the tile never needs
+[[allow]]
+what = "unread_input"
+names = ["disp_data[22]"]
+reason = "the fence bit is acted on by the top's dispatch, before the descriptor reaches a tile"
+
+[[allow]]
+what = "unread_input"
+names = ["disp_data[23]", "disp_data[26]", "disp_data[27]", "disp_data[28]", "disp_data[29]", "disp_data[30]", "disp_data[31]", "disp_data[47]", "disp_data[63]"]
+reason = "reserved bits of the descriptor, ignored by definition"
+
+[[allow]]
+what = "unread_input"
+names = ["disp_data[143]", "disp_data[159]", "disp_data[175]", "disp_data[191]", "disp_data[207]", "disp_data[223]", "disp_data[239]", "disp_data[255]"]
+reason = "bit 15 of each 16-bit stride adds a multiple of 32768 to an address, and addresses are taken modulo 32768"

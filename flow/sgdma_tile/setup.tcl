@@ -7,10 +7,10 @@ set block sgdma_tile
 set out build/$block
 
 # Floorplan
-# The core is sized for 52% of it in cells with their scan flops. Timing-driven placement and
-# repair bring that near 55%, and taps, the clock tree and the hold and repair buffers bring
-# the routed tile to 62%.
-set utilization 0.52
+# The core is sized for 57% of it in synthesized cells. Scan flops, timing-driven placement
+# and repair bring that near 60%, and taps, the clock tree and the hold and repair buffers
+# bring the routed tile to 62%.
+set utilization 0.57
 set aspect 1.25
 set core_margin 1.08
 set signal_layers M2-M6
@@ -21,7 +21,7 @@ set supply_pin_layer M6
 set port_band_utilization 0.5
 
 # Placement
-set placement_density 0.62
+set placement_density 0.66
 
 # Scan
 set scan_clock clk

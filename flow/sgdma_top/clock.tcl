@@ -46,7 +46,8 @@ file mkdir $reports
 set block_db [ord::get_db_block]
 
 # Clock buffer at a point of the core, driving a new net. A fixed one keeps its place
-# through legalization.
+# through legalization. The net takes a name of its own, because parasitics readers take
+# a node of a net that shares an instance's name for a pin of that instance.
 proc add_clock_buffer {name master x y input_net {fixed 1}} {
     set block_db [ord::get_db_block]
     set inst [odb::dbInst_create $block_db [[ord::get_db] findMaster $master] $name]
@@ -55,7 +56,7 @@ proc add_clock_buffer {name master x y input_net {fixed 1}} {
         $inst setPlacementStatus PLACED
     }
     [$inst findITerm A] connect $input_net
-    set output_net [odb::dbNet_create $block_db $name]
+    set output_net [odb::dbNet_create $block_db ${name}_out]
     $output_net setSigType CLOCK
     [$inst findITerm Y] connect $output_net
     return $output_net
@@ -87,8 +88,8 @@ puts "clk: [llength $tile_clock_pins] tiles, [llength $sram_clock_pins] SRAMs, [
 # Trunk along the spine
 # The clock enters at the middle of the west edge and runs on repeaters along the spine's
 # centre line to the midpoint of the tile clock pins, where both trees take their roots.
-# The repeaters sit at most 60 um apart, since a longer M5 wire alone would cost more
-# delay than a buffer.
+# The repeaters sit at most 60 um apart, since a longer wire alone would cost more delay
+# than a buffer.
 foreach iterm $tile_clock_pins {
     set box [[$iterm getInst] getBBox]
     if {[[$iterm getInst] getOrient] eq "MX"} {
@@ -124,10 +125,10 @@ foreach iterm $register_clock_pins {
 detailed_placement
 
 # Clock wires
-# The trees are routed on M4 to M6, so they are sized with M5's values rather than the
-# platform's 51 ohm/um.
+# The trees are sized with the values of their own layers rather than the platform's
+# 51 ohm/um.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
 # Trees below the two roots, and for pclk and tck

@@ -17,7 +17,7 @@ foreach corner {SS TT FF} {
 set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set reports $out/reports/eco
 file mkdir $reports

@@ -18,7 +18,7 @@ set_dont_use $dont_use_cells
 set ::clock_tree_built 1
 read_sdc constraints/$block/func.sdc
 source $platform/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer $clock_wire_layer
 set reports $out/reports/route
 file mkdir $reports
 
