@@ -462,53 +462,108 @@ seconds.
 Bench cases
 -----------
 
-Each counterexample becomes a testbench case. The first column is the name to use.
+Each counterexample is a case in one of the testbench's runs. The bench drives the design
+at full size through its ports, so a case puts the design into the situation of the
+counterexample and checks what the ports show. The notes below the table say where a
+case differs from the model's stimulus.
 
 .. list-table::
    :header-rows: 1
 
    * - case
+     - run
      - stimulus
      - expected
    * - ``reset_memory_last``
-     - reset in mid-traffic with credits owed, with the memory model leaving reset as
-       late as the integration allows
-     - no memory request before the memory model has left reset; after it, each tile
-       has 24 credits per bank and no stale pulse arrives (m5, m6)
+     - ``+test=reset``
+     - ``rst_n`` while eight 16 KiB copies write with credits owed, with the memory model
+       leaving reset 20 cycles after ``rst_n`` rises and eight more copies waiting on the
+       link
+     - no memory request before the memory model has left reset, and the later copies run
+       at 31 bytes per cycle or more with every credit at the four-cycle maximum (m5, m6)
    * - ``read_after_write_word``
-     - a descriptor with a fence reading words that the previous descriptor wrote in the
-       last cycles before it completed
-     - the reads return the new data (m3)
+     - ``+test=directed``
+     - a fenced copy whose first read is the word that the copy ahead of it wrote last,
+       taken 0 to 6 cycles after that copy
+     - the fenced copy reads only after the last credit of the earlier copy is back, and
+       its destination holds the new data (m3)
    * - ``credit_order_bunched``
-     - memory model holding the first credit of a run of writes to one bank at four
-       cycles and returning the following ones as early as the order allows
-     - completions and throughput are unchanged, and the memory model's own order check
-       passes (m2)
+     - ``+test=directed``
+     - the memory model returns the first credit after a pause in a bank's writes at four
+       cycles and the following ones as early as write order allows, under in-place copies
+       and then two-bank and one-bank scatters
+     - copies run at 31 bytes per cycle or more, as they do with every credit at the
+       maximum, and every completion comes after the credits of its writes (m2)
    * - ``age_hold_round_robin``
-     - one burst that writes three words to one bank, then a unit-stride collision-free
-       copy that writes that bank in every cycle, with every credit returned at the
-       four-cycle maximum
-     - both collided words are written at most 83 cycles after they entered the
-       queue, and the first descriptor completes. If the copy leaves that bank no free
-       write slot before the limit, ``bank_hold`` of the bank is high twice, 10 cycles
-       apart, and the words are written 9 and 19 cycles after the first hold (p2, p3,
-       p3b, p12).
+     - ``+test=directed`` (R5) and ``+test=collisions +seed=3``
+     - descriptors whose every burst writes two or three words to one bank, followed by
+       in-place copies that write that bank in every cycle
+     - each queued word is written at most ``QUEUE_AGE_LIMIT`` + 9 cycles after it entered
+       its queue, or 10 cycles after the word ahead of it, whichever is later, and every
+       colliding descriptor completes (p2, p3, p3b, p12)
    * - ``issue_last_credits``
-     - with ``WRITE_CREDITS`` set to 3 in the package, a burst with two collided words in
-       one bank, then back-to-back single-bank bursts to that bank while credits return
-       at the four-cycle maximum
-     - an assertion that the ledger never goes below zero holds, and no write leaves
-       without a credit (p1, p5)
+     - ``+test=collisions +seed=3``
+     - with every credit at the four-cycle maximum, one-bank scatters, then on each tile a
+       burst with two collided words in one bank followed by single-word bursts to that
+       bank, one a cycle
+     - no write leaves without a credit, and the memory image and the completions are
+       right (p1, p5)
    * - ``issue_back_to_back_collided``
-     - at ``QUEUE_DEPTH`` = 4, two bursts in a row that each put two collided words into
-       one bank with two slots free
-     - the second burst waits in the issue register until two slots are free again,
-       and no queue overflows (p4)
+     - ``+test=collisions +seed=3``
+     - queue-filling scatters, in which every burst puts two collided words on one or two
+       banks while each bank drains one word a cycle
+     - no word is lost or overwritten in a full queue, which the memory image and the
+       completions would show (p4)
    * - ``pop_against_fixed_path``
-     - a queue with words waiting while fixed-path words of the same bank arrive every
+     - ``+test=directed`` (R5)
+     - queued words waiting in a bank while fixed-path words of that bank arrive in every
        cycle
-     - ``read_to_write_cycles`` stays at 5 for every fixed-path word (p6)
+     - every word except the queued ones leaves exactly ``WRITE_LATENCY`` cycles after its
+       read data (p6)
    * - ``colliding_then_illegal``
-     - a descriptor with collisions followed by an illegal descriptor
-     - the illegal descriptor completes second, and the first completes only after the
+     - ``+test=directed``
+     - on each tile a colliding descriptor, then an illegal one, then an in-place copy that
+       keeps the colliding bank busy
+     - the illegal descriptor completes second, and the colliding one only after the
        credit of its last write (p8, p9, p11)
+
+In ``reset_memory_last`` the memory model leaves reset in the cycle in which the tiles
+can first leave theirs, which is as late as rule 4 allows. The credits that a tile holds
+can only be seen at the ports through its rate. The memory model never owes a bank more
+than five credits, so a tile that counted more than 24 would not show, but one that
+kept fewer than 16 after the reset would copy below 31 bytes per cycle, because the
+credit loop holds 16.
+
+``read_after_write_word`` cannot bring a read within one cycle of the write it depends
+on, as m3 does, because a fenced descriptor waits for the credits of the descriptor ahead
+of it and then passes through dispatch. The closest read comes 34 cycles after the write
+(``fenced_read_after_write_cycles``).
+
+``age_hold_round_robin`` uses the R5 descriptors, which have eight bursts of three words
+in a row, so that words are still queued when the in-place copy starts, and the rows of
+two words in one bank that ``+test=collisions`` places between in-place copies. The two
+queued words of one R5 burst enter their queue together, as in p3 and p3b. ``bank_hold`` is not
+at the ports, so the bench checks the write cycles that the holds lead to.
+
+In ``colliding_then_illegal`` the order of completions and their place after the writes
+are checked, but p11 cannot be seen at the ports. A tile that counted a word as done when
+it left would put the completion on ``sem_valid`` ten cycles after that write, while the
+memory returns the credit within five. A copy of the RTL with that change passed the
+bench, so p11 rests on the pipeline model alone.
+
+``issue_last_credits`` and ``issue_back_to_back_collided`` run at the package's
+``WRITE_CREDITS`` of 24 and ``QUEUE_DEPTH`` of 16, since the bench does not change
+package constants. At 24 credits a bank's ledger cannot run out, because the credit loop
+keeps at most 16 of them in use (17 at L = 6), so ``issue_last_credits`` checks the rule
+that p1 and p5 break, no write without a credit, at the highest credit pressure that the
+ports allow. A copy of the RTL whose issue ignores ``credit_avail`` passed
+``+test=directed`` and ``+test=collisions``. ``issue_back_to_back_collided`` needs no case
+of its own: the queue-filling scatters that ``+test=collisions`` already had fill every
+queue to its depth with two collided words per burst, so a burst that issued without slots
+would lose or overwrite a queued word.
+
+We also ran ``+test=collisions`` once on a copy of the sources with ``WRITE_CREDITS`` set
+to 3 in the RTL package and in the testbench's package, and once with ``QUEUE_DEPTH`` set
+to 4. Both passed. With issue ignoring ``credit_avail`` at 3 credits the run failed on a
+write without a credit, and with issue ignoring ``slot_avail`` at depth 4 it failed on a
+completion that came before its descriptor's writes. These runs are not part of the bench.

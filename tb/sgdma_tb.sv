@@ -561,12 +561,14 @@ module sgdma_tb;
 
   // Age limit. A queued word that is its bank's oldest and has waited QUEUE_AGE_LIMIT
   // cycles gets an issue hold, and leaves when the hold frees the write port nine cycles
-  // later. On each tile and bank the k-th queued word to leave therefore does so by the
-  // later of the word before it and the age limit of the k-th oldest, plus those nine
-  // cycles. A word enters its queue at most seven cycles after its read request, and the
-  // slack covers where the counts start.
+  // later. Under a stream the holds come every ten cycles. On each tile and bank the k-th
+  // queued word to leave therefore does so by the age limit of the k-th oldest plus those
+  // nine cycles, or ten cycles after the word before it, whichever is later. A word enters
+  // its queue at most seven cycles after its read request, and the slack covers where the
+  // counts start.
   localparam int QUEUE_AGE_LIMIT = 64;
   localparam int HOLD_TO_WRITE = 9;
+  localparam int HOLD_INTERVAL = 10;
   localparam int READ_TO_QUEUE = 7;
   localparam int AGE_SLACK = 3;
   longint age_margin_worst = 0;
@@ -637,11 +639,10 @@ module sgdma_tb;
         previous = -1;
         foreach (left[k]) begin
           longint limit;
-          limit = entered[k] + QUEUE_AGE_LIMIT;
-          if (previous > limit) begin
-            limit = previous;
+          limit = entered[k] + QUEUE_AGE_LIMIT + HOLD_TO_WRITE + AGE_SLACK;
+          if (previous >= 0 && previous + HOLD_INTERVAL > limit) begin
+            limit = previous + HOLD_INTERVAL;
           end
-          limit = limit + HOLD_TO_WRITE + AGE_SLACK;
           if (left[k] > limit) begin
             fail($sformatf("%s: queued word %0d of %0d on tile %0d bank %0d left in cycle %0d, after the age limit allows (cycle %0d)",
                            what, k + 1, left.size(), tile, bank, left[k], limit));
@@ -1286,6 +1287,17 @@ module sgdma_tb;
                      walk_bits(outputs, second, 2), walk_bits(outputs, first, 4), IR_CAPTURE));
     end
     expect_idcode("after Test-Logic-Reset from Select-IR-Scan");
+
+    // Capture-IR straight to Exit1-IR and Update-IR loads the captured 0101, which is not an
+    // instruction code and so selects BYPASS
+    walk_clear();
+    walk_add(1'b1, 2);
+    walk_add(1'b0);
+    walk_add(1'b1, 2);
+    walk_add(1'b0);
+    tap.walk(walk_length, walk_modes, walk_inputs, outputs);
+    expect_bypass("after Update-IR loaded the captured instruction");
+    expect_ir(IR_IDCODE, "IDCODE");
   endtask
 
   //--------------------------------------------------------------------------------------
@@ -1356,6 +1368,15 @@ module sgdma_tb;
       fail($sformatf("only %0d of %0d written words were matched to their reads", memory.latency_matched, total / 4));
     end
     memory.latency_check = 1'b0;
+
+    // Conflict-free copies move 32 bytes per cycle, so from its first write to its last a
+    // tile writes in every cycle, one descriptor straight after another.
+    for (int tile = 0; tile < TILES; tile++) begin
+      if (tile_write_rate(tile) < 31.9) begin
+        fail($sformatf("tile %0d wrote its conflict-free copies at %0.3f B/cycle from its first write to its last, below 31.9", tile,
+                       tile_write_rate(tile)));
+      end
+    end
 
     // idle with clocks running
     wait_cycles(600);
@@ -1628,6 +1649,35 @@ module sgdma_tb;
       check_err_count();
     end
 
+    // Writes of one semaphore while a stream of completions increments another. Only a
+    // write that meets an increment of its own counter is merged, so the written counter
+    // keeps the written value and the other one counts every completion.
+    begin
+      longint records;
+      int overlapped;
+      records = records_total;
+      for (int index = 0; index < 600; index++) begin
+        descriptor_t d;
+        d = unit_copy(FP8, 0, 0, 4);
+        d.elem_type = ILLEGAL_TYPE;
+        d.sem = 6'd41;
+        void'(send(d));
+      end
+      wait (records_total > records);
+      overlapped = 0;
+      for (int round = 0; round < 8 && outstanding.size() != 0; round++) begin
+        write_semaphore(42, 16'(16'h3000 + round));
+        overlapped += (outstanding.size() != 0);
+      end
+      $display("FIGURE sem_writes_against_stream %0d", overlapped);
+      if (overlapped < 4) begin
+        fail($sformatf("only %0d writes of SEM[42] ended while the completion stream was running", overlapped));
+      end
+      wait_idle(4000, "semaphore writes against completions of another semaphore");
+      check_semaphores(41, 42);
+      check_err_count();
+    end
+
     // the log after these completions
     check_log(8);
     check_status(32'h0, 32'hFFFF_FFFF, "STATUS when idle");
@@ -1736,7 +1786,7 @@ module sgdma_tb;
     apb.read(REG_STATUS, data, error);
     $display("FIGURE queue_accepted_when_full %0d", accepted_total);
     $display("FIGURE queue_status_when_full %0d", data[8:0]);
-    if (accepted_total < 256 || error || longint'(data[8:0]) != accepted_total) begin
+    if (accepted_total != 257 || error || longint'(data[8:0]) != accepted_total) begin
       fail($sformatf("with the queue full, %0d descriptors were taken and STATUS reads %08h", accepted_total, data));
     end
     if (memory.requests_total != requests || records_total != records) begin
@@ -1853,23 +1903,42 @@ module sgdma_tb;
     // place, so the words they write equal the words they read, and the colliding ones write
     // their own bank of the upper half. A long copy streams for at least 512 cycles, so a
     // colliding descriptor that waited for it to end would take far over the bound.
+    // Every burst of a colliding descriptor writes three words to one bank, the first on the
+    // fixed path. Pops must never take the slot of a fixed-path word, so every word but
+    // the two queued ones of each burst is checked at WRITE_LATENCY (age_hold_round_robin,
+    // pop_against_fixed_path).
     begin
       int colliding [TILES];
       int long_copy [TILES];
       int shared;
       longint worst;
+      memory.clear_figures();
+      memory.clear_exemptions();
       for (int n = 0; n < TILES; n++) begin
         d = unit_copy(FP32, 16384 + 1024 * n, 24576 + 4 * n, 96);
         d.dst_stride[0] = 16'd32;
         d.sem = 6'(n);
         colliding[n] = send(d);
+        for (int i0 = 0; i0 < 24; i0++) begin
+          if (i0 % 3 != 0) begin
+            memory.latency_exempt[(24576 + 4 * n + 32 * i0) / 4] = 1'b1;
+          end
+        end
       end
       for (int n = 0; n < TILES; n++) begin
         d = unit_copy(FP32, 0, 0, 16384);
         d.sem = 6'(8 + n);
         long_copy[n] = send(d);
       end
+      memory.latency_check = 1'b1;
       wait_idle(8000, "R5");
+      memory.latency_check = 1'b0;
+      memory.clear_exemptions();
+      $display("FIGURE r5_words_at_write_latency %0d", memory.latency_matched);
+      if (memory.latency_matched < TILES * 4096 * 9 / 10) begin
+        fail($sformatf("R5: only %0d written words were matched to their reads, of the %0d that the long copies write",
+                       memory.latency_matched, TILES * 4096));
+      end
       worst = 0;
       shared = 0;
       for (int n = 0; n < TILES; n++) begin
@@ -1962,14 +2031,143 @@ module sgdma_tb;
       wait_idle(4000, $sformatf("fenced copy %0d cycles behind", gap));
     end
     check_memory("fenced copies");
+
+    // A fenced copy whose first read is the word that the copy ahead of it wrote last,
+    // taken 0 to 6 cycles after it. It walks the first copy's destination backwards
+    // (read_after_write_word).
+    begin
+      longint closest;
+      closest = -1;
+      for (int gap = 0; gap <= 6; gap++) begin
+        int first;
+        int fenced;
+        int last_byte;
+        longint first_read;
+        first = sent.size();
+        last_byte = 21504 + 256 * gap + 235;
+        d = unit_copy(FP8, 16384 + 1024 * gap + 128, 21504 + 256 * gap, 48);
+        d.dst_stride[0] = 16'd5;
+        d.sem = 6'd14;
+        void'(send(d));
+        wait (sent_state[first] != QUEUED);
+        wait_cycles(gap);
+        d = unit_copy(FP8, last_byte, 30720 + 256 * gap, 48);
+        d.src_stride[0] = -16'sd5;
+        d.fence = 1'b1;
+        d.sem = 6'd15;
+        fenced = send(d);
+        wait_idle(4000, $sformatf("fenced copy reading the last write first, %0d cycles behind", gap));
+        first_read = -1;
+        for (int event_index = memory.first_read_index(sent_accept[fenced]); event_index < memory.read_log.size(); event_index++) begin
+          if (memory.read_log[event_index].tile == sent_tile[fenced] && memory.read_log[event_index].word == last_byte / 4) begin
+            first_read = memory.read_log[event_index].cycle;
+            break;
+          end
+        end
+        if (first_read < 0) begin
+          fail($sformatf("the fenced copy %0d cycles behind never read the word that the copy ahead of it wrote last", gap));
+        end else if (closest < 0 || first_read - memory.byte_cycle[last_byte] < closest) begin
+          closest = first_read - memory.byte_cycle[last_byte];
+        end
+      end
+      $display("FIGURE fenced_read_after_write_cycles %0d", closest);
+      check_memory("fenced copies reading the last write first");
+    end
+
+    // A colliding descriptor and then an illegal one on each tile, with an in-place copy
+    // behind them. The colliding one waits for its queued words and their credits while the
+    // illegal one has nothing to wait for, and must still complete second
+    // (colliding_then_illegal).
+    begin
+      int colliding [TILES];
+      int illegal [TILES];
+      int pairs;
+      for (int n = 0; n < TILES; n++) begin
+        d = unit_copy(FP32, 16384 + 1024 * n + 512, 26624 + 4 * n, 96);
+        d.dst_stride[0] = 16'd32;
+        d.sem = 6'(n);
+        colliding[n] = send(d);
+      end
+      for (int n = 0; n < TILES; n++) begin
+        d = unit_copy(FP32, 8192 + 2, 12288, 1024);
+        d.sem = 6'(8 + n);
+        illegal[n] = send(d);
+      end
+      for (int n = 0; n < TILES; n++) begin
+        d = unit_copy(FP32, 0, 0, 4096);
+        d.sem = 6'(n);
+        void'(send(d));
+      end
+      wait_idle(8000, "colliding descriptors then illegal ones");
+      pairs = 0;
+      for (int n = 0; n < TILES; n++) begin
+        if (sent_tile[colliding[n]] != sent_tile[illegal[n]]) begin
+          continue;
+        end
+        pairs++;
+        if (sent_record[illegal[n]] <= sent_record[colliding[n]]) begin
+          fail($sformatf("tile %0d completed the illegal descriptor %0d before the colliding descriptor %0d dispatched ahead of it",
+                         sent_tile[illegal[n]], illegal[n], colliding[n]));
+        end
+      end
+      $display("FIGURE colliding_then_illegal_tiles %0d", pairs);
+      if (pairs == 0) begin
+        fail("no tile ran a colliding descriptor followed by an illegal one");
+      end
+      check_memory("colliding descriptors then illegal ones");
+    end
+
+    // Bunched credits: after a pause in a bank's writes its first credit comes back at the
+    // four-cycle maximum, and the ones behind it in the cycles right after. Copies run as
+    // fast as with every credit at the maximum, and scatters complete with every credit
+    // accounted for (credit_order_bunched).
+    for (int bunched = 0; bunched < 2; bunched++) begin
+      real worst;
+      string mode;
+      mode = bunched ? "bunched_credit" : "late_credit";
+      memory.credit_at_max = !bunched;
+      memory.credit_bunched = bunched;
+      memory.clear_figures();
+      for (int n = 0; n < TILES; n++) begin
+        d = unit_copy(FP32, 0, 0, 8192);
+        d.sem = 6'(n);
+        void'(send(d));
+      end
+      wait_idle(4000, bunched ? "copies with bunched credits" : "copies with credits at the maximum");
+      worst = 1.0e9;
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (tile_write_rate(tile) < worst) begin
+          worst = tile_write_rate(tile);
+        end
+      end
+      $display("FIGURE %s_worst_tile_bytes_per_cycle %0.3f", mode, worst);
+      if (worst < 31.0) begin
+        fail($sformatf("a tile copied at %0.2f B/cycle with %s, below 31", worst, bunched ? "bunched credits" : "credits at the maximum"));
+      end
+    end
+    for (int n = 0; n < TILES; n++) begin
+      d = pair_scatter(1536 * n, 16384 + 1600 * n + 4 * (n % 2), 16);
+      d.sem = 6'(n);
+      void'(send(d));
+    end
+    wait_idle(20000, "two-bank scatters with bunched credits");
+    for (int n = 0; n < TILES; n++) begin
+      d = bank_scatter((n % 2 == 0) ? FP32 : BF16, 16384 + 960 * n, 1920 * n + 28 * (n % 2), 10, n % 2);
+      d.sem = 6'(8 + n);
+      void'(send(d));
+    end
+    wait_idle(20000, "one-bank scatters with bunched credits");
+    check_memory("scatters with bunched credits");
+    memory.credit_bunched = 1'b0;
+    memory.credit_at_max = 1'b1;
     check_everything("directed cases", 0, 15, 4);
   endtask
 
   // Queue-filling scatters. In the first kind every FP32 burst puts three words on each of
   // two banks, and in the second three words on one bank, so each bank gets two collided
   // words per burst while its write port drains one a cycle. Queues fill and the slot
-  // ledger runs at its limit. Each descriptor walks all eight banks, and each round sends
-  // one per tile.
+  // ledger runs at its limit (issue_back_to_back_collided). Each descriptor walks all eight
+  // banks, and each round sends one per tile.
   function automatic descriptor_t pair_scatter(int source, int destination, int rows);
     descriptor_t d;
     d = unit_copy(FP32, source, destination, 4);
@@ -2091,6 +2289,36 @@ module sgdma_tb;
       wait_idle(20000, $sformatf("one-bank scatters, round %0d", round));
       check_memory($sformatf("one-bank scatters, round %0d", round));
     end
+
+    // Credit pressure with every credit at the four-cycle maximum: the one-bank scatters
+    // again, then on each tile a burst with two collided words in one bank followed by a
+    // run of single-word bursts to that bank, one a cycle. Pops and issue of the bank
+    // compete for its credits, and no write may leave without one (issue_last_credits).
+    memory.configure(1'b1, 64'(seed) + 64'hD3);
+    for (int n = 0; n < TILES; n++) begin
+      descriptor_t d;
+      d = bank_scatter((n % 2 == 0) ? BF16 : FP32, 960 * n, 16384 + 1920 * n + 28 * (n % 2), 10, n % 2);
+      d.sem = 6'(8 + n);
+      void'(send(d));
+    end
+    wait_idle(20000, "one-bank scatters with credits at the maximum");
+    for (int n = 0; n < TILES; n++) begin
+      descriptor_t d;
+      d = unit_copy(FP32, 24576 + 256 * n, 8192 + 4 * n, 12);
+      d.dst_stride[0] = 16'd32;
+      d.sem = 6'(16 + n);
+      void'(send(d));
+    end
+    for (int n = 0; n < TILES; n++) begin
+      descriptor_t d;
+      d = unit_copy(FP32, 12288 + 4 * n, 8192 + 96 + 4 * n, 384);
+      d.src_stride[0] = 16'd32;
+      d.dst_stride[0] = 16'd32;
+      d.sem = 6'(16 + n);
+      void'(send(d));
+    end
+    wait_idle(20000, "single-word bursts behind collided words, credits at the maximum");
+    check_memory("credit pressure at the four-cycle maximum");
     check_everything("queue-filling scatters", 0, 23, 8);
   endtask
 
@@ -2368,6 +2596,49 @@ module sgdma_tb;
     sem_model[61] = data[15:0];
     wait_idle(20000, "traffic after both resets");
     check_everything("both resets in mid-traffic", 0, 63, 4);
+
+    // rst_n with credits owed, and the memory leaving reset RESET_RECOVERY_CYCLES after
+    // rst_n rises, as late as the tiles' own reset path allows. No request may reach it
+    // before then. Copies waiting on the link start as soon as the block is ready, and at
+    // the four-cycle credit maximum a tile only keeps full rate with 16 or more credits per
+    // bank, so credits lost or kept across the reset show as a slower copy
+    // (reset_memory_last).
+    begin
+      real worst;
+      memory.configure(1'b1, 64'(seed) + 64'hA3);
+      for (int n = 0; n < TILES; n++) begin
+        void'(send(unit_copy(FP32, 0, 0, 16384)));
+      end
+      wait_cycles(300);
+      if (memory.ports_idle()) begin
+        fail("no credit owed and no read in flight when rst_n fell for the late memory");
+      end
+      memory.release_delay = RESET_RECOVERY_CYCLES;
+      assert_rst_n();
+      wait_cycles(RESET_ENTRY_CYCLES + 2);
+      for (int n = 0; n < TILES; n++) begin
+        void'(send(unit_copy(FP32, 0, 0, 16384)));
+      end
+      memory.clear_figures();
+      release_rst_n();
+      wait (memory.requests_total != 0);
+      $display("FIGURE late_memory_first_request_cycles %0d", cycle - rst_rise_cycle);
+      wait_idle(20000, "copies after rst_n with the memory leaving reset late");
+      memory.release_delay = 0;
+      worst = 1.0e9;
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (tile_write_rate(tile) < 31.0) begin
+          fail($sformatf("after rst_n with credits owed, tile %0d wrote %0d bytes at %0.2f B/cycle with credits at the maximum, below 31",
+                         tile, memory.tile_bytes[tile], tile_write_rate(tile)));
+        end
+        if (tile_write_rate(tile) < worst) begin
+          worst = tile_write_rate(tile);
+        end
+      end
+      $display("FIGURE late_memory_worst_tile_bytes_per_cycle %0.3f", worst);
+      check_memory("rst_n with credits owed and the memory leaving reset late");
+      memory.configure(1'b0, 64'(seed) + 64'hA5);
+    end
 
     // TMS reset under traffic, then IDCODE in the first tck cycle after it
     for (int index = 0; index < 30; index++) begin

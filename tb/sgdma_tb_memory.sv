@@ -21,6 +21,18 @@ module sgdma_tb_memory
   bit latency_check = 1'b0;
   random_source random;
 
+  // Bunched credits: the first credit of a run of writes to a bank comes back at the
+  // four-cycle maximum and the rest as early as write order allows.
+  bit credit_bunched = 1'b0;
+
+  // The memory may leave reset this many cycles after rst_n rises, and ignores every
+  // request until then.
+  int release_delay = 0;
+  int high_cycles = 0;
+
+  // Words expected to leave from a reorder queue, which the latency check passes over
+  bit latency_exempt [MEM_BYTES / 4];
+
   // Nothing is judged until the first reset has been low for its minimum length, since the
   // start state may be random. Later resets are judged from the ninth cycle after rst_n
   // falls, since the tiles may still drive requests for eight cycles. Those requests are
@@ -96,6 +108,9 @@ module sgdma_tb_memory
     for (int index = 0; index < WRITE_RING; index++) begin
       ring_write[index] = -1;
       ring_credit[index] = -1;
+    end
+    for (int word = 0; word < MEM_BYTES / 4; word++) begin
+      latency_exempt[word] = 1'b0;
     end
     for (int tile = 0; tile < TILES; tile++) begin
       for (int slot = 0; slot < HISTORY; slot++) begin
@@ -201,8 +216,14 @@ module sgdma_tb_memory
     return {contents[base + 3], contents[base + 2], contents[base + 1], contents[base]};
   endfunction
 
+  function automatic void clear_exemptions();
+    for (int word = 0; word < MEM_BYTES / 4; word++) begin
+      latency_exempt[word] = 1'b0;
+    end
+  endfunction
+
   // Match a written word against read data of the same tile in earlier cycles
-  function automatic void match_latency(int tile, int bank, logic [31:0] word);
+  function automatic void match_latency(int tile, int bank, int row, logic [31:0] word);
     int hits;
     longint found;
     hits = 0;
@@ -228,7 +249,7 @@ module sgdma_tb_memory
       if (int'(cycle - found) > latency_max) begin
         latency_max = int'(cycle - found);
       end
-      if (latency_check && cycle - found != WRITE_LATENCY) begin
+      if (latency_check && !latency_exempt[row * BANKS + bank] && cycle - found != WRITE_LATENCY) begin
         fail($sformatf("tile %0d bank %0d wrote word %08h %0d cycles after its read data was on mem_rd_data (cycle %0d), not %0d",
                        tile, bank, word, cycle - found, found, WRITE_LATENCY));
       end
@@ -239,11 +260,16 @@ module sgdma_tb_memory
     logic [2047:0] read_now;
     logic [63:0] credit_next;
 
-    if (!rst_n) begin
-      if (armed && low_cycles >= RESET_ENTRY_CYCLES && (rd_valid != 0 || wr_valid != 0)) begin
+    high_cycles = rst_n ? high_cycles + 1 : 0;
+    if (!rst_n || armed && high_cycles <= release_delay) begin
+      if (armed && !rst_n && low_cycles >= RESET_ENTRY_CYCLES && (rd_valid != 0 || wr_valid != 0)) begin
         fail($sformatf("memory request %0d cycles after rst_n fell (read %016h write %016h)", low_cycles + 1, rd_valid, wr_valid));
       end
-      low_cycles++;
+      if (rst_n && (rd_valid != 0 || wr_valid != 0)) begin
+        fail($sformatf("memory request %0d cycles after rst_n rose, with the memory in reset for %0d (read %016h write %016h)",
+                       high_cycles, release_delay, rd_valid, wr_valid));
+      end
+      low_cycles = rst_n ? 0 : low_cycles + 1;
       if (low_cycles >= ARM_CYCLES) begin
         armed = 1'b1;
       end
@@ -324,7 +350,7 @@ module sgdma_tb_memory
             end
           end
           if (wr_strb[4*port +: 4] == 4'hF) begin
-            match_latency(tile, bank, wr_data[32*port +: 32]);
+            match_latency(tile, bank, row, wr_data[32*port +: 32]);
           end
           if (tile_first_write[tile] < 0) begin
             tile_first_write[tile] = cycle;
@@ -333,7 +359,13 @@ module sgdma_tb_memory
           last_write_time = $realtime;
 
           // credit back one to four cycles after the write is taken, in write order
-          delay = credit_at_max ? 5 : random.range(2, 5);
+          if (credit_at_max) begin
+            delay = 5;
+          end else if (credit_bunched) begin
+            delay = (return_cycle[port].size() == 0) ? 5 : 2;
+          end else begin
+            delay = random.range(2, 5);
+          end
           due = cycle + delay;
           if (due <= last_return[port]) begin
             due = last_return[port] + 1;
