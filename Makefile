@@ -33,13 +33,15 @@ all: finish-tile finish-top
 CI_OUT := build/ci
 
 ci:
-	signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/$(TILE)
-	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants --out $(CI_OUT)/$(TOP)
+	signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TILE)
+	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
 	$(PYTHON) tests/model/test_model.py
 	$(MAKE) finish-tile finish-top
 	$(MAKE) check-tile check-top
 	$(MAKE) early-tile early-top EARLY_OUT=$(CI_OUT)
 	$(PYTHON) scripts/check_placed_slack.py $(TILE) $(TOP) --build build --pending $(SIGNOFF_DIR)/pending
+	$(PYTHON) scripts/bump_sources.py $(TOP_OUT)/final.def $(CI_OUT)/sgdma_top.bumps.toml
+	cmp $(CI_OUT)/sgdma_top.bumps.toml $(SIGNOFF_DIR)/sgdma_top.bumps.toml
 	$(MAKE) equiv-tile equiv-top
 
 # Content stamps
@@ -250,6 +252,12 @@ $(HANDOFF)/$(TOP)/$(TOP).gds: $(TOP_OUT)/final.gds $(TOP_SDC) flow/handoff.tcl
 	cp $(TOP_OUT)/final.spef $(@D)/$(TOP).spef
 	cp $(TOP_OUT)/final.gds $@
 
+# The top's IR feed points, from the bump array and the final M9 straps. The file is
+# committed, and CI fails when the layout has moved the straps under it.
+.PHONY: bumps-top
+bumps-top: $(TOP_OUT)/final.gds
+	$(PYTHON) scripts/bump_sources.py $(TOP_OUT)/final.def $(SIGNOFF_DIR)/sgdma_top.bumps.toml
+
 # Project checks of the final layout that the sign-off command does not make
 .PHONY: check-outline throughput-depth4
 check-outline: $(TILE_OUT)/final.gds
@@ -291,6 +299,7 @@ include model/murphi/model.mk
 # start-up check of the RTL
 include tools/sim.mk
 include make/netlist.mk
+include make/power.mk
 
 .PHONY: scan-sim-tile scan-sim-top xcheck
 CHECKS := build/checks

@@ -73,3 +73,49 @@ reason = "scan flops, chains and lockup latches are added after synthesis"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the end of the top's chains"
+
+# APB inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are whole 32-bit words, and the interface ignores apb_pprot"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pstrb[2]", "apb_pstrb[3]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every writable register field lies in bits 15:0, so the upper half of a write and its strobes are ignored"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.acknowledge_q", "u_apb_bridge.request_q", "u_mbist.done_flag_q", "u_mbist.fail_q", "u_mbist.fault_desc0_q", "u_mbist.fault_desc1_q", "u_mbist.fault_log_q", "u_mbist.hold_q", "u_tap.bist_request_q"]
+reason = "APB request and acknowledge between pclk and clk, BIST request from tck and BIST status back to tck, each into a two-stage sgdma_sync"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset.u_rst_n_clk.stage1_q", "u_reset.u_rst_n_pclk.stage1_q"]
+reason = "rst_n is asserted asynchronously and released through a synchronizer in clk and in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset.u_presetn_clk.stage1_q", "u_reset.u_presetn_pclk.stage1_q"]
+reason = "presetn is asserted asynchronously and released through a synchronizer in clk and in pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset.pclk_half_reset_q"]
+reason = "the pclk half of the APB bridge reports that it has taken the reset, and the clk half stays in reset until that report has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_write_q", "u_apb_bridge.hold_wdata_q", "u_apb_bridge.hold_strb_q", "u_apb_bridge.hold_addr_q"]
+to = ["u_apb_bridge.reg_write_q", "u_apb_bridge.reg_wdata_q", "u_apb_bridge.reg_strb_q", "u_apb_bridge.reg_addr_q"]
+reason = "the APB request is held in pclk registers from before the request toggles until the acknowledge returns, and clk loads it only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.response_error_q", "u_apb_bridge.response_rdata_q"]
+to = ["u_apb_bridge.pslverr_q", "u_apb_bridge.prdata_q"]
+reason = "the response is held in clk registers from before the acknowledge toggles, and pclk loads it only on the synchronized acknowledge"
