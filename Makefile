@@ -275,19 +275,23 @@ RESULTS := $(CHECKS)/results
 PROJECT_CHECKS := scan_chains_tile:scan-sim-tile scan_chains_top:scan-sim-top reset_xcheck:xcheck \
 	netlist_test:netlist-test slvt_share:check-vt idle_power:check-power flat_timing:flat-timing \
 	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4
-.PHONY: signoff
+.PHONY: signoff project-checks
 signoff:
 	$(MAKE) finish-tile finish-top handoff
-	@rm -rf $(RESULTS) && mkdir -p $(RESULTS)
+	@mkdir -p $(RESULTS)
 	signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS); echo $$? > $(RESULTS)/command_$(TILE).status
 	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS); echo $$? > $(RESULTS)/command_$(TOP).status
+	$(MAKE) project-checks
+	@for level in $(TILE) $(TOP); do \
+		test "$$(cat $(RESULTS)/command_$$level.status)" = 0 || { echo "the sign-off run of $$level failed"; exit 1; }; \
+	done
+
+project-checks: $(TILE_OUT)/final.gds $(TOP_OUT)/final.gds
+	@mkdir -p $(RESULTS)
 	$(foreach check,$(PROJECT_CHECKS),$(MAKE) $(lastword $(subst :, ,$(check))); \
 		echo $$? > $(RESULTS)/$(firstword $(subst :, ,$(check))).status; ) true
 	$(PYTHON) scripts/check_pending.py $(RESULTS) $(foreach check,$(PROJECT_CHECKS),$(firstword $(subst :, ,$(check)))) \
 		--pending $(SIGNOFF_DIR)/pending
-	@for level in $(TILE) $(TOP); do \
-		test "$$(cat $(RESULTS)/command_$$level.status)" = 0 || { echo "the sign-off run of $$level failed"; exit 1; }; \
-	done
 
 clean:
 	rm -rf $(TILE_OUT) $(TOP_OUT)

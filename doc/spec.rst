@@ -411,3 +411,12 @@ the protocol models in doc/protocol_models.rst. The self-checking testbench driv
 top against a shared-memory model with a fixed three-cycle read latency and credit
 returns that are randomized in most runs and held at the four-cycle maximum in the
 throughput runs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 448a814. The first full pass of both levels to GDS and
+sign-off (runs/sign-off.rst) called for no RTL change, and coverage stands at 99.9% of
+lines and 99.8% of branches at the top and 100% of both in the tile. From here on an RTL
+change needs a reason from a report, a review finding or a failing test, given in its
+commit message and in its run record.

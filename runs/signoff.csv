@@ -1,0 +1,59 @@
+name,figure,value
+sgdma_tile,bench_age_limit_margin_cycles,0
+sgdma_tile,bench_apb_access_cycles,75
+sgdma_tile,bench_bist_cycles,3123
+sgdma_tile,bench_bist_race_reads_answered,2
+sgdma_tile,bench_bist_race_reads_refused,4
+sgdma_tile,bench_bunched_credit_worst_tile_bytes_per_cycle,32
+sgdma_tile,bench_colliding_then_illegal_tiles,8
+sgdma_tile,bench_cycles,1295
+sgdma_tile,bench_fenced_read_after_write_cycles,34
+sgdma_tile,bench_idle_end_ns,1519.1
+sgdma_tile,bench_idle_start_ns,1119.5
+sgdma_tile,bench_late_credit_worst_tile_bytes_per_cycle,32
+sgdma_tile,bench_late_memory_first_request_cycles,40
+sgdma_tile,bench_late_memory_worst_tile_bytes_per_cycle,32
+sgdma_tile,bench_mixed_stride_bytes,208896
+sgdma_tile,bench_mixed_stride_cycles,929
+sgdma_tile,bench_most_open_ahead,9
+sgdma_tile,bench_queue_accepted_when_full,257
+sgdma_tile,bench_queue_status_when_full,257
+sgdma_tile,bench_r3_bytes_per_cycle,32
+sgdma_tile,bench_r4_bytes_per_cycle,29.898
+sgdma_tile,bench_r5_age_limit_margin_cycles,0
+sgdma_tile,bench_r5_colliding_completion_cycles,238
+sgdma_tile,bench_r5_tiles_with_both,8
+sgdma_tile,bench_r5_words_at_write_latency,32834
+sgdma_tile,bench_random_descriptors,240
+sgdma_tile,bench_read_to_write_cycles,5
+sgdma_tile,bench_reset_to_ready_cycles,19
+sgdma_tile,bench_sem_writes_against_stream,7
+sgdma_tile,bench_short_descriptor_cycles,221
+sgdma_tile,bench_short_descriptors_per_cycle,0.434
+sgdma_tile,bench_tile0_bytes_per_cycle,31.801
+sgdma_tile,bench_tile1_bytes_per_cycle,31.801
+sgdma_tile,bench_tile2_bytes_per_cycle,31.801
+sgdma_tile,bench_tile3_bytes_per_cycle,31.801
+sgdma_tile,bench_tile4_bytes_per_cycle,31.801
+sgdma_tile,bench_tile5_bytes_per_cycle,31.801
+sgdma_tile,bench_tile6_bytes_per_cycle,31.801
+sgdma_tile,bench_tile7_bytes_per_cycle,31.801
+sgdma_tile,bench_words_matched,81336
+sgdma_tile,bench_workload_bytes_per_cycle,253.035
+sgdma_tile,bench_workload_end_ns,1102.8
+sgdma_tile,bench_workload_start_ns,241
+sgdma_tile,bench_workload_worst_tile_bytes_per_cycle,31.801
+sgdma_tile,bench_worst_tile,7
+sgdma_tile,bench_worst_tile_bytes_per_cycle,29.487
+sgdma_tile,cell_area_um2,11825.2
+sgdma_tile,core_area_um2,19193.3
+sgdma_tile,die_area_um2,19800.2
+sgdma_tile,excepted_endpoints,0
+sgdma_tile,exceptions,3
+sgdma_tile,hold_slack_ns,0.010111
+sgdma_tile,period_ns,0.666667
+sgdma_tile,power_mw,12.7137
+sgdma_tile,setup_slack_ns,0.01046
+sgdma_tile,synth_cells,69023
+sgdma_tile,timed_endpoints,89178
+sgdma_tile,wire_length_um,496345
