@@ -304,6 +304,7 @@ include model/murphi/model.mk
 include tools/sim.mk
 include make/netlist.mk
 include make/power.mk
+include make/timing.mk
 
 .PHONY: scan-sim-tile scan-sim-top xcheck
 CHECKS := build/checks
