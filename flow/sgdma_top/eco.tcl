@@ -29,9 +29,15 @@ foreach corner {SS FF} {
     report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1 > $reports/before_$corner.txt
 }
 
-# Setup first, then hold with a smaller margin than before routing, since the wires are
-# now extracted. The changed nets are routed again around the unchanged ones.
+# Slew and load limits first. The SDC holds scan_en at 0, so timing leaves its buffer tree
+# without slews, and sign-off found 33 scan-enable pins 2% over the flops' 320 ps limit.
+# The tree is repaired with scan_en free. Then setup, then hold with a smaller margin than
+# before routing, since the wires are now extracted. The changed nets are routed again
+# around the unchanged ones.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 5
 detailed_placement
