@@ -32,7 +32,7 @@ not yet passed.
      - medium
      - The top's memory ports are buffered feed-throughs. The tile's memory-port budgets
        are derived from the top's 300 ps.
-     - Bench ``+test=workload``: ``read_to_write_cycles`` 5 at the top pins. Top timing of the memory ports: placed only, open until the top is routed.
+     - Bench ``+test=workload``: ``read_to_write_cycles`` 5 at the top pins. The routed top meets its memory-port budgets with the tile's timing view (runs/sign-off.rst). Open: timed flat, the read-data inputs into the tiles' read registers miss by 5 ps at SS (``make flat-timing``, signoff/pending).
    * - R3
      - Bursts that end at each innermost row run a contiguous 2-D FP32 copy with an inner
        count of 3 at 12 B/cycle (FP8 at 3 B/cycle).
@@ -90,27 +90,27 @@ not yet passed.
      - high
      - APB budgets are against ``pclk`` and TAP budgets against ``tck``. TDO's 10 ns counts
        from the falling edge that launches it.
-     - Constraints (TDO against the falling edge) pass sign-off's early ``sdc`` check at the top. Sign-off timing of the TAP ports: open until the top is routed.
+     - Sign-off's ``sdc`` and ``slack`` checks on the routed top: the TAP and APB ports meet their budgets in every mode and corner (runs/sign-off.rst).
    * - R11
      - The kit's SRAM models OR each write into the old word, so March C- fails on a
        fault-free netlist and the descriptor ring corrupts when it wraps.
      - high
      - The project's own models of both macros, with a plain overwrite and a stuck-bit
        seed, in every RTL and netlist run.
-     - Bench ``+test=bist`` (pass, and stuck bits flagged in each SRAM) and ``+test=queue`` (over 256 descriptors and log records). BIST on the final netlist: open.
+     - Bench ``+test=bist`` (pass, and stuck bits flagged in each SRAM) and ``+test=queue`` (over 256 descriptors and log records); ``make netlist-test`` on the final netlists of both levels: IDCODE, a passing BIST, and a stuck bit in each SRAM flagged.
    * - R12
      - At 2 to 3 W/mm2, with each rail's bumps 71 um apart, the top's drop could reach 3.5 to
        5% against a 1.6% share, while the tile's share went mostly unused.
      - medium
      - Shares of 0.5% for the tile and 1.9% for the top at workload power. The M8 and M9
        mesh is sized from an early top IR run fed at the bumps.
-     - Open: sign-off ``ir`` has not run at either level, and the early top IR run is not done.
+     - Sign-off ``ir``: the tile drops 0.27% of VDD against its 0.5% share (runs/sign-off.rst). Open: the top drops 4.0% of VDD at the log SRAM against its 1.9% share, fed at the bump array (signoff/pending).
    * - R13
      - 119 by 95 um is 7,000 um2 at 62% before taps, tree and repair, which bring the tile
        to about 67%.
      - medium
      - The outline is sized so that the routed tile sits at 62%.
-     - The floorplan check (``make check-tile``) on the placed tile; the routed tile's utilization in runs/sgdma_tile-clock.rst.
+     - The floorplan check (``make check-tile``) on the placed tile, and ``make check-outline`` on the routed tile: 62.0% at 1.245 to 1 (runs/sgdma_tile-outline.rst).
    * - S1
      - The TAP flops have no reset and ``rst_n`` does not reach them. With ``tck`` parked,
        ``test_mode`` can power up at 1 and block every APB access, or the BIST start can

@@ -89,3 +89,53 @@ routed figures use extracted wires. Each record gives the detail.
      -
      - 72.7% with macros
      - this table
+   * - top clock tree, routing, repair on the routed database (482ace7)
+     - top
+     - GDS
+     - -13.8
+     -
+     - +3.3
+     - 0
+     - 0
+     - 72.7% with macros
+     - sgdma_top-route.rst
+   * - top trees on M6 and M7 (8f568ab)
+     - top
+     - GDS
+     - +0.9 (tile 164.5 x 132.0 um); -8.1 (tile 157.0 x 126.1 um)
+     - -91.3
+     - +8.6
+     - 0
+     - 0
+     -
+     - sgdma_top-route.rst
+   * - tile core for 62% (8f568ab)
+     - tile
+     - GDS and views
+     - 0 (+12.4)
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 62.2%
+     - sgdma_tile-outline.rst
+   * - tile M5 straps every 2.7 um (f679570)
+     - tile
+     - sign-off
+     - 0 (+11.6; sign-off +10.5)
+     - 0
+     - +10.8 (sign-off +10.1)
+     - 0
+     - 0
+     - 62.0%
+     - sgdma_tile-outline.rst, sign-off.rst
+   * - top on that tile (f679570)
+     - top
+     - sign-off
+     - -3.4 (sign-off -4.9)
+     - -144 (sign-off -135)
+     - +2.4 (sign-off met)
+     - 0
+     - 0
+     -
+     - sgdma_top-route.rst, sign-off.rst

@@ -57,3 +57,62 @@ sgdma_tile,setup_slack_ns,0.01046
 sgdma_tile,synth_cells,69023
 sgdma_tile,timed_endpoints,89178
 sgdma_tile,wire_length_um,496345
+sgdma_top,bench_age_limit_margin_cycles,0
+sgdma_top,bench_apb_access_cycles,75
+sgdma_top,bench_bist_cycles,3123
+sgdma_top,bench_bist_race_reads_answered,2
+sgdma_top,bench_bist_race_reads_refused,4
+sgdma_top,bench_bunched_credit_worst_tile_bytes_per_cycle,32
+sgdma_top,bench_colliding_then_illegal_tiles,8
+sgdma_top,bench_cycles,1295
+sgdma_top,bench_fenced_read_after_write_cycles,34
+sgdma_top,bench_idle_end_ns,1519.1
+sgdma_top,bench_idle_start_ns,1119.5
+sgdma_top,bench_late_credit_worst_tile_bytes_per_cycle,32
+sgdma_top,bench_late_memory_first_request_cycles,40
+sgdma_top,bench_late_memory_worst_tile_bytes_per_cycle,32
+sgdma_top,bench_mixed_stride_bytes,208896
+sgdma_top,bench_mixed_stride_cycles,929
+sgdma_top,bench_most_open_ahead,9
+sgdma_top,bench_queue_accepted_when_full,257
+sgdma_top,bench_queue_status_when_full,257
+sgdma_top,bench_r3_bytes_per_cycle,32
+sgdma_top,bench_r4_bytes_per_cycle,29.898
+sgdma_top,bench_r5_age_limit_margin_cycles,0
+sgdma_top,bench_r5_colliding_completion_cycles,238
+sgdma_top,bench_r5_tiles_with_both,8
+sgdma_top,bench_r5_words_at_write_latency,32834
+sgdma_top,bench_random_descriptors,240
+sgdma_top,bench_read_to_write_cycles,5
+sgdma_top,bench_reset_to_ready_cycles,19
+sgdma_top,bench_sem_writes_against_stream,7
+sgdma_top,bench_short_descriptor_cycles,221
+sgdma_top,bench_short_descriptors_per_cycle,0.434
+sgdma_top,bench_tile0_bytes_per_cycle,31.801
+sgdma_top,bench_tile1_bytes_per_cycle,31.801
+sgdma_top,bench_tile2_bytes_per_cycle,31.801
+sgdma_top,bench_tile3_bytes_per_cycle,31.801
+sgdma_top,bench_tile4_bytes_per_cycle,31.801
+sgdma_top,bench_tile5_bytes_per_cycle,31.801
+sgdma_top,bench_tile6_bytes_per_cycle,31.801
+sgdma_top,bench_tile7_bytes_per_cycle,31.801
+sgdma_top,bench_words_matched,81336
+sgdma_top,bench_workload_bytes_per_cycle,253.035
+sgdma_top,bench_workload_end_ns,1102.8
+sgdma_top,bench_workload_start_ns,241
+sgdma_top,bench_workload_worst_tile_bytes_per_cycle,31.801
+sgdma_top,bench_worst_tile,7
+sgdma_top,bench_worst_tile_bytes_per_cycle,29.487
+sgdma_top,cell_area_um2,4645.49
+sgdma_top,core_area_um2,230760
+sgdma_top,die_area_um2,232930
+sgdma_top,excepted_endpoints,888
+sgdma_top,exceptions,16
+sgdma_top,hold_slack_ns,0.001183
+sgdma_top,max_delays_ns,5.66667
+sgdma_top,period_ns,0.666667
+sgdma_top,power_mw,154.453
+sgdma_top,setup_slack_ns,-0.004934
+sgdma_top,synth_cells,16272
+sgdma_top,timed_endpoints,75462
+sgdma_top,wire_length_um,544804

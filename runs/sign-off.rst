@@ -1,0 +1,154 @@
+First sign-off of both levels
+=============================
+
+Whole runs of the sign-off command on the layouts built from commit f679570 (the flow of
+both levels is unchanged from there to accedba), tile first, then top, each with
+``--record`` so that runs/signoff.csv holds their figures. The project's own checks ran on
+the same layouts (``make project-checks`` target by target). The RTL is that of 448a814.
+
+sgdma_tile: SIGNOFF PASS
+------------------------
+
+::
+
+    PASS  slack        45 of 45 items passed
+    PASS  clocks       15 of 15 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 42 of the die's 208 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS sgdma_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+     - limit
+   * - setup slack, worst mode, SS
+     - +10.5 ps (``scan_in[2]`` to ``u_back.u_retire.done_info[6]``, func)
+     - 0
+   * - hold slack, worst mode, FF
+     - +10.1 ps
+     - 0
+   * - clock skew, port registers against the mean
+     - 12.0 ps
+     - 33.3 ps (5%)
+   * - clock slew at TT
+     - 31.5 ps
+     - 60 ps
+   * - static IR drop (VDD, VSS)
+     - 0.27%, 0.21%
+     - 0.5%
+   * - power on the workload, TT
+     - 12.7 mW
+     -
+   * - DRC markers outside the stock rules
+     - 0 (29,775 in ten stock rules)
+     - 0
+   * - router markers
+     - 0
+     - 0
+   * - cells (synthesized, all)
+     - 69,023
+     - 76,000 x 1.5
+   * - coverage, lines and branches
+     - 100%, 100%
+     - 90%
+   * - mutants caught, all and control
+     - 27 of 30, 18 of 20
+     - 26, 14
+
+sgdma_top: open
+---------------
+
+The run ended ``SIGNOFF FAIL`` on four checks, each now listed in signoff/pending, so a
+run with this list reads open. Lines from its report::
+
+    FAIL  electrical   21 of 25 items passed
+            fail slew/func/SS: 33 pins over; worst u_completion.landing_info[38]$_DFF_P_/SE 0.3257 ns (at most 0.32)
+    FAIL  slack        69 of 72 items passed
+            fail setup/func/SS: -0.004934 ns (at least 0), desc_data[102] to u_desc_link.input_data[102]$_DFFE_PP_/D;
+                 81 of 14997 endpoints miss, by 0.1351 ns in all
+    FAIL  clocks       41 of 44 items passed
+            fail port_skew/func/SS/clk: 0.034526 ns (at most 0.033333), scan_lockup_6_0/CLK at 0.548, mean 0.5135;
+                 8 of 348 port registers over
+    FAIL  ir           0 of 2 items passed
+            fail drop/VDD: 4.0453 % (at most 1.9), 28.3 mV at u_log_sram.u_macro (607.112, 180.144)
+            fail drop/VSS: 4.2094 % (at most 1.9), 29.5 mV at clkbuf_leaf_28_clk_registers_root_out (51.408, 225.72)
+    PASS  levels       1 of 1 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF FAIL sgdma_top (not signed off): 25 passed; failed: ir, slack, clocks, electrical
+
+The setup miss shows in func, capture and bist, the slew miss in every mode at SS, and
+the port skew in the three at-speed modes at SS. Hold is met in every mode and corner.
+DRC ran on 481 of the die's 2405 windows with the SRAMs as black boxes at their LEF pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - miss
+     - figure
+     - cause and next step
+   * - setup at SS, func, capture, bist
+     - -4.9 ps, 81 descriptor and semaphore link inputs
+     - The 5% derates on a 576 ps clock latency take about 55 ps from every port path, and
+       hold squeezes the same paths from the other side. A shorter latency, or link input
+       registers without a load-enable multiplexer.
+   * - slew at SS
+     - 33 scan-enable pins at 325.7 ps against 320 ps
+     - The SDC holds scan_en at 0, so the flow's repair never saw the tree. Fixed in the
+       flow at 09d425d (repair with scan_en free); not yet signed off.
+   * - port skew at SS
+     - 34.5 ps against 33.3 ps, 8 of 348 port registers
+     - The scan lockup latches at the ends of the top's chains sit on late leaves. Move
+       them to leaves near the mean, or time them against the mean of their own kind.
+   * - IR drop, VDD and VSS
+     - 4.05% and 4.21% against 1.9%
+     - The spine's rails reach the grid only at M7 straps 10.8 um apart. M5 straps in the
+       spine, as in the tile.
+
+
+Project checks
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - check
+     - result
+   * - scan_chains_tile
+     - ``make scan-sim-tile``, 16 chains on the tile's final netlist
+     - pass (911 to 912 flops a chain, 33 s)
+   * - scan_chains_top
+     - ``make scan-sim-top``, 24 chains through the top and all eight tiles (121,921 flops)
+     - pass (36 minutes)
+   * - netlist_test
+     - ``make netlist-test``, IDCODE, BIST pass and a stuck bit in each SRAM, full-chip netlist
+     - pass (4 runs)
+   * - reset_xcheck
+     - ``make xcheck``, four-state start-up
+     - pass (7 control outputs known after reset)
+   * - slvt_share
+     - ``make check-vt``
+     - pass (tile 4.4%, top 9.7%, limit 25%)
+   * - tile_outline
+     - ``make check-outline``
+     - pass (1.245 to 1, 62.0% routed)
+   * - throughput_depth4
+     - ``make throughput-depth4``
+     - miss: 17.2 B/cycle against 20 (listed)
+   * - flat_timing
+     - ``make flat-timing``
+     - open: setup -5.0 ps at SS in func, capture and bist (130 endpoints, TNS -356.5 ps), hold +2.6 ps at FF; the rows are listed
+   * - clock_skew
+     - ``make check-skew``
+     - pass (within the tile 31.9 ps largest path skew at SS, limit 60; across the levels 48.0 ps spread over every register at SS, limit 120)
+   * - idle_power
+     - ``make check-power``
+     - pass (9.3% for the top and eight tiles, 5.9% for a tile, at SS; limit 15%)
+
+What was not run: ``make signoff`` as one command from a clean checkout. Its parts were
+run one by one in the working checkout on the same layouts, and the CI target ran from a
+clean clone of ae3ecca (34 minutes, passed).

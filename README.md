@@ -8,57 +8,81 @@ completion log, and holds an APB4 register port, an IEEE 1149.1 TAP and memory B
 built in ASAP7 at 1.5 GHz with scan. The tile (`sgdma_tile`) is hardened once and placed
 eight times in the top (`sgdma_top`).
 
-![sgdma_top after placement](runs/sgdma_top-placed.png)
+![sgdma_top after routing](runs/sgdma_top-routed.png)
 
-**Status: trial layout, not signed off.** Both levels are synthesized and placed at full
-size, and the tile is routed to GDS. The top's clock tree and routing and the full
-sign-off runs are not done yet.
+**Status: first full pass, not signed off.** Both levels are built to GDS at full size.
+The tile passes sign-off (`SIGNOFF PASS`). The top's sign-off run fails on four checks (setup, slew, port skew and
+IR drop), each listed below and in `signoff/pending`.
+The RTL is frozen at commit 448a814. The figures below come from the layout of commit
+f679570 (runs/sign-off.rst) unless a row names another run.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF | routed: setup +11.4 ps (SS), hold +10.9 ps (FF); partial sign-off run +13.8 and +10.2 | runs/sgdma_tile-route.rst, commit 448a814 |
-| clock, top | the same | placed: setup +75.1 ps, ideal clocks (+4.5 ps on views from a tile routed with 8 threads) | CI run from a clean clone, commit 1b69485 |
-| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.5 B/cycle | bench `+test=mixed_stride`, commit ec9f0a2 |
-| same at depth 4 | at least 20 B/cycle | 17.2 B/cycle (miss) | `scripts/throughput_depth4.py`, commit ec9f0a2 |
-| read data to write, no collision | at most 7 cycles | 5 cycles | bench `+test=workload`, commit ec9f0a2 |
-| skew within the tile | at most 60 ps | 19.5 ps (partial sign-off run) | runs/sgdma_tile-route.rst |
-| tile outline | 1.25:1, 62% when routed | 164.5 x 132.0 um, 56.7% routed (under the target) | runs/sgdma_tile-route.rst |
-| scan | 16 chains per tile, 8 at the top, within 1% | tile 911 to 912 flops (0.07%), top within 0.20% | placement, commit 9528c48 |
-| tile size | about 38,000 cells | 63,622 cells at depth 16 | runs/trial-synthesis.rst |
+| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | sign-off: setup +10.5 ps, hold +10.1 ps | runs/sign-off.rst |
+| clock, top | the same | sign-off: setup -4.9 ps at SS in func, capture and bist (81 descriptor and semaphore inputs, miss), hold met; flat with the tiles: setup -5.0 ps (miss), hold +2.6 ps | runs/sign-off.rst, runs/sgdma_top-route.rst |
+| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.5 B/cycle | sign-off `bench` |
+| same at depth 4 | at least 20 B/cycle | 17.2 B/cycle (miss) | `make throughput-depth4` |
+| read data to write, no collision | at most 7 cycles | 5 cycles | sign-off `bench` |
+| skew within the tile | at most 60 ps | 31.9 ps (largest path skew, SS); sign-off port skew 12.0 ps | `make check-skew` |
+| skew across the hierarchy | at most 120 ps | 48.0 ps spread over every register of both levels (SS) | `make check-skew` |
+| tile outline | 1.25:1, 62% when routed | 157.0 x 126.1 um, 1.245:1, 62.0% | `make check-outline`, runs/sgdma_tile-outline.rst |
+| top | two rows of four tiles, channels at most 10 um, M1 to M7 | 646.7 x 360.2 um, 5.3 um channels, signals on M2 to M7, M8 and M9 for power | runs/sgdma_top-route.rst |
+| SLVT share | at most 25% of cell area at each level | tile 4.4%, top 9.7% | `make check-vt` |
+| idle power | at most 15% of full load | 9.3% for the top and eight tiles at SS, 5.9% for a tile | `make check-power` |
+| static IR drop | 3% in all, shared 0.5% tile and 1.9% top at workload power | tile 0.27% (VDD); top 4.05% (VDD) and 4.21% (VSS) (miss) | runs/sign-off.rst |
+| scan | 16 chains per tile, 8 at the top, within 1% | tile 911 to 912 flops (0.07%), top within 0.20%; shift through all 24 chains of the final netlists passes | `make scan-sim-tile`, `make scan-sim-top` |
+| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass, and a stuck bit in each SRAM flagged | `make netlist-test` |
+| no control output unknown after reset | four-state simulation | pass | `make xcheck` |
+| coverage | 90% of lines and branches | top 99.9% and 99.8%, tile 100% and 100% | sign-off `coverage` |
+| tile size | about 38,000 cells | 63,622 cells at depth 16 (69,023 with buffers and ties) | runs/trial-synthesis.rst |
 | whole design | about 325,000 cells | about 529,000 cells | runs/trial-synthesis.rst |
-| skew across the hierarchy, IR drop, idle power, SLVT share, BIST and IDCODE on the final netlist | see doc/spec.rst | not measured yet | |
 
 ## Closed and open
 
-Closed at this commit: the interface specification, the reference and throughput models,
-the protocol models, the RTL of every unit, a self-checking testbench whose twelve runs
-all pass, sign-off's `lock`, `design`, `bench` and `mutants` checks at both levels (top 27 of 30
-and 14 of 20 mutants caught, tile 26 of 30 and 17 of 20), synthesis and placement of both levels with scan, the
-tile's clock tree, routing and GDS, equivalence of the last netlist of each level with
-the RTL, the scan shift simulation through every chain of both placed levels (doc/scan.rst),
-and the four-state reset check.
+Closed: the specification and interface, the reference, throughput and protocol models, the
+RTL (frozen at 448a814), a self-checking testbench with every protocol-model
+counterexample as a case, both levels to GDS with scan, clock trees, routing and the
+top's repair on its routed database, the tile's sign-off (`SIGNOFF PASS`), equivalence of
+each level's final netlist with the RTL, and the project checks of scan, BIST and IDCODE,
+reset, SLVT, skew, outline and idle power. `make handoff` writes the hand-off views, and
+doc/scan.rst and doc/tap.rst describe the chains and the TAP for the test integrator.
 
-Open: the top's clock tree and routing, coverage, the whole sign-off run at each level,
-the throughput at queue depth 4, the tile's routed utilization (56.7% against 62%), and the
-size against the estimate. `signoff/pending` lists every open sign-off item that CI
-runs. The throughput and size figures are judged by the specification's goals, which only
-the whole sign-off run checks.
+Open, each with its figure in `signoff/pending`:
+
+- The top misses setup by 4.9 ps at SS on its descriptor and semaphore link inputs, and
+  by 5.0 ps timed flat on the memory read inputs into the tiles. Both come from the 5%
+  derates on a 576 ps clock latency across the 647 um die (runs/sgdma_top-route.rst).
+- 33 scan-enable pins at the top sit 2% over the flops' slew limit at SS. The flow's
+  repair on the routed database now frees `scan_en` for its slew repair, a change made
+  after the signed layout (commit 09d425d) that has not been through sign-off.
+- Throughput at `QUEUE_DEPTH` 4 is 17.2 B/cycle on the worst tile, against 20.
+- The design is 529,000 cells against the estimate of 325,000, because the depth-16 queues
+  are kept for throughput (runs/trial-synthesis.rst).
+- The top's static drop is 4.05% on VDD and 4.21% on VSS against its 1.9% share. The
+  spine's rails reach the grid only at the M7 straps, 10.8 um apart; the tile needed M5
+  straps every 2.7 um for the same reason.
+- At SS, 8 of the top's 348 port registers (the lockup latches at the ends of its scan
+  chains) are clocked 34.5 ps from the mean, against 33.3 ps.
+
+`make signoff` has not yet run as one command from a clean checkout; its parts ran one by
+one on the signed layouts (runs/sign-off.rst).
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file; `sgdma_pkg.sv` holds the sizes |
-| `tb/` | the top-level testbench, the SRAM models and unit benches |
+| `tb/` | the top-level testbench, the SRAM models, unit benches, the netlist and power benches |
 | `model/` | the Python reference and throughput models, and the Murphi protocol models |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `capture`, `bist`) |
-| `flow/` | the layout scripts by level and stage |
+| `flow/` | the layout scripts by level and stage, and the hand-off views |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the open items |
-| `doc/` | the specification, the interface, the design review, integration notes |
-| `runs/` | records of the runs that decided something |
+| `make/` | make includes of the netlist, power and timing checks |
+| `signoff/` | sign-off configuration and the open items (`signoff/pending`) |
+| `doc/` | the specification, the interface, the design review, integration, scan and TAP notes |
+| `runs/` | records of the runs that decided something, and the sign-off figures |
 | `tools/` | the tool-specific make include, synthesis script and versions |
 
 ## Building and testing
@@ -66,7 +90,22 @@ the whole sign-off run checks.
 The test command is `make ci`. It needs the machine's sign-off command `signoff`, the ASAP7
 platform under `$FLOW_HOME`, Verilator, Python 3, and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
-`.ci/run` installs what is missing and runs it. `make finish-tile place-top` builds the
-tile to GDS and the top to detailed placement under `build/`. `make scan-sim-tile`,
-`make scan-sim-top` and `make xcheck` run the scan shift simulation and the four-state
-reset check, and `make model` the protocol models (they need Debian's `rumur`).
+`.ci/run` installs what is missing and runs it. CI runs the sign-off command's `lock`,
+`design`, `bench`, `mutants` and `coverage` checks at both levels, the model self-checks,
+both levels to GDS, the floorplan and scan check, the early sign-off run of each placed
+level, the routed slack and router markers against `signoff/pending`, and equivalence of
+each level's last netlist with the RTL.
+
+| target | what it does |
+|---|---|
+| `make finish-tile finish-top` | both levels to GDS under `build/` |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels, under `build/handoff/` |
+| `make signoff` | both levels to GDS, the sign-off command at both levels, then `make project-checks` |
+| `make project-checks` | the project's own checks, each held to its row in `signoff/pending` |
+| `make scan-sim-tile`, `make scan-sim-top` | scan shift through every chain of the final netlists |
+| `make netlist-test` | IDCODE and memory BIST, with a stuck bit in each SRAM, on the final netlists |
+| `make xcheck` | four-state simulation: no control output unknown after reset |
+| `make check-vt`, `make check-power` | SLVT share of each level; idle against full-load power |
+| `make flat-timing`, `make check-skew` | the top and its tiles timed flat; clock skew within a tile and across the levels |
+| `make check-outline`, `make throughput-depth4` | the routed tile's aspect and utilization; throughput at `QUEUE_DEPTH` 4 |
+| `make model` | the protocol models (they need Debian's `rumur`) |
