@@ -149,6 +149,10 @@ Project checks
      - ``make check-power``
      - pass (9.3% for the top and eight tiles, 5.9% for a tile, at SS; limit 15%)
 
+``make handoff`` ran on the same layouts and wrote, for each level, the GDS, the abstract
+LEF, Liberty at SS, TT and FF (one session a corner), the netlist, the SPEF and the SDC of
+each mode.
+
 What was not run: ``make signoff`` as one command from a clean checkout. Its parts were
 run one by one in the working checkout on the same layouts, and the CI target ran from a
 clean clone of ae3ecca (34 minutes, passed).
