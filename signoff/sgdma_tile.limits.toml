@@ -28,3 +28,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
+
+# Outline at RTL freeze: 157.0 um x 126.1 um, 1.25:1 at 62% routed utilization,
+# with 2% for a change that a failing target calls for.
+[[goal]]
+figure = "die_area_um2"
+max = 20200

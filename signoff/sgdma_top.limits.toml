@@ -91,3 +91,9 @@ min = 28.0
 [[goal]]
 figure = "bench_read_to_write_cycles"
 max = 7
+
+# Outline at RTL freeze: two rows of four tiles around the spine, 646.7 um x 360.2 um,
+# with room for the tile's 2%.
+[[goal]]
+figure = "die_area_um2"
+max = 237000
