@@ -25,6 +25,14 @@ class Config:
     seed: int = 1
     cross_rows: bool = False
     merge: bool = True
+    # Variants for collisions at small depths. interleave_rows alternates the bursts of two
+    # rows whose destination banks differ, pair_rows forms each burst from half a burst of
+    # each of two rows, and slot_release moves the point at which a queue slot is free
+    # again for issue: one cycle after its pop ("after-pop"), in the pop cycle ("pop"),
+    # or from the arrival cycle on, as projected at issue ("arrival").
+    interleave_rows: bool = False
+    pair_rows: bool = False
+    slot_release: str = "after-pop"
     # Cycles from the dispatch decision to the descriptor in intake (source register,
     # tile input register, intake write). Decode works on the oldest intake entry only,
     # and handing it to the address generator frees its slot.
@@ -131,11 +139,17 @@ def lanes(destinations):
     return tuple(fixed), tuple(queued)
 
 
-def plan_bursts(descriptor, cross_rows=False, merge=True):
+def plan_bursts(descriptor, cross_rows=False, merge=True, interleave_rows=False, pair_rows=False):
     """Bursts of a descriptor in issue order, by the table rule, or, with cross_rows,
-    letting a burst that reaches the end of a row continue into the next row once."""
+    letting a burst that reaches the end of a row continue into the next row once.
+    With interleave_rows or pair_rows, a descriptor that qualifies at decode takes its
+    rows two at a time."""
     if not descriptor.legal:
         return []
+    if interleave_rows or pair_rows:
+        bursts = two_row_bursts(descriptor, merge, pair_rows)
+        if bursts is not None:
+            return bursts
     size = descriptor.element_bytes
     limit = 32 // size
     (count, src_stride, dst_stride), starts = rows(descriptor, merge)
@@ -155,6 +169,90 @@ def plan_bursts(descriptor, cross_rows=False, merge=True):
         bursts.append(Burst(bytes=length * size, fixed=fixed, queued=queued, elements=length))
         position += length
     return bursts
+
+
+def row_bursts(elements, size, n_src, n_dst):
+    """Bursts of one row by the table rule."""
+    limit = 32 // size
+    bursts = []
+    position = 0
+    while position < len(elements):
+        source, destination, _ = elements[position]
+        length = min(n_src[(source & 31) // size], n_dst[(destination & 31) // size],
+                     len(elements) - position, limit)
+        fixed, queued = lanes(d for _, d, _ in elements[position:position + length])
+        bursts.append(Burst(bytes=length * size, fixed=fixed, queued=queued, elements=length))
+        position += length
+    return bursts
+
+
+def row_pairs(dimensions):
+    """Rows taken together, as index pairs of neighbours along the second merged dimension.
+    A run of odd length leaves its last row alone."""
+    if len(dimensions) < 2:
+        return []
+    run = dimensions[1][0]
+    total = 1
+    for count, _, _ in dimensions[1:]:
+        total *= count
+    return [(row, row + 1) for first in range(0, total, run)
+            for row in range(first, first + run - 1, 2)]
+
+
+def two_row_bursts(descriptor, merge, pair):
+    """Bursts of a descriptor that walks its rows two at a time, or None if decode would
+    not choose it.
+
+    Interleaving alternates the table-rule bursts of the two rows, and qualifies when
+    the two rows' bursts of the same index write disjoint sets of banks. Pairing takes
+    half a burst from the first row at element k and half a burst from the second row at
+    element k + h, wrapping at the row end, and qualifies when every such burst meets the
+    burst rule with no collided word. Only descriptors whose own bursts queue words are
+    considered."""
+    size = descriptor.element_bytes
+    limit = 32 // size
+    dimensions = merged_dimensions(descriptor, merge)
+    (count, src_stride, dst_stride), starts = rows(descriptor, merge)
+    pairs = row_pairs(dimensions)
+    if not pairs:
+        return None
+    n_src, n_dst = burst_tables(size, src_stride, dst_stride)
+    elements = [[(s + k * src_stride, d + k * dst_stride, row) for k in range(count)]
+                for row, (s, d) in enumerate(starts)]
+    single = [row_bursts(row, size, n_src, n_dst) for row in elements]
+    if not any(burst.queued for bursts in single for burst in bursts):
+        return None
+
+    taken = {}
+    half = limit // 2
+    for first, second in pairs:
+        if pair:
+            if count % half:
+                return None
+            bursts = []
+            for k in range(0, count, half):
+                chosen = elements[first][k:k + half]
+                start = (k + half) % count
+                chosen = chosen + elements[second][start:start + half]
+                if direct_length(chosen, 0, size, 2) != len(chosen):
+                    return None
+                fixed, queued = lanes(d for _, d, _ in chosen)
+                if queued:
+                    return None
+                bursts.append(Burst(bytes=len(chosen) * size, fixed=fixed, queued=queued,
+                                    elements=len(chosen)))
+        else:
+            if len(single[first]) != len(single[second]):
+                return None
+            bursts = []
+            for one, other in zip(single[first], single[second]):
+                if set(one.fixed) & set(other.fixed):
+                    return None
+                bursts += [one, other]
+        taken[first] = bursts
+        taken[second] = []
+
+    return [burst for row in range(len(starts)) for burst in taken.get(row, single[row])]
 
 
 def direct_length(elements, position, size, rows_allowed):
@@ -248,6 +346,8 @@ class Tile:
         self.write_ids = [deque() for _ in range(BANKS)]
         self.last_hold = [-1000] * BANKS
         self.pops_at = {}
+        self.projected = [0] * BANKS
+        self.projections = {}
         self.slot_returns = []
         self.opened = []
         self.statistics = Statistics()
@@ -281,10 +381,18 @@ class Tile:
             descriptor_id = self.write_ids[bank].popleft()
             self.ids[descriptor_id].retired += 1
 
+        # The queue decides its pops a cycle ahead, so with slot_release "pop" they are
+        # known before issue and take their credits first.
+        if config.slot_release == "pop":
+            for bank in self._pop_banks(cycle):
+                self._pop(bank, cycle)
+
         # ledger as issue sees it
         hold = self._hold(cycle)
         credit_avail = [self.credits_free[bank] > 0 for bank in range(BANKS)]
         slot_avail = [min(3, self.slots_free[bank]) for bank in range(BANKS)]
+        if config.slot_release == "arrival":
+            slot_avail = [min(3, config.depth - self.projected[bank]) for bank in range(BANKS)]
         for bank in range(BANKS):
             if hold[bank]:
                 self.last_hold[bank] = cycle
@@ -352,26 +460,19 @@ class Tile:
                 self.current = None
         elif not self.intake:
             statistics.idle += 1
+        if config.slot_release == "arrival":
+            self._project(cycle, issued)
 
         # back: pop one queued word per bank into a free write slot
-        fixed_next = self.fixed_writes.get(cycle + 1, {})
-        for bank in range(BANKS):
-            if bank in fixed_next or self.credits_free[bank] == 0:
-                continue
-            slots = self.queue[bank]
-            depth = len(slots)
-            start = self.pointer[bank]
-            for step in range(depth):
-                slot = (start + step) % depth
-                if slots[slot] is not None:
-                    descriptor_id = slots[slot][1]
-                    slots[slot] = None
-                    self.pointer[bank] = (slot + 1) % depth
-                    self.slots_free[bank] += 1
-                    self.credits_free[bank] -= 1
-                    self.pops_at.setdefault(cycle + 1, {})[bank] = descriptor_id
-                    statistics.pops += 1
-                    break
+        if config.slot_release != "pop":
+            for bank in self._pop_banks(cycle):
+                self._pop(bank, cycle)
+        expected = self.projections.pop(cycle, None)
+        if expected is not None:
+            occupied = [sum(slot is not None for slot in self.queue[bank]) for bank in range(BANKS)]
+            if occupied != expected:
+                raise RuntimeError(f"tile {self.number}, cycle {cycle}: queues hold {occupied}, "
+                                   f"projected {expected}")
 
         # writes on the pins this cycle, credits coming back
         writes = dict(self.fixed_writes.pop(cycle, {}))
@@ -400,6 +501,43 @@ class Tile:
                 self.done_order.popleft()
                 self.done_output = head
                 self.done_valid_from = cycle + 1
+
+    def _pop_banks(self, cycle):
+        """Banks whose write port is free next cycle, with a queued word and a credit."""
+        fixed_next = self.fixed_writes.get(cycle + 1, {})
+        return [bank for bank in range(BANKS)
+                if bank not in fixed_next and self.credits_free[bank] > 0
+                and any(slot is not None for slot in self.queue[bank])]
+
+    def _pop(self, bank, cycle):
+        slots = self.queue[bank]
+        depth = len(slots)
+        start = self.pointer[bank]
+        for step in range(depth):
+            slot = (start + step) % depth
+            if slots[slot] is not None:
+                descriptor_id = slots[slot][1]
+                slots[slot] = None
+                self.pointer[bank] = (slot + 1) % depth
+                self.slots_free[bank] += 1
+                self.credits_free[bank] -= 1
+                self.pops_at.setdefault(cycle + 1, {})[bank] = descriptor_id
+                self.statistics.pops += 1
+                return
+
+    def _project(self, cycle, issued):
+        """Each bank's queue occupancy at the end of the cycle in which this cycle's collided
+        words arrive. Read latency and L are fixed, so every write-port cycle up to then
+        is known at issue, and with 24 credits against a credit loop of at most 17 cycles a
+        pop never waits for a credit. The projection is checked against the queues."""
+        for bank in range(BANKS):
+            occupancy = self.projected[bank]
+            if issued is not None:
+                occupancy += issued.queued.count(bank)
+            if occupancy and (issued is None or bank not in issued.fixed):
+                occupancy -= 1
+            self.projected[bank] = occupancy
+        self.projections[cycle + 3 + self.config.write_latency] = list(self.projected)
 
     def done_valid(self, cycle):
         return self.done_output is not None and self.done_valid_from <= cycle
@@ -481,7 +619,8 @@ class Result:
 
 def simulate(descriptors, config, plans=None, limit=1_000_000):
     if plans is None:
-        plans = [plan_bursts(descriptor, config.cross_rows, config.merge)
+        plans = [plan_bursts(descriptor, config.cross_rows, config.merge, config.interleave_rows,
+                             config.pair_rows)
                  for descriptor in descriptors]
     tiles = [Tile(number, config, plans) for number in range(config.tiles)]
     free_slots = [INTAKE_SLOTS] * config.tiles
@@ -635,7 +774,7 @@ def worked_figures():
 DEPTHS = (4, 16, 20)
 
 
-def pattern_rates(workload, descriptors, order):
+def pattern_rates(workload, descriptors, order, options):
     """Issue rate of each pattern at each depth and with crossing, its instances back to
     back on one tile."""
     rows = []
@@ -643,8 +782,9 @@ def pattern_rates(workload, descriptors, order):
         chosen = [descriptor for descriptor, item in zip(descriptors, order) if item is pattern]
         if not chosen:
             continue
-        rates = [simulate(chosen, Config(tiles=1, depth=depth)).issue_rate() for depth in DEPTHS]
-        crossing = simulate(chosen, Config(tiles=1, cross_rows=True)).issue_rate()
+        rates = [simulate(chosen, Config(tiles=1, depth=depth, **options)).issue_rate()
+                 for depth in DEPTHS]
+        crossing = simulate(chosen, Config(tiles=1, cross_rows=True, **options)).issue_rate()
         rows.append((pattern, len(chosen) * pattern.bytes, rates, crossing))
     return rows
 
@@ -673,7 +813,7 @@ def rate_table(title, rows, key):
     print()
 
 
-def workload_report(name):
+def workload_report(name, options):
     import workloads
     from sgdma_model import read_descriptor_file
 
@@ -687,7 +827,7 @@ def workload_report(name):
           f"{total / len(descriptors):.0f} B average")
     print()
 
-    rows = pattern_rates(workload, descriptors, order)
+    rows = pattern_rates(workload, descriptors, order, options)
     print("Per pattern, instances back to back on one tile (B/cycle while issuing)")
     print(f"{'pattern':44s} {'bytes':>6s} {'depth 4':>8s} {'16':>6s} {'20':>6s} {'crossing':>9s}")
     for pattern, moved, rates, crossing in rows:
@@ -708,7 +848,7 @@ def workload_report(name):
     results = {}
     for case, settings in cases:
         for depth in DEPTHS:
-            result = simulate(descriptors, Config(depth=depth, **settings))
+            result = simulate(descriptors, Config(depth=depth, **settings, **options))
             results[(case, depth)] = result
             statistics = result.statistics
             print(f"{case:34s} {depth:5d} {result.cycles:7d} {result.per_tile:13.2f} "
@@ -752,6 +892,14 @@ def main(argv=None):
     report = commands.add_parser("workload", help="a workload at depths 4, 16 and 20")
     report.add_argument("name", choices=("mixed_stride", "strided_mix", "tensor_mix"))
     run = commands.add_parser("run", help="run one descriptor file")
+    for command in (report, run):
+        rows_taken = command.add_mutually_exclusive_group()
+        rows_taken.add_argument("--interleave-rows", action="store_true",
+                                help="alternate the bursts of two rows whose banks differ")
+        rows_taken.add_argument("--pair-rows", action="store_true",
+                                help="form bursts from half a burst of each of two rows")
+        command.add_argument("--slot-release", choices=("after-pop", "pop", "arrival"),
+                             default="after-pop", help="when a queue slot is free again for issue")
     run.add_argument("descriptors")
     run.add_argument("--depth", type=int, default=16)
     run.add_argument("--credits", type=int, default=24)
@@ -765,13 +913,18 @@ def main(argv=None):
 
     if arguments.command == "figures":
         worked_figures()
-    elif arguments.command == "workload":
-        workload_report(arguments.name)
+        return 0
+
+    options = dict(interleave_rows=arguments.interleave_rows, pair_rows=arguments.pair_rows,
+                   slot_release=arguments.slot_release)
+    if arguments.command == "workload":
+        workload_report(arguments.name, options)
     else:
         descriptors = read_descriptor_file(arguments.descriptors)
         config = Config(depth=arguments.depth, credits=arguments.credits,
                         write_latency=arguments.write_latency, credit_delay=arguments.credit_delay,
-                        seed=arguments.seed, tiles=arguments.tiles, cross_rows=arguments.cross_rows)
+                        seed=arguments.seed, tiles=arguments.tiles, cross_rows=arguments.cross_rows,
+                        **options)
         result = simulate(descriptors, config)
         print(f"{len(descriptors)} descriptors, {result.bytes} bytes, {result.cycles} cycles, "
               f"{result.per_tile:.2f} B/cycle per tile, {result.steady():.2f} steady, "

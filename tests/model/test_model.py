@@ -12,8 +12,8 @@ sys.path.insert(0, os.path.join(ROOT, "model"))
 import workloads  # noqa: E402
 from sgdma_model import (Descriptor, Record, TopState, allowed_outcome, check_records,  # noqa: E402
                          execute, read_descriptor_file)
-from throughput import (burst_tables, direct_length, merged_dimensions, plan_bursts,  # noqa: E402
-                        rows)
+from throughput import (Config, burst_tables, direct_length, merged_dimensions,  # noqa: E402
+                        plan_bursts, rows, simulate)
 
 FP8, BF16, FP32 = 0, 1, 2
 
@@ -207,6 +207,57 @@ def test_tables_match_address_compare():
             lengths.append(length * size)
             position += length
         assert [burst.bytes for burst in plan_bursts(descriptor)] == lengths
+
+
+def column_scatter(pitch):
+    """The 8 x 128 FP32 tile of the mixed-stride workload, written down columns of a pitch in words."""
+    return make(FP32, 0, 0x2400, [128, 8], [4, 512], [4 * pitch, 4])
+
+
+def test_interleaved_rows():
+    # rows alternate between the even and the odd banks, with the same bursts as before
+    scatter = column_scatter(10)
+    plain = plan_bursts(scatter)
+    interleaved = plan_bursts(scatter, interleave_rows=True)
+    assert sorted((burst.fixed, burst.queued) for burst in interleaved) == \
+        sorted((burst.fixed, burst.queued) for burst in plain)
+    assert [burst.fixed for burst in interleaved[:3]] == [(0, 2, 4, 6), (1, 3, 5, 7), (0, 2, 4, 6)]
+
+    # A slot is now held ten cycles, since the word waits a cycle in its queue while its
+    # own burst's fixed word has the port. Four slots carry 0.4 words a cycle of the 0.5.
+    rate = simulate([scatter], Config(tiles=1, depth=4, interleave_rows=True)).issue_rate()
+    assert 25.5 < rate < 26.0
+
+    # at an odd pitch nothing is queued, so decode keeps the rows apart
+    assert plan_bursts(column_scatter(9), interleave_rows=True) == plan_bursts(column_scatter(9))
+
+
+def test_paired_rows():
+    # half a burst from each row: all eight banks, nothing queued, the same bytes
+    scatter = column_scatter(10)
+    paired = plan_bursts(scatter, pair_rows=True)
+    assert len(paired) == len(plan_bursts(scatter))
+    assert all(burst.queued == () and len(burst.fixed) == 8 for burst in paired)
+    assert sum(burst.bytes for burst in paired) == scatter.bytes_moved
+    assert simulate([scatter], Config(tiles=1, depth=4, pair_rows=True)).issue_rate() == 32
+
+    # at 4 mod 8 two rows still share their two banks, so decode does not pair them
+    assert plan_bursts(column_scatter(12), pair_rows=True) == plan_bursts(column_scatter(12))
+
+
+def test_slot_release():
+    scatter = column_scatter(10)
+    rates = [simulate([scatter], Config(tiles=1, depth=4, slot_release=release)).issue_rate()
+             for release in ("after-pop", "pop", "arrival")]
+    assert rates[0] < rates[1] < rates[2]
+
+    # The projection holds only while a pop never waits for a credit. With 8 credits
+    # against a loop of 16 cycles it does wait, and the check must catch it.
+    try:
+        simulate([scatter], Config(tiles=1, depth=4, slot_release="arrival", credits=8))
+        raise AssertionError("projection not checked")
+    except RuntimeError as error:
+        assert "projected" in str(error)
 
 
 def sources_overwritten(descriptors):
