@@ -471,6 +471,71 @@ under the same bank rules, checked by comparing addresses. On the mixed-stride w
 it changes no cycle at any depth, because every strided row is a whole number of
 8-element bursts and the unit-stride copies are single runs. Bursts stay within one row.
 
+Options for small queues
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three options of the model try to bring the 2 mod 4 classes to full rate at depth 4.
+They are off by default, and every figure above is taken without them. The ``workload``
+and ``run`` commands take them, and they can be combined, except the two row options
+with each other.
+
+.. list-table::
+   :header-rows: 1
+
+   * - option
+     - what the tile would do
+   * - ``--interleave-rows``
+     - issue the bursts of two neighbouring rows alternately, when the bursts of the same
+       index in the two rows write disjoint sets of banks
+   * - ``--pair-rows``
+     - form each burst from half a burst of one row at element k and half a burst of the
+       next row at element k + 4 (in FP32), wrapping at the row end, when every such burst
+       meets the burst rule with no collided word
+   * - ``--slot-release pop``
+     - count a queue slot as free for issue in the cycle of its pop, not the cycle after
+   * - ``--slot-release arrival``
+     - count for each bank the occupancy that its queue will have when the burst's
+       collided words arrive, eight cycles after issue
+
+The two row options pair rows along the second merged dimension, leave the last row of an
+odd run alone, and consider only descriptors whose own bursts queue words. The decision
+is taken once per descriptor, as decode would take it. In the model it rests on a direct
+compare of every burst's addresses, not on the residue tables that the hardware would
+need.
+
+The arrival count is exact only if every queued word is popped in the first cycle that
+leaves its bank's write port free. That holds while a pop never waits for a credit, which
+24 credits against a credit loop of at most 17 cycles ensure. The model compares the
+count with the queues in every cycle and stops if they differ.
+
+.. list-table:: Mixed-stride workload, worst tile in B/cycle
+   :header-rows: 1
+
+   * - option
+     - depth 4
+     - depth 16
+   * - none
+     - 17.22
+     - 29.80
+   * - ``--interleave-rows``
+     - 28.23
+     - 30.74
+   * - ``--slot-release pop``
+     - 19.77
+     - 29.84
+   * - ``--slot-release arrival``
+     - 25.55
+     - 29.68
+   * - ``--pair-rows``
+     - 30.72
+     - 30.72
+   * - ``--interleave-rows --slot-release arrival``
+     - 30.74
+     - 30.74
+
+The run record *Throughput at queue depth 4* gives the figures per class, the hardware
+that each option stands for and what it would change in the ordering rules.
+
 Strided-mix workload
 --------------------
 
@@ -882,7 +947,11 @@ walk with its wrap at 32768, a reversed BF16 copy, the allowed values of an over
 copy and of fenced and unfenced writers, records, counters, the log and the APB rule for
 a write in the cycle of an increment, the per-tile order check, merging, the FP8
 burst lengths of 31 and 29 bytes, the bank pairs of a transpose, and the table rule
-against a direct compare of addresses on 300 random descriptors.
+against a direct compare of addresses on 300 random descriptors. On the 8 x 128 FP32 tile
+at a pitch of 10 words it checks the options for small queues: interleaved rows keep the
+same bursts and alternate their banks, paired rows queue nothing and run at 32 B/cycle,
+interleaving leaves a pitch of 9 words alone and pairing a pitch of 12, the three slot
+releases rank in order, and the arrival count catches a pop held up by too few credits.
 
 For each of the three workloads it checks that the committed file is what the
 generator writes, that no byte read by any of its descriptors is written by any of them,
