@@ -252,6 +252,39 @@ $(HANDOFF)/$(TOP)/$(TOP).gds: $(TOP_OUT)/final.gds $(TOP_SDC) flow/handoff.tcl
 	cp $(TOP_OUT)/final.spef $(@D)/$(TOP).spef
 	cp $(TOP_OUT)/final.gds $@
 
+# The hand-off views opened as the chip integrator would
+# Each level's LEF goes into the layout tool over the platform's LEF, and its netlist is
+# timed with its SPEF, its Liberty and the SDC of each mode at every corner, one session a
+# corner. The top's session takes the tile's hand-off Liberty and LEF. The verdict then
+# reads the GDS. It must first fail on a truncated LEF whose other views are missing.
+HANDOFF_CHECK := build/checks/handoff
+HANDOFF_BAD := tests/cases/handoff_truncated
+HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
+HANDOFF_VERDICT = $(HANDOFF_PYTHON) scripts/check_handoff.py --tile $(TILE) --corners $(CORNERS) \
+	--layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp
+
+# $(call handoff_session,script,folder,settings)
+handoff_session = mkdir -p $(2) && HANDOFF_OUT=$(2) $(3) $(call layout,$(1),$(2)/session.log); \
+	echo $$? > $(2)/status;
+handoff_modes = $(basename $(notdir $(wildcard constraints/$(1)/*.sdc)))
+
+.PHONY: check-handoff
+check-handoff:
+	rm -rf $(HANDOFF_CHECK)
+	$(call handoff_session,scripts/handoff_lef.tcl,$(HANDOFF_CHECK)/truncated/$(TILE)/lef,\
+		HANDOFF_LEVEL=$(TILE) HANDOFF_LEF=$(HANDOFF_BAD)/$(TILE)/$(TILE).lef)
+	! $(HANDOFF_VERDICT) --views $(HANDOFF_BAD) --out $(HANDOFF_CHECK)/truncated --levels $(TILE) \
+		> $(HANDOFF_CHECK)/truncated/verdict.txt
+	grep -q '^FAULT $(TILE): abstract: read error' $(HANDOFF_CHECK)/truncated/verdict.txt
+	grep -q '^FAULT $(TILE): missing view $(HANDOFF_BAD)/$(TILE)/$(TILE).gds' $(HANDOFF_CHECK)/truncated/verdict.txt
+	$(foreach level,$(TILE) $(TOP),\
+		$(call handoff_session,scripts/handoff_lef.tcl,$(HANDOFF_CHECK)/$(level)/lef,\
+			HANDOFF_LEVEL=$(level) HANDOFF_LEF=$(HANDOFF)/$(level)/$(level).lef)\
+		$(foreach corner,$(CORNERS),$(call handoff_session,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/$(level)/$(corner),\
+			HANDOFF_LEVEL=$(level) HANDOFF_CORNER=$(corner) HANDOFF_VIEWS=$(HANDOFF)/$(level) \
+			HANDOFF_MODES='$(call handoff_modes,$(level))' HANDOFF_TILE=$(TILE) HANDOFF_TILE_VIEWS=$(HANDOFF)/$(TILE))))
+	$(HANDOFF_VERDICT) --views $(HANDOFF) --out $(HANDOFF_CHECK) --levels $(TILE) $(TOP) --layouts build
+
 # The top's IR feed points, from the bump array and the final M9 straps. The file is
 # committed, and CI fails when the layout has moved the straps under it.
 .PHONY: bumps-top
