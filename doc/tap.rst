@@ -1,13 +1,13 @@
 TAP instructions and registers
 ==============================
 
-The test access port of ``sgdma_top`` follows the IEEE 1149.1 controller, instruction
-register and data registers as *Boundary Scan Test Technology* describes them (sections
-2.2.1 to 2.2.3, and section 9.2.3 on the design of the controller). It has a 4-bit
-instruction register, the BYPASS and IDCODE registers, and two private registers, one
-that starts and reads the memory BIST and one that sets ``test_mode`` for scan. There is
-no boundary-scan register at this level, so SAMPLE/PRELOAD and EXTEST belong to the chip.
-There is no TRST pin either, and the TAP's flops have no reset.
+``sgdma_top`` has an IEEE 1149.1 test access port on ``tck``, with the 16-state controller,
+a 4-bit instruction register, the BYPASS and IDCODE registers, and two private registers.
+One starts and reads the memory BIST, the other sets ``test_mode`` for scan. The controller
+and registers follow *Boundary Scan Test Technology*, sections 2.2.1 to 2.2.3. There is no
+boundary-scan register at this level, so SAMPLE/PRELOAD and EXTEST belong to the chip.
+There is no TRST pin, and no flop of the TAP has a reset, so the TAP is reset through TMS
+alone (see Test-Logic-Reset below).
 
 Pins
 ----
@@ -23,31 +23,33 @@ Pins
      - 50 MHz at most, asynchronous to ``clk`` and ``pclk``
    * - ``tap_tms``, ``tap_tdi``
      - in
-     - sampled on the rising edge of ``tck``
+     - sampled on the rising edge of ``tck``, with 10 ns of outside delay
    * - ``tap_tdo``
      - out
-     - launched by a flop on the falling edge of ``tck``; the tester samples it on the
+     - launched by a flop on the falling edge of ``tck`` and sampled by the tester on the
        next rising edge
    * - ``tap_tdo_en``
      - out
-     - launched on the falling edge; high from the falling edge in Shift-IR or Shift-DR
-       to the falling edge after the controller leaves it
+     - launched on the falling edge, high from the falling edge in Shift-IR or Shift-DR to
+       the falling edge after the controller has left that state
 
-The 10 ns output budget of ``tap_tdo`` and ``tap_tdo_en`` counts from the falling edge
-that launches them, and the inputs have 10 ns against the rising edge.
+The 10 ns output budget of ``tap_tdo`` and ``tap_tdo_en`` counts from the falling edge that
+launches them.
 
 Instructions
 ------------
 
-Registers shift least significant bit first. Every code that the table does not list
-selects BYPASS.
+Every register shifts least significant bit first, from ``tap_tdi`` towards ``tap_tdo``.
+The instruction register captures 0101 in Capture-IR. A new instruction takes effect on
+the rising edge that leaves Update-IR. Every code that the table does not list selects
+BYPASS.
 
 .. list-table::
    :header-rows: 1
 
    * - instruction
      - code
-     - register
+     - data register
      - length
      - Capture-DR loads
      - Update-DR does
@@ -61,14 +63,14 @@ selects BYPASS.
      - 1000
      - memory BIST
      - 8
-     - the BIST status below
-     - bit 0 set requests one run
+     - the BIST status
+     - requests one run if bit 0 is 1
    * - SCAN_CTRL
      - 1001
      - scan control
      - 1
      - ``test_mode``
-     - ``test_mode`` takes bit 0
+     - sets ``test_mode`` to bit 0
    * - BYPASS
      - 1111
      - bypass
@@ -76,12 +78,30 @@ selects BYPASS.
      - 0
      - nothing
 
-The instruction register captures 0101 in Capture-IR. The new instruction takes effect
-on the rising edge that leaves Update-IR, and ``test_mode`` and a BIST request on the
-rising edge that leaves Update-DR.
+Test-Logic-Reset selects IDCODE, so an IDCODE read needs no instruction scan after the
+reset.
 
-The IDCODE value holds version 1 in bits 31:28, part number 0x5D4A in bits 27:12, a
-manufacturer field of 0 in bits 11:1 until the chip assigns one, and 1 in bit 0.
+Identification register
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value
+   * - 31:28
+     - version
+     - 0x1
+   * - 27:12
+     - part number
+     - 0x5D4A
+   * - 11:1
+     - manufacturer
+     - 0x000, until the chip assigns one
+   * - 0
+     - fixed
+     - 1
 
 Memory BIST register
 ~~~~~~~~~~~~~~~~~~~~
@@ -92,9 +112,9 @@ Memory BIST register
    * - bit
      - captured value
    * - 0
-     - busy: a run is requested or running
+     - busy: a run has been requested and has not yet ended
    * - 1
-     - done: a run has ended since ``rst_n``
+     - done: a run has ended since the last ``rst_n``
    * - 2
      - fail: the last run found a fault
    * - 3
@@ -106,51 +126,44 @@ Memory BIST register
    * - 7:6
      - 0
 
-Bits 2 to 5 are cleared when a run starts and hold the result until the next run. The
-status crosses from ``clk`` into ``tck`` through a synchronizer, so busy also reads 1
-during the three ``tck`` cycles after a request, until the block's own status has come
-back. The result bits are final at least two ``clk`` cycles before busy falls, so a
-capture that reads busy 0 reads the result of that run.
+``rst_n`` clears bits 1 to 5. Bits 2 to 5 are also cleared when a run starts, and then hold
+the result until the next run. Only bit 0 of what is shifted in is used.
 
-A request while busy reads 1 is ignored. A request made while ``rst_n`` is low, or while
-``test_mode`` is 1, never reaches ``clk`` and starts nothing. Busy then reads 1 for the
-three cycles only.
+Scan control register
+~~~~~~~~~~~~~~~~~~~~~
 
-Test-Logic-Reset
-----------------
-
-Five rising edges of ``tck`` with ``tap_tms`` high reach Test-Logic-Reset from any state.
-The instruction becomes IDCODE and ``test_mode`` is cleared on the edge that enters it,
-so the fifth edge leaves both in their reset values. The chip must give these five cycles
-while ``rst_n`` is still low, for two reasons. At power-up ``test_mode`` can be 1, which
-holds the synchronizers from ``pclk`` and ``tck`` into ``clk`` at their idle values, so
-no APB access completes and no BIST request arrives. The controller can also power up
-in Update-DR with MBIST selected and bit 0 set, and its first ``tck`` edge would then
-request a run; while ``rst_n`` is low the memory BIST discards every request. For the
-same reason ``test_mode`` must be 0 again before ``rst_n`` is released after a scan test.
-
-With ``tck`` parked, no power-up state of the TAP starts a run after ``rst_n``. The
-``clk`` side starts a run only on a rising edge of the request, and it compares against a
-copy of the request that it takes in every cycle, reset included.
+The one bit is ``test_mode``. It captures the present value, so a read-modify-write is one
+scan of one bit. ``test_mode`` leaves the TAP from one preserved flop (``u_tap``
+``test_mode_q``), which the constraints of the scan modes hold at 1 by case analysis. It
+stays set until SCAN_CTRL writes 0 or the controller enters Test-Logic-Reset. Setting it
+holds the synchronizers from ``pclk`` and ``tck`` into ``clk`` at their idle values, so no
+APB access and no BIST request reaches ``clk`` while it is 1. *Scan chains* gives its use
+in shift and capture.
 
 Running the memory BIST
 -----------------------
 
-A run takes the following steps, from Run-Test/Idle:
+A run is made from Run-Test/Idle in four steps:
 
 1. Shift 1000 into the instruction register.
 2. Shift 0x01 into the MBIST register. Bit 0 requests the run in Update-DR.
 3. Shift the MBIST register again, with 0x00, until bit 0 reads 0.
 4. Read the result from bits 1 to 5.
 
-From the request on, the block holds ``desc_ready`` low. The run starts once the block
-has been idle for four ``clk`` cycles in a row (descriptor queue and staging empty, every
-tile done with all it was sent, no completion waiting). March C- then makes 2,560
-accesses to all three SRAMs at once, one per ``clk`` cycle, with all-zero and all-one
-words: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up. In an idle block the
-run ends 2,573 ``clk`` cycles after the request has reached ``clk`` (about 1.7 us at
-1.5 GHz), so at 50 MHz a poll some 90 ``tck`` cycles after step 2 finds it done. The log's contents are lost and LOG_COUNT restarts at 0
-when the run ends.
+From the request on, the block holds ``desc_ready`` low. The run starts once the block has
+been idle for four ``clk`` cycles in a row, which means that the descriptor link, queue and
+staging register are empty, every tile has completed all that it was sent, no completion
+is on its way to the semaphore link and no APB access is being served on ``clk``.
+Descriptors taken before the request therefore all complete first. March C- then makes
+2,560 accesses to all three SRAMs at once, one per ``clk`` cycle, with all-zero and all-one
+words: w0 up, r0 w1 up, r1 w0 up, r0 w1 down, r1 w0 down, r0 up.
+
+In an idle block busy is high on ``clk`` for 2,575 cycles (1.72 us), counted from the
+cycle after the request has passed its synchronizer. The request itself takes two or three
+``clk`` cycles to cross, and busy takes two ``tck`` cycles to come back, so at 50 MHz the
+first poll that can read 0 comes about 90 ``tck`` cycles after step 2. The result bits are
+final at least two ``clk`` cycles before busy falls, so a capture that reads busy 0 reads
+the result of that run.
 
 .. list-table::
    :header-rows: 1
@@ -166,13 +179,36 @@ when the run ends.
    * - 0x26
      - fault in the log SRAM
 
-Faults in more than one SRAM set more than one of bits 3 to 5.
+Faults in more than one SRAM set more than one of bits 3 to 5 (0x1E for both descriptor
+SRAMs). A run overwrites the completion log, and LOG_COUNT restarts at 0 when it ends. The
+semaphore counters keep their values, and ``desc_ready`` rises again a few cycles after the
+run. The log cannot be read over APB while a run is pending or running (*Interface of
+Issoudun-SGDMA*, Where requests meet).
 
-Scan control
-------------
+Busy reads 1 for the three ``tck`` cycles after every request, until the status from
+``clk`` has come back. A request starts nothing in three cases:
 
-SCAN_CTRL sets ``test_mode`` for scan shift and capture. It captures the present value,
-so a read-modify-write is one scan of one bit. ``test_mode`` leaves the TAP from one flop
-(``u_tap`` ``test_mode_q``), whose output the constraints of the scan modes hold at 1 by
-case analysis. It stays set until SCAN_CTRL writes 0 or the controller passes through
-Test-Logic-Reset.
+* a run is already pending or running,
+* the ``clk`` domain is in reset (``rst_n`` low, or less than about 20 ``clk`` cycles
+  after it has risen),
+* ``test_mode`` is 1.
+
+In the last two cases busy reads 1 for those three cycles only.
+
+Test-Logic-Reset
+----------------
+
+Five rising edges of ``tck`` with ``tap_tms`` high reach Test-Logic-Reset from any state.
+The instruction becomes IDCODE and ``test_mode`` is cleared on the edge that enters it, so
+after the fifth edge both hold their reset values.
+
+The chip must give these five cycles while ``rst_n`` is still low, for two reasons. At
+power-up ``test_mode`` can be 1, which would hold off every APB access and BIST request, and
+for the same reason it must be 0 again before ``rst_n`` is released after a scan test. The
+controller can also power up in Update-DR with MBIST selected and bit 0 set, so that its
+first ``tck`` edge requests a run, and the memory BIST discards requests only while ``clk``
+is in reset.
+
+With ``tck`` parked, no power-up state of the TAP starts a run after ``rst_n``. The ``clk``
+side starts a run only on a rising edge of the synchronized request, and compares it with a
+copy that it takes in every cycle, reset included.
