@@ -1,14 +1,17 @@
 Interface of Issoudun-SGDMA
 ===========================
 
-This page gives everything that is seen at the ports of ``sgdma_top`` and of its
-partition ``sgdma_tile``: the pins, the descriptor and record formats, the register
-map, the TAP, the resets, and the outcome wherever two requests can meet on one
-address or resource. The testbench and the reference model are written from it.
+``sgdma_top`` takes copy descriptors from the command processor on a valid/ready link,
+queues them, and hands them to eight copy tiles. Each tile owns one port of the cluster's
+shared memory and reads and writes it directly. Completions come back from the tiles,
+increment one of 64 semaphore counters, and leave as 64-bit records on a second valid/ready
+link to the cluster sync unit. An APB4 port reads and writes the registers, and a TAP runs
+the memory BIST and sets scan. This page gives what is seen at those ports, and the outcome
+wherever two requests can meet. The testbench and the reference model are written from it.
 
-All ``clk`` signals are sampled on the rising edge. A valid/ready link transfers a word
-in every cycle in which both are high. A sender never withdraws valid or changes its
-data until the word is taken.
+Every ``clk`` signal is sampled on the rising edge. A valid/ready link moves one word in
+each cycle in which both are high. A sender never withdraws valid or changes its data until
+the word is taken. The block's own ``desc_ready`` and ``sem_valid`` come from flops.
 
 Top-level ports
 ---------------
@@ -30,7 +33,7 @@ Top-level ports
      - 1
      - in
      - async
-     - main reset, low active, synchronized inside
+     - main reset, active low, synchronized inside
    * - ``pclk``
      - 1
      - in
@@ -40,24 +43,19 @@ Top-level ports
      - 1
      - in
      - async
-     - APB reset, low active, synchronized inside
+     - APB reset, active low, synchronized inside
    * - ``tck``
      - 1
      - in
      -
-     - TAP clock, 50 MHz, asynchronous to both
-   * - ``tap_tms``, ``tap_tdi``
-     - 1
-     - in
+     - TAP clock, 50 MHz at most, asynchronous to both
+   * - ``tap_tms``, ``tap_tdi``, ``tap_tdo``, ``tap_tdo_en``
+     - 1 each
+     - in, in, out, out
      - ``tck``
-     - TAP mode select and data in, sampled on the rising edge of ``tck``
-   * - ``tap_tdo``, ``tap_tdo_en``
-     - 1
-     - out
-     - ``tck``
-     - TAP data out and its output enable, both changing on the falling edge of ``tck``
+     - TAP (*TAP instructions and registers*)
    * - ``desc_valid``, ``desc_ready``
-     - 1
+     - 1 each
      - in, out
      - ``clk``
      - descriptor link handshake
@@ -67,7 +65,7 @@ Top-level ports
      - ``clk``
      - descriptor
    * - ``sem_valid``, ``sem_ready``
-     - 1
+     - 1 each
      - out, in
      - ``clk``
      - semaphore link handshake
@@ -77,7 +75,7 @@ Top-level ports
      - ``clk``
      - completion record
    * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
-     - 1
+     - 1 each
      - in
      - ``pclk``
      - APB4 request
@@ -85,12 +83,12 @@ Top-level ports
      - 12
      - in
      - ``pclk``
-     - byte address; bits 1:0 are ignored
+     - byte address (bits 1:0 are ignored)
    * - ``apb_pwdata``, ``apb_pstrb``, ``apb_pprot``
      - 32, 4, 3
      - in
      - ``pclk``
-     - write data and byte strobes; ``apb_pprot`` is ignored
+     - write data and byte strobes (``apb_pprot`` is ignored)
    * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
      - 32, 1, 1
      - out
@@ -100,7 +98,7 @@ Top-level ports
      - 64
      - out
      - ``clk``
-     - read request, one bit per bank, tile t at bits 8t+7:8t
+     - read request, one bit per bank, tile t bank b at bit 8t+b
    * - ``mem_rd_row``
      - 640
      - out
@@ -110,22 +108,22 @@ Top-level ports
      - 2048
      - in
      - ``clk``
-     - read data, three cycles after the request, tile t at bits 256t+255:256t
+     - read data, tile t bank b at bits 256t+32b+31:256t+32b
    * - ``mem_wr_valid``
      - 64
      - out
      - ``clk``
-     - write request per bank
+     - write request per bank, numbered as ``mem_rd_valid``
    * - ``mem_wr_row``
      - 640
      - out
      - ``clk``
-     - row of each bank's write
+     - row of each bank's write, numbered as ``mem_rd_row``
    * - ``mem_wr_data``
      - 2048
      - out
      - ``clk``
-     - write data
+     - write data, numbered as ``mem_rd_data``
    * - ``mem_wr_strb``
      - 256
      - out
@@ -135,29 +133,30 @@ Top-level ports
      - 64
      - in
      - ``clk``
-     - one pulse returns one write credit of that bank
+     - one pulse returns one write credit of that bank, numbered as ``mem_rd_valid``
    * - ``scan_en``
      - 1
      - in
      - ``clk``
-     - scan shift enable; 0 in functional operation
+     - scan shift enable, 0 in functional operation
    * - ``scan_in``, ``scan_out``
-     - 8
+     - 8 each
      - in, out
      - ``clk``
      - the top's own scan chains
    * - ``scan_tile_in``, ``scan_tile_out``
-     - 16
+     - 16 each
      - in, out
      - ``clk``
      - the tile chains, through tiles 0, 1, 2, 3, 7, 6, 5, 4
 
-Until scan is stitched, ``scan_out`` and ``scan_tile_out`` are driven low.
+The chains exist only in the netlists (*Scan chains*). In the RTL ``scan_out`` and
+``scan_tile_out`` are tied low.
 
 Tile ports
 ----------
 
-``sgdma_tile`` has the same ``mem_`` ports at one eighth of the width, and the
+``sgdma_tile`` has the ``mem_`` ports of one tile, numbered as tile 0 of the top, and the
 following.
 
 .. list-table::
@@ -170,11 +169,11 @@ following.
    * - ``clk``
      - 1
      - in
-     - main clock, ungated; the tile gates it at its root
+     - main clock, ungated (the tile gates it at its root)
    * - ``rst_n``
      - 1
      - in
-     - synchronous reset from the top's reset register, low active
+     - synchronous reset from the top's register for this tile, active low
    * - ``disp_valid``
      - 1
      - in
@@ -182,13 +181,13 @@ following.
    * - ``disp_data``
      - 256
      - in
-     - descriptor bus, shared by all tiles
+     - descriptor, shared with the tile on the other side of the spine
    * - ``disp_credit``
      - 1
      - out
      - one pulse for each intake slot that frees
    * - ``done_valid``, ``done_ready``
-     - 1
+     - 1 each
      - out, in
      - completion handshake
    * - ``done_info``
@@ -200,16 +199,15 @@ following.
      - in
      - scan shift enable, also the root clock gate's test enable
    * - ``scan_in``, ``scan_out``
-     - 16
+     - 16 each
      - in, out
      - the tile's scan chains
 
-Dispatch keeps a count of each tile's free intake slots, which starts at 2 after reset.
-It sends a descriptor only to a tile with a free slot, and a ``disp_credit`` pulse gives
-one slot back.
-
-The descriptor link takes up to 257 descriptors that are not yet dispatched (256 in the
-queue SRAMs and one in staging), and holds ``desc_ready`` low while that many are waiting.
+A tile's intake holds two descriptors. The top keeps a count of each tile's free intake
+slots, which starts at 2 after ``rst_n``, sends a descriptor only while the count is above
+0, and gets one slot back with each ``disp_credit`` pulse. ``done_valid`` and
+``done_ready`` form a valid/ready link with ``done_info`` as its word. The tile registers
+``rst_n`` once, and its root clock gate stays open while that register holds the reset.
 
 Descriptor format
 -----------------
@@ -230,7 +228,7 @@ A descriptor is 256 bits. Dimension 0 is the innermost.
      - semaphore counter that the completion increments
    * - 22
      - fence
-     - hold at dispatch until every earlier descriptor has completed
+     - dispatch waits until every earlier descriptor has completed
    * - 25:24
      - type
      - 0 FP8 (1 byte), 1 BF16 (2 bytes), 2 FP32 (4 bytes), 3 illegal
@@ -242,57 +240,37 @@ A descriptor is 256 bits. Dimension 0 is the innermost.
      - destination byte address
    * - 16k+79:16k+64
      - count[k]
-     - element count of dimension k, k = 0 to 3, unsigned
+     - element count of dimension k (k = 0 to 3), unsigned
    * - 16k+143:16k+128
      - src_stride[k]
-     - source stride of dimension k in bytes, signed
+     - source stride of dimension k in bytes
    * - 16k+207:16k+192
      - dst_stride[k]
-     - destination stride of dimension k in bytes, signed
+     - destination stride of dimension k in bytes
 
 Bits 23, 31:26, 47 and 63 are reserved and ignored.
 
-The descriptor copies ``count[0] * count[1] * count[2] * count[3]`` elements. The
-element with indices (i0, i1, i2, i3) is read from ``src_base + sum(ik * src_stride[k])``
-and written to ``dst_base + sum(ik * dst_stride[k])``. Addresses are taken modulo
-32768, so a copy wraps around the memory. An element of E bytes occupies E consecutive
-bytes from its address.
+A descriptor copies ``count[0] * count[1] * count[2] * count[3]`` elements. The element with
+indices (i0, i1, i2, i3) is read from ``src_base + sum(ik * src_stride[k])`` and written to
+``dst_base + sum(ik * dst_stride[k])``, and an element of E bytes occupies E consecutive
+bytes from that address. Addresses are taken modulo 32768, so a copy wraps around the
+memory, and a stride may be read as signed or unsigned alike (bit 15 of a stride adds a
+multiple of 32768 and is ignored).
 
-A descriptor is illegal when its type is 3, when a count is 0, or when a base or a
-stride is not a multiple of the element size. An illegal descriptor moves no data and
-completes with the error flag set. It still increments its semaphore.
+A descriptor is illegal when its type is 3, when a count is 0, or when a base or any of the
+eight strides is not a multiple of the element size. An illegal descriptor moves no data
+and completes with the error flag set. It still increments its semaphore.
 
-Shared-memory protocol
-----------------------
+Descriptor and semaphore links
+------------------------------
 
-A byte address has 15 bits: bits 1:0 pick the byte within a bank word, bits 4:2 the
-bank and bits 14:5 the row. Bank b of a tile's port carries bits 32b+31:32b of
-``mem_rd_data`` and ``mem_wr_data``, and byte k of that word is enabled by bit 4b+k of
-``mem_wr_strb``.
+The block holds up to 257 descriptors that it has taken and not yet dispatched, counting
+those in the link registers, in the queue SRAMs (256 at most) and in the staging register,
+and keeps ``desc_ready`` low while it holds that many. Descriptors are dispatched in link
+order.
 
-Reads. When ``mem_rd_valid[b]`` is high in cycle t, the memory returns the word at row
-``mem_rd_row[10b+9:10b]`` of bank b on ``mem_rd_data`` in cycle t+3. There is no
-back-pressure on reads.
-
-Writes. When ``mem_wr_valid[b]`` is high in cycle t, the memory takes the write into
-the bank in cycle t+1 and returns one pulse on ``mem_wr_credit[b]`` in one of cycles
-t+2 to t+5. A bank returns its credits in the order of its writes. A tile starts with
-24 credits per bank after ``rst_n`` and spends one on each write. It never writes to a
-bank without a credit.
-
-A read in cycle t of a word written in cycle t-1 or earlier returns the new data. A
-read and a write of one word in the same cycle return the old data.
-
-Fixed write latency. A word that does not collide leaves the tile on
-``mem_wr_valid`` exactly 5 cycles after its read data was on ``mem_rd_data``. This is
-``WRITE_LATENCY`` in the RTL package. A collided word leaves later, from its bank's
-reorder queue.
-
-Completion record
------------------
-
-Each completion gives one 64-bit record on ``sem_data``, and the same record is written
-to the completion log.
+Each completion gives one record on ``sem_data``, in the order of the records' sequence
+numbers, and the same record is written to the completion log.
 
 .. list-table::
    :header-rows: 1
@@ -319,21 +297,48 @@ to the completion log.
      - sequence
      - records produced before this one since ``rst_n``, modulo 65536
 
-Bits 23 and 31:27 are 0. A record goes to log index LOG_COUNT bits 7:0, so until the
-first BIST run the sequence number's low 8 bits are its log index.
+Bits 23 and 31:27 are 0. A record is written to log entry LOG_COUNT modulo 256, so until
+the first BIST run after ``rst_n`` the low 8 bits of its sequence number are its log index.
 
-A tile reports its completions in the order in which its descriptors were dispatched
-to it, once the credits of all of a descriptor's writes have come back. Completions of
-different tiles are taken round robin, one per cycle.
+A tile completes a descriptor once the credits of all of its writes have come back, and
+reports its completions in the order in which its descriptors were dispatched to it.
+Completions of different tiles are taken round robin, one per cycle.
+
+Shared-memory port
+------------------
+
+A byte address has 15 bits: bits 1:0 select the byte within a bank word, bits 4:2 the bank
+and bits 14:5 the row. Each tile has its own port, and in each cycle it may issue one read
+and one write to each of its eight banks, each at its own row.
+
+Reads. When ``mem_rd_valid`` of a bank is high in cycle t, the memory returns the word at
+the row on ``mem_rd_row`` on ``mem_rd_data`` in cycle t+3. Reads have no back-pressure.
+
+Writes. When ``mem_wr_valid`` of a bank is high in cycle t, the memory takes the write,
+under ``mem_wr_strb``, into the bank in cycle t+1 and returns one pulse on that bank's
+``mem_wr_credit`` in one of cycles t+2 to t+5. A bank returns its credits in the order of
+its writes. A tile has 24 credits per bank after ``rst_n``, spends one on each write and
+never writes to a bank without one.
+
+A read in cycle t sees every write whose request was on the pins in cycle t-1 or earlier,
+and none from cycle t.
+
+Fixed write latency. A word that does not collide leaves the tile on ``mem_wr_valid``
+exactly 5 cycles after its read data was on ``mem_rd_data`` (``WRITE_LATENCY``). The top
+adds no register on these ports, so the same holds at the top's pins. A word that shares
+its destination bank with an earlier word of the same burst leaves later, from that bank's
+reorder queue.
 
 Registers
 ---------
 
-The registers are 32 bits wide, on the APB port. Each access is carried into the
-``clk`` domain, so an access takes several ``pclk`` cycles. An unmapped address
-completes with ``apb_pslverr`` high, and a read then returns 0. A write to a read-only
-register is ignored and completes without error. ``apb_pstrb`` selects the bytes
-written.
+The registers are 32 bits wide and live on ``clk``. The APB bridge carries each access
+across and back, so ``apb_pready`` follows some five ``pclk`` cycles after the setup phase
+(75 ``clk`` cycles on the testbench), and the block serves one access at a time. An
+unmapped address completes with ``apb_pslverr`` high, and a read of it returns 0. A write
+to a read-only register is ignored and completes without error. Every writable field lies
+in bits 15:0, so ``apb_pstrb`` bits 1:0 select the bytes written, and the upper half of
+``apb_pwdata`` is ignored.
 
 .. list-table::
    :header-rows: 1
@@ -352,27 +357,25 @@ written.
      - CTRL
      - RW
      - 0x1
-     - bit 0 DISPATCH_EN. When 0, descriptors are still taken and queued but none is
+     - bit 0 DISPATCH_EN. At 0, descriptors are still taken and queued, but none is
        dispatched.
    * - 0x008
      - STATUS
      - RO
      -
-     - bits 8:0 descriptors taken from the link and not yet dispatched (link registers,
-       queue and staging), bits 23:16 tile t busy
-       (dispatched descriptors not yet completed), bit 24 memory BIST pending or
-       running
+     - bits 8:0 descriptors taken and not yet dispatched, bits 23:16 tile t busy
+       (dispatched descriptors whose completion the top has not taken), bit 24 memory
+       BIST pending or running
    * - 0x00C
      - ERR_COUNT
      - RW
      - 0
-     - bits 15:0 completions with the error flag, modulo 65536; a write sets it
+     - bits 15:0 completions with the error flag, modulo 65536 (a write sets it)
    * - 0x010
      - LOG_COUNT
      - RO
      - 0
-     - bits 15:0 records produced since reset or since the last BIST run; the next
-       record goes to log index bits 7:0
+     - bits 15:0 records produced since ``rst_n`` or since the last BIST run, modulo 65536
    * - 0x014
      - LOG_INDEX
      - RW
@@ -392,87 +395,23 @@ written.
      - SEM[n]
      - RW
      - 0
-     - bits 15:0 semaphore counter n, n = 0 to 63; a write sets it
+     - bits 15:0 semaphore counter n, n = 0 to 63, modulo 65536 (a write sets it)
 
-Semaphore counters wrap modulo 65536. The log keeps the last 256 records. An entry that
-has not been written since reset reads as an unknown value. While memory BIST is
-pending or running, a LOG_LO or LOG_HI read completes with ``apb_pslverr`` high. A log read
-that the ``clk`` side had already taken when the request arrived completes with its data.
+Offsets 0x020 to 0x0FC and 0x200 to 0xFFC are unmapped. STATUS reads its sources through
+registers, so it lags the block by one or two ``clk`` cycles. The log keeps the last 256 records.
+It is not cleared by ``rst_n``, so an entry not written since then returns whatever the
+SRAM holds. A BIST run overwrites it.
 
-TAP
----
+Test access
+-----------
 
-The TAP follows the IEEE 1149.1 controller state machine on ``tck``, with a 4-bit
-instruction register. There is no TRST pin: five rising edges of ``tck`` with
-``tap_tms`` high reach Test-Logic-Reset from any state. ``tap_tdo`` and ``tap_tdo_en``
-change on the falling edge of ``tck``. ``tap_tdo_en`` is high only in Shift-IR and
-Shift-DR. Registers shift least significant bit first.
-
-.. list-table::
-   :header-rows: 1
-
-   * - instruction
-     - code
-     - data register
-     - length
-     - meaning
-   * - IDCODE
-     - 0001
-     - identification
-     - 32
-     - captures 0x15D4A001 (version 1, part 0x5D4A, bit 0 set); selected in
-       Test-Logic-Reset
-   * - MBIST
-     - 1000
-     - memory BIST
-     - 8
-     - see below
-   * - SCAN_CTRL
-     - 1001
-     - scan control
-     - 1
-     - bit 0 ``test_mode``; captures the current value, sets it in Update-DR
-   * - BYPASS
-     - 1111
-     - bypass
-     - 1
-     - captures 0; every other code also selects it
-
-The instruction register captures 0101. Test-Logic-Reset selects IDCODE and clears
-``test_mode``. The manufacturer field of the IDCODE is 0 until the chip assigns one.
-
-The MBIST register captures the status below. In Update-DR, bit 0 set to 1 requests one
-run. Other bits written are ignored.
-
-.. list-table::
-   :header-rows: 1
-
-   * - bit
-     - meaning
-   * - 0
-     - busy: a run is requested or running
-   * - 1
-     - done: a run has ended since ``rst_n``
-   * - 2
-     - fail: the last run found a fault
-   * - 3
-     - the last run found a fault in descriptor SRAM 0 (descriptor bits 127:0)
-   * - 4
-     - the last run found a fault in descriptor SRAM 1 (descriptor bits 255:128)
-   * - 5
-     - the last run found a fault in the log SRAM
-   * - 7:6
-     - 0
-
-A requested run waits until the block is idle. From the request on, ``desc_ready`` is
-held low. The run starts once the descriptor queue and staging are empty and every
-tile has completed all that was dispatched to it, and the completion output is empty.
-It then runs March C- over all three SRAMs, 256 words each, at ``clk``. The log's
-contents are lost and LOG_COUNT restarts at 0 when the run ends. Descriptors already
-accepted are never lost or replaced, and the semaphore counters keep their values.
+The TAP's instructions and registers, and the memory BIST that it runs, are given in *TAP
+instructions and registers*. The TAP is independent of ``rst_n`` and ``presetn``.
 
 Resets
 ------
+
+Each reset must be held for its minimum length with every clock running.
 
 .. list-table::
    :header-rows: 1
@@ -481,26 +420,41 @@ Resets
      - clears
      - minimum length
    * - ``rst_n``
-     - every ``clk`` register with a reset (queue, dispatch, tiles, semaphores, log
-       count, registers, BIST), and both halves of the APB bridge
-     - 64 ``clk`` cycles and 4 ``pclk`` cycles, with both clocks running
+     - every ``clk`` register with a reset (link, queue, dispatch, tiles, completions,
+       semaphores, ERR_COUNT, LOG_COUNT, registers, memory BIST) and both halves of the
+       APB bridge
+     - 64 ``clk`` cycles and 4 ``pclk`` cycles
    * - ``presetn``
-     - both halves of the APB bridge; no register value
-     - 4 ``pclk`` cycles and 16 ``clk`` cycles, with both clocks running
+     - both halves of the APB bridge, and no register
+     - 4 ``pclk`` cycles and 16 ``clk`` cycles
    * - TMS
-     - the TAP: instruction register, ``test_mode``
-     - five ``tck`` cycles with ``tap_tms`` high
+     - the TAP, which selects IDCODE and clears ``test_mode``
+     - 5 ``tck`` cycles with ``tap_tms`` high
 
-From at most four ``clk`` cycles after ``rst_n`` falls until up to 20 ``clk`` cycles
-after it rises, ``desc_ready`` and ``sem_valid`` are low. The tiles drive no memory
-request from at most eight ``clk`` cycles after ``rst_n`` falls, since the reset reaches
-them through the synchronizer and two registers. The tiles take no descriptor while ``desc_ready`` is low after a reset, and
-``apb_pready`` stays low for any access while either reset is being applied. While ``presetn`` is low ``apb_pready`` is
-low. An APB access that is in progress when either reset is asserted completes after
-both have ended. The TAP must be reset through TMS before ``rst_n`` is released.
+The TAP must be reset through TMS while ``rst_n`` is low (*TAP instructions and
+registers*, Test-Logic-Reset). The shared memory is reset with ``rst_n``, so that both
+sides restart their credits together. It may leave reset up to 20 ``clk`` cycles after
+``rst_n`` rises.
 
-The shared memory is reset with ``rst_n``, so both sides restart their credits
-together.
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - during and after ``rst_n``
+   * - ``desc_ready``, ``sem_valid``
+     - low from at most 4 ``clk`` cycles after ``rst_n`` falls until up to 20 cycles
+       after it rises
+   * - ``mem_rd_valid``, ``mem_wr_valid``
+     - low from at most 8 ``clk`` cycles after ``rst_n`` falls, and for at least 20 cycles
+       after it rises
+   * - ``apb_pready``
+     - low while ``rst_n`` or ``presetn`` is low (the pins gate it directly)
+
+A descriptor offered in the first cycle in which ``desc_ready`` is high again is taken.
+An APB access that is in progress when either reset is asserted is held, and completes
+after both resets have ended. An access started after the resets completes normally once
+the bridge has left reset. ``rst_n`` in mid-traffic loses every descriptor and completion
+inside the block, and the records of completions not yet sent.
 
 Where requests meet
 -------------------
@@ -510,26 +464,52 @@ Where requests meet
 
    * - case
      - outcome
-   * - two writes of one tile to the same byte (within one descriptor, or from two
-       descriptors not ordered by a fence)
-     - order is free; the final byte is one of the values written
-   * - a read of a byte that a write of the same descriptor, or of another descriptor
-       not ordered by a fence, also writes
-     - the read returns the old or the new value of each byte
+   * - two writes of one tile to one byte, within one descriptor or from two descriptors
+       not ordered by a fence
+     - order is free, and the final byte is one of the values written
    * - writes of two tiles to one byte
-     - order is free; the final byte is one of the values written
+     - order is free, and the final byte is one of the values written
+   * - a read of a byte that the same descriptor, or another descriptor not ordered by a
+       fence, also writes (a copy whose source and destination overlap)
+     - each byte read returns its old value or one of the values written
    * - a descriptor with the fence bit
-     - it is dispatched only after every descriptor taken before it has completed; its
-       reads see every write of those descriptors
-   * - descriptor enqueue against dequeue on the descriptor SRAMs
-     - dequeue first when staging is empty; descriptors keep link order
+     - it is dispatched once every descriptor taken before it has completed, that is,
+       its completion has been taken by the top (its record may still wait on the
+       semaphore link). Its reads see every write of those descriptors, and the
+       descriptors behind it wait with it.
+   * - two or more tiles with a free intake slot
+     - dispatch picks them round robin, starting after the tile it last chose
+   * - enqueue and dequeue on the descriptor SRAMs in one cycle
+     - dequeue goes first when staging is empty, and descriptors keep link order
+   * - two tiles completing in one cycle
+     - taken round robin, and the sequence numbers give the order
    * - APB write of SEM[n] in the cycle in which a completion increments SEM[n]
-     - the counter becomes the written value plus 1, and the record carries that
-       value
-   * - APB write of ERR_COUNT against an error completion
+     - the counter becomes the written value plus 1 (bytes not strobed keep their value
+       before the increment), and the record carries that value
+   * - APB write of SEM[n] against an increment of another counter
+     - the write waits one cycle, and both take effect
+   * - APB read of SEM[n] against completions
+     - completions are held while the read is served, and it returns the counter after
+       every completion taken before that
+   * - APB write of ERR_COUNT in the cycle of an error completion
      - the counter becomes the written value plus 1
    * - LOG_LO or LOG_HI read against a log write
-     - the write goes first; the read returns the entry as it stands after all writes
-       before it
-   * - two tiles completing in one cycle
-     - taken round robin; the records' sequence numbers give the order
+     - the write goes first, and completions are held until the read is served. The read
+       returns the entry after every record written before it.
+   * - LOG_LO or LOG_HI read while memory BIST is pending or running
+     - completes with ``apb_pslverr`` high and reads 0. A read that ``clk`` had already
+       taken when the request arrived completes with its data, and the run waits for it.
+   * - other APB accesses during memory BIST
+     - served normally, and STATUS bit 24 reads 1. A pending run does not start while an
+       access is being served on ``clk``.
+   * - descriptors against a BIST request
+     - ``desc_ready`` falls within a few cycles of the request. Every descriptor taken
+       before it completes before the run starts, and none is lost.
+   * - an APB access while ``test_mode`` is 1
+     - it waits, with ``apb_pready`` low, until ``test_mode`` is 0
+   * - an APB write interrupted by ``presetn`` after the ``clk`` side has served it
+     - it is served again after the reset, so the second write decides the value. An
+       increment merged into the first write of SEM[n] is then lost.
+   * - CTRL.DISPATCH_EN cleared while descriptors are queued
+     - at most one more descriptor is dispatched, those in the tiles complete, and the
+       link keeps taking descriptors until 257 are held
