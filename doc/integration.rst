@@ -1,26 +1,16 @@
 Integration notes
 =================
 
-These notes are for the team that places ``sgdma_top`` in the cluster and in the chip.
-Pins, formats and registers are in the interface specification (doc/interface.rst), the
-TAP's instructions and registers in doc/tap.rst.
+``sgdma_top`` is a hard block of 646.7 um by 360.2 um. Eight copies of the hardened tile
+``sgdma_tile`` stand in two rows of four around a spine that holds the three SRAMs and the
+top's own logic. Tiles 0 to 3 form the north row, tiles 4 to 7 the south row, and each
+tile's shared-memory port faces the nearer outer edge. Signals route on M2 to M7, and the
+power grid takes M8 and M9, with the supply pins on M9. What is seen at the pins and in the
+registers is specified in *Interface of Issoudun-SGDMA*, the TAP in *TAP instructions and
+registers*, and the scan chains in *Scan chains*.
 
-Start-up sequence
------------------
-
-1. Start ``clk``, ``pclk`` and ``tck``.
-2. With ``rst_n`` and ``presetn`` low, give at least five rising edges of ``tck`` with
-   ``tap_tms`` high. The TAP has no reset pin, and its flops have no reset, so this is
-   the only way to clear ``test_mode`` and select IDCODE.
-3. Hold ``rst_n`` low for at least 64 ``clk`` cycles and four ``pclk`` cycles, and
-   ``presetn`` for at least four ``pclk`` cycles.
-4. Release both resets. Reset the shared memory with ``rst_n``, so that both sides
-   restart their write credits together.
-5. ``desc_ready`` rises within about 20 ``clk`` cycles of ``rst_n`` rising.
-
-Skipping step 2 leaves ``test_mode`` at its power-up value, and a 1 there holds the
-synchronizers from ``pclk`` and ``tck`` at their idle values, so that APB accesses never
-complete.
+Every figure below names the run or file it comes from. The top is not signed off yet,
+and its open items are listed at the end.
 
 Clocks
 ------
@@ -28,61 +18,270 @@ Clocks
 .. list-table::
    :header-rows: 1
 
-   * - clock
-     - period
-     - pin side
-     - notes
-   * - ``clk``
-     - 666.667 ps
-     - west
-     - shared memory's bank clock; also the scan clock (10 ns in shift)
-   * - ``pclk``
-     - 10 ns
-     - east
-     - asynchronous to ``clk``
-   * - ``tck``
-     - 20 ns
-     - west
-     - asynchronous to both; ``tap_tdo`` changes on its falling edge
+   * - level
+     - clock
+     - item
+     - value
+     - source
+   * - top
+     - ``clk``
+     - pin
+     - west edge, M4, on the free track nearest the spine's centre line
+     - ``flow/sgdma_top/floorplan.tcl``
+   * - top
+     - ``clk``
+     - insertion delay at SS, mean over the 348 port registers
+     - 510.6 ps
+     - *Sign-off of both levels*, second sign-off (d878037)
+   * - top
+     - ``clk``
+     - insertion delay at SS, mean over every register
+     - 566 to 576 ps, depending on the layout
+     - *sgdma_top: clock tree, routing and repair on the routed database*, Routing
+   * - top
+     - ``clk``
+     - insertion delay at TT and FF
+     - not recorded in a run
+     -
+   * - top
+     - ``pclk``
+     - pin and insertion delay
+     - east edge, M4, insertion delay not recorded in a run
+     - ``flow/sgdma_top/floorplan.tcl``
+   * - top
+     - ``tck``
+     - pin and insertion delay
+     - west edge, M4, insertion delay not recorded in a run
+     - ``flow/sgdma_top/floorplan.tcl``
+   * - tile
+     - ``clk``
+     - pin
+     - centre of the south edge, M5, moved to the nearest free track
+     - *Clock tree of sgdma_tile*, Two fixes from later stages
+   * - tile
+     - ``clk``
+     - insertion delay at SS, shortest to longest path
+     - 172.3 to 201.6 ps
+     - *Fill, GDS and views of sgdma_tile*, Views (first routed tile, 448a814)
+   * - tile
+     - ``clk``
+     - insertion delay at TT
+     - 133.9 to 154.2 ps
+     - the same
+   * - tile
+     - ``clk``
+     - insertion delay at FF
+     - 111.4 to 129.2 ps
+     - the same
 
-Port budgets
-------------
+``clk`` runs at 1.5 GHz (666.667 ps) in functional operation, memory BIST and at-speed
+capture, and at 100 MHz in scan shift. ``pclk`` runs at 100 MHz and ``tck`` at 50 MHz at
+most. Both are asynchronous to ``clk`` and to each other.
 
-The budgets are external delays against the mean clock arrival at the block's port
-registers, in every mode at 1.5 GHz.
+Every port budget counts from the mean clock arrival at the block's own registers of that
+clock. The chip's clock tree must therefore deliver ``clk`` to the block's pin early by the
+block's insertion delay, as seen from the shared memory and the other ends of the links.
+The top's tree reaches each tile's clock pin earlier than its own registers by about one
+tile insertion delay, so the registers of both levels see the clock together (57.6 ps
+spread over every register at SS, *Sign-off of both levels*, project checks of the second
+sign-off). The tile's figures above come from its first layout, and its later layouts
+(157.0 um by 126.1 um) have none recorded per corner. Until a run records them, the top's
+values at TT and FF are read from the clock tree paths in its hand-off Liberty views.
+
+Start-up and resets
+-------------------
+
+1. Start ``clk``, ``pclk`` and ``tck``.
+2. With ``rst_n`` and ``presetn`` low, give at least five rising edges of ``tck`` with
+   ``tap_tms`` high. This is the only way to clear ``test_mode`` and select IDCODE, since
+   the TAP has no reset pin.
+3. Hold ``rst_n`` low for at least 64 ``clk`` cycles and 4 ``pclk`` cycles, and ``presetn``
+   for at least 4 ``pclk`` cycles and 16 ``clk`` cycles.
+4. Release both resets. Reset the shared memory with ``rst_n``, so that both sides restart
+   their write credits together. The memory may leave reset up to 20 ``clk`` cycles after
+   ``rst_n`` rises.
+5. ``desc_ready`` rises within 20 ``clk`` cycles of ``rst_n`` rising (19 on the
+   testbench).
+
+If step 2 is left out, ``test_mode`` keeps its power-up value, and a 1 there holds every
+APB access. The same order applies after a scan test, with ``test_mode`` cleared through
+the TAP before ``rst_n`` is released.
+
+Pins and budgets
+----------------
+
+The budgets are the same in every functional mode at 1.5 GHz. Each input and output has
+its maximum outside delay below and a minimum of 0. They assume a BUFx4 driving every input
+and 4 fF on every output (``constraints/sgdma_top/boundary.tcl``).
 
 .. list-table::
    :header-rows: 1
 
-   * - ports
+   * - interface
+     - pins
+     - side
      - clock
      - input and output delay
-   * - ``mem_*``
+   * - shared memory
+     - ``mem_*``
+     - north edge for tiles 0 to 3, south edge for tiles 4 to 7, each pin over its tile's
+       pin, M5
      - ``clk``
      - 300 ps
-   * - ``desc_*``
+   * - descriptor link
+     - ``desc_*``
+     - west edge, upper half of the spine
      - ``clk``
      - 367 ps
-   * - ``sem_*``
+   * - semaphore link
+     - ``sem_*``
+     - east edge
      - ``clk``
      - 333 ps
-   * - ``apb_*``
+   * - APB4
+     - ``pclk``, ``presetn``, ``apb_*``
+     - east edge
      - ``pclk``
      - 4 ns
-   * - ``tap_*``
+   * - TAP
+     - ``tck``, ``tap_*``
+     - west edge, lower half of the spine
      - ``tck``
-     - 10 ns; ``tap_tdo`` counts from the falling edge of ``tck``
+     - 10 ns, counted for ``tap_tdo`` and ``tap_tdo_en`` from the falling edge that launches
+       them
+   * - scan
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``scan_tile_in``, ``scan_tile_out``
+     - west edge, lower half of the spine
+     - ``clk``
+     - 3 ns in shift, and 100 ps in and 50 ps out in the at-speed modes
+   * - main reset
+     - ``rst_n``
+     - west edge, lower half of the spine
+     - none
+     - reaches its synchronizers within 666.7 ps
 
-The top's memory ports are buffered feed-throughs to the tiles' port registers, so the
-memory sees the tile's own latencies: read data three cycles after the request, and a
-collision-free write five cycles after its read data.
+These are the figures of ``constraints/sgdma_top/ports.tcl`` and ``clocks.tcl``. The
+shared-memory ports pass through buffers in the strips along the north and south edges to
+the tiles' port registers, with no register at the top, so the memory sees the tile's own
+latencies.
+
+Inside the block the tile is a partition with budgets of its own, derived from the top's
+(``constraints/sgdma_tile/ports.tcl``, ``signoff/sgdma_tile.toml``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile pins
+     - side
+     - input delay
+     - output delay
+   * - ``mem_*``
+     - north edge, in bank order from west to east
+     - 400 ps
+     - 400 ps
+   * - ``disp_*``, ``done_*``, ``rst_n``
+     - south edge, facing the spine
+     - 400 ps
+     - 400 ps
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - south edge
+     - 450 ps
+     - 150 ps
+
+Power and bumps
+---------------
+
+VDD and VSS bumps alternate in a checkerboard on one 50 um array over the whole die, so
+each rail's nearest bumps are 71 um apart. Sign-off takes the array from the die's lower
+left corner, with the first bump at (25 um, 25 um) and VDD wherever the sum of row and
+column index is even. Each pad must be at least 16 um across and land on the M9 straps of
+its own rail that lie wholly under it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+     - source
+   * - bumps
+     - 13 by 7, 46 VDD and 45 VSS
+     - ``signoff/sgdma_top.bumps.toml``
+   * - feed points under the pads
+     - 480 on VDD and 496 on VSS
+     - the same, written from the final DEF by ``scripts/bump_sources.py``
+   * - power of one tile on the unit-stride workload, TT
+     - 12.7 mW
+     - *Sign-off of both levels*, first sign-off (f679570)
+   * - power of the whole block on that workload, TT, each tile at 12.71 mW and each SRAM
+       at 2.5 mW
+     - 154.5 mW
+     - the same, figures recorded by the top's run
+   * - current per rail at the 0.7 V of the IR analysis
+     - about 221 mA into VDD and out of VSS, 276 mA at 1.25 times that power
+     - from the line above
+
+The three SRAMs count as 2.5 mW each, as the requirements fix, because the kit's models
+have no power. Power and IR drop are estimates for that reason.
+
+The static IR limit is 3% at 1.25 times the workload's power. Static drop scales with
+current, and the drops of the two levels add, so the limits are set at the workload's own
+power and shared between the levels. The top gets the larger share because its current
+crosses up to 71 um of M9 and M8 to reach a bump.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - limit at workload power
+     - at 1.25 times
+     - measured, VDD
+     - measured, VSS
+     - source
+   * - tile
+     - 0.5%
+     - 0.625%
+     - 0.27%
+     - 0.21%
+     - *Sign-off of both levels*, first sign-off (f679570)
+   * - top
+     - 1.9%
+     - 2.375%
+     - 1.17%
+     - 1.07%
+     - *Sign-off of both levels*, second sign-off (d878037)
+
+At 1.25 times the power the two levels together drop 1.8% on VDD, against 3%. Sign-off
+feeds each rail from ideal supplies at the feed points, so the drop in the bumps, the
+package and the chip's grid above them is not in these figures.
+
+What the chip supplies
+----------------------
+
+* ``clk`` at 1.5 GHz from the shared memory's bank clock, balanced as described under
+  Clocks, ``pclk`` at 100 MHz and ``tck`` at up to 50 MHz.
+* The start-up order above, including the TMS reset and the shared memory's reset with
+  ``rst_n``.
+* ``scan_en`` held at 0 outside scan tests, and tester access to the scan pins.
+* Bump pads of at least 16 um on the array above, on both rails.
+* SAMPLE/PRELOAD, EXTEST and the boundary-scan register, which this block does not have,
+  and the manufacturer field of the IDCODE, which is 0 until the chip assigns one in the
+  RTL package.
 
 Hand-off views
 --------------
 
-``make handoff`` builds, for each level, the GDS, the LEF abstract, Liberty at the slow,
-typical and fast corners, the netlist, the SPEF and the SDC of each mode, under
-``build/handoff/``.
+``make handoff`` writes, for each level, the GDS, the LEF abstract, Liberty at SS, TT and
+FF, the netlist, the SPEF and the SDC of each mode under ``build/handoff/``. ``make
+scan-doc`` writes the scan order of each level beside them. The clock-to-TDO time is the
+falling-edge arc from ``tck`` to ``tap_tdo`` in the top's Liberty views. The kit's SRAM
+macros have only typical timing views, so every figure that rests on their timing is an
+estimate.
 
-The SRAM macros have only typical timing views in the kit, so every figure that
-depends on their timing is an estimate.
+Open items
+----------
+
+The top's second sign-off (d878037) failed on three items, each listed with its figure:
+setup at SS misses by 1.9 ps on 40 memory read inputs into the tiles, the scan lockup
+latches are clocked 47.3 ps from the mean of the port registers against 33.3 ps, and 41
+clock pins at the spine's west end see 74.7 ps of slew at TT against 60 ps. The tile is
+signed off.
