@@ -392,3 +392,13 @@ xcheck:
 		$(CHECKS)/xcheck/sim.log,$(XCHECK_ARGS)); echo $$? > $(CHECKS)/xcheck/status
 	@grep -E 'reset released|XCHECK' $(CHECKS)/xcheck/sim.log || tail -5 $(CHECKS)/xcheck/sim.log
 	@test "$$(cat $(CHECKS)/xcheck/status)" = 0 && grep -q '^XCHECK PASS' $(CHECKS)/xcheck/sim.log
+
+# Scan chain description of both levels, traced in the final netlists and held to the chain
+# files that the scan simulation reads, with the order of every flop beside the hand-off views
+SCAN_ORDER_DIR ?= $(HANDOFF)/scan
+
+.PHONY: scan-doc
+scan-doc: $(SCAN_TILE_NETLIST) $(SCAN_TOP_NETLIST) $(SCAN_TILE_CHAINS) $(SCAN_TOP_CHAINS) $(SCAN_TOP_ORDER)
+	$(PYTHON) scripts/scan_doc.py --tile-netlist $(SCAN_TILE_NETLIST) --top-netlist $(SCAN_TOP_NETLIST) \
+		--tile-chains $(SCAN_TILE_CHAINS) --top-chains $(SCAN_TOP_CHAINS) --tile-order $(SCAN_TOP_ORDER) \
+		--out doc/scan.rst --order-dir $(SCAN_ORDER_DIR)
