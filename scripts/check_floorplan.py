@@ -35,7 +35,7 @@ TARGETS = {
         "tile_order": [0, 1, 2, 3, 7, 6, 5, 4],
         "balance": 0.01,
         "slvt_share": 0.25,
-        "west": ("desc_", "clk", "rst_n", "tck", "tap_", "scan_"),
+        "west": ("desc_", "rst_n", "tck", "tap_", "scan_"),
         "east": ("sem_", "apb_", "pclk", "presetn"),
     },
 }
@@ -564,15 +564,23 @@ def check_top(report, design, lef, settings, target):
                 misaligned.append(f"{port}[{bit}] at x = {pin['at'][0]:.3f}, its tile pin at {tile_x:.3f}")
     report.check("memory_pins_aligned", not misaligned,
                  f"{len(misaligned)} memory-port pins off their edge or their tile pin" + (f", such as {misaligned[0]}" if misaligned else ""))
+    # Clock pin on the north edge in the channel between tiles 1 and 2
+    clock = design.pins.get("clk", {}).get("at")
+    channel = (boxes[index[1]][2], boxes[index[2]][0])
+    report.check("clock_pin_channel",
+                 clock is not None and edge_of(design, clock) == "north" and channel[0] < clock[0] < channel[1],
+                 f"clk at {clock[0]:.2f}, {clock[1]:.2f} um, channel between tiles 1 and 2 from x = {channel[0]:.2f} to {channel[1]:.2f}"
+                 if clock else "clk is not placed")
+
     wrong = []
     for name, pin in design.pins.items():
-        if pin["use"] != "SIGNAL" or name.startswith("mem_"):
+        if pin["use"] != "SIGNAL" or name.startswith("mem_") or name == "clk":
             continue
         side = "west" if name.startswith(target["west"]) else "east" if name.startswith(target["east"]) else None
         if side is None or pin["at"] is None or edge_of(design, pin["at"]) != side:
             wrong.append(name)
     report.check("link_pins_sides", not wrong,
-                 "descriptor link, clock, reset, TAP and scan pins west, semaphore link and APB east"
+                 "descriptor link, reset, TAP and scan pins west, semaphore link and APB east"
                  + (f"; {len(wrong)} are not, such as {wrong[0]}" if wrong else ""))
 
     supply_layers = set().union(*(design.special_layers.get(n, set()) for n in ("VDD", "VSS")))

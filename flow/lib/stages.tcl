@@ -292,3 +292,101 @@ proc write_settings {file names} {
     puts $json "\{\n[join $lines ",\n"]\n\}"
     close $json
 }
+
+# Clock pins of the registers that a port of the design reaches or is reached from,
+# clocked by one clock. Macro pins are no registers, so the memory feed-throughs into the
+# tiles add none. Ports held constant in the mode (scan_en) are left out.
+proc port_register_clock_pins {clock constants} {
+    set skip [concat $constants [lmap object [all_clocks] { get_full_name [get_property $object sources] }]]
+    set inputs {}
+    foreach port [all_inputs] {
+        if {[lsearch -exact $skip [get_full_name $port]] < 0} {
+            lappend inputs $port
+        }
+    }
+    set cells {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        set name [get_full_name $pin]
+        if {[string first / $name] < 0} continue
+        lappend cells [string range $name 0 [expr {[string last / $name] - 1}]]
+    }
+    set found {}
+    foreach name [lsort -unique $cells] {
+        set cell [get_cells $name]
+        if {[get_property [get_lib_cells -of_objects $cell] is_macro]} continue
+        foreach clock_pin [get_pins -quiet -of_objects $cell -filter "is_clock == 1 && direction == input"] {
+            lappend found [get_full_name $clock_pin]
+        }
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+        set name [get_full_name $pin]
+        if {[string first / $name] < 0} continue
+        set cell [get_cells [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {[get_property [get_lib_cells -of_objects $cell] is_macro]} continue
+        lappend found $name
+    }
+    set pins {}
+    foreach name [lsort -unique $found] {
+        set pin [get_pins $name]
+        if {[lsearch -exact [lmap object [get_property $pin clocks] { get_full_name $object }] $clock] >= 0} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Clock latency in ps of a register's active edge at the slow corner, midway between
+# early and late, as port skew counts it. Latches that open on a low clock and flops on
+# the falling edge take the falling edge, which reaches them about 40 ps later than the
+# rising edge that the tree builder balances.
+proc clock_latency {pin} {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match DLL* $master] || [string match DFFL* $master]} {
+        set period [get_property [lindex [get_property $pin clocks] 0] period]
+        set late [expr {[get_property $pin arrival_max_fall] - $period / 2}]
+    } else {
+        set late [get_property $pin arrival_max_rise]
+    }
+    expr {$late / 1.05}
+}
+
+# Port registers against their mean clock latency, as the port skew limit counts them;
+# returns the mean in ps
+proc report_port_skew {clock limit file {constants scan_en}} {
+    set pins [port_register_clock_pins $clock $constants]
+    if {$pins eq ""} {
+        error "no port registers on $clock"
+    }
+    set latencies [lmap pin $pins { clock_latency $pin }]
+    set mean [expr {[tcl::mathop::+ {*}$latencies] / double([llength $latencies])}]
+    set rows {}
+    foreach pin $pins latency $latencies {
+        lappend rows [list [expr {abs($latency - $mean)}] $latency [get_full_name $pin]]
+    }
+    set rows [lsort -real -decreasing -index 0 $rows]
+    set over 0
+    foreach row $rows {
+        if {[lindex $row 0] > $limit} {
+            incr over
+        }
+    }
+    set report [open $file w]
+    puts $report [format "%s: %d port registers, mean clock latency %.1f ps, worst %.1f ps off (limit %.1f), %d over" \
+        $clock [llength $pins] $mean [lindex $rows 0 0] $limit $over]
+    foreach row [lrange $rows 0 19] {
+        puts $report [format "%8.1f %8.1f  %s" [lindex $row 0] [lindex $row 1] [lindex $row 2]]
+    }
+    close $report
+    puts [format "port skew on %s: %d port registers, mean %.1f ps, worst %.1f ps off at %s" \
+        $clock [llength $pins] $mean [lindex $rows 0 0] [lindex $rows 0 2]]
+    return $mean
+}
+
+# Clock pin slews at every corner against a limit for this report only
+proc report_clock_slews {clock limit corners file} {
+    set_max_transition -clock_path $limit [get_clocks $clock]
+    close [open $file w]
+    foreach corner $corners {
+        report_check_types -max_slew -scenes $corner -max_count 5 -digits 1 >> $file
+    }
+}

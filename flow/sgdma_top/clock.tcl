@@ -85,11 +85,13 @@ foreach iterm [$clock_net getITerms] {
 }
 puts "clk: [llength $tile_clock_pins] tiles, [llength $sram_clock_pins] SRAMs, [llength $register_clock_pins] registers"
 
-# Trunk along the spine
-# The clock enters at the middle of the west edge and runs on repeaters along the spine's
-# centre line to the midpoint of the tile clock pins, where both trees take their roots.
-# The repeaters sit at most 60 um apart, since a longer wire alone would cost more delay
-# than a buffer.
+# Trunk down the channel
+# The clock enters on the north edge in the channel between tiles 1 and 2. A buffer in the
+# strip by the pin drives the wire down the channel, where there are no rows, to a buffer
+# on the spine's centre line below it, which feeds the roots of both trees at the
+# midpoint of the tile clock pins. The channel wire is about 180 um of M7, and at the
+# layer's own width its slew at the far end would be near 75 ps. It takes the 0.16 um
+# width of the layer's width table, a fifth of the resistance.
 foreach iterm $tile_clock_pins {
     set box [[$iterm getInst] getBBox]
     if {[[$iterm getInst] getOrient] eq "MX"} {
@@ -105,15 +107,17 @@ foreach iterm $tile_clock_pins {
     lappend tile_pin_x [microns $x]
 }
 set root_x [mean $tile_pin_x]
-set repeaters [expr {int(ceil($root_x / $trunk_repeater_distance))}]
 foreach iterm [concat $tile_clock_pins $register_clock_pins $sram_clock_pins] {
     $iterm disconnect
 }
-set trunk_net $clock_net
-for {set index 0} {$index < $repeaters} {incr index} {
-    set x [expr {2.0 + $index * ($root_x - 2.0) / $repeaters}]
-    set trunk_net [add_clock_buffer clk_trunk_$index $trunk_buffer $x $centre $trunk_net]
-}
+set clock_port [$block_db findBTerm clk]
+set pin_box [[lindex [$clock_port getBPins] 0] getBBox]
+set pin_x [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set strip_y [expr {[microns [[$block_db getCoreArea] yMax]] - 0.5 * $strip_rows * [microns [[find_site $site] getHeight]]}]
+set channel_net [add_clock_buffer clk_trunk_0 $trunk_buffer $pin_x $strip_y $clock_net]
+set trunk_net [add_clock_buffer clk_trunk_1 $trunk_buffer $pin_x $centre $channel_net]
+create_ndr -name clock_channel -width {M7 0.16} -spacing {M7 0.072}
+assign_ndr -ndr clock_channel -net [$channel_net getName]
 set tile_root_net [add_clock_buffer clk_tiles_root $trunk_buffer $root_x [expr {$centre + 1}] $trunk_net]
 set register_root_net [add_clock_buffer clk_registers_root $trunk_buffer $root_x [expr {$centre - 1}] $trunk_net]
 foreach iterm $tile_clock_pins {
@@ -141,7 +145,11 @@ clock_tree_synthesis -buf_list $clock_buffers -clk_nets $tree_nets
 report_cts -out_file $reports/cts.txt
 
 # SRAMs on the register tree
-# Each SRAM takes the clock from the leaf buffer whose registers lie nearest its clock pin.
+# Each SRAM clock pin takes a buffer of its own beside the leaf buffer whose registers lie
+# nearest it, on that leaf's input, so that it is clocked with those registers. The pin
+# loads 25 fF, and hung on a BUFx4f leaf beside 19 flops it gave them a 75 ps slew at TT.
+set sram_buffer BUFx12f_ASAP7_75t_SL
+set index 0
 foreach iterm $sram_clock_pins {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set best ""
@@ -161,65 +169,21 @@ foreach iterm $sram_clock_pins {
         lassign [$output getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
+            set best $candidate
             set best_distance $distance
         }
     }
     if {$best eq ""} {
         error "no leaf of the register tree for [[$iterm getInst] getName]"
     }
-    $iterm connect $best
-    puts [format "%s clock from %s, %.1f um away" [[$iterm getInst] getName] [$best getName] [microns $best_distance]]
+    set parent [[$best findITerm A] getNet]
+    set sram_net [add_clock_buffer clk_sram_$index $sram_buffer [microns $pin_x] [microns $pin_y] $parent 0]
+    $iterm connect $sram_net
+    puts [format "%s clock from clk_sram_%d beside %s, %.1f um away" [[$iterm getInst] getName] $index \
+        [$best getName] [microns $best_distance]]
+    incr index
 }
-
-# Lockup latches at the scan outputs
-# The latches stand at the scan pins on the west edge, and the leaf that the tree builder
-# gave them alone was clocked 34.5 ps after the mean of the port registers at the slow
-# corner, over the 33.3 ps that port skew allows. They take the clock from the leaf of the
-# nearest descriptor link register instead, which is itself a port register.
-set link_leaves {}
-foreach inst [$block_db getInsts] {
-    if {![string match u_desc_link.input_data* [$inst getName]]} continue
-    set leaf [[$inst findITerm CLK] getNet]
-    if {[lsearch -exact $link_leaves $leaf] < 0} {
-        lappend link_leaves $leaf
-    }
-}
-if {$link_leaves eq ""} {
-    error "no clock leaf of the descriptor link registers"
-}
-set lockups [lsearch -all -inline -glob [lmap inst [$block_db getInsts] { $inst getName }] scan_lockup_*]
-foreach name $lockups {
-    set inst [$block_db findInst $name]
-    set clock_pin [$inst findITerm CLK]
-    set old_leaf [$clock_pin getNet]
-    lassign [$clock_pin getAvgXY] found pin_x pin_y
-    set best ""
-    foreach leaf $link_leaves {
-        set driver [$leaf getFirstOutput]
-        lassign [$driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $leaf
-            set best_distance $distance
-        }
-    }
-    $clock_pin disconnect
-    $clock_pin connect $best
-    puts [format "%s clock from %s, %.1f um away" [$inst getName] [$best getName] [microns $best_distance]]
-    set sinks 0
-    foreach iterm [$old_leaf getITerms] {
-        if {[$iterm isInputSignal]} {
-            incr sinks
-        }
-    }
-    if {$sinks == 0} {
-        set buffer [[$old_leaf getFirstOutput] getInst]
-        puts "removed [$buffer getName], left without sinks"
-        odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $old_leaf
-    }
-}
+detailed_placement
 
 # Tiles against registers
 # A tile's registers see the clock one tile insertion delay after its pin (the mean of
@@ -269,6 +233,102 @@ foreach inst [$block_db getInsts] {
 }
 report_clock_arrivals $reports/arrivals.tsv
 
+# Lockup latches at the scan outputs
+# The latches open on the falling edge, which comes through the tree about 40 ps after
+# the rising edge that the tree builder balances, and port skew counts their falling edge
+# against the mean of the port registers' active edges. Each latch takes the clock from
+# the net of the register tree within 100 um whose falling edge arrives nearest that mean,
+# which is usually one level up from the leaves.
+set port_mean [report_port_skew clk 33.3 $reports/port_skew_before.txt]
+set half_period [expr {[get_property [get_clocks clk] period] / 2}]
+set candidates {}
+foreach inst [$block_db getInsts] {
+    if {![string match BUF*_ASAP7* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set falls {}
+    foreach sink [$net getITerms] {
+        if {![$sink isInputSignal] || [string match scan_lockup_* [[$sink getInst] getName]]} continue
+        set pin [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]]
+        if {[lsearch -exact [lmap clock [get_property $pin clocks] { get_full_name $clock }] clk] < 0} continue
+        set fall [get_property $pin arrival_max_fall]
+        if {$fall ne ""} {
+            lappend falls [expr {($fall - $half_period) / 1.05}]
+        }
+    }
+    if {$falls ne ""} {
+        dict set candidates [$net getName] [mean $falls]
+    }
+}
+set lockups [lsearch -all -inline -glob [lmap inst [$block_db getInsts] { $inst getName }] scan_lockup_*]
+foreach name $lockups {
+    set inst [$block_db findInst $name]
+    set clock_pin [$inst findITerm CLK]
+    set old_net [$clock_pin getNet]
+    lassign [$clock_pin getAvgXY] found pin_x pin_y
+    set best ""
+    dict for {name latency} $candidates {
+        lassign [[[$block_db findNet $name] getFirstOutput] getAvgXY] found x y
+        if {abs($x - $pin_x) + abs($y - $pin_y) > [dbu 100]} continue
+        set off [expr {abs($latency - $port_mean)}]
+        if {$best eq "" || $off < $best_off} {
+            set best $name
+            set best_off $off
+        }
+    }
+    if {$best eq ""} {
+        error "no clock net within 100 um of [$inst getName]"
+    }
+    $clock_pin disconnect
+    $clock_pin connect [$block_db findNet $best]
+    puts [format "%s clock from %s, falling edge at %.1f ps against a port mean of %.1f ps" [$inst getName] $best \
+        [dict get $candidates $best] $port_mean]
+    set sinks 0
+    foreach iterm [$old_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr sinks
+        }
+    }
+    if {$sinks == 0} {
+        set buffer [[$old_net getFirstOutput] getInst]
+        puts "removed [$buffer getName], left without sinks"
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $old_net
+    }
+}
+
+# Leaves sized for their final load
+# SRAM buffers and moved latches change the loads that the tree builder sized the leaves
+# for. A leaf whose sinks see more than 50 ps at the slow corner takes the next larger
+# clock buffer, round by round.
+for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set resized 0
+    foreach inst [$block_db getInsts] {
+        set master [[$inst getMaster] getName]
+        set size [lsearch -exact $clock_buffers $master]
+        if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
+        set leaf [[$inst findITerm Y] getNet]
+        if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} continue
+        set worst 0
+        foreach sink [$leaf getITerms] {
+            if {![$sink isInputSignal]} continue
+            set slew [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] slew_max]
+            set worst [expr {max($worst, $slew)}]
+        }
+        if {$worst > 50.0} {
+            replace_cell [$inst getName] [lindex $clock_buffers [expr {$size + 1}]]
+            puts [format "%s from %s to %s, %.1f ps at its sinks" [$inst getName] $master \
+                [lindex $clock_buffers [expr {$size + 1}]] $worst]
+            incr resized
+        }
+    }
+    if {$resized == 0} break
+}
+detailed_placement
+estimate_parasitics -placement
+report_port_skew clk 33.3 $reports/port_skew.txt
+
 # Port budgets follow the tree
 read_sdc constraints/$block/func.sdc
 estimate_parasitics -placement
@@ -292,11 +352,10 @@ foreach corner {SS FF} {
 }
 report_placed_timing $reports
 report_clock_arrivals $reports/arrivals.tsv
+report_port_skew clk 33.3 $reports/port_skew.txt
 
-# Clock slew at the typical corner, against the 60 ps limit set for this report only
-set_max_transition -clock_path 60 [get_clocks clk]
-report_check_types -max_slew -scenes TT -max_count 5 -digits 1 > $reports/clock_slew_typical.txt
-report_check_types -max_slew -scenes TT -violators -digits 1 >> $reports/clock_slew_typical.txt
+# Clock slews at every corner, against the 60 ps limit at TT set for this report only
+report_clock_slews clk 60 {SS TT FF} $reports/clock_slews.txt
 report_utilization $reports/utilization.txt
 report_design_area > $reports/area.txt
 write_stage clock

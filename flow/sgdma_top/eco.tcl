@@ -41,23 +41,22 @@ global_route -start_incremental
 
 # Descriptor link capture clocks
 # The descriptor link registers hang on some twenty leaves of the register tree, and their
-# clock arrivals spread over about 35 ps at the slow corner. The early ones missed setup
-# from the pins while the late ones had no hold to spare, since both budgets count from
-# the mean arrival. A link register more than 6 ps from the mean of them all takes its
-# clock from the link leaf whose registers arrive nearest that mean.
+# clock arrivals spread over about 35 ps at the slow corner. Both port budgets and port
+# skew count from the mean arrival of all port registers, so a link register more than
+# 6 ps from that mean takes its clock from the link leaf whose registers arrive nearest it.
 set block_db [ord::get_db_block]
 set link_registers {}
 set link_leaves {}
 foreach inst [$block_db getInsts] {
     if {![string match u_desc_link.input_data* [$inst getName]]} continue
-    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    set arrival [clock_latency [get_pins [$inst getName]/CLK]]
     dict set link_registers [$inst getName] $arrival
     dict lappend link_leaves [[[$inst findITerm CLK] getNet] getName] $arrival
 }
 if {[dict size $link_leaves] == 0} {
     error "no clock leaf of the descriptor link registers"
 }
-set link_mean [expr {[tcl::mathop::+ {*}[dict values $link_registers]] / double([dict size $link_registers])}]
+set link_mean [report_port_skew clk 33.3 $reports/port_skew_before.txt]
 set targets {}
 dict for {leaf arrivals} $link_leaves {
     set arrival [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
@@ -66,7 +65,7 @@ dict for {leaf arrivals} $link_leaves {
         dict set targets $leaf 0
     }
 }
-puts [format "descriptor link registers: mean clock arrival %.1f ps, %d leaves near it" $link_mean [dict size $targets]]
+puts [format "port registers: mean clock arrival %.1f ps, %d link leaves near it" $link_mean [dict size $targets]]
 set moved 0
 set touched {}
 dict for {name arrival} $link_registers {
@@ -136,4 +135,6 @@ report_tns -min -digits 1 >> $reports/summary.txt
 report_worst_slack -max -digits 1 >> $reports/summary.txt
 report_worst_slack -min -digits 1 >> $reports/summary.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt
+report_port_skew clk 33.3 $reports/port_skew.txt
+report_clock_slews clk 60 {SS TT FF} $reports/clock_slews.txt
 report_utilization $reports/utilization.txt

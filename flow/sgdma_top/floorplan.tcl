@@ -123,15 +123,27 @@ foreach index [dict keys $tiles] {
     }
 }
 
-# West edge: descriptor link, clock, reset, TAP and scan; east edge: semaphore link and APB
-set centre [expr {($spine_low + $spine_high) / 2}]
+# Clock pin in the north channel between tiles 1 and 2
+# The clock enters over the middle of the spine rather than at its west end, so the trunk
+# down the channel is about 180 um instead of 323 um along the spine. Every port path pays
+# the 5% derates on the whole latency, and this takes about 125 ps out of it.
+set channel_west [microns [[[dict get $tiles 1] getBBox] xMax]]
+set channel_east [microns [[[dict get $tiles 2] getBBox] xMin]]
+set channel_centre [expr {($channel_west + $channel_east) / 2}]
 set clock_track ""
-foreach track [free_edge_tracks west [expr {$centre - 1}] [expr {$centre + 1}] $pin_layer_horizontal] {
-    if {$clock_track eq "" || abs([microns $track] - $centre) < abs([microns $clock_track] - $centre)} {
+foreach track [free_edge_tracks north [expr {$channel_centre - 1}] [expr {$channel_centre + 1}] $pin_layer_vertical] {
+    if {$clock_track eq "" || abs([microns $track] - $channel_centre) < abs([microns $clock_track] - $channel_centre)} {
         set clock_track $track
     }
 }
-place_pin -pin_name clk -layer $pin_layer_horizontal -location [list 0.096 [microns $clock_track]] -pin_size {0.192 0.024}
+if {$clock_track eq ""} {
+    error "no free $pin_layer_vertical track for clk in the channel at x = $channel_centre um"
+}
+place_pin -pin_name clk -layer $pin_layer_vertical -location [list [microns $clock_track] [expr {$die_height - 0.096}]] \
+    -pin_size {0.024 0.192}
+
+# West edge: descriptor link, reset, TAP and scan; east edge: semaphore link and APB
+set centre [expr {($spine_low + $spine_high) / 2}]
 set west_low [concat [port_bits scan_tile_out] [port_bits scan_tile_in] [port_bits scan_out] [port_bits scan_in] \
     scan_en tap_tdo_en tap_tdo tap_tdi tap_tms tck rst_n]
 set west_high [concat desc_valid desc_ready [port_bits desc_data]]

@@ -31,13 +31,12 @@ set supply_pin_layer M9
 set placement_density 0.6
 
 # Clock tree
-# The top's clock spans the 676 um spine, so its wires set most of its latency. M6 and M7
-# have about 40% less resistance than M4 and M5, and the trees use only them.
+# The top's trees span the 646 um spine, so their wires set much of the latency. M6 and
+# M7 have about 40% less resistance than M4 and M5, and the trees use only them.
 set clock_layers M6-M7
 set clock_wire_layer M6
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set trunk_buffer BUFx24_ASAP7_75t_SL
-set trunk_repeater_distance 60.0
 set delay_buffer BUFx4f_ASAP7_75t_SL
 set alignment_tolerance 8.0
 
