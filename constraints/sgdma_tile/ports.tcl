@@ -4,15 +4,17 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Shared-memory port
-# The tile's memory ports get 400 ps: the top's 300 ps at its own pins, plus 70 ps for the
-# top's feed-through buffer in its edge strip and the few microns of wire to the tile pin
-# (44 ps in and 64 ps out on the placed top), plus 30 ps for the offset between the mean
-# clock arrival at the tile's registers and that at the top's, which the top's tree must
-# keep within that.
+# Budgets derived from the top's 300 ps at its own pins, as the specification's port budget
+# section gives them. Inputs keep 380 ps for the top's feed-through buffer (42 ps), the 5%
+# derates on the top's part of the clock latency (20 ps), the offset between the top's
+# mean arrival and the tiles' registers (8 ps) and 10 ps in hand. Their hold budget is
+# -16 ps, so the tile carries the hold delay that the top's longer clock latency calls
+# for, and the top's feed-throughs need no hold buffers. Outputs keep 400 ps, with 64 ps
+# for the top's buffer and wire out.
 set memory_inputs [get_ports {mem_rd_data[*] mem_wr_credit[*]}]
 set memory_outputs [get_ports {mem_rd_valid[*] mem_rd_row[*] mem_wr_valid[*] mem_wr_row[*] mem_wr_data[*] mem_wr_strb[*]}]
-set_input_delay {*}$outside -max 400 $memory_inputs
-set_input_delay {*}$outside -min 0 $memory_inputs
+set_input_delay {*}$outside -max 380 $memory_inputs
+set_input_delay {*}$outside -min -16 $memory_inputs
 set_output_delay {*}$outside -max 400 $memory_outputs
 set_output_delay {*}$outside -min 0 $memory_outputs
 
