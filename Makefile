@@ -300,22 +300,28 @@ throughput-depth4:
 	$(PYTHON) scripts/throughput_depth4.py
 
 # Sign-off
-# Both levels are built to GDS with their hand-off views. The command's run on the top,
-# which takes over two hours, goes side by side with the project checks, and its run on the
-# tile follows. With both command runs and the checks at once the machine's 48 GB ran out,
-# and the top's run was killed. Each check's exit code goes to build/checks/results. A check
-# that fails must stand in signoff/pending under its key, and a failed command run fails
-# the target.
+# Both levels are built to GDS with their hand-off views. The command's run on the top
+# takes over two hours and peaked near 45 GB of the machine's 48 GB beside other work, so
+# it runs alone. The tile's run and the project checks follow side by side. Each part's
+# run time and peak memory go to build/checks/results/resources.tsv, and each check's exit
+# code to build/checks/results. A check that fails must stand in signoff/pending under its
+# key, and a failed command run fails the target. SIGNOFF_FLAGS=--release applies the
+# release bars at both levels.
 RESULTS := build/checks/results
+RESOURCES := $(RESULTS)/resources.tsv
+MEASURED = $(PYTHON) scripts/run_measured.py $(RESOURCES)
+SIGNOFF_FLAGS ?=
 PROJECT_CHECKS := scan_chains_tile:scan-sim-tile scan_chains_top:scan-sim-top reset_xcheck:xcheck \
 	netlist_test:netlist-test slvt_share:check-vt idle_power:check-power flat_timing:flat-timing \
 	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4
 .PHONY: signoff signoff-command-tile signoff-command-top project-checks
 signoff:
-	$(MAKE) finish-tile finish-top handoff
 	@mkdir -p $(RESULTS)
-	$(MAKE) -j 2 signoff-command-top project-checks; echo $$? > $(RESULTS)/checks.status
-	$(MAKE) signoff-command-tile
+	@rm -f $(RESOURCES)
+	$(MEASURED) build $(MAKE) finish-tile finish-top handoff
+	$(MAKE) signoff-command-top
+	$(MAKE) -j 2 signoff-command-tile project-checks; echo $$? > $(RESULTS)/checks.status
+	@cat $(RESOURCES)
 	@for level in $(TILE) $(TOP); do \
 		test "$$(cat $(RESULTS)/command_$$level.status)" = 0 || { echo "the sign-off run of $$level failed"; exit 1; }; \
 	done
@@ -323,15 +329,17 @@ signoff:
 
 signoff-command-tile:
 	@mkdir -p $(RESULTS)
-	signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS); echo $$? > $(RESULTS)/command_$(TILE).status
+	$(MEASURED) command_$(TILE) signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS); \
+		echo $$? > $(RESULTS)/command_$(TILE).status
 
 signoff-command-top:
 	@mkdir -p $(RESULTS)
-	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS); echo $$? > $(RESULTS)/command_$(TOP).status
+	$(MEASURED) command_$(TOP) signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS); \
+		echo $$? > $(RESULTS)/command_$(TOP).status
 
 project-checks: $(TILE_OUT)/final.gds $(TOP_OUT)/final.gds
 	@mkdir -p $(RESULTS)
-	$(foreach check,$(PROJECT_CHECKS),$(MAKE) $(lastword $(subst :, ,$(check))); \
+	$(foreach check,$(PROJECT_CHECKS),$(MEASURED) $(firstword $(subst :, ,$(check))) $(MAKE) $(lastword $(subst :, ,$(check))); \
 		echo $$? > $(RESULTS)/$(firstword $(subst :, ,$(check))).status; ) true
 	$(PYTHON) scripts/check_pending.py $(RESULTS) $(foreach check,$(PROJECT_CHECKS),$(firstword $(subst :, ,$(check)))) \
 		--pending $(SIGNOFF_DIR)/pending
