@@ -144,3 +144,73 @@ not yet passed.
      - The interface specification states that each such byte reads its old or its new
        value. The reference model and the testbench accept both.
      - Bench ``+test=directed``: an overlapping copy checked against old or new values per byte; the reference model's order-free bytes.
+
+Small-queue options
+-------------------
+
+Three changes for the throughput at ``QUEUE_DEPTH`` 4 were modelled first
+(*Throughput at queue depth 4*, in runs/) and then read against the specification and the
+tile RTL by a reviewer who had no part in them, before any RTL was written. The review
+recommends the slot reserved at arrival (2b) with one change, and not the paired rows (3)
+for now. No RTL has changed yet, so the miss stays in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - finding
+     - severity
+     - action
+     - covered by
+   * - Q1
+     - With the slot reserved at arrival, a pop that waits for a credit leaves the
+       projected count one word low, and the next collided word overwrites a full queue
+       without a stall or an error. The model holds only while every credit comes back
+       at most 8 cycles late (7 at L = 6).
+     - must fix before RTL
+     - Reserve each projected pop's credit at issue too, with a pop bit per bank carried
+       down the read pipeline (about 56 flops). A credit shortage then stalls issue as
+       today (24.6 B/cycle with credits 9 cycles late, 16.8 with 20).
+     - Open: no RTL. The reviewer's model variant only.
+   * - Q2
+     - The Issue and Reorder queues sections, and protocol rules 2 and 4, describe slots
+       reserved at issue and freed on pop.
+     - must fix before RTL
+     - State the projected count, its invariant (the count equals the queue 8 cycles
+       later) and its three conditions in the specification.
+     - Open.
+   * - Q3
+     - The pipeline protocol model runs with 3 credits, fewer than its loop, so the
+       projection as modelled fails there at once.
+     - must fix before RTL
+     - Add the projection and the pop bit to the protocol model and rerun its queue,
+       ledger and drain properties, with three broken variants whose counterexamples
+       become bench cases.
+     - Open.
+   * - Q4
+     - The retirement counter is sized for ``QUEUE_DEPTH`` unpopped words per bank, and
+       queued plus in-flight words reach 9 at depth 4 and 21 at depth 16.
+     - should
+     - Re-derive its width (at most one more bit).
+     - Open.
+   * - Q5
+     - Only the mixed-stride run uses depth 4.
+     - should
+     - Run the whole bench at depths 4, 16 and 20, with credits at the maximum, random and
+       bunched, a reset under full queues, a check of the projection against the queues
+       and mutants on the new terms.
+     - Open.
+   * - Q6
+     - Paired rows make the mixed-stride figure independent of queue depth, help only
+       FP32 tiles with a packed source at a 2 mod 4 pitch, and need a decode qualifier
+       that is not defined.
+     - should
+     - Not pursued now.
+     - Model figures in the run record.
+   * - Q7
+     - The run record and the throughput model's description placed a collided word's first write and a slot's
+       reuse a cycle early against the RTL (both are at issue + 10).
+     - note
+     - Corrected in the text.
+     - Reading of the RTL against the model.

@@ -454,8 +454,8 @@ the workload needs at depth 4 beyond its bytes over 32.
 
 Only the 2 mod 4 classes depend on the depth, and they run at 32 B/cycle at depths 16
 and 20. A queue slot is reserved at issue and is back in the ledger one cycle after its
-word is popped, so it can be reserved again nine cycles after issue at the earliest.
-While a row keeps its four banks busy, four slots therefore carry at most 0.44 queued
+word is popped, so it can be reserved again ten cycles after issue at the earliest.
+While a row keeps its four banks busy, four slots therefore carry at most 0.4 queued
 words per bank and cycle, against one word per bank in every burst. A row of 32 elements
 queues four words in each of its banks and loses about 2.5 cycles waiting for slots.
 Rows of 64 and 128 elements queue 8 and 16 words per bank and lose 9 and 27 cycles, so

@@ -31,7 +31,7 @@ each bank takes the fixed path and the other is queued, and every burst of the r
 the same four banks. The fixed path then holds those banks' write ports in every cycle,
 so nothing is popped until the row ends or issue stalls, and the row's 4, 8 or 16 queued
 words per bank must wait in the queue. At depth 4 each further burst waits for a slot,
-and a slot comes back nine cycles after the issue that reserved it.
+and a slot comes back ten cycles after the issue that reserved it.
 
 Attempts
 --------
@@ -258,10 +258,30 @@ strided-mix workload, whose whole issue rate at depth 4 rises from 7.96 to 12.65
 Nothing here was checked outside the model. No RTL was written, the testbench did not run
 any option, and the cell counts are estimates, not synthesis. The model qualifies
 descriptors for the row options by comparing every burst's addresses, not by the residue
-tables that decode would use. The protocol models were not changed or run. The pipeline
-protocol model puts the earliest write of a collided word at issue + 10, one cycle after
-the throughput model. The throughput model matched the testbench at depth 4 (17.2), but
+tables that decode would use. The protocol models were not changed or run. Both the
+pipeline protocol model and the throughput model put the earliest write of a collided
+word at issue + 10, as the RTL does. The throughput model matched the testbench at depth 4 (17.2), but
 interleaved rows, whose pops fall in alternate cycles, would move most if the RTL differs
 there. With paired rows, or interleaved rows with the slot at arrival, the mixed-stride
 workload no longer depends on the depth (0% drop from 16 to 4, against the roughly 35%
 that the requirements describe), so it would no longer show what the queues cost.
+
+Review and what follows
+-----------------------
+
+A reviewer with no part in the attempts read them against the specification and the tile
+RTL (design review, Small-queue options). The model's one-cycle details agree with the
+RTL, and a long 2 mod 4 row at depth 4 settles to one burst every two cycles, which gives
+exactly the model's 18.29 and 21.33 B/cycle for rows of 128 and 64. The review
+recommends the slot at arrival, with each projected pop's credit reserved at issue as
+well, because as modelled a credit more than 8 cycles late would let a collided word
+overwrite a full queue without a stall. With that change the reviewer's model variant
+keeps the figures above and slows down instead of failing on late credits. Paired rows
+are not pursued now. From depth 16 to depth 4 the slot at arrival drops the worst tile
+by 14% and the run by 10%, and on the strided-mix workload, which is no target, it moves
+the worst tile at depth 16 from 11.24 to 8.63 B/cycle because descriptors land on other
+tiles.
+
+The RTL is unchanged. The specification, the pipeline protocol model, the retirement
+counter's width and the bench at depths 4, 16 and 20 must follow the review before the
+RTL does, so the depth-4 miss stays in signoff/pending with the model's figure.
