@@ -318,7 +318,7 @@ PROJECT_CHECKS := scan_chains_tile:scan-sim-tile scan_chains_top:scan-sim-top re
 signoff:
 	@mkdir -p $(RESULTS)
 	@rm -f $(RESOURCES)
-	$(MEASURED) build $(MAKE) finish-tile finish-top handoff
+	$(MEASURED) build $(MAKE) finish-tile finish-top handoff scan-doc
 	$(MAKE) signoff-command-top
 	$(MAKE) -j 2 signoff-command-tile project-checks; echo $$? > $(RESULTS)/checks.status
 	@cat $(RESOURCES)
