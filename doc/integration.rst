@@ -26,33 +26,34 @@ Clocks
    * - top
      - ``clk``
      - pin
-     - west edge, M4, on the free track nearest the spine's centre line
+     - north edge, M5, in the channel between tiles 1 and 2 (x = 323.5 um)
      - ``flow/sgdma_top/floorplan.tcl``
    * - top
      - ``clk``
-     - insertion delay at SS, mean over the 348 port registers
-     - 510.6 ps
-     - *Sign-off of both levels*, second sign-off (d878037)
+     - insertion delay to the port registers, mean, SS / TT / FF
+     - 397 / 309 / 262 ps
+     - *sgdma_top: clock tree, routing and repair on the routed database*, Clock pin in
+       the channel (5a46ca3)
    * - top
      - ``clk``
-     - insertion delay at SS, mean over every register
-     - 566 to 576 ps, depending on the layout
-     - *sgdma_top: clock tree, routing and repair on the routed database*, Routing
+     - insertion delay to every register, mean and range, SS
+     - 391 ps, 363 to 402 ps
+     - the same
    * - top
      - ``clk``
-     - insertion delay at TT and FF
-     - not recorded in a run
-     -
+     - insertion delay to the tile clock pins, SS / TT / FF
+     - 205 / 165 / 144 ps
+     - the same
    * - top
      - ``pclk``
-     - pin and insertion delay
-     - east edge, M4, insertion delay not recorded in a run
-     - ``flow/sgdma_top/floorplan.tcl``
+     - pin, and insertion delay to its registers, mean, SS / TT / FF
+     - east edge, M4, 232 / 186 / 161 ps
+     - ``flow/sgdma_top/floorplan.tcl`` and the same run as above
    * - top
      - ``tck``
-     - pin and insertion delay
-     - west edge, M4, insertion delay not recorded in a run
-     - ``flow/sgdma_top/floorplan.tcl``
+     - pin, and insertion delay to its registers, mean, SS / TT / FF
+     - west edge, M4, 170 / 133 / 113 ps
+     - the same
    * - tile
      - ``clk``
      - pin
@@ -82,11 +83,11 @@ Every port budget counts from the mean clock arrival at the block's own register
 clock. The chip's clock tree must therefore deliver ``clk`` to the block's pin early by the
 block's insertion delay, as seen from the shared memory and the other ends of the links.
 The top's tree reaches each tile's clock pin earlier than its own registers by about one
-tile insertion delay, so the registers of both levels see the clock together (57.6 ps
-spread over every register at SS, *Sign-off of both levels*, project checks of the second
-sign-off). The tile's figures above come from its first layout, and its later layouts
-(157.0 um by 126.1 um) have none recorded per corner. Until a run records them, the top's
-values at TT and FF are read from the clock tree paths in its hand-off Liberty views.
+tile insertion delay, so the registers of both levels see the clock together. The top's
+insertion delays are taken midway between the early and late arrivals (the 5% derates
+left out), on the flow's extraction of the routed top. The tile's figures above come from
+its first layout, and its later layouts (157.0 um by 126.1 um) have none recorded per
+corner.
 
 Start-up and resets
 -------------------
@@ -177,7 +178,7 @@ Inside the block the tile is a partition with budgets of its own, derived from t
      - output delay
    * - ``mem_*``
      - north edge, in bank order from west to east
-     - 400 ps
+     - 380 ps, and -16 ps at hold
      - 400 ps
    * - ``disp_*``, ``done_*``, ``rst_n``
      - south edge, facing the spine

@@ -5,7 +5,7 @@ Issoudun-SGDMA is the tensor scatter-gather copy unit of the accelerator cluster
 identical copy tiles move data inside the cluster's shared memory, and the top level
 queues descriptors, dispatches them to the tiles, counts completions on semaphores and
 holds the test logic. It is built in ASAP7 at 1.5 GHz with full production test. What
-is seen at the pins and registers is in the interface specification (doc/interface.rst);
+is seen at the pins and registers is in *Interface of Issoudun-SGDMA*;
 this document is the plan behind it: structure, sizes, budgets, floorplan, clocking and
 the figures they rest on.
 
@@ -74,8 +74,8 @@ while the previous descriptor runs. Merging compares strides modulo 32768, the s
 address space, and a merged row is kept below 2^32 elements.
 
 Bursts do not cross a row boundary of the innermost dimension. The throughput model
-reports what crossing one boundary would gain on the mixed-stride workload (see the model
-document, doc/model.rst), and that figure did not justify the wider burst former.
+reports what crossing one boundary would gain on the mixed-stride workload (*Models and
+workloads*), and that figure did not justify the wider burst former.
 
 Lanes are the burst's distinct destination words in element order. The first lane of
 each bank takes the fixed-latency path. The second and third go into that bank's reorder
@@ -91,7 +91,7 @@ and no age hold in that cycle. A collided word takes its credit later, when it i
 
 The burst record is registered, and its valid is gated by this check in the cycle it is
 presented, against a ledger that counts every burst up to the previous cycle. A ledger one
-cycle old could not cover a registered valid decided a cycle earlier (doc/protocol_models.rst).
+cycle old could not cover a registered valid decided a cycle earlier (*Protocol models*).
 
 Pipeline
 ~~~~~~~~
@@ -237,7 +237,7 @@ The APB4 port runs on ``pclk``. A four-phase request and acknowledge handshake c
 each access into the ``clk`` domain, where the registers live. The TAP follows the
 IEEE 1149.1 controller as *Boundary Scan Test Technology* describes it (section 2.2.1)
 with a 4-bit instruction register, BYPASS, IDCODE and private MBIST and SCAN_CTRL
-instructions (doc/tap.rst). One March C- controller on ``clk`` runs all three SRAMs at
+instructions (*TAP instructions and registers*). One March C- controller on ``clk`` runs all three SRAMs at
 once through muxes in the SRAM wrappers. Each wrapper registers the BIST inputs beside
 its SRAM and each SRAM's read data is compared in a registered stage of its own, since
 the log SRAM lies about 600 um from the descriptor SRAMs. A run waits until the block is idle and holds
@@ -298,7 +298,7 @@ estimate of 7,600 um2 of cells after repair would have needed 7,600 / 0.62 = 12,
 of core, about 124 um by 99 um. An outline of 119 by 95 um would have been full at 62%
 before taps, tree and repair, and ended near 67% (R13).
 
-The tile came out larger than that estimate (runs/trial-synthesis.rst). At
+The tile came out larger than that estimate (*Trial synthesis and the queue depth*). At
 ``QUEUE_DEPTH`` 16 it synthesizes to 63,622 cells and 9,614 um2, and with scan flops and
 placement buffers it places 11,512 um2 of cells. Taps, the clock tree, and hold and repair
 buffers add about 12%, which brings it to about 12,900 um2, and 12,900 / 0.62 = 20,800
@@ -326,50 +326,66 @@ their pin edge facing the logic, dispatch and completion at its centre, and the 
 and semaphores toward the east. Tile channels are at most 10 um. A strip of rows between
 each tile row and the die edge holds the top's buffers on the memory ports, which run
 straight north or south to top pins aligned with the tile pins. The descriptor link,
-clock, reset, TAP and scan pins are on the west edge, the semaphore link and APB on the
-east edge. The top routes signals on M1 to M7 and uses M8 and M9 for power. Over the
-tiles it routes only on M7, north to south, so all east-west top wiring stays in the
-spine.
+reset, TAP and scan pins are on the west edge, the semaphore link and APB on the east
+edge. The clock pin is on the north edge, in the channel between tiles 1 and 2. The top
+routes signals on M1 to M7 and uses M8 and M9 for power. Over the tiles it routes only on
+M7, north to south, so all east-west top wiring stays in the spine.
 
 With the tiles at 157.0 um by 126.1 um and channels of 5.3 um, the top's die is
 646.7 um by 360.2 um.
 
-The clock enters on the west edge and runs along the spine. The top's tree reaches each
-tile's clock pin earlier than its own registers by about one tile insertion delay, so
-that registers at both levels meet within 120 ps.
+Clock
+~~~~~
 
-As built, a trunk of six BUFx24 repeaters about 56 um apart runs along the spine's centre
-line from the clock pin to the midpoint of the eight tile clock pins (x = 323 um), where
-two roots sit side by side. One feeds the tree builder's tree to the tile clock pins, the
-other the tree of the top's own registers. Before that second root stands a chain of
-small delay buffers, added one at a time until the mean arrival at the top's registers
-is within 8 ps of the mean arrival at the tile pins plus the tile's insertion delay. The
-insertion delay is read from the tile's slow timing view, as the mean of its early and
-late clock tree paths at a 40 ps input slew (192 ps). The SRAM clock pins are taken off
-the net while the trees are built, because the tree builder would put them on the tiles'
-tree, and are then joined to the nearest leaf of the register tree.
+Every port budget counts from the mean clock arrival at the registers, and the 5% derates
+act on the whole latency, at setup and at hold alike. A path between a port and its
+register therefore loses a tenth of the latency to its capture register. The first
+layouts took the clock in on the west edge and ran a trunk of six repeaters 323 um along
+the spine to its middle, which took 220 ps of a 566 ps mean latency at SS, so every port
+path lost about 55 ps. The clock pin now sits on the north edge in the channel between
+tiles 1 and 2, over the middle of the spine. A BUFx24 in the edge strip below the pin
+drives 170 um of M7 down the channel, where there are no rows, to a second BUFx24 on the
+spine's centre line. That wire is 0.16 um wide, the next width in the layer's table, with
+a fifth of the default wire's resistance, because at the default width its far end would
+see a slew near 75 ps. The second buffer feeds two roots at the midpoint of the eight tile
+clock pins, one for the tree builder's tree to the tiles and one for the tree of the top's
+own registers.
 
-At SS on placement estimates the trunk takes 220 ps, the tile tree 158 ps and the
-register tree 220 ps, and the delay buffers add 123 ps. The top's registers see the clock
-at 566 ps on average and the tiles' registers at 571 ps. The trees are routed on M6 and
-M7 only, which have about 40% less resistance than M4 and M5. That took 30 to 50 ps off
-the latency and brought the top from -14 ps to about -8 ps after routing. The long
-latency still has a cost at the ports. The budgets count from the mean arrival, and the
-5% derates then take about 55 ps from every path between a port and its register, at
-setup and at hold alike, so the descriptor inputs have only a few picoseconds to spare.
+The top's tree reaches each tile's clock pin earlier than its own registers by about one
+tile insertion delay, so that registers at both levels meet within 120 ps. A chain of
+small delay buffers before the register root is grown one buffer at a time until the mean
+arrival at the top's registers is within 8 ps of the mean arrival at the tile pins plus
+the tile's insertion delay (read from the tile's slow timing view). The trees use only M6
+and M7, which have about 40% less resistance than M4 and M5.
 
-Three steps aim to keep the port registers inside that window. The scan lockup latches at
-the west edge take the clock from the leaf of the nearest descriptor link register, since
-the leaf that the tree builder gave them alone arrived 34.5 ps after the mean of the port
-registers, over the 33.3 ps that port skew allows. That move made it worse (47.3 ps at
-sign-off), because the mean of all port registers lies below the link registers, and it
-is still to be replaced by a leaf chosen against that mean. On the routed database, any descriptor
-link register whose clock arrives more than 6 ps from the mean of them all is moved to a
-nearby link leaf that arrives within 4 ps of it (at most 8 registers a leaf). The repairs
-on the routed database keep 20 ps of setup in hand, because they see the wires of the
-global route, which put some link inputs 10 to 20 ps better than extraction. A last round
-on the extracted wires only swaps cells to faster flavours of the same footprint, which
-needs no new routing.
+On the routed top (5a46ca3) the trunk and roots take 68 ps at SS, and the mean latency
+at the top's registers is 391 ps (was 566 ps), with the tile pins at 205 ps. The port
+registers' mean is 397 ps at SS, 309 ps at TT and 262 ps at FF.
+
+Four steps keep the sinks inside the limits:
+
+- The SRAM clock pins are taken off the net while the trees are built, since the tree
+  builder would put them on the tiles' tree. Each then gets a BUFx12f of its own on the
+  input of the register-tree leaf nearest it, so that it is clocked with those registers.
+  An SRAM clock pin loads 25 fF, and hung straight on a BUFx4f leaf with 19 flops it gave
+  them 75 ps of slew at TT against the 60 ps limit.
+- The scan lockup latches at the west edge open on the falling edge, which comes through
+  the tree about 40 ps after the rising edge that the tree builder balances, and port skew
+  counts that edge against the mean of the port registers' active edges. Each latch takes
+  the clock from the tree net within 100 um whose falling edge arrives nearest that mean,
+  which is one level above the leaves.
+- Every clock buffer whose sinks see more than 50 ps at SS after these moves takes the
+  next larger size.
+- On the routed database, a descriptor link register whose clock arrives more than 6 ps
+  from the port registers' mean moves to a nearby link leaf within 4 ps of it (at most 8
+  a leaf).
+
+The clock and repair stages report port skew against the same set of port registers as
+sign-off counts, and the clock slews at all three corners. On the routed top they read
+6.4 ps of port skew (limit 33.3 ps) and 41 ps of clock slew at TT (limit 60 ps). The
+repairs on the routed database keep 20 ps of setup in hand, because they see the wires of
+the global route, and a last round on the extracted wires only swaps cells to faster
+flavours of the same footprint.
 
 Power
 -----
@@ -418,19 +434,37 @@ the requirements' figures in every mode at 1.5 GHz: shared memory 300 ps, descri
 against ``tck``. TDO launches on the falling edge of ``tck``, and its 10 ns is counted
 against that edge (R10).
 
-The tile's own port budgets are derived from the top's. Its memory ports get 400 ps: the
-top's 300 ps at its own pins, plus 70 ps for the top's feed-through buffer in its edge
-strip and the few microns of wire to the tile pin (44 ps in and 64 ps out on the placed
-top), plus 30 ps for the offset between the mean clock arrival at the tile's registers
-and at the top's, within which the top's clock tree must keep them. The dispatch,
-completion and reset ports are registered at both ends, and the top keeps 400 ps of the
-cycle for its bus along the spine, so the tile also gets 400 ps there (R2).
+The tile's memory-port budgets are derived from the top's, so that the top's feed-through
+and its longer clock latency come out of a budget. For an input, a path from the top's pin
+to a tile register pays the top's 300 ps, the feed-through buffer and wire (42 ps at SS),
+the derates on the top's part of the latency up to the tile pin (a tenth of 205 ps, 20 ps)
+and the offset between the top's mean arrival and the tiles' registers (at most 8 ps). In
+the tile's own timing the same path pays only the tile's input delay and the derates on
+its own latency. The tile's input delay is therefore 300 + 42 + 20 + 8 = 370 ps, and we
+give it 380 ps so that the top keeps 10 ps in hand.
+
+Hold is derived the same way at FF. At the top the feed-through adds at least 14 ps, and
+the derates on the top's part of the latency (a tenth of 144 ps) and the offset take 22 ps
+back, so the tile must meet hold with its inputs arriving 8 ps before its clock edge, and
+we set its minimum input delay to -16 ps with 8 ps in hand. The tile then carries the hold
+delay that the top's latency calls for, and the feed-throughs need no hold buffers. The
+first layouts gave the tile a minimum of 0 ps, and the top added up to three hold buffers
+(100 ps at SS) to each read-data input, which cost it 2 ps of setup at sign-off.
+
+Outputs keep 400 ps, which covers the 300 ps, the top's buffer and wire out (64 ps on the
+placed top), the 20 ps of derates and 8 ps of offset, with 8 ps in hand, and a minimum of
+0 ps. On the routed top (5a46ca3) the memory read inputs have +30.3 ps of setup at SS and
++24.3 ps of hold at FF with the tile's timing views, and every port path has at least
+12 ps either way.
+
+The dispatch, completion and reset ports are registered at both ends, and the top keeps
+400 ps of the cycle for its bus along the spine, so the tile also gets 400 ps there (R2).
 
 Verification
 ------------
 
-The reference model (Python) and the throughput model are described in doc/model.rst,
-the protocol models in doc/protocol_models.rst. The self-checking testbench drives the
+The reference model (Python) and the throughput model are described in *Models and
+workloads*, the protocol models in *Protocol models*. The self-checking testbench drives the
 top against a shared-memory model with a fixed three-cycle read latency and credit
 returns that are randomized in most runs and held at the four-cycle maximum in the
 throughput runs.
@@ -439,7 +473,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 448a814. The first full pass of both levels to GDS and
-sign-off (runs/sign-off.rst) called for no RTL change, and coverage stands at 99.9% of
+sign-off (*Sign-off of both levels*) called for no RTL change, and coverage stands at 99.9% of
 lines and 99.8% of branches at the top and 100% of both in the tile. From here on an RTL
 change needs a reason from a report, a review finding or a failing test, given in its
 commit message and in its run record.

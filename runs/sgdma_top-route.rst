@@ -3,7 +3,7 @@ sgdma_top: clock tree, routing and repair on the routed database
 
 The top went from placement to GDS for the first time in these runs. Slacks are in ps,
 setup at SS and hold at FF, from the flow's own reports (``build/sgdma_top/reports``).
-Sign-off's own figures are in ``sign-off.rst``.
+Sign-off's own figures are in *Sign-off of both levels*.
 
 First tree
 ----------
@@ -115,10 +115,10 @@ the spine), and local drops of up to 10 mV at clock buffers, port buffers and SR
 whose rails reached M7 only through single cuts every 10.8 um. The mesh now takes 2 um
 straps (the deck's widest) in pairs every 10.8 um, the spine gets M5 and M6 straps as in
 the tile, each SRAM gets M5 and M6 straps over its M4 pins, and each bump feeds its rail
-under a 16 um pad (doc/spec.rst, Power). We estimated the drop with the grid analysis of
+under a 16 um pad (specification, Power). We estimated the drop with the grid analysis of
 the layout tool, the instance powers of the first sign-off run and the same feed points.
 That estimate read 3.75% and 3.35% on the signed layout, and 0.96% and 0.86% on the new
-one. It is not the sign-off figure, which comes from the run in runs/sign-off.rst.
+one. It is not the sign-off figure, which comes from the run in *Sign-off of both levels*.
 
 Port skew. The eight lockup latches at the scan outputs had a leaf of their own at the
 west edge, 34.5 ps after the mean of the port registers. They now hang on the nearest
@@ -178,4 +178,68 @@ buffers, and hold at FF fell to -15.8 ps. It was replaced by the moves above.
 The 0.0 ps at SS is a memory read input through the top's buffers to a tile pin, timed
 with the tile's view. Sign-off read that path at -1.9 ps, found the link inputs met, and
 failed port skew (47.3 ps) and clock slew at TT (74.7 ps), the first of them made worse by
-the lockup latches' move (runs/sign-off.rst).
+the lockup latches' move (*Sign-off of both levels*).
+
+Clock pin in the channel (commits 5a46ca3 and e6dbcec)
+------------------------------------------------------
+
+The second sign-off left three misses, and each was traced before the flow changed.
+
+Memory read inputs, -1.9 ps. On the worst path (``mem_rd_data[1473]`` into tile 5) the
+top's feed-through carried its input buffer and three hold buffers, 143 ps at SS, while
+hold at FF had 27 ps to spare. The tile's own budget had a hold minimum of 0 ps, so the
+hold delay that the top's long latency calls for fell to the top, after the setup budget
+had been spent. Every port path also paid the derates on a 566 ps latency, 220 ps of it in
+the trunk from the west edge. The clock pin now stands on the north edge in the channel
+between tiles 1 and 2, with one buffer in the edge strip, a 0.16 um M7 wire down the
+channel and one buffer on the spine's centre line. The tile's memory inputs get 380 ps
+and a hold minimum of -16 ps, derived in the specification (Timing budgets), so the tile
+carries that hold delay itself.
+
+Port skew, 47.3 ps. The lockup latches open on the falling edge, which comes through the
+tree about 40 ps after the rising edge, and sign-off counts that edge. On the nearest link
+leaf they were 44 ps from the port registers' mean in the flow's new report, which counts
+the same 350 registers and edges as sign-off's 348 to within the two reset synchronizers.
+They now take the tree net within 100 um whose falling edge meets that mean, one level
+above the leaves.
+
+Clock slew at TT, 74.7 ps. The 41 pins were the 19 flops of one BUFx4f leaf at the west
+end and the flops of the leaf by the log SRAM. Each leaf also drove an SRAM clock pin of
+25 fF, which the flow had hung on the nearest leaf after the tree was built. The M5 and
+M6 straps under the clock wires added nothing measurable (3.5 fF of wire on that net).
+Each SRAM now gets a BUFx12f of its own beside that leaf, and any clock buffer whose sinks
+see more than 50 ps at SS after the moves takes the next size.
+
+.. list-table:: Top after the repair on the routed database (flow's extraction, func)
+   :header-rows: 1
+
+   * - figure
+     - d878037
+     - this layout (5a46ca3, e6dbcec)
+   * - mean clock latency at the top's registers, SS
+     - 566 ps
+     - 391 ps
+   * - setup, worst path, SS
+     - 0.0 ps (memory read input)
+     - +12.4 ps
+   * - setup, memory read inputs, SS
+     - 0.0 ps
+     - +30.3 ps
+   * - hold, worst path, FF
+     - +7.4 ps
+     - +10.2 ps
+   * - port paths, worst setup / hold
+     - 0.0 ps / not read
+     - +13.7 / +12.3 ps (descriptor link inputs)
+   * - port skew, flow's report
+     - 44.1 ps (sign-off 47.3)
+     - 6.4 ps
+   * - clock slew at TT, worst pin
+     - 75.5 ps (sign-off 74.7)
+     - 41.1 ps
+   * - router markers, global-route overflow
+     - 0, 0
+     - 0, 4 tracks on 3 edges
+
+These are the flow's figures. The sign-off of this layout is in *Sign-off of both
+levels*.
