@@ -27,7 +27,7 @@ routed figures use extracted wires. Each record gives the detail.
      -
      -
      - tile 9,614 um2 at depth 16
-     - trial-synthesis.rst
+     - *Trial synthesis and the queue depth*
    * - first placement (9528c48)
      - tile
      - detailed placement
@@ -37,7 +37,7 @@ routed figures use extracted wires. Each record gives the detail.
      -
      -
      - 54.9%
-     - trial-synthesis.rst
+     - *Trial synthesis and the queue depth*
    * - first placement (9528c48)
      - top
      - detailed placement
@@ -47,7 +47,7 @@ routed figures use extracted wires. Each record gives the detail.
      -
      -
      - 72.4% with macros
-     - top-placement-timing.rst
+     - *Top placement: setup at the slow corner*
    * - top RTL timing fixes (43e68e5)
      - top
      - detailed placement
@@ -57,7 +57,7 @@ routed figures use extracted wires. Each record gives the detail.
      -
      -
      - 72.7% with macros
-     - top-placement-timing.rst
+     - *Top placement: setup at the slow corner*
    * - clock tree, SLVT buffers, port buffers
      - tile
      - clock tree
@@ -67,7 +67,7 @@ routed figures use extracted wires. Each record gives the detail.
      -
      -
      - 56.2%
-     - sgdma_tile-clock.rst
+     - *Clock tree of sgdma_tile*
    * - routing and finish
      - tile
      - GDS and views
@@ -77,7 +77,7 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - 0
      - 56.7%
-     - sgdma_tile-route.rst, sgdma_tile-finish.rst
+     - *Routing of sgdma_tile*, *Fill, GDS and views of sgdma_tile*
    * - top placed on the routed tile's views, scan false paths in at-speed modes
        (+4.5 on views of a tile routed with 8 threads; +75.1 in the clean CI build, 1b69485)
      - top
@@ -98,7 +98,7 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - 0
      - 72.7% with macros
-     - sgdma_top-route.rst
+     - *sgdma_top: clock tree, routing and repair on the routed database*
    * - top trees on M6 and M7 (8f568ab)
      - top
      - GDS
@@ -108,7 +108,7 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - 0
      -
-     - sgdma_top-route.rst
+     - *sgdma_top: clock tree, routing and repair on the routed database*
    * - tile core for 62% (8f568ab)
      - tile
      - GDS and views
@@ -118,7 +118,7 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - 0
      - 62.2%
-     - sgdma_tile-outline.rst
+     - *sgdma_tile: outline for 62% and a denser M5 grid*
    * - tile M5 straps every 2.7 um (f679570)
      - tile
      - sign-off
@@ -128,7 +128,7 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - 0
      - 62.0%
-     - sgdma_tile-outline.rst, sign-off.rst
+     - *sgdma_tile: outline for 62% and a denser M5 grid*, *Sign-off of both levels*
    * - top on that tile (f679570)
      - top
      - sign-off
@@ -138,7 +138,7 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - 0
      -
-     - sgdma_top-route.rst, sign-off.rst
+     - *sgdma_top: clock tree, routing and repair on the routed database*, *Sign-off of both levels*
    * - top, new grid and port-register clock steps (d878037)
      - top
      - sign-off
@@ -148,4 +148,4 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - 0
      -
-     - sgdma_top-route.rst, sign-off.rst
+     - *sgdma_top: clock tree, routing and repair on the routed database*, *Sign-off of both levels*

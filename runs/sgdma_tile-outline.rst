@@ -52,7 +52,7 @@ which halves both the rail length and the current through each via stack.
      - +11.6
      - +10.8
      - 0
-     - see sign-off.rst
+     - see *Sign-off of both levels*
 
 Slacks are the flow's, on extracted wires. The IR figures are sign-off's, from a run of
 its layout, logic and timing checks on the second layout (its drc ran on 42 of 208
