@@ -390,3 +390,33 @@ proc report_clock_slews {clock limit corners file} {
         report_check_types -max_slew -scenes $corner -max_count 5 -digits 1 >> $file
     }
 }
+
+# A clock buffer whose sinks see more than a slew limit at the slow corner takes the next
+# larger buffer of the list, round by round
+proc size_clock_leaves {buffers limit} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < 4} {incr round} {
+        estimate_parasitics -placement
+        set resized 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            set size [lsearch -exact $buffers $master]
+            if {$size < 0 || $size == [llength $buffers] - 1} continue
+            set leaf [[$inst findITerm Y] getNet]
+            if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} continue
+            set worst 0
+            foreach sink [$leaf getITerms] {
+                if {![$sink isInputSignal]} continue
+                set slew [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] slew_max]
+                set worst [expr {max($worst, $slew)}]
+            }
+            if {$worst > $limit} {
+                replace_cell [$inst getName] [lindex $buffers [expr {$size + 1}]]
+                puts [format "%s from %s to %s, %.1f ps at its sinks" [$inst getName] $master \
+                    [lindex $buffers [expr {$size + 1}]] $worst]
+                incr resized
+            }
+        }
+        if {$resized == 0} break
+    }
+}

@@ -55,7 +55,7 @@ if {[check_antennas -report_file $reports/antenna_global.txt] > 0} {
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 10
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -91,7 +91,7 @@ read_spef $reports/first_route.spef
 read_sdc constraints/$block/func.sdc
 read_spef $reports/first_route.spef
 global_route -start_incremental
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin 10
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $reports/drc.rpt -verbose 1

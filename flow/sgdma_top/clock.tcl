@@ -299,32 +299,8 @@ foreach name $lockups {
 
 # Leaves sized for their final load
 # SRAM buffers and moved latches change the loads that the tree builder sized the leaves
-# for. A leaf whose sinks see more than 50 ps at the slow corner takes the next larger
-# clock buffer, round by round.
-for {set round 0} {$round < 4} {incr round} {
-    estimate_parasitics -placement
-    set resized 0
-    foreach inst [$block_db getInsts] {
-        set master [[$inst getMaster] getName]
-        set size [lsearch -exact $clock_buffers $master]
-        if {$size < 0 || $size == [llength $clock_buffers] - 1} continue
-        set leaf [[$inst findITerm Y] getNet]
-        if {$leaf eq "NULL" || [$leaf getSigType] ne "CLOCK"} continue
-        set worst 0
-        foreach sink [$leaf getITerms] {
-            if {![$sink isInputSignal]} continue
-            set slew [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] slew_max]
-            set worst [expr {max($worst, $slew)}]
-        }
-        if {$worst > 50.0} {
-            replace_cell [$inst getName] [lindex $clock_buffers [expr {$size + 1}]]
-            puts [format "%s from %s to %s, %.1f ps at its sinks" [$inst getName] $master \
-                [lindex $clock_buffers [expr {$size + 1}]] $worst]
-            incr resized
-        }
-    }
-    if {$resized == 0} break
-}
+# for.
+size_clock_leaves $clock_buffers 50.0
 detailed_placement
 estimate_parasitics -placement
 report_port_skew clk 33.3 $reports/port_skew.txt

@@ -43,7 +43,9 @@ global_route -start_incremental
 # The descriptor link registers hang on some twenty leaves of the register tree, and their
 # clock arrivals spread over about 35 ps at the slow corner. Both port budgets and port
 # skew count from the mean arrival of all port registers, so a link register more than
-# 6 ps from that mean takes its clock from the link leaf whose registers arrive nearest it.
+# 8 ps from that mean takes its clock from a nearby link leaf within 4 ps of it. A leaf
+# takes at most 3 more registers, since 8 more on a BUFx4f leaf gave 69 ps of slew at TT
+# and put its registers 21 ps late.
 set block_db [ord::get_db_block]
 set link_registers {}
 set link_leaves {}
@@ -69,13 +71,13 @@ puts [format "port registers: mean clock arrival %.1f ps, %d link leaves near it
 set moved 0
 set touched {}
 dict for {name arrival} $link_registers {
-    if {abs($arrival - $link_mean) <= 6.0} continue
+    if {abs($arrival - $link_mean) <= 8.0} continue
     set clock_pin [[$block_db findInst $name] findITerm CLK]
     set old_leaf [$clock_pin getNet]
     lassign [$clock_pin getAvgXY] found pin_x pin_y
     set best ""
     dict for {leaf added} $targets {
-        if {$added >= 8} continue
+        if {$added >= 3} continue
         lassign [[[$block_db findNet $leaf] getFirstOutput] getAvgXY] found x y
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$best eq "" || $distance < $best_distance} {
