@@ -65,11 +65,12 @@ foreach corner {SS FF} {
 }
 
 # Repair at both corners
-# Hold is padded to 10 ps for the few picoseconds that flat timing of the top finds worse.
-# Hold buffers keep 10 ps of setup in hand. Without it they took memory read inputs, whose
-# hold budget is negative, to 0 ps of setup while their hold at FF ended 31 ps over.
+# Hold is only met here, and padded to 10 ps on global routes and extracted wires. On
+# placement estimates the tree reaches the read registers later than it does when routed,
+# and a 10 ps margin here took memory read inputs, whose hold budget is negative, to 1 ps
+# of setup while their hold at FF ended 31 ps over.
 repair_timing -setup
-repair_timing -hold -hold_margin 10 -setup_margin 10
+repair_timing -hold -setup_margin 10
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
