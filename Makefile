@@ -300,17 +300,19 @@ throughput-depth4:
 	$(PYTHON) scripts/throughput_depth4.py
 
 # Sign-off
-# Both levels are built to GDS with their hand-off views. The command's run on the top
-# takes over two hours and peaked near 45 GB of the machine's 48 GB beside other work, so
-# it runs alone. The tile's run and the project checks follow side by side. Each part's
-# run time and peak memory go to build/checks/results/resources.tsv, and each check's exit
-# code to build/checks/results. A check that fails must stand in signoff/pending under its
-# key, and a failed command run fails the target. SIGNOFF_FLAGS=--release applies the
-# release bars at both levels.
+# Both levels are built to GDS with their hand-off views. The command judges the tile
+# first, since the top's run needs the tile's own PASS on the same GDS, and the project
+# checks go beside it. The top's run takes over two hours and peaked at 27 GB, so it runs
+# alone after them, on SIGNOFF_TOP_JOBS cores. Each part's run time and peak memory go to
+# build/checks/results/resources.tsv, and each check's exit code to build/checks/results. A
+# check that fails must stand in signoff/pending under its key, and a failed command run
+# fails the target. SIGNOFF_FLAGS passes options to both command runs, such as --release
+# for the release bars and --record to write the figures to runs/signoff.csv.
 RESULTS := build/checks/results
 RESOURCES := $(RESULTS)/resources.tsv
 MEASURED = $(PYTHON) scripts/run_measured.py $(RESOURCES)
 SIGNOFF_FLAGS ?=
+SIGNOFF_TOP_JOBS ?= 6
 PROJECT_CHECKS := scan_chains_tile:scan-sim-tile scan_chains_top:scan-sim-top reset_xcheck:xcheck \
 	netlist_test:netlist-test slvt_share:check-vt idle_power:check-power flat_timing:flat-timing \
 	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4
@@ -319,8 +321,8 @@ signoff:
 	@mkdir -p $(RESULTS)
 	@rm -f $(RESOURCES)
 	$(MEASURED) build $(MAKE) finish-tile finish-top handoff scan-doc
-	$(MAKE) signoff-command-top
 	$(MAKE) -j 2 signoff-command-tile project-checks; echo $$? > $(RESULTS)/checks.status
+	$(MAKE) signoff-command-top
 	@cat $(RESOURCES)
 	@for level in $(TILE) $(TOP); do \
 		test "$$(cat $(RESULTS)/command_$$level.status)" = 0 || { echo "the sign-off run of $$level failed"; exit 1; }; \
@@ -334,7 +336,7 @@ signoff-command-tile:
 
 signoff-command-top:
 	@mkdir -p $(RESULTS)
-	$(MEASURED) command_$(TOP) signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS); \
+	$(MEASURED) command_$(TOP) signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS); \
 		echo $$? > $(RESULTS)/command_$(TOP).status
 
 project-checks: $(TILE_OUT)/final.gds $(TOP_OUT)/final.gds
