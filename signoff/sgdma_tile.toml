@@ -18,12 +18,46 @@ sdc = ["constraints/sgdma_tile/shift.sdc"]
 name = "capture"
 sdc = ["constraints/sgdma_tile/capture.sdc"]
 
-# The tile's memory-port budgets, derived from the top's 300 ps
+# The tile's memory-port budgets, derived from the top's 300 ps with the top's
+# feed-through, derates and clock offset, as the specification's timing budgets give them
 [[timing.port]]
-name = "mem_*"
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+name = "mem_rd_data*"
+input_ns = [-0.016, 0.380]
 driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "mem_wr_credit*"
+input_ns = [-0.016, 0.380]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "mem_rd_valid*"
+output_ns = [0.0, 0.400]
+load_ff = 2
+
+[[timing.port]]
+name = "mem_rd_row*"
+output_ns = [0.0, 0.400]
+load_ff = 2
+
+[[timing.port]]
+name = "mem_wr_valid*"
+output_ns = [0.0, 0.400]
+load_ff = 2
+
+[[timing.port]]
+name = "mem_wr_row*"
+output_ns = [0.0, 0.400]
+load_ff = 2
+
+[[timing.port]]
+name = "mem_wr_data*"
+output_ns = [0.0, 0.400]
+load_ff = 2
+
+[[timing.port]]
+name = "mem_wr_strb*"
+output_ns = [0.0, 0.400]
 load_ff = 2
 
 # Dispatch, completion and reset from the spine, registered at both ends
