@@ -3,6 +3,93 @@ Sign-off of both levels
 
 The RTL of every run below is that of 448a814. The newest run comes first.
 
+Third sign-off: make signoff --release from a clean clone of 055ac6a
+---------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release`` ran as one command in a fresh clone of 055ac6a,
+from an empty ``build/``, with an empty environment apart from the tools' paths. It built
+both levels to GDS with the hand-off views, ran the command on the top alone, then on the
+tile beside the project checks. Every check of the layout passed at both levels. The runs
+still end ``SIGNOFF FAIL`` on three faults of the project's own set-up, fixed since:
+
+- The tile's ``sdc`` check held the new memory-port budgets (inputs -16 to 380 ps) to the
+  old entry of the tile's configuration (0 to 400 ps). The configuration now carries the
+  derived budgets (cdb3234).
+- The top's ``levels`` check needs the tile's own run to have passed on the same GDS before
+  the top's, and this order ran the top first. The top's ``power`` then counted no tile
+  power (50.0 mW). The target now runs the tile first (a13d3c3).
+- The top's ``record`` check found three figures moved from runs/signoff.csv (cell area,
+  power and setup slack), which a run with ``--record`` renews. A release run compares
+  with the record and cannot write it, so the record needs a run of its own on the
+  release's layout before the release run.
+
+::
+
+    PASS  slack        72 of 72 items passed, 3868 s
+    PASS  ir           2 of 2 items passed, 4132 s
+            drop/VDD: 1.1114 % (at most 1.9), 7.78 mV at u_log_sram.u_macro (607.112, 180.144)
+            drop/VSS: 0.99029 % (at most 1.9), 6.93 mV at clkbuf_leaf_29_clk_registers_root_out
+    PASS  drc          3 of 3 items passed, 7099 s
+    PASS  clocks       44 of 44 items passed, 8136 s
+            port_skew/func/SS/clk: 0.010592 ns (at most 0.033333), 0 of 348 port registers over
+            slew/func/TT: 33.673 ps (at most 60), 0 of 5380 pins over
+    FAIL  levels       0 of 1 items passed
+            fail sgdma_tile: no run of its own has judged this GDS
+    FAIL  record       58 of 61 items passed
+            fail cell_area_um2: 4197.2, recorded as 4645.5 (within 92.9)
+            fail power_mw: 50.044, recorded as 154.45 (within 3.09)
+            fail setup_slack_ns: 0.009596, recorded as -0.004934 (within 0.0133)
+    SIGNOFF FAIL sgdma_top (not signed off): 27 passed; failed: levels, record
+
+    FAIL  sdc          26 of 29 items passed, 3335 s
+            fail input_delay/func: mem_rd_data[0] ... and 261 more: [-0.016, 0.38] ns against
+                 the mean clock arrival at SS (min at most 0, max at least 0.4)
+    SIGNOFF FAIL sgdma_tile (not signed off): 26 passed; failed: sdc
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - second sign-off (d878037)
+     - this run (055ac6a)
+     - limit
+   * - top setup slack, SS
+     - -1.9 ps
+     - +9.6 ps (descriptor link input)
+     - 0
+   * - top hold slack, FF
+     - +6.7 ps
+     - +9.8 ps
+     - 0
+   * - top port skew, SS
+     - 47.3 ps
+     - 10.6 ps
+     - 33.3 ps
+   * - top clock slew, TT
+     - 74.7 ps
+     - 33.7 ps
+     - 60 ps
+   * - top static IR drop, VDD / VSS
+     - 1.17% / 1.07%
+     - 1.11% / 0.99%
+     - 1.9%
+   * - tile setup / hold slack
+     - +10.5 / +10.1 ps
+     - +8.4 / +9.1 ps
+     - 0
+   * - tile port skew, clock slew at TT
+     - 12.0 ps, 31.5 ps
+     - 7.1 ps, 30.9 ps
+     - 33.3 ps, 60 ps
+   * - tile static IR drop, VDD / VSS
+     - 0.27% / 0.21%
+     - 0.29% / 0.27%
+     - 0.5%
+   * - tile power on the workload, TT
+     - 12.7 mW
+     - 12.9 mW
+     -
+
 Second sign-off: make signoff from a clean clone of d878037
 ------------------------------------------------------------
 
