@@ -318,7 +318,8 @@ Writes. When ``mem_wr_valid`` of a bank is high in cycle t, the memory takes the
 under ``mem_wr_strb``, into the bank in cycle t+1 and returns one pulse on that bank's
 ``mem_wr_credit`` in one of cycles t+2 to t+5. A bank returns its credits in the order of
 its writes. A tile has 24 credits per bank after ``rst_n``, spends one on each write and
-never writes to a bank without one.
+never writes to a bank without one. A credit returned later than cycle t+5 only slows the
+tile down. It still never writes without a credit, and every word is written exactly once.
 
 A read in cycle t sees every write whose request was on the pins in cycle t-1 or earlier,
 and none from cycle t.

@@ -86,12 +86,20 @@ Issue
 
 Read data cannot be stalled, so issue reserves everything the burst needs before its
 reads go out. A burst issues only if every destination bank it writes has an unreserved
-write credit for its first word, enough unreserved queue slots for its collided words,
-and no age hold in that cycle. A collided word takes its credit later, when it is popped.
+write credit for its first word, room for its collided words in that bank's projected
+queue count (see Reorder queues), and no age hold in that cycle.
+
+In the same cycle issue decides the pops. Every bank that the burst does not write has a
+free write slot nine cycles later, and issue gives it to that bank's queue when the
+projected count says that a word will be waiting then and an unreserved credit is left.
+It sets the bank's pop bit and reserves the pop's credit at once. Every write credit is
+therefore reserved at issue, for a fixed-path word or for a pop, and a bank never needs
+more than one in a cycle.
 
 The burst record is registered, and its valid is gated by this check in the cycle it is
-presented, against a ledger that counts every burst up to the previous cycle. A ledger one
-cycle old could not cover a registered valid decided a cycle earlier (doc/protocol_models.rst).
+presented, against a ledger that counts every burst and pop up to the previous cycle. A
+ledger one cycle old could not cover a registered valid decided a cycle earlier
+(*Protocol models*, rule 1 of the tile pipeline).
 
 Pipeline
 ~~~~~~~~
@@ -102,7 +110,7 @@ Pipeline
    * - cycle
      - event
    * - i
-     - burst issues (credits and slots reserved)
+     - burst issues (credits, projected counts and pop bits)
    * - i+1
      - read requests on ``mem_rd_valid`` and ``mem_rd_row``
    * - i+4
@@ -114,7 +122,8 @@ Pipeline
    * - i+7
      - crossbar stage 2
    * - i+8
-     - write select (fixed path or queue pop)
+     - write select (fixed path, or a pop on the pop bit of cycle i), collided words
+       written into their queues
    * - i+9
      - write on ``mem_wr_*`` from the output register
 
@@ -124,18 +133,69 @@ and never depends on load. At the top pins the latency is the same, because the 
 memory ports are buffered feed-throughs with no register. Registering them would give 8
 cycles, over the limit of 7 (design review R2).
 
+The pop bits of the eight banks travel down the read pipeline beside the burst, in every
+cycle, whether a burst issued or not. A collided word is in its queue from cycle i+9 and
+is written in cycle i+10 at the earliest.
+
 Reorder queues
 ~~~~~~~~~~~~~~
 
-Each bank has a queue of ``QUEUE_DEPTH`` slots with two write ports. A round-robin
-arbiter pops one occupied slot in each cycle in which the fixed path leaves the bank's
-write register free and an unreserved credit is left. The select, the pop and the
-pointer update close in one cycle. A long collision-free copy would leave no free
-cycle, so when a bank's oldest queued word has waited ``QUEUE_AGE_LIMIT`` cycles, issue
-holds for one cycle any burst that writes that bank. Because the path is fixed, that
-leaves the bank's write port free exactly nine cycles later, and the arbiter uses it. The
-hold is asserted again after nine cycles for as long as the oldest word is over the limit,
-since two collided words can reach it together and one free slot pops only one of them.
+Each bank has a queue of ``QUEUE_DEPTH`` slots with two write ports. The slots fill in
+order and the round-robin pointer follows them, so the pick is always the oldest word.
+A queue pops in exactly the cycles that its pop bit reaches write select, and in no
+other, and a pop needs no credit check of its own there. The select, the pop and the
+pointer update close in one cycle.
+
+Issue keeps a projected count for each bank: the number of words that the bank's queue
+will hold once every burst issued so far has passed write select. Read latency and L are
+fixed, so every write cycle of the bank up to then is already known at issue. In each
+cycle, with c the burst's collided words in bank b (0 when nothing issues):
+
+* the burst may issue only if the projected count plus c is at most ``QUEUE_DEPTH`` for
+  every bank it writes;
+* the pop bit of bank b is set when the projected count is above zero, the burst has no
+  word in bank b, and bank b has an unreserved credit, which the pop then takes;
+* the projected count becomes the count plus c, less one if the pop bit is set.
+
+The projected count of a bank equals the occupancy of its queue exactly 8 cycles later,
+both taken as registers. After reset both are zero and no burst or pop bit is in flight.
+The invariant rests on three conditions:
+
+#. One writer per write port per cycle. A bank's write register takes either its
+   fixed-path word or a popped word. The pop bit is set only for a bank that the burst of
+   the same cycle does not write, so a pop never meets a fixed-path word and the fixed
+   path never waits.
+#. Pops only on the pop bit. A queue pops when its pop bit arrives and never otherwise,
+   and the bit is set only while the projected count is above zero, so it always finds a
+   word. Because the pop's credit was reserved with the bit, no pop waits for a credit.
+#. A fixed sibling for every collided word. The bank's first word of the same burst takes
+   the fixed path, so a burst that queues a word in bank b never sets the pop bit of b.
+   A word therefore never leaves its queue in the cycle it arrives.
+
+The slot check counts the words that the queue holds before the pop of the arrival cycle,
+so a write never lands in a full queue, even for one cycle.
+
+When a bank has no credit left, its pop bit stays clear and the projected count does not
+go down. The queue keeps its word a little longer and the slot check stalls issue once
+the queue would fill. A credit that the memory returns late therefore slows the tile
+down, but never overflows a queue or loses a word.
+
+For example, an FP32 row at a pitch of 10 words puts one fixed and one collided word in
+each of banks 0, 2, 4 and 6 with every burst, so the fixed path holds their write ports
+in every cycle of the row. At depth 4 the first four bursts issue back to back and bring
+the projected count to 4. The fifth cannot issue, and its empty cycle sets the pop bit of
+all four banks. From then on the row issues one burst every two cycles. A row of 128
+elements (16 bursts) takes 4 + 12 x 2 = 28 cycles, 18.3 B/cycle, and a row of 64 elements
+4 + 4 x 2 = 12 cycles, 21.3 B/cycle. With slots freed one cycle after their pop, as
+before, a slot came back only ten cycles after the issue that took it, and the same rows
+ran at 11.9 and 15.1 B/cycle.
+
+A long collision-free copy would leave no free cycle, so when a bank's oldest queued word
+has waited ``QUEUE_AGE_LIMIT`` cycles, issue holds for one cycle any burst that writes
+that bank. The held cycle leaves the bank's write port free nine cycles later, and issue
+sets the bank's pop bit in it if a credit is left. The hold is asserted again after nine
+cycles for as long as the oldest word is over the limit, since two collided words can
+reach it together and one free slot pops only one of them.
 
 Credits and completion
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -149,7 +209,7 @@ its reuse, with the memory returning every credit at its four-cycle maximum, is:
    * - cycle
      - event
    * - 0
-     - issue reserves the credit
+     - issue reserves the credit, for a fixed-path word or a pop
    * - 1
      - request register
    * - 4
@@ -165,19 +225,31 @@ its reuse, with the memory returning every credit at its four-cycle maximum, is:
    * - 16
      - first issue that can reserve it again
 
-A bank that writes one word per cycle therefore holds up to 16 credits in this loop (17
-at L = 6). A popped queue word only fills a write slot that the fixed path left free and
-holds its credit for a shorter time, so it never raises that count. With 16 credits at
-L = 5 the fixed path would exactly fill the loop, reaching 32 bytes per cycle with no
-slack, and at L = 6 it would reach only 16/17 of the peak (30.17 bytes per cycle in the
-throughput model). With 24 credits there is margin for L = 6 and for credits returned
-late in the four-cycle window. This is design review R1.
+A pop's credit follows the same loop, because it is reserved in the cycle that decides
+the write slot nine cycles ahead. A bank writes at most one word per cycle, so it holds
+at most 16 credits in this loop (17 at L = 6). With 16 credits at L = 5 the fixed path
+would exactly fill the loop, reaching 32 bytes per cycle with no slack, and at L = 6 it
+would reach only 16/17 of the peak (30.17 bytes per cycle in the throughput model). With
+24 credits a bank keeps the full rate at L = 6, and with credits returned up to 8 cycles
+after the four-cycle window (7 at L = 6). This is design review R1. A credit later than
+that stalls issue and postpones pops, as described under Reorder queues (design review
+Q1).
 
 Credit pulses carry no tag. Each bank keeps the descriptor ID of each write in the order
 the writes left, and retires one with each credit pulse, since the memory returns a
 bank's credits in order. A descriptor completes once it has issued its last burst and
 every one of its writes has had its credit back. Completions leave in dispatch order.
 Up to four descriptors can be open in a tile: two in intake and two still draining.
+
+Each ID counts its words issued and not yet retired. In one bank such a word either
+holds a credit (24 at most), or is a collided word in its queue or in the read pipeline.
+Those reach ``QUEUE_DEPTH`` + 5 (9 at depth 4 and 21 at depth 16): the projected count
+is at most ``QUEUE_DEPTH``, and up to five of the words that it no longer counts can
+still wait for pops already decided. The counter sees issues and retirements three
+cycles after the ledger does, so the same bound holds for it. It therefore covers
+8 x (24 + ``QUEUE_DEPTH`` + 5) words, 264 at depth 4 and 360 at depth 16, which both take
+9 bits (depth 4 took 8 before). The bound counts a word with a decided pop twice, so it
+is not tight.
 
 Root clock gate
 ~~~~~~~~~~~~~~~
