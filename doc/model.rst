@@ -496,6 +496,9 @@ with each other.
    * - ``--slot-release arrival``
      - count for each bank the occupancy that its queue will have when the burst's
        collided words arrive, eight cycles after issue
+   * - ``--pop-credit-at-issue``
+     - with ``--slot-release arrival``, decide each projected pop at issue, reserve its
+       credit there, and pop the queue on that decision only
 
 The two row options pair rows along the second merged dimension, leave the last row of an
 odd run alone, and consider only descriptors whose own bursts queue words. The decision
@@ -507,6 +510,62 @@ The arrival count is exact only if every queued word is popped in the first cycl
 leaves its bank's write port free. That holds while a pop never waits for a credit, which
 24 credits against a credit loop of at most 17 cycles ensure. The model compares the
 count with the queues in every cycle and stops if they differ.
+
+The specification takes the arrival count with ``--pop-credit-at-issue`` (Reorder
+queues). In each cycle, every bank that the burst does not write gets a pop nine cycles
+later if its count is above zero and it has a credit, which the pop takes at once. The
+count goes down only for such a pop. A pop therefore never waits, the count stays exact
+at any credit delay, and a credit shortage stalls issue through the slot check instead.
+``--credit-late N`` (``run`` only) adds N cycles to every credit's delay, beyond the
+interface's window. With credits inside the window, the option gives the same cycles as
+the plain arrival count, per class as well, at every depth. From 9 cycles late on, the
+plain arrival count stops on a count that no longer matches the queues (8 cycles late is
+the last that holds at L = 5, 7 at L = 6).
+
+.. list-table:: Mixed-stride workload, worst tile in B/cycle, with credits late
+   :header-rows: 1
+
+   * - credits late by
+     - none, depth 4
+     - none, depth 16
+     - arrival, depth 4
+     - arrival and pop credit, depth 4
+     - arrival and pop credit, depth 16
+   * - 0
+     - 17.22
+     - 29.80
+     - 25.55
+     - 25.55
+     - 29.68
+   * - 9
+     - 17.99
+     - 28.17
+     - stops
+     - 24.63
+     - 27.98
+   * - 12
+     - 17.78
+     - 25.91
+     - stops
+     - 21.81
+     - 25.60
+   * - 20
+     - 17.11
+     - 20.61
+     - stops
+     - 16.76
+     - 20.00
+
+With late credits the pop credit costs up to 0.6 B/cycle at depth 16 against the model
+without options, because a pop now holds its credit from issue, eight cycles longer than
+when it took it in the cycle before its write. At L = 6 and depth 4 the option gives
+24.29 on the worst tile, and with credits at the minimum 25.55, as the plain arrival
+count does.
+The figures come from::
+
+   python3 model/throughput.py workload mixed_stride --slot-release arrival --pop-credit-at-issue
+   python3 model/throughput.py run tests/cases/mixed_stride.hex --depth 4 \
+       --slot-release arrival --pop-credit-at-issue --credit-late 9
 
 .. list-table:: Mixed-stride workload, worst tile in B/cycle
    :header-rows: 1
@@ -532,6 +591,9 @@ count with the queues in every cycle and stops if they differ.
    * - ``--interleave-rows --slot-release arrival``
      - 30.74
      - 30.74
+   * - ``--slot-release arrival --pop-credit-at-issue``
+     - 25.55
+     - 29.68
 
 The run record *Throughput at queue depth 4* gives the figures per class, the hardware
 that each option stands for and what it would change in the ordering rules.
@@ -952,6 +1014,8 @@ at a pitch of 10 words it checks the options for small queues: interleaved rows 
 same bursts and alternate their banks, paired rows queue nothing and run at 32 B/cycle,
 interleaving leaves a pitch of 9 words alone and pairing a pitch of 12, the three slot
 releases rank in order, and the arrival count catches a pop held up by too few credits.
+With the pop credit reserved at issue it checks the same rate as the arrival count, and
+a slower row, with the count still exact, at 8 credits or with credits 20 cycles late.
 
 For each of the three workloads it checks that the committed file is what the
 generator writes, that no byte read by any of its descriptors is written by any of them,

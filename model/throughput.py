@@ -33,6 +33,12 @@ class Config:
     interleave_rows: bool = False
     pair_rows: bool = False
     slot_release: str = "after-pop"
+    # With slot_release "arrival", pop_credit_at_issue decides each projected pop at issue,
+    # reserves its credit there and pops the queue on that decision alone, so a pop never
+    # waits for a credit in the queue.
+    pop_credit_at_issue: bool = False
+    # cycles added to every credit's delay, beyond the window that the interface allows
+    credit_late: int = 0
     # Cycles from the dispatch decision to the descriptor in intake (source register,
     # tile input register, intake write). Decode works on the oldest intake entry only,
     # and handing it to the address generator frees its slot.
@@ -346,6 +352,7 @@ class Tile:
         self.write_ids = [deque() for _ in range(BANKS)]
         self.last_hold = [-1000] * BANKS
         self.pops_at = {}
+        self.pop_bits = {}
         self.projected = [0] * BANKS
         self.projections = {}
         self.slot_returns = []
@@ -464,7 +471,12 @@ class Tile:
             self._project(cycle, issued)
 
         # back: pop one queued word per bank into a free write slot
-        if config.slot_release != "pop":
+        if config.pop_credit_at_issue:
+            for bank in self.pop_bits.pop(cycle, []):
+                if not self._pop(bank, cycle, take_credit=False):
+                    raise RuntimeError(f"tile {self.number}, cycle {cycle}: pop bit of bank "
+                                       f"{bank} finds its queue empty")
+        elif config.slot_release != "pop":
             for bank in self._pop_banks(cycle):
                 self._pop(bank, cycle)
         expected = self.projections.pop(cycle, None)
@@ -509,7 +521,7 @@ class Tile:
                 if bank not in fixed_next and self.credits_free[bank] > 0
                 and any(slot is not None for slot in self.queue[bank])]
 
-    def _pop(self, bank, cycle):
+    def _pop(self, bank, cycle, take_credit=True):
         slots = self.queue[bank]
         depth = len(slots)
         start = self.pointer[bank]
@@ -520,24 +532,36 @@ class Tile:
                 slots[slot] = None
                 self.pointer[bank] = (slot + 1) % depth
                 self.slots_free[bank] += 1
-                self.credits_free[bank] -= 1
+                if take_credit:
+                    self.credits_free[bank] -= 1
                 self.pops_at.setdefault(cycle + 1, {})[bank] = descriptor_id
                 self.statistics.pops += 1
-                return
+                return True
+        return False
 
     def _project(self, cycle, issued):
         """Each bank's queue occupancy at the end of the cycle in which this cycle's collided
         words arrive. Read latency and L are fixed, so every write-port cycle up to then
         is known at issue, and with 24 credits against a credit loop of at most 17 cycles a
-        pop never waits for a credit. The projection is checked against the queues."""
+        pop never waits for a credit. The projection is checked against the queues.
+
+        With pop_credit_at_issue the pop in the slot that this cycle's burst leaves free
+        is decided here, and only if the bank has a credit, which it takes at once. The
+        projection then holds at any credit delay."""
+        arrival = cycle + 3 + self.config.write_latency
         for bank in range(BANKS):
             occupancy = self.projected[bank]
             if issued is not None:
                 occupancy += issued.queued.count(bank)
             if occupancy and (issued is None or bank not in issued.fixed):
-                occupancy -= 1
+                if not self.config.pop_credit_at_issue:
+                    occupancy -= 1
+                elif self.credits_free[bank] > 0:
+                    self.credits_free[bank] -= 1
+                    self.pop_bits.setdefault(arrival, []).append(bank)
+                    occupancy -= 1
             self.projected[bank] = occupancy
-        self.projections[cycle + 3 + self.config.write_latency] = list(self.projected)
+        self.projections[arrival] = list(self.projected)
 
     def done_valid(self, cycle):
         return self.done_output is not None and self.done_valid_from <= cycle
@@ -551,10 +575,12 @@ class Tile:
     def _credit_delay(self):
         mode = self.config.credit_delay
         if mode == "max":
-            return 4
-        if mode == "min":
-            return 1
-        return self.random.randint(1, 4)
+            delay = 4
+        elif mode == "min":
+            delay = 1
+        else:
+            delay = self.random.randint(1, 4)
+        return delay + self.config.credit_late
 
 
 # Top: link, queue, staging, dispatch and completions
@@ -900,11 +926,16 @@ def main(argv=None):
                                 help="form bursts from half a burst of each of two rows")
         command.add_argument("--slot-release", choices=("after-pop", "pop", "arrival"),
                              default="after-pop", help="when a queue slot is free again for issue")
+        command.add_argument("--pop-credit-at-issue", action="store_true",
+                             help="with --slot-release arrival, reserve each projected pop's "
+                                  "credit at issue and pop on that decision")
     run.add_argument("descriptors")
     run.add_argument("--depth", type=int, default=16)
     run.add_argument("--credits", type=int, default=24)
     run.add_argument("--write-latency", type=int, default=5)
     run.add_argument("--credit-delay", choices=("max", "min", "random"), default="max")
+    run.add_argument("--credit-late", type=int, default=0,
+                     help="cycles added to every credit's delay, beyond the interface's window")
     run.add_argument("--seed", type=int, default=1)
     run.add_argument("--tiles", type=int, default=8)
     run.add_argument("--cross-rows", action="store_true")
@@ -915,8 +946,11 @@ def main(argv=None):
         worked_figures()
         return 0
 
+    if arguments.pop_credit_at_issue and arguments.slot_release != "arrival":
+        parser.error("--pop-credit-at-issue needs --slot-release arrival")
     options = dict(interleave_rows=arguments.interleave_rows, pair_rows=arguments.pair_rows,
-                   slot_release=arguments.slot_release)
+                   slot_release=arguments.slot_release,
+                   pop_credit_at_issue=arguments.pop_credit_at_issue)
     if arguments.command == "workload":
         workload_report(arguments.name, options)
     else:
@@ -924,7 +958,7 @@ def main(argv=None):
         config = Config(depth=arguments.depth, credits=arguments.credits,
                         write_latency=arguments.write_latency, credit_delay=arguments.credit_delay,
                         seed=arguments.seed, tiles=arguments.tiles, cross_rows=arguments.cross_rows,
-                        **options)
+                        credit_late=arguments.credit_late, **options)
         result = simulate(descriptors, config)
         print(f"{len(descriptors)} descriptors, {result.bytes} bytes, {result.cycles} cycles, "
               f"{result.per_tile:.2f} B/cycle per tile, {result.steady():.2f} steady, "

@@ -260,6 +260,26 @@ def test_slot_release():
         assert "projected" in str(error)
 
 
+def test_pop_credit_at_issue():
+    # With each projected pop's credit reserved at issue, the rate is that of the plain
+    # arrival count while credits keep to the window.
+    scatter = column_scatter(10)
+    arrival = Config(tiles=1, depth=4, slot_release="arrival")
+    reserved = Config(tiles=1, depth=4, slot_release="arrival", pop_credit_at_issue=True)
+    assert simulate([scatter], reserved).issue_rate() == simulate([scatter], arrival).issue_rate()
+
+    # Too few credits, or credits 20 cycles late, now slow the row down instead of breaking
+    # the projection, which the model still checks in every cycle.
+    short = simulate([scatter], Config(tiles=1, depth=4, slot_release="arrival",
+                                       pop_credit_at_issue=True, credits=8)).issue_rate()
+    late = simulate([scatter], Config(tiles=1, depth=4, slot_release="arrival",
+                                      pop_credit_at_issue=True, credit_late=20)).issue_rate()
+    assert 9 < short < 11 and 12 < late < 14
+    for mode in ("min", "random"):
+        simulate([scatter], Config(tiles=1, depth=4, slot_release="arrival", pop_credit_at_issue=True,
+                                   credit_delay=mode, credit_late=12))
+
+
 def sources_overwritten(descriptors):
     """Bytes that any descriptor of the list writes and any descriptor of it reads."""
     read = set()
