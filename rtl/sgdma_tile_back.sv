@@ -44,7 +44,7 @@ module sgdma_tile_back
   logic [255:0] crossbar_data;
   logic [7:0][31:0] lane_data;
 
-  logic [BANKS-1:0] fixed_ahead;
+  logic [BANKS-1:0] pop_ahead;
   logic [BANKS-1:0] lane_fixed;
   logic [7:0][BANKS-1:0] lane_collided;
   logic [BANKS-1:0][1:0] lane_collided_count;
@@ -54,9 +54,8 @@ module sgdma_tile_back
   logic [BANKS-1:0][7:0] bank_collided;
 
   logic [STAMP_BITS-1:0] now;
-  logic [BANKS-1:0] pop_next;
-  logic [BANKS-1:0] pop;
-  logic [BANKS-1:0] pop_credit;
+  logic [BANKS-1:0] pop_issue;
+  logic [BANKS-1:0][$clog2(QUEUE_DEPTH+1)-1:0] projected;
   logic [BANKS-1:0] credit_pulse;
   logic [BANKS-1:0][1:0] write_id;
   logic [BANKS-1:0] queue_busy;
@@ -69,13 +68,14 @@ module sgdma_tile_back
     .reset_q      (reset_q),
     .burst_valid  (burst_valid),
     .burst        (burst),
+    .pop_issue    (pop_issue),
     .mem_rd_valid (mem_rd_valid),
     .mem_rd_row   (mem_rd_row),
     .mem_rd_data  (mem_rd_data),
     .read_data    (read_data),
     .select_low   (select_low),
     .select_high  (select_high),
-    .fixed_ahead   (fixed_ahead),
+    .pop_ahead     (pop_ahead),
     .lane_fixed    (lane_fixed),
     .lane_collided (lane_collided),
     .lane_collided_count (lane_collided_count),
@@ -131,10 +131,8 @@ module sgdma_tile_back
       .lane_strb     (lane_strb),
       .lane_row      (lane_row),
       .lane_id       (lane_id),
-      .fixed_ahead  (fixed_ahead[b]),
-      .pop_credit   (pop_credit[b]),
-      .pop_next     (pop_next[b]),
-      .pop          (pop[b]),
+      .pop_ahead    (pop_ahead[b]),
+      .projected    (projected[b]),
       .mem_wr_valid (mem_wr_valid[b]),
       .mem_wr_row   (mem_wr_row[ROW_BITS*b +: ROW_BITS]),
       .mem_wr_data  (mem_wr_data[32*b +: 32]),
@@ -153,10 +151,9 @@ module sgdma_tile_back
     .burst_lane_bank   (burst.lane_bank),
     .burst_lane_queued (burst.lane_queued),
     .mem_wr_credit     (mem_wr_credit),
-    .pop_next          (pop_next),
-    .pop               (pop),
-    .pop_credit        (pop_credit),
+    .pop_issue         (pop_issue),
     .credit_pulse      (credit_pulse),
+    .projected         (projected),
     .credit_avail      (credit_avail),
     .slot_avail        (slot_avail),
     .busy              (credits_busy)

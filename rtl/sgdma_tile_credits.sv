@@ -1,11 +1,12 @@
-// Write credit and queue slot ledger of the eight banks
+// Write credit ledger and projected queue counts of the eight banks
 //
-// Each bank counts its unreserved write credits and unreserved queue slots. Issue
-// reserves a credit for each bank's first word and a slot for each collided word
-// in the burst's issue cycle. A pop reserves its credit in the cycle before it
-// happens, when the queue decides it, so credit_avail already leaves that credit
-// out. Credit pulses come back through the port register and are counted the
-// cycle after.
+// Each bank counts its unreserved write credits and the occupancy that its queue will
+// have eight cycles from now, when the bursts issued so far have reached write select.
+// In the issue cycle a burst reserves a credit for each bank's first word and adds its
+// collided words to the projected counts. Every bank that the burst leaves free gets
+// a pop bit when its projected count is above zero and a credit is left, and the pop
+// takes that credit at once. Credit pulses come back through the port register and are
+// counted the cycle after.
 module sgdma_tile_credits
   import sgdma_pkg::*;
 (
@@ -19,10 +20,9 @@ module sgdma_tile_credits
 
   input  logic [BANKS-1:0]      mem_wr_credit,
 
-  input  logic [BANKS-1:0]      pop_next,
-  input  logic [BANKS-1:0]      pop,
-  output logic [BANKS-1:0]      pop_credit,
+  output logic [BANKS-1:0]      pop_issue,
   output logic [BANKS-1:0]      credit_pulse,
+  output logic [BANKS-1:0][$clog2(QUEUE_DEPTH+1)-1:0] projected,
 
   output logic [BANKS-1:0]      credit_avail,
   output logic [BANKS-1:0][1:0] slot_avail,
@@ -35,13 +35,14 @@ module sgdma_tile_credits
 
   logic [BANKS-1:0] issue_first;
   logic [BANKS-1:0][1:0] issue_collided;
+  logic [BANKS-1:0] pop_free;
+  logic [BANKS-1:0] take;
   logic [BANKS-1:0][CREDIT_BITS-1:0] credits;
   logic [BANKS-1:0][CREDIT_BITS-1:0] credits_returned;
   logic [BANKS-1:0][CREDIT_BITS-1:0] credits_next;
-  logic [BANKS-1:0][SLOT_BITS-1:0] slots;
-  logic [BANKS-1:0][SLOT_BITS-1:0] slots_next;
-  logic [BANKS-1:0][4:0][SLOT_BITS-1:0] slot_choice;
-  logic [BANKS-1:0][4:0][1:0] slot_shown;
+  logic [BANKS-1:0][SLOT_BITS-1:0] projected_next;
+  logic [BANKS-1:0][3:0][SLOT_BITS-1:0] projected_choice;
+  logic [BANKS-1:0][3:0][1:0] slot_shown;
   logic [BANKS-1:0][1:0] shown_next;
   logic [BANKS-1:0] avail_next;
   logic [BANKS-1:0] owed;
@@ -72,35 +73,37 @@ module sgdma_tile_credits
     end
   end
 
-  // Credits: a pop needs one left over after this cycle's issue. The burst decode
-  // arrives late, so every count is formed for each outcome of it and then picked.
+  // Pops and credits. A bank takes at most one credit a cycle, for its first word or for
+  // a pop, never both. The burst decode arrives late, so the pop is formed for a free
+  // bank from registers alone and then masked.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
+      pop_free[b] = projected[b] != '0 && credit_avail[b];
+      pop_issue[b] = pop_free[b] && !issue_first[b];
+      take[b] = issue_first[b] || pop_free[b];
       credits_returned[b] = credits[b] + CREDIT_BITS'(credit_pulse[b]);
-      pop_credit[b] = issue_first[b] ? credits_returned[b] >= CREDIT_BITS'(2) : credits_returned[b] != '0;
-      case ({issue_first[b], pop_next[b]})
-        2'b00: credits_next[b] = credits_returned[b];
-        2'b11: credits_next[b] = credits_returned[b] - CREDIT_BITS'(2);
-        default: credits_next[b] = credits_returned[b] - CREDIT_BITS'(1);
-      endcase
-      case ({issue_first[b], pop_next[b]})
-        2'b00: avail_next[b] = credits_returned[b] != '0;
-        2'b11: avail_next[b] = credits_returned[b] >= CREDIT_BITS'(3);
-        default: avail_next[b] = credits_returned[b] >= CREDIT_BITS'(2);
-      endcase
+      credits_next[b] = take[b] ? credits_returned[b] - CREDIT_BITS'(1) : credits_returned[b];
+      avail_next[b] = take[b] ? credits_returned[b] >= CREDIT_BITS'(2) : credits_returned[b] != '0;
       owed[b] = credits[b] != CREDIT_BITS'(WRITE_CREDITS);
     end
   end
 
-  // slots: a pop frees one, each collided word of the burst reserves one
+  // Projected counts. A bank that the burst writes cannot pop, and a bank that it leaves
+  // free has no collided word in it, so the count moves by -1, 0, +1 or +2.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      for (int c = 0; c < 5; c++) begin
-        slot_choice[b][c] = slots[b] + SLOT_BITS'(1) - SLOT_BITS'(c);
-        slot_shown[b][c] = slot_choice[b][c] >= SLOT_BITS'(3) ? 2'd3 : slot_choice[b][c][1:0];
+      for (int c = 0; c < 4; c++) begin
+        projected_choice[b][c] = projected[b] + SLOT_BITS'(c) - SLOT_BITS'(1);
+        slot_shown[b][c] = SLOT_BITS'(QUEUE_DEPTH) - projected_choice[b][c] >= SLOT_BITS'(3)
+                         ? 2'd3 : 2'(SLOT_BITS'(QUEUE_DEPTH) - projected_choice[b][c]);
       end
-      slots_next[b] = slot_choice[b][3'(issue_collided[b]) + 3'(!pop[b])];
-      shown_next[b] = slot_shown[b][3'(issue_collided[b]) + 3'(!pop[b])];
+      if (issue_first[b]) begin
+        projected_next[b] = projected_choice[b][2'd1 + issue_collided[b]];
+        shown_next[b] = slot_shown[b][2'd1 + issue_collided[b]];
+      end else begin
+        projected_next[b] = projected_choice[b][{1'b0, !pop_free[b]}];
+        shown_next[b] = slot_shown[b][{1'b0, !pop_free[b]}];
+      end
     end
   end
 
@@ -109,7 +112,7 @@ module sgdma_tile_credits
       busy <= 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         credits[b] <= CREDIT_BITS'(WRITE_CREDITS);
-        slots[b] <= SLOT_BITS'(QUEUE_DEPTH);
+        projected[b] <= '0;
         credit_avail[b] <= 1'b1;
         slot_avail[b] <= 2'd3;
       end
@@ -119,7 +122,7 @@ module sgdma_tile_credits
       busy <= |owed;
       for (int b = 0; b < BANKS; b++) begin
         credits[b] <= credits_next[b];
-        slots[b] <= slots_next[b];
+        projected[b] <= projected_next[b];
         credit_avail[b] <= avail_next[b];
         slot_avail[b] <= shown_next[b];
       end

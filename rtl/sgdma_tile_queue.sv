@@ -3,11 +3,10 @@
 // Collided words of this bank are written from the lane register into QUEUE_DEPTH
 // slots, two per cycle at most. The round-robin pointer walks the slots in the
 // order they were filled, so the pick is always the slot at the pointer and the
-// oldest word leaves first. The pop for the next cycle is decided one cycle ahead
-// from next-state values (credit left, fixed path free, queue not empty), which
-// keeps the pop, the pointer update and the write select a short cone. The write
-// register on the pins takes either the fixed word of the lane register or the
-// popped word.
+// oldest word leaves first. Issue decided each pop eight cycles earlier, with its
+// credit, for a cycle that the fixed path leaves free, and the pop bit arrives here
+// one cycle ahead. The write register on the pins takes either the fixed word of the
+// lane register or the popped word.
 module sgdma_tile_queue
   import sgdma_pkg::*;
 #(
@@ -26,10 +25,8 @@ module sgdma_tile_queue
   input  logic [7:0][ROW_BITS-1:0]    lane_row,
   input  logic [1:0]                  lane_id,
 
-  input  logic                        fixed_ahead,
-  input  logic                        pop_credit,
-  output logic                        pop_next,
-  output logic                        pop,
+  input  logic                        pop_ahead,
+  input  logic [$clog2(QUEUE_DEPTH+1)-1:0] projected,
 
   output logic                        mem_wr_valid,
   output logic [ROW_BITS-1:0]         mem_wr_row,
@@ -62,6 +59,9 @@ module sgdma_tile_queue
   logic [QUEUE_DEPTH-1:0] tail_next_slot;
   logic [COUNT_BITS-1:0] count;
   logic [COUNT_BITS-1:0] count_next;
+
+  logic pop;
+  logic checks_armed = 1'b0;
 
   logic [LANES-1:0] first_pick;
   logic [LANES-1:0] second_pick;
@@ -146,14 +146,12 @@ module sgdma_tile_queue
     end
   end
 
-  // arbiter: pop next cycle when a credit is left and the fixed path leaves a gap
-  assign pop_next = pop_credit && !fixed_ahead && count_next != '0;
-
+  // pop on the bit from issue
   always_ff @(posedge clk) begin
     if (reset_q) begin
       pop <= 1'b0;
     end else begin
-      pop <= pop_next;
+      pop <= pop_ahead;
     end
   end
 
@@ -244,5 +242,28 @@ module sgdma_tile_queue
       end
     end
   end
+
+  // Checks of the projected count. They start after the first reset, since a random
+  // start state breaks them before the reset has acted.
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_q && checks_armed) begin
+      assert (int'(count) + int'(write_first) + int'(write_second) <= QUEUE_DEPTH)
+        else $error("bank %0d: collided word written into a full queue", BANK);
+      assert (!pop || count != '0)
+        else $error("bank %0d: pop bit on an empty queue", BANK);
+      assert (!(pop && lane_fixed))
+        else $error("bank %0d: pop and fixed-path word in one write cycle", BANK);
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset_q || !checks_armed)
+                   $past(projected, 8) == count)
+    else $error("bank %0d: queue holds %0d words, projected %0d", BANK, count, $past(projected, 8));
 
 endmodule

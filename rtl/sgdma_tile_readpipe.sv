@@ -5,7 +5,8 @@
 // In the second and third cycle the lanes are put into word order: bank b's first
 // word takes word b, and the collided words fill the words that no bank uses, in
 // lane order. The byte selects are permuted with them, so the crossbar delivers
-// every fixed word in its own bank's position and no bank mux is needed later.
+// every fixed word in its own bank's position and no bank mux is needed later. The
+// pop bits that issue decides for the free banks run beside the bursts, in every cycle.
 module sgdma_tile_readpipe
   import sgdma_pkg::*;
 (
@@ -14,6 +15,7 @@ module sgdma_tile_readpipe
 
   input  logic                        burst_valid,
   input  burst_t                      burst,
+  input  logic [BANKS-1:0]            pop_issue,
 
   output logic [BANKS-1:0]            mem_rd_valid,
   output logic [BANKS*ROW_BITS-1:0]   mem_rd_row,
@@ -23,7 +25,7 @@ module sgdma_tile_readpipe
   output logic [31:0][3:0]            select_low,
   output logic [31:0]                 select_high,
 
-  output logic [BANKS-1:0]            fixed_ahead,
+  output logic [BANKS-1:0]            pop_ahead,
   output logic [BANKS-1:0]            lane_fixed,
   output logic [7:0][BANKS-1:0]       lane_collided,
   output logic [BANKS-1:0][1:0]       lane_collided_count,
@@ -55,8 +57,10 @@ module sgdma_tile_readpipe
     logic [1:0]                     id;
   } lanes_t;
 
-  // stage valids, index s is the burst issued s cycles ago
+  // stage valids and pop bits, index s is the cycle of issue s cycles ago
   logic [8:1] stage_valid;
+  logic [7:1][BANKS-1:0] stage_pop;
+  logic [BANKS-1:0] fixed_ahead;
 
   lanes_t first_lanes;
   logic [LANES-1:0] first_fixed;
@@ -103,6 +107,17 @@ module sgdma_tile_readpipe
       stage_valid <= {stage_valid[7:1], burst_valid};
     end
   end
+
+  // pop bits from issue
+  always_ff @(posedge clk) begin
+    if (reset_q) begin
+      stage_pop <= '0;
+    end else begin
+      stage_pop <= {stage_pop[6:1], pop_issue};
+    end
+  end
+
+  assign pop_ahead = stage_pop[7];
 
   // stage 1: lanes as issued, and the words that fixed lanes take
   always_comb begin
@@ -234,6 +249,6 @@ module sgdma_tile_readpipe
   assign lane_row = eighth_row;
   assign lane_id = eighth_id;
 
-  assign busy = |stage_valid;
+  assign busy = |stage_valid || |stage_pop;
 
 endmodule

@@ -37,7 +37,11 @@ module sgdma_tile_retire
 
   localparam int LANES = 8;
   localparam int ORDER_BITS = $clog2(WRITE_CREDITS);
-  localparam int WORD_BITS = $clog2(BANKS * (WRITE_CREDITS + QUEUE_DEPTH) + 1);
+  // Per bank, a word not yet retired holds a credit or waits unpopped in its queue or
+  // the read pipeline, and the unpopped ones reach QUEUE_DEPTH + 5 with the pops that
+  // issue has already decided.
+  localparam int WORD_LIMIT = BANKS * (WRITE_CREDITS + QUEUE_DEPTH + 5);
+  localparam int WORD_BITS = $clog2(WORD_LIMIT + 1);
 
   logic [BANKS-1:0][WRITE_CREDITS-1:0][1:0] order_id;
   logic [BANKS-1:0][ORDER_BITS-1:0] order_write;
@@ -58,6 +62,7 @@ module sgdma_tile_retire
   logic [1:0] next_done;
   logic complete;
   logic [1:0] done_id;
+  logic checks_armed = 1'b0;
 
   // write order per bank
   always_ff @(posedge gated_clk) begin
@@ -141,6 +146,24 @@ module sgdma_tile_retire
 
   always_ff @(posedge gated_clk) begin
     close_id_q <= {close_id_q[0], desc_close_id};
+  end
+
+  // Counter range check. It starts after the first reset, since a random start state
+  // breaks it before the reset has acted.
+  always_ff @(posedge gated_clk) begin
+    if (reset_q) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (!reset_q && checks_armed) begin
+      for (int k = 0; k < DESC_IDS; k++) begin
+        assert (int'(outstanding[k]) + int'($signed(word_change[k])) >= 0
+                && int'(outstanding[k]) + int'($signed(word_change[k])) <= WORD_LIMIT)
+          else $error("descriptor ID %0d: outstanding words out of range", k);
+      end
+    end
   end
 
   // descriptor state
