@@ -285,3 +285,108 @@ tiles.
 The RTL is unchanged. The specification, the pipeline protocol model, the retirement
 counter's width and the bench at depths 4, 16 and 20 must follow the review before the
 RTL does, so the depth-4 miss stays in signoff/pending with the model's figure.
+
+RTL
+---
+
+The slot at arrival went into the tile with each projected pop's credit reserved at issue,
+as the review asked (specification, sections Issue, Reorder queues and Credits and
+completion). The credits unit keeps a projected count per bank in place of the slot
+counter and decides a pop bit for every bank that the issuing burst leaves free. The pop
+bits run down the read pipeline in 56 flops, and the queues pop on them alone. The
+retirement counter is sized for ``QUEUE_DEPTH`` + 5 unpopped words per bank and stays at
+9 bits at depth 16. Assertions in the queue check that the projected count equals the
+queue's count 8 cycles later, that no collided word is written into a full queue, and
+that a pop never finds its queue empty or meets a fixed-path word. The retirement unit
+checks its counter's range.
+
+The testbench ran from a clean export of the branch with the new RTL. All twelve runs
+pass at ``QUEUE_DEPTH`` 16, and also at 4 and 20. The figures are the mixed-stride run's,
+with every credit at the four-cycle maximum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+     - model, after
+     - bar
+   * - worst tile, depth 4 (``scripts/throughput_depth4.py``)
+     - 17.22
+     - 25.07
+     - 25.55
+     - 20
+   * - worst tile, depth 16
+     - 29.49
+     - 29.40
+     - 29.68
+     - 28
+   * - worst tile, depth 20
+     -
+     - 29.40
+     - 29.68
+     -
+   * - run cycles, depth 4
+     - 1,611
+     - 1,065
+     - 1,092
+     -
+   * - run cycles, depth 16
+     - 929
+     - 929
+     - 987
+     -
+
+.. code-block:: text
+
+   tile 0: 29.16 bytes per cycle
+   tile 1: 28.41 bytes per cycle
+   tile 2: 26.89 bytes per cycle
+   tile 3: 25.07 bytes per cycle
+   tile 4: 25.41 bytes per cycle
+   tile 5: 28.20 bytes per cycle
+   tile 6: 31.18 bytes per cycle
+   tile 7: 28.14 bytes per cycle
+   PASS: worst tile 25.07 bytes per cycle at QUEUE_DEPTH 4, against 20
+
+At depth 16 only tiles 4 and 7 move, by +0.12 and -0.08 B/cycle. The bench is 0.5 below
+the model at depth 4, with tile 3 the slowest where the model has tile 1, because
+dispatch hands the descriptors to the tiles in a different order.
+
+Trial synthesis of the tile at depth 16 (``make synth-tile``, same settings before and
+after):
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - cells
+     - registers
+     - area (um2)
+     - estimated setup margin (ps)
+   * - before (055ac6a)
+     - 69,136
+     - 14,586
+     - 9,894.9
+     - 0
+   * - after
+     - 69,574
+     - 14,642
+     - 9,931.9
+     - 4
+
+That is 438 cells (0.6%) and 56 registers more. The run that keeps every module puts the
+credits unit at 1,379 cells against 1,582 and the read pipeline at 6,670 against 6,526.
+The other modules move by up to 1.5% with no change in their RTL, which is the spread of
+timing-driven mapping. Each module with assertions keeps a flag that opens them after the
+first reset, because a random start state breaks them before the reset has acted.
+Synthesis warns that this flag has a start value and then drops it with the assertions.
+The four-state reset check (``make xcheck``) passes, and ``signoff run --only design,bench``
+passes on the tile.
+
+Not done here: the pipeline protocol model does not yet have the projected count and the
+pop bit (design review Q3), and the bench has no run with credits outside the interface's
+window or a check of the projection at its ports (Q5). The assertions cover the
+projection inside the RTL runs only. No layout, equivalence check, coverage or mutant run
+was made on the new RTL, and signoff/pending still lists the depth-4 figure.
