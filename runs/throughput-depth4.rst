@@ -350,9 +350,9 @@ with every credit at the four-cycle maximum.
    tile 7: 28.14 bytes per cycle
    PASS: worst tile 25.07 bytes per cycle at QUEUE_DEPTH 4, against 20
 
-At depth 16 only tiles 4 and 7 move, by +0.12 and -0.08 B/cycle. The bench is 0.5 below
-the model at depth 4, with tile 3 the slowest where the model has tile 1, because
-dispatch hands the descriptors to the tiles in a different order.
+At depth 16 only tiles 4 and 7 move by more than 0.01, by +0.12 and -0.08 B/cycle. The
+bench is 0.5 below the model at depth 4, with tile 3 the slowest where the model has
+tile 1, because dispatch hands the descriptors to the tiles in a different order.
 
 Trial synthesis of the tile at depth 16 (``make synth-tile``, same settings before and
 after):
@@ -378,8 +378,8 @@ after):
 
 That is 438 cells (0.6%) and 56 registers more. The run that keeps every module puts the
 credits unit at 1,379 cells against 1,582 and the read pipeline at 6,670 against 6,526.
-The other modules move by up to 1.5% with no change in their RTL, which is the spread of
-timing-driven mapping. Each module with assertions keeps a flag that opens them after the
+Modules whose logic did not change move by up to 7% (the burst former, +155 cells),
+which is the spread of timing-driven mapping. Each module with assertions keeps a flag that opens them after the
 first reset, because a random start state breaks them before the reset has acted.
 Synthesis warns that this flag has a start value and then drops it with the assertions.
 The four-state reset check (``make xcheck``) passes, and ``signoff run --only design,bench``
