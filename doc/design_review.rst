@@ -187,7 +187,11 @@ for now. No RTL has changed yet, so the miss stays in signoff/pending.
      - Add the projection and the pop bit to the protocol model and rerun its queue,
        ledger and drain properties, with three broken variants whose counterexamples
        become bench cases.
-     - Open.
+     - ``make model``: the projection, queue, ledger and completion checks pass on two
+       banks with 2 credits, and with the drain check on one bank at depth 4
+       (*Protocol models*, Results). ``make model-broken``: a decrement in a written
+       bank, one without the zero guard, and the pop bit a stage early or late each fail.
+       Open: their three bench cases are described but not yet in the bench.
    * - Q4
      - The retirement counter is sized for ``QUEUE_DEPTH`` unpopped words per bank, and
        queued plus in-flight words reach 9 at depth 4 and 21 at depth 16.

@@ -3,7 +3,7 @@
 const
   BANKS: 2;
   QUEUE_DEPTH: 2;
-  CREDITS: 3;
+  CREDITS: 2;
   IDS: 2;
   READ_LATENCY: 1;
   WRITE_LATENCY: 2;
@@ -13,10 +13,12 @@ const
   -- A hold leaves the write register free SELECT + 1 cycles later (9 at full size),
   -- and the next hold is judged once the pop into that slot has taken effect.
   HOLD_SPACING: SELECT + 1;
-  STALE_LIMIT: 20;
+  -- Drain check, for one bank with enough credits: cycles without a pop while the
+  -- oldest word is over the limit (9 at full size).
+  STALE_LIMIT: SELECT + 1;
+  DRAIN: false;
   MAX_WORDS: 3;
   OUTSTANDING: 40;
-  STREAM: false;
 
 type
   Bank: scalarset(BANKS);
@@ -27,7 +29,7 @@ type
   SlotCount: 0..QUEUE_DEPTH;
   Age: 1..AGE_LIMIT - 1;
   Gap: 0..HOLD_SPACING;
-  Stale: 0..STALE_LIMIT;
+  Stale: 0..STALE_LIMIT + 1;
   CreditCount: 0..CREDITS;
   Ago: 1..CREDIT_DELAY + 1;
   Entry: 0..CREDITS - 1;
@@ -39,6 +41,14 @@ type
     valid: boolean;
     id: Id;
     words: array [Bank] of Words;
+  end;
+
+  -- The pop bits travel beside the burst in every cycle, with or without one. The
+  -- projected counts of the issue cycle go along for the checker only.
+  Issued: record
+    burst: Burst;
+    pop: array [Bank] of boolean;
+    projected: array [Bank] of SlotCount;
   end;
 
   Queued: record
@@ -58,12 +68,6 @@ type
     id: Id;
   end;
 
-  Write: record
-    valid: boolean;
-    id: Id;
-    fixed: boolean;
-  end;
-
   Retire: record
     count: 0..CREDITS;
     id: array [Entry] of Id;
@@ -75,15 +79,15 @@ var
   front_id: Id;
   front_next: Id;
 
-  -- back: bursts issued 1 to SELECT cycles ago
-  pipe: array [Stage] of Burst;
+  -- back: bursts and pop bits issued 1 to SELECT cycles ago
+  pipe: array [Stage] of Issued;
   queue: array [Bank] of Queue;
-  write_out: array [Bank] of Write;
+  write_out: array [Bank] of Tagged;
   credit_in: array [Bank] of Tagged;
 
   -- ledger
   credits: array [Bank] of CreditCount;
-  free_slots: array [Bank] of SlotCount;
+  projected: array [Bank] of SlotCount;
   hold_gap: array [Bank] of Gap;
 
   -- completion
@@ -100,8 +104,6 @@ var
   unwritten: array [Id] of Outstanding;
   stale: array [Bank] of Stale;
   oldest_open: Id;
-  started: boolean;
-  stream_bank: Bank;
 
 function id_after(i: Id): Id;
 begin
@@ -167,23 +169,12 @@ begin
   for b: Bank do
     words := shape_words(shape, lead, b);
     if words > 0 then
-      if credits[b] = 0 | hold(b) | free_slots[b] < words - 1 then
+      if credits[b] = 0 | hold(b) | projected[b] + words - 1 > QUEUE_DEPTH then
         return false;
       endif;
     endif;
   endfor;
   return true;
-end;
-
--- Stream front: three words to one bank, then single words to that bank in any
--- cycle, so that it can fill every write slot or leave any of them free
-function stream_front(opening: boolean; shape: Shape; lead: Bank; closing: boolean): boolean;
-begin
-  if !started then
-    return opening & shape = 6 & !closing;
-  else
-    return !opening & !closing & lead = stream_bank & (shape = 0 | shape = 1);
-  endif;
 end;
 
 procedure empty_tag(var t: Tagged);
@@ -198,17 +189,20 @@ begin
   undefine front_id;
   front_next := 0;
   for s: Stage do
-    undefine pipe[s];
-    pipe[s].valid := false;
+    undefine pipe[s].burst;
+    pipe[s].burst.valid := false;
+    for b: Bank do
+      pipe[s].pop[b] := false;
+      pipe[s].projected[b] := 0;
+    endfor;
   endfor;
   for b: Bank do
     undefine queue[b].slot;
     queue[b].count := 0;
-    undefine write_out[b];
-    write_out[b].valid := false;
+    empty_tag(write_out[b]);
     empty_tag(credit_in[b]);
     credits[b] := CREDITS;
-    free_slots[b] := QUEUE_DEPTH;
+    projected[b] := 0;
     hold_gap[b] := 0;
     stale[b] := 0;
     undefine retire[b];
@@ -225,8 +219,6 @@ begin
   empty_tag(done);
   next_done := 0;
   oldest_open := 0;
-  started := false;
-  undefine stream_bank;
 end;
 
 -- One clock cycle. The parameters are the front's outputs in this cycle (open the
@@ -237,24 +229,21 @@ rule "cycle"
   & (opening -> !front_open & !id_busy(front_next))
   & (shape > 0 | closing -> front_open | opening)
   & may_issue(shape, lead)
-  & (STREAM -> stream_front(opening, shape, lead, closing))
 ==>
 var
   burst: Burst;
+  pop_bit: array [Bank] of boolean;
   over_limit: array [Bank] of boolean;
   pop: array [Bank] of boolean;
-  next_write: array [Bank] of Write;
+  held: SlotCount;
+  shifted: array [Stage] of Issued;
+  next_write: array [Bank] of Tagged;
   pulse: array [Bank] of Tagged;
   arriving: Words;
   credit_sum: -4..CREDITS + 4;
-  slot_sum: -4..QUEUE_DEPTH + 4;
+  projected_sum: -4..QUEUE_DEPTH + 4;
   finished: Id;
 begin
-  if STREAM & !started then
-    started := true;
-    stream_bank := lead;
-  endif;
-
   -- front
   undefine burst;
   burst.valid := false;
@@ -291,23 +280,25 @@ begin
     undefine front_id;
   endif;
 
-  -- write select: the fixed path first, otherwise a pop if a credit is left after
-  -- this cycle's issue, counting the pulse in the credit input register
+  -- pop bits for the banks that the burst leaves free
+  for b: Bank do
+    pop_bit[b] := projected[b] > 0 & !first_word(burst, b) & credits[b] > 0;
+  endfor;
+
+  -- write select: the fixed path, or a pop on the pop bit of SELECT cycles ago
   for b: Bank do
     over_limit[b] := queue[b].count > 0 & queue[b].slot[0].age >= AGE_LIMIT - 1;
-    undefine next_write[b];
-    next_write[b].valid := false;
-    pop[b] := false;
-    if first_word(pipe[SELECT], b) then
+    held := queue[b].count;
+    pop[b] := pipe[SELECT].pop[b];
+    empty_tag(next_write[b]);
+    if first_word(pipe[SELECT].burst, b) then
+      assert !pop[b] "pop and fixed-path word in one write slot";
       next_write[b].valid := true;
-      next_write[b].id := pipe[SELECT].id;
-      next_write[b].fixed := true;
-    elsif queue[b].count > 0
-          & credits[b] + (credit_in[b].valid ? 1 : 0) - (first_word(burst, b) ? 1 : 0) >= 1 then
-      pop[b] := true;
+      next_write[b].id := pipe[SELECT].burst.id;
+    elsif pop[b] then
+      assert queue[b].count > 0 "pop bit on an empty queue";
       next_write[b].valid := true;
       next_write[b].id := queue[b].slot[0].id;
-      next_write[b].fixed := false;
       for q: Slot do
         if q < queue[b].count - 1 then
           queue[b].slot[q] := queue[b].slot[q + 1];
@@ -316,25 +307,23 @@ begin
       undefine queue[b].slot[queue[b].count - 1];
       queue[b].count := queue[b].count - 1;
     endif;
-    assert !(first_word(pipe[SELECT], b) & !next_write[b].fixed) "fixed-path word missed its write slot";
-  endfor;
 
-  -- queue wait, then the queued words of the burst leaving the crossbar
-  for b: Bank do
+    -- queue wait, then the collided words of the burst at write select
     for q: Slot do
       if q < queue[b].count & queue[b].slot[q].age < AGE_LIMIT - 1 then
         queue[b].slot[q].age := queue[b].slot[q].age + 1;
       endif;
     endfor;
-    arriving := queued(pipe[SELECT - 1], b);
+    arriving := queued(pipe[SELECT].burst, b);
+    assert held + arriving <= QUEUE_DEPTH "collided word written into a full queue";
     for n: Words do
       if n < arriving then
-        assert queue[b].count < QUEUE_DEPTH "reorder queue overflow";
-        queue[b].slot[queue[b].count].id := pipe[SELECT - 1].id;
+        queue[b].slot[queue[b].count].id := pipe[SELECT].burst.id;
         queue[b].slot[queue[b].count].age := 1;
         queue[b].count := queue[b].count + 1;
       endif;
     endfor;
+    assert queue[b].count = pipe[SELECT].projected[b] "queue count differs from its projection";
   endfor;
 
   -- memory: every credit comes back CREDIT_DELAY cycles after the take
@@ -376,29 +365,18 @@ begin
     endif;
   endfor;
 
-  -- ledger
+  -- ledger: a bank spends at most one credit per cycle, on its first word or a pop
   for b: Bank do
-    credit_sum := credits[b];
-    if first_word(burst, b) then
-      credit_sum := credit_sum - 1;
-    endif;
-    if pop[b] then
-      credit_sum := credit_sum - 1;
-    endif;
-    if credit_in[b].valid then
-      credit_sum := credit_sum + 1;
-    endif;
+    credit_sum := credits[b] + (credit_in[b].valid ? 1 : 0);
+    credit_sum := credit_sum - (first_word(burst, b) ? 1 : 0) - (pop_bit[b] ? 1 : 0);
     assert credit_sum >= 0 "credits below zero";
     assert credit_sum <= CREDITS "credits above WRITE_CREDITS";
     credits[b] := credit_sum;
 
-    slot_sum := free_slots[b] - queued(burst, b);
-    if pop[b] then
-      slot_sum := slot_sum + 1;
-    endif;
-    assert slot_sum >= 0 "queue slots reserved beyond the depth";
-    assert slot_sum <= QUEUE_DEPTH "queue slots freed twice";
-    free_slots[b] := slot_sum;
+    projected_sum := projected[b] + queued(burst, b) - (pop_bit[b] ? 1 : 0);
+    assert projected_sum >= 0 "projected count below zero";
+    assert projected_sum <= QUEUE_DEPTH "projected count above the depth";
+    projected[b] := projected_sum;
 
     -- Age hold: once the oldest word is over the limit and is not leaving now, and
     -- again each time the gap runs out while the oldest word is still over it.
@@ -408,8 +386,8 @@ begin
       hold_gap[b] := hold_gap[b] - 1;
     endif;
 
-    if over_limit[b] then
-      if stale[b] < STALE_LIMIT then
+    if DRAIN & over_limit[b] & !pop[b] then
+      if stale[b] <= STALE_LIMIT then
         stale[b] := stale[b] + 1;
       endif;
     else
@@ -446,14 +424,17 @@ begin
     credit_in[b] := pulse[b];
   endfor;
   write_out := next_write;
+  shifted := pipe;
   for s: Stage do
-    if s < SELECT then
-      pipe[SELECT + 1 - s] := pipe[SELECT - s];
+    if s > 1 then
+      pipe[s] := shifted[s - 1];
     endif;
   endfor;
-  pipe[1] := burst;
+  pipe[1].burst := burst;
+  pipe[1].pop := pop_bit;
+  pipe[1].projected := projected;
 end;
 end;
 
-invariant "a queued word drains within STALE_LIMIT cycles of reaching the age limit"
-  forall b: Bank do stale[b] < STALE_LIMIT endforall;
+invariant "a bank pops within STALE_LIMIT cycles while its oldest word is over the age limit"
+  forall b: Bank do stale[b] <= STALE_LIMIT endforall;
