@@ -152,7 +152,7 @@ Three changes for the throughput at ``QUEUE_DEPTH`` 4 were modelled first
 (*Throughput at queue depth 4*) and then read against the specification and the
 tile RTL by a reviewer who had no part in them, before any RTL was written. The review
 recommends the slot reserved at arrival (2b) with one change, and not the paired rows (3)
-for now. No RTL has changed yet, so the miss stays in signoff/pending.
+for now. The RTL took it with that change in 3d1226e (*Throughput at queue depth 4*, RTL).
 
 .. list-table::
    :header-rows: 1
@@ -172,14 +172,18 @@ for now. No RTL has changed yet, so the miss stays in signoff/pending.
      - Reserve each projected pop's credit at issue too, with a pop bit per bank carried
        down the read pipeline (about 56 flops). A credit shortage then stalls issue as
        today (24.6 B/cycle with credits 9 cycles late, 16.8 with 20).
-     - Open: no RTL. The reviewer's model variant only.
+     - The RTL decides each pop at issue with its credit (3d1226e), with assertions that
+       no collided word enters a full queue and no pop finds its queue empty. The
+       throughput model with credits 9, 12 and 20 cycles late slows to 24.6, 21.8 and
+       16.8 B/cycle. Open: no bench run returns credits outside the window yet.
    * - Q2
      - The Issue and Reorder queues sections, and protocol rules 2 and 4, describe slots
        reserved at issue and freed on pop.
      - must fix before RTL
      - State the projected count, its invariant (the count equals the queue 8 cycles
        later) and its three conditions in the specification.
-     - Open.
+     - Specification, Issue and Reorder queues (e3ebb99), and an RTL assertion of the
+       invariant (3d1226e).
    * - Q3
      - The pipeline protocol model runs with 3 credits, fewer than its loop, so the
        projection as modelled fails there at once.
@@ -197,14 +201,18 @@ for now. No RTL has changed yet, so the miss stays in signoff/pending.
        queued plus in-flight words reach 9 at depth 4 and 21 at depth 16.
      - should
      - Re-derive its width (at most one more bit).
-     - Open.
+     - The specification's bound of 8 x (24 + ``QUEUE_DEPTH`` + 5) words, 9 bits at depths
+       4 to 20, and an RTL assertion of it (3d1226e). The protocol model finds the bound
+       loose by ``QUEUE_DEPTH`` + 5 words.
    * - Q5
      - Only the mixed-stride run uses depth 4.
      - should
      - Run the whole bench at depths 4, 16 and 20, with credits at the maximum, random and
        bunched, a reset under full queues, a check of the projection against the queues
        and mutants on the new terms.
-     - Open.
+     - The twelve bench runs pass at depths 4, 16 and 20 on the new RTL (*Throughput at
+       queue depth 4*, RTL). Open: the runs with bunched credits, a reset under full
+       queues and the three protocol-model cases are not yet in the bench.
    * - Q6
      - Paired rows make the mixed-stride figure independent of queue depth, help only
        FP32 tiles with a packed source at a 2 mod 4 pitch, and need a decode qualifier

@@ -282,9 +282,8 @@ by 14% and the run by 10%, and on the strided-mix workload, which is no target, 
 the worst tile at depth 16 from 11.24 to 8.63 B/cycle because descriptors land on other
 tiles.
 
-The RTL is unchanged. The specification, the pipeline protocol model, the retirement
-counter's width and the bench at depths 4, 16 and 20 must follow the review before the
-RTL does, so the depth-4 miss stays in signoff/pending with the model's figure.
+The specification, the retirement counter's width and the bench at depths 4, 16 and 20
+were to follow the review before the RTL, and did (below).
 
 RTL
 ---
@@ -385,8 +384,10 @@ Synthesis warns that this flag has a start value and then drops it with the asse
 The four-state reset check (``make xcheck``) passes, and ``signoff run --only design,bench``
 passes on the tile.
 
-Not done here: the pipeline protocol model does not yet have the projected count and the
-pop bit (design review Q3), and the bench has no run with credits outside the interface's
-window or a check of the projection at its ports (Q5). The assertions cover the
-projection inside the RTL runs only. No layout, equivalence check, coverage or mutant run
-was made on the new RTL, and signoff/pending still lists the depth-4 figure.
+The pipeline protocol model has since taken the projected count and the pop bit and
+passes its checks (*Protocol models*), and the depth-4 row left signoff/pending. Not done
+yet: the bench has no run with credits outside the interface's window, a reset under full
+queues or the protocol model's three cases (design review Q5). The assertions cover the
+projection inside the RTL runs only. The layouts of the new RTL went through the flow
+with positive slack at both levels (tile +3.8 ps, top +12.1 ps at SS), but not through
+sign-off in this record.
