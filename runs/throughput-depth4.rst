@@ -389,5 +389,5 @@ passes its checks (*Protocol models*), and the depth-4 row left signoff/pending.
 yet: the bench has no run with credits outside the interface's window, a reset under full
 queues or the protocol model's three cases (design review Q5). The assertions cover the
 projection inside the RTL runs only. The layouts of the new RTL went through the flow
-with positive slack at both levels (tile +3.8 ps, top +12.1 ps at SS), but not through
+with positive slack at both levels (tile +3.8 ps, top +26.8 ps at SS), but not through
 sign-off in this record.
