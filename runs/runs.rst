@@ -149,3 +149,53 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      -
      - *sgdma_top: clock tree, routing and repair on the routed database*, *Sign-off of both levels*
+   * - throughput model, three attempts at depth 4 (559b2f2)
+     - tile
+     - model
+     - slot at arrival 25.55 B/cycle, paired rows 30.72 (today 17.22)
+     -
+     -
+     -
+     -
+     -
+     - *Throughput at queue depth 4*
+   * - top, clock pin in the channel, tile budgets derived (5a46ca3, e6dbcec)
+     - top
+     - GDS
+     - +12.4
+     - 0
+     - +10.2
+     - 4 tracks on 3 edges (global)
+     - 0
+     - 72.1% with macros
+     - *sgdma_top: clock tree, routing and repair on the routed database*
+   * - make signoff --release, clean clone of 055ac6a
+     - tile, top
+     - sign-off
+     - tile +8.4, top +9.6 (sign-off)
+     - 0
+     - tile +9.1, top +9.8 (sign-off)
+     -
+     - 0
+     - tile 19,800 um2, top 232,930 um2 die
+     - *Sign-off of both levels*
+   * - hand-off views read back (layout of d878037's flow, 09d425d repair)
+     - tile, top
+     - views
+     -
+     -
+     -
+     -
+     -
+     -
+     - *Hand-off views read back*
+   * - slot at arrival in the RTL (3d1226e), flow with 346b27f
+     - tile, top
+     - GDS
+     - tile +3.8, top +26.8
+     - 0
+     - tile +11.3, top +10.4
+     -
+     - 0
+     - tile 69,574 cells synthesized
+     - *Throughput at queue depth 4*
