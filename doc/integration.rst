@@ -247,17 +247,17 @@ crosses up to 71 um of M9 and M8 to reach a bump.
    * - tile
      - 0.5%
      - 0.625%
+     - 0.29%
      - 0.27%
-     - 0.21%
-     - *Sign-off of both levels*, first sign-off (f679570)
+     - *Sign-off of both levels*, third sign-off (055ac6a)
    * - top
      - 1.9%
      - 2.375%
-     - 1.17%
-     - 1.07%
-     - *Sign-off of both levels*, second sign-off (d878037)
+     - 1.11%
+     - 0.99%
+     - the same
 
-At 1.25 times the power the two levels together drop 1.8% on VDD, against 3%. Sign-off
+At 1.25 times the power the two levels together drop 1.75% on VDD, against 3%. Sign-off
 feeds each rail from ideal supplies at the feed points, so the drop in the bumps, the
 package and the chip's grid above them is not in these figures.
 
@@ -287,8 +287,7 @@ estimate.
 Open items
 ----------
 
-The top's second sign-off (d878037) failed on three items, each listed with its figure:
-setup at SS misses by 1.9 ps on 40 memory read inputs into the tiles, the scan lockup
-latches are clocked 47.3 ps from the mean of the port registers against 33.3 ps, and 41
-clock pins at the spine's west end see 74.7 ps of slew at TT against 60 ps. The tile is
-signed off.
+The release run of 055ac6a passed every check of the layout at both levels and failed only
+on faults of the project's set-up, fixed since (*Sign-off of both levels*, third
+sign-off). The tile's RTL has since taken the small-queue change, whose layouts have not
+been through sign-off, so neither level is signed off yet.
