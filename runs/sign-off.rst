@@ -90,6 +90,59 @@ still end ``SIGNOFF FAIL`` on three faults of the project's own set-up, fixed si
      - 12.9 mW
      -
 
+Project checks and resources of this run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every project check passed but the depth-4 throughput of the frozen RTL (17.21 B/cycle,
+then listed in signoff/pending). Flat timing: setup +12.3 ps at SS, hold +10.2 ps at FF.
+Skew within the tile 31.9 ps (limit 60), across the levels 35.3 ps at SS (limit 120).
+SLVT share: tile 4.28%, top 8.60%. Idle power 9.65% of full load. Routed tile 62.1%. The
+scan shift through all 24 chains, BIST with a stuck bit in each SRAM, IDCODE and the
+four-state reset check pass. The target ended with exit 2 on the tile's failed run.
+
+.. list-table:: Run time and peak memory of each part (``build/checks/results/resources.tsv``)
+   :header-rows: 1
+
+   * - part
+     - seconds
+     - peak of the part, GB
+     - peak of the machine, GB
+   * - build of both levels, views and scan description
+     - 515
+     - 3.0
+     - 4.0
+   * - command on the top (alone but for simulations of other work)
+     - 8,482
+     - 23.2
+     - 27.1
+   * - command on the tile
+     - 3,350
+     - 24.5
+     - 39.2
+   * - scan shift of the top
+     - 2,071
+     - 13.1
+     - 39.1
+   * - flat timing
+     - 2,033
+     - 15.3
+     - 38.8
+   * - idle power
+     - 1,746
+     - 5.2
+     - 34.5
+   * - throughput at depth 4
+     - 222
+     - 2.0
+     - 11.4
+   * - the other seven checks
+     - 227 in all
+     - 3.7 at most
+     -
+
+The machine's peaks include the simulations of the small-queue work and, during the tile's
+run and the checks, a CI rehearsal, which ran beside this run.
+
 Second sign-off: make signoff from a clean clone of d878037
 ------------------------------------------------------------
 

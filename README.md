@@ -10,69 +10,73 @@ eight times in the top (`sgdma_top`).
 
 ![sgdma_top after routing](runs/sgdma_top-routed.png)
 
-**Status: first full pass, not signed off.** Both levels are built to GDS at full size.
-The tile passes sign-off (`SIGNOFF PASS`). The top's sign-off run fails on setup (1.9 ps at
-SS on memory read inputs into the tiles), port skew of the scan lockup latches and clock
-slew at TT at the spine's west end, each listed in `signoff/pending`.
-The RTL is frozen at commit 448a814. The figures below come from the layouts built by
-`make signoff` from a clean clone of commit d878037 (runs/sign-off.rst), unless a row
-names another run. The layouts of d878037 and 08f0762 are the same.
+**Status: not signed off, no release yet.** The release run, `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of commit 055ac6a (frozen RTL of 448a814),
+passed every check of the layout at both levels: timing in every mode and corner, port
+skew, clock slews, IR drop, DRC, LVS by metal trace, routing and the grid, and every
+project check but the depth-4 throughput of the frozen RTL. It still ended `SIGNOFF FAIL`, on three
+faults of the project's own set-up that are fixed since: the tile's configuration held
+the old memory-port budget, the target ran the top before the tile, whose own PASS the
+top's `levels` check needs, and `runs/signoff.csv` held the figures of an older layout.
+Since then the tile's RTL takes the small-queue change below, which meets the depth-4
+throughput. Its layouts went through the flow with positive slack at both levels, but not
+through sign-off. Release 1.0 needs a run with `--record` on the final layouts, its
+commit, and then the release run of that commit.
+
+Unless a row names another run, the figures below come from the release run of 055ac6a
+(*Sign-off of both levels*, third sign-off).
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | sign-off: setup +10.5 ps, hold +10.1 ps | runs/sign-off.rst |
-| clock, top | the same | sign-off: setup -1.9 ps at SS in func, capture and bist (40 memory read inputs into the tiles, miss), hold met; flat with the tiles: setup -2.5 ps (miss), hold +7.4 ps | runs/sign-off.rst, runs/sgdma_top-route.rst |
-| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.5 B/cycle | sign-off `bench` |
-| same at depth 4 | at least 20 B/cycle | 17.2 B/cycle (miss) | `make throughput-depth4` |
+| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | setup +8.4 ps, hold +9.1 ps | sign-off `slack`, 055ac6a |
+| clock, top | the same | setup +9.6 ps, hold +9.8 ps; flat with the tiles: setup +12.3 ps, hold +10.2 ps | sign-off `slack`, `make flat-timing`, 055ac6a |
+| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.5 B/cycle (frozen RTL); 29.40 with the small-queue RTL | sign-off `bench`; *Throughput at queue depth 4* |
+| same at depth 4 | at least 20 B/cycle | 17.2 B/cycle with the frozen RTL (miss); 25.07 with the small-queue RTL | `make throughput-depth4` on 055ac6a and on 026de9e |
 | read data to write, no collision | at most 7 cycles | 5 cycles | sign-off `bench` |
-| skew within the tile | at most 60 ps | 31.9 ps (largest path skew, SS); sign-off port skew 12.0 ps | `make check-skew` |
-| skew across the hierarchy | at most 120 ps | 57.6 ps spread over every register of both levels (SS) | `make check-skew` |
-| tile outline | 1.25:1, 62% when routed | 157.0 x 126.1 um, 1.245:1, 62.0% | `make check-outline`, runs/sgdma_tile-outline.rst |
-| top | two rows of four tiles, channels at most 10 um, M1 to M7 | 646.7 x 360.2 um, 5.3 um channels, signals on M2 to M7, M8 and M9 for power | runs/sgdma_top-route.rst |
-| SLVT share | at most 25% of cell area at each level | tile 4.4%, top 7.6% | `make check-vt` |
-| idle power | at most 15% of full load | 9.3% for the top and eight tiles at SS, 5.9% for a tile | `make check-power` |
-| static IR drop | 3% in all, shared 0.5% tile and 1.9% top at workload power | tile 0.27% (VDD); top 1.17% (VDD) and 1.07% (VSS), fed under 16 um bump pads | runs/sign-off.rst |
-| scan | 16 chains per tile, 8 at the top, within 1% | tile 911 to 912 flops (0.07%), top within 0.20%; shift through all 24 chains of the final netlists passes | `make scan-sim-tile`, `make scan-sim-top` |
-| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass, and a stuck bit in each SRAM flagged | `make netlist-test` |
-| no control output unknown after reset | four-state simulation | pass | `make xcheck` |
+| port skew | at most 33.3 ps at each level | tile 7.1 ps, top 10.6 ps | sign-off `clocks`, 055ac6a |
+| clock slew at TT | at most 60 ps | tile 30.9 ps, top 33.7 ps | sign-off `clocks`, 055ac6a |
+| skew within the tile | at most 60 ps | 31.9 ps (largest path skew, SS) | `make check-skew`, 055ac6a |
+| skew across the hierarchy | at most 120 ps | 35.3 ps spread over every register of both levels (SS) | `make check-skew`, 055ac6a |
+| tile outline | 1.25:1, 62% when routed | 157.0 x 126.1 um, 62.1% routed | `make check-outline`, 055ac6a |
+| top | two rows of four tiles, channels at most 10 um, M1 to M7 | 646.7 x 360.2 um, 5.3 um channels, clock pin in the north channel between tiles 1 and 2, signals on M2 to M7, M8 and M9 for power | sign-off `goals`, `make check-top` |
+| SLVT share | at most 25% of cell area at each level | tile 4.28%, top 8.60% | `make check-vt`, 055ac6a |
+| idle power | at most 15% of full load | 9.65% for the top and eight tiles | `make check-power`, 055ac6a |
+| static IR drop | 3% in all, shared 0.5% tile and 1.9% top at workload power | tile 0.29% (VDD), top 1.11% (VDD) and 0.99% (VSS), fed under 16 um bump pads | sign-off `ir`, 055ac6a |
+| scan | 16 chains per tile, 8 at the top, within 1% | shift through all 24 chains of the final netlists passes | `make scan-sim-tile`, `make scan-sim-top`, 055ac6a |
+| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass, and a stuck bit in each SRAM flagged | `make netlist-test`, 055ac6a |
+| no control output unknown after reset | four-state simulation | pass | `make xcheck`, 055ac6a |
 | coverage | 90% of lines and branches | top 99.9% and 99.8%, tile 100% and 100% | sign-off `coverage` |
-| tile size | about 38,000 cells | 63,622 cells at depth 16 (69,023 with buffers and ties) | runs/trial-synthesis.rst |
-| whole design | about 325,000 cells | about 529,000 cells | runs/trial-synthesis.rst |
+| tile size | about 38,000 cells | 69,136 cells synthesized at depth 16 (69,574 with the small-queue RTL) | *Throughput at queue depth 4* |
+| whole design | about 325,000 cells | about 529,000 cells | *Trial synthesis and the queue depth* |
 
 ## Closed and open
 
-Closed: the specification and interface, the reference, throughput and protocol models, the
-RTL (frozen at 448a814), a self-checking testbench with every protocol-model
-counterexample as a case, both levels to GDS with scan, clock trees, routing and the
-top's repair on its routed database, the tile's sign-off (`SIGNOFF PASS`), equivalence of
-each level's final netlist with the RTL, the top's IR drop, signal slews, DRC and every
-other sign-off check but setup and clocks, and the project checks of scan, BIST and IDCODE, reset,
-SLVT, skew, outline and idle power. `make handoff` writes the hand-off views, and
-doc/scan.rst and doc/tap.rst describe the chains and the TAP for the test integrator.
+Closed: the specification and interface, the reference, throughput and protocol models,
+the RTL, a self-checking testbench with every protocol-model counterexample as a case,
+both levels to GDS with scan, clock trees, routing and the top's repair on its routed
+database, equivalence of each level's final netlist with the RTL, and, on the layouts of
+055ac6a, every sign-off check of the layout at both levels and the project checks of
+scan, BIST and IDCODE, reset, SLVT and idle power. The top's clock now enters in the north
+channel between tiles 1 and 2, which cut its mean latency from 566 to 391 ps at SS, and
+the tile's memory-port budgets are derived from the top's (*Issoudun-SGDMA
+specification*, Clock and Timing budgets). `make handoff` writes the hand-off views and
+`make check-handoff` reads them back; *Integration notes*, *Scan chains* and *TAP
+instructions and registers* are written for the integrators.
 
-Open, each with its figure in `signoff/pending`:
+Open:
 
-- The top misses setup by 1.9 ps at SS on 40 memory read inputs, which pass through the
-  top's buffers to the tiles, and by 2.5 ps when these paths are timed flat into the
-  tiles' read registers. The budgets count from the mean clock arrival, and the 5% derates
-  on about 540 ps of latency take about 55 ps from every port path (runs/sgdma_top-route.rst).
-- At SS the top's 8 scan lockup latches are clocked 47.3 ps from the mean of the port
-  registers, against 33.3 ps. Moving them to a descriptor link leaf made them later,
-  because the mean lies below the link registers.
-- At TT, 41 clock pins at the spine's west end see up to 74.7 ps of slew against 60 ps.
-  This is new with this layout and has not been traced yet.
-- Throughput at `QUEUE_DEPTH` 4 is 17.2 B/cycle on the worst tile, against 20.
-- The design is 529,000 cells against the estimate of 325,000, because the depth-16 queues
-  are kept for throughput (runs/trial-synthesis.rst).
-
-`make signoff` ran as one command from a clean clone of d878037 and failed: the machine ran
-out of memory with both command runs and the project checks at once, which killed the
-top's command run and the top's scan simulation, and flat timing had no pending row. Both
-killed parts were then run again alone on the same build, and the target now runs the
-top beside the checks and the tile after them (runs/sign-off.rst). That new order has not
-yet run as one command.
+- No `make signoff` run has yet given `SIGNOFF PASS`. The release run of 055ac6a failed
+  on the set-up faults above, and the layouts of the small-queue RTL have not been through
+  sign-off. `runs/signoff.csv` must be renewed with `--record` on the final layouts first.
+- The small-queue change: the bench has no run yet with credits returned outside the
+  interface's window, a reset under full queues, or the protocol model's three new cases
+  (design review Q5).
+- The design is about 529,000 cells against the estimate of 325,000, because the depth-16
+  queues are kept for throughput.
+- The top's hand-off views checked in *Hand-off views read back* came from an older layout;
+  `make check-handoff` must be run again on the release's views.
 
 ## Layout of the repository
 
@@ -105,7 +109,7 @@ each level's last netlist with the RTL.
 |---|---|
 | `make finish-tile finish-top` | both levels to GDS under `build/` |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels, under `build/handoff/` |
-| `make signoff` | both levels to GDS, the sign-off command on the top beside `make project-checks`, then on the tile |
+| `make signoff` | both levels to GDS with their views, the sign-off command on the tile beside `make project-checks`, then on the top alone; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make project-checks` | the project's own checks, each held to its row in `signoff/pending` |
 | `make scan-sim-tile`, `make scan-sim-top` | scan shift through every chain of the final netlists |
 | `make netlist-test` | IDCODE and memory BIST, with a stuck bit in each SRAM, on the final netlists |
