@@ -219,3 +219,22 @@ The Liberty views were not timed against their own netlists, so we did not compa
 arc whether a model's delays match the netlist's. The GDS was compared with the LEF only
 by size and pin labels, not shape by shape, and no DRC or LVS ran on it. The tile cell
 inside the top's GDS was not compared with the tile's own GDS.
+
+Views of the release run of 055ac6a
+-----------------------------------
+
+``make check-handoff`` ran again in the clean clone of 055ac6a, on the views that its
+``make signoff`` wrote. Every view of both levels is the same, byte for byte, as that
+build's final GDS, netlist and SPEF. Both LEFs and GDS files agree in size (tile 157.032 by
+126.090 um, top 646.704 by 360.180 um), every Liberty reads with 1,048 and 6,296 pins,
+and all eight tile instances resolve at each corner. The check still ends
+``HANDOFF VIEWS FAIL: 12 faults``, which are the same 27 unconstrained endpoints of the
+top in each mode at each corner (23 unread APB input bits and the first stages of the
+four reset synchronizers). The integration notes list them.
+
+::
+
+    sgdma_top.gds against build/sgdma_top/final.gds    same
+    tile instances FF                                  8 of 8 resolve to sgdma_tile_FF with every pin connected
+    FAULT sgdma_top: SS func: 27 unconstrained endpoints (27 listed), such as apb_paddr[0] apb_paddr[1] apb_pprot[0]
+    HANDOFF VIEWS FAIL: 12 faults

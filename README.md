@@ -75,8 +75,9 @@ Open:
   (design review Q5).
 - The design is about 529,000 cells against the estimate of 325,000, because the depth-16
   queues are kept for throughput.
-- The top's hand-off views checked in *Hand-off views read back* came from an older layout;
-  `make check-handoff` must be run again on the release's views.
+- `make check-handoff` reads every view of 055ac6a back and finds them equal to the
+  layouts, but fails on the top's 27 unconstrained endpoints (23 unread APB input bits and
+  the first stages of four reset synchronizers), which the integration notes list.
 
 ## Layout of the repository
 
