@@ -549,3 +549,8 @@ sign-off (*Sign-off of both levels*) called for no RTL change, and coverage stan
 lines and 99.8% of branches at the top and 100% of both in the tile. From here on an RTL
 change needs a reason from a report, a review finding or a failing test, given in its
 commit message and in its run record.
+
+One RTL change has come after the freeze. The tile's queue slots are counted at arrival,
+with each pop decided at issue with its credit (3d1226e), because the depth-4 throughput
+missed the requirements' 20 B/cycle (17.2) and the design review's small-queue findings
+asked for this form of the change. It raises the worst tile at depth 4 to 25.07 B/cycle.
