@@ -73,7 +73,7 @@ Open:
 - The small-queue change: the bench has no run yet with credits returned outside the
   interface's window, a reset under full queues, or the protocol model's three new cases
   (design review Q5), and a control mutant of the read pipeline's busy term
-  (``|stage_valid`` inverted) survives the bench.
+  (`|stage_valid` inverted) survives the bench.
 - The design is about 529,000 cells against the estimate of 325,000, because the depth-16
   queues are kept for throughput.
 - `make check-handoff` reads every view of 055ac6a back and finds them equal to the
