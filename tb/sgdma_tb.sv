@@ -2160,6 +2160,7 @@ module sgdma_tb;
     check_memory("scatters with bunched credits");
     memory.credit_bunched = 1'b0;
     memory.credit_at_max = 1'b1;
+    test_protocol_cases();
     check_everything("directed cases", 0, 15, 4);
   endtask
 
@@ -2320,6 +2321,759 @@ module sgdma_tb;
     wait_idle(20000, "single-word bursts behind collided words, credits at the maximum");
     check_memory("credit pressure at the four-cycle maximum");
     check_everything("queue-filling scatters", 0, 23, 8);
+  endtask
+
+  // Schedules of the projected queue count. Each descriptor here runs alone on its tile,
+  // which starts idle, so the cycle of every read and write follows from the burst rule,
+  // the pipeline table and the count's update rule.
+  int queue_depth = 16;
+  burst_plan plans [int];
+  int plans_compared = 0;
+  int plans_alone = 0;
+
+  localparam int SOURCE_TOP = 4096;
+
+  // Each source row is written down one column of the destination, the next row one
+  // element along. At a 2 mod 4 pitch the eight words of a burst fall in four banks, two
+  // in each, so every burst queues one word in each of them.
+  function automatic descriptor_t column_scatter(logic [1:0] elem_type, int length, int rows, int pitch);
+    descriptor_t d;
+    int size;
+    size = element_bytes(elem_type);
+    d = unit_copy(elem_type, 0, 0, size * length);
+    d.count[1] = 16'(rows);
+    d.src_stride[1] = 16'(size * length);
+    d.dst_stride[0] = 16'(4 * pitch);
+    d.dst_stride[1] = 16'(size);
+    return d;
+  endfunction
+
+  // Sources go below SOURCE_TOP, where they may share words, and destinations above it,
+  // clear of every other descriptor of the round. Strided destinations are sparse but
+  // long, so a random base nearly always meets another one, and the first free word from
+  // a random start is taken instead.
+  function automatic bit place(ref descriptor_t d);
+    int size;
+    int bytes;
+    int span;
+    int word_offset;
+    int candidates;
+    int start;
+    size = element_bytes(d.elem_type);
+    bytes = int'(element_count(d)) * size;
+    span = 0;
+    for (int k = 0; k < 4; k++) begin
+      span += (int'(d.count[k]) - 1) * stride_of(d.dst_stride[k]);
+    end
+    span += size;
+    if (bytes > SOURCE_TOP || span > MEM_BYTES - SOURCE_TOP) begin
+      return 1'b0;
+    end
+    d.src_base = 15'(32 * random.below((SOURCE_TOP - bytes) / 32 + 1));
+    word_offset = size * random.below(4 / size);
+    candidates = (MEM_BYTES - SOURCE_TOP - span - word_offset) / 4 + 1;
+    start = random.below(candidates);
+    for (int attempt = 0; attempt < candidates; attempt++) begin
+      d.dst_base = 15'(SOURCE_TOP + 4 * ((start + attempt) % candidates) + word_offset);
+      if (maker.footprint(d, 1'b0)) begin
+        void'(maker.footprint(d, 1'b1));
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int span_of(descriptor_t d);
+    return int'(d.count[0]) * stride_of(d.dst_stride[0]);
+  endfunction
+
+  // Place a round's descriptors, those of the longest destination span first, and send
+  // them in their own order with their plans
+  function automatic void send_round(descriptor_t shapes [$], int late, string what);
+    int order [$];
+    bit placed [$];
+    memory.clear_figures();
+    foreach (shapes[k]) begin
+      order.push_back(k);
+      placed.push_back(1'b0);
+    end
+    for (int i = 1; i < order.size(); i++) begin
+      for (int j = i; j > 0 && span_of(shapes[order[j]]) > span_of(shapes[order[j - 1]]); j--) begin
+        int swap;
+        swap = order[j];
+        order[j] = order[j - 1];
+        order[j - 1] = swap;
+      end
+    end
+    maker.new_group();
+    foreach (order[position]) begin
+      descriptor_t d;
+      d = shapes[order[position]];
+      placed[order[position]] = place(d);
+      shapes[order[position]] = d;
+      if (!placed[order[position]]) begin
+        fail($sformatf("%s: no room for %s", what, describe(d)));
+      end
+    end
+    foreach (shapes[k]) begin
+      if (placed[k]) begin
+        send_planned(shapes[k], late);
+      end
+    end
+  endfunction
+
+  // One of nine shapes: FP32, BF16 or FP8 rows of 32, 64 or 128 elements. BF16 and FP8
+  // rows share their words with the next one or three rows, so they keep the same four
+  // banks loaded for two or four rows.
+  function automatic descriptor_t scatter_shape(int shape, int pitch);
+    logic [1:0] elem_type;
+    int length;
+    int rows;
+    elem_type = (shape / 3 == 0) ? FP32 : ((shape / 3 == 1) ? BF16 : FP8);
+    length = 32 << (shape % 3);
+    case (elem_type)
+      FP32: rows = random.range(1, 4);
+      BF16: rows = 2 * random.range(1, 2);
+      default: rows = 4 * random.range(1, 2);
+    endcase
+    return column_scatter(elem_type, length, rows, pitch);
+  endfunction
+
+  // Compare a descriptor's reads and writes with its plan: each burst's source words read
+  // in one cycle, each fixed-path word written WRITE_LATENCY cycles after its read data,
+  // each queued word later than that, and each bank's queued words in queue order. An
+  // exact plan also gives the cycle of every read and write. Otherwise credits came back
+  // at random beyond the window, and the plan, made for the earliest of them, only bounds
+  // the issue cycles from below.
+  function automatic void check_plan(int index, bit exact, string what);
+    burst_plan plan;
+    descriptor_t d;
+    int tile;
+    longint cycles [$];
+    int words [$][$];
+    longint start;
+    int last_lane [BANKS];
+    longint last_write [BANKS];
+    longint lane_written [$];
+    plan = plans[index];
+    d = sent[index];
+    tile = sent_tile[index];
+    exact = exact && plan.wait_peak < AGE_GUARD && !plan.merges;
+
+    // read requests of the tile, grouped by cycle
+    for (int event_index = memory.first_read_index(sent_accept[index]); event_index < memory.read_log.size(); event_index++) begin
+      if (memory.read_log[event_index].cycle > sent_record[index]) begin
+        break;
+      end
+      if (memory.read_log[event_index].tile != tile) begin
+        continue;
+      end
+      if (cycles.size() == 0 || cycles[cycles.size() - 1] != memory.read_log[event_index].cycle) begin
+        int none [$];
+        cycles.push_back(memory.read_log[event_index].cycle);
+        words.push_back(none);
+      end
+      words[words.size() - 1].push_back(memory.read_log[event_index].word);
+    end
+    if (cycles.size() != plan.burst_first_element.size()) begin
+      fail($sformatf("%s: descriptor %0d (%s) read in %0d cycles on tile %0d, against %0d bursts", what, index, describe(d),
+                     cycles.size(), tile, plan.burst_first_element.size()));
+      return;
+    end
+    start = cycles[0] - 1;
+
+    // reads, burst by burst
+    foreach (cycles[k]) begin
+      int expected [$];
+      for (int e = plan.burst_first_element[k]; e < plan.burst_first_element[k] + plan.burst_elements[k]; e++) begin
+        bit seen;
+        seen = 1'b0;
+        foreach (expected[w]) begin
+          if (expected[w] == plan.element_source[e] / 4) begin
+            seen = 1'b1;
+          end
+        end
+        if (!seen) begin
+          expected.push_back(plan.element_source[e] / 4);
+        end
+      end
+      expected.sort();
+      words[k].sort();
+      if (!same_words(expected, words[k])) begin
+        fail($sformatf("%s: descriptor %0d (%s) on tile %0d read %0d words in cycle %0d for burst %0d of %0d elements, which reads %0d",
+                       what, index, describe(d), tile, words[k].size(), cycles[k], k, plan.burst_elements[k], expected.size()));
+        return;
+      end
+      if (exact && cycles[k] - cycles[0] != plan.burst_issue[k]) begin
+        fail($sformatf("%s: descriptor %0d (%s) on tile %0d issued burst %0d of %0d %0d cycles after its first, expected %0d at QUEUE_DEPTH %0d",
+                       what, index, describe(d), tile, k, cycles.size(), cycles[k] - cycles[0], plan.burst_issue[k] - plan.burst_issue[0],
+                       queue_depth));
+        return;
+      end
+    end
+    if (!exact && cycles[cycles.size() - 1] - cycles[0] + 1 < plan.issue_cycles()) begin
+      fail($sformatf("%s: descriptor %0d (%s) on tile %0d issued its %0d bursts in %0d cycles, under the %0d that its credits and queues allow",
+                     what, index, describe(d), tile, cycles.size(), cycles[cycles.size() - 1] - cycles[0] + 1, plan.issue_cycles()));
+      return;
+    end
+
+    // writes, lane by lane, and then against the plan
+    for (int b = 0; b < BANKS; b++) begin
+      last_lane[b] = -1;
+      last_write[b] = -1;
+    end
+    foreach (plan.lane_bank[l]) begin
+      longint written;
+      longint data_cycle;
+      int burst;
+      written = -1;
+      burst = plan.lane_burst[l];
+      data_cycle = cycles[burst] + 3;
+      for (int e = plan.burst_first_element[burst]; e < plan.burst_first_element[burst] + plan.burst_elements[burst]; e++) begin
+        if (plan.element_lane[e] != l) begin
+          continue;
+        end
+        for (int offset = 0; offset < plan.size; offset++) begin
+          int address;
+          address = (plan.element_destination[e] + offset) & (MEM_BYTES - 1);
+          if (memory.byte_tile[address] != tile || memory.byte_cycle[address] < cycles[0]
+              || written >= 0 && memory.byte_cycle[address] != written) begin
+            string outcome;
+            outcome = (memory.byte_cycle[address] < cycles[0]) ? "was not written" : "was written apart from its word";
+            fail($sformatf("%s: descriptor %0d (%s) on tile %0d: byte %04h of lane %0d of burst %0d (bank %0d) %s, last by tile %0d in cycle %0d",
+                           what, index, describe(d), tile, address, l, burst, plan.lane_bank[l], outcome,
+                           memory.byte_tile[address], memory.byte_cycle[address]));
+            return;
+          end
+          written = memory.byte_cycle[address];
+        end
+      end
+      if (!plan.lane_queued[l] && written - data_cycle != WRITE_LATENCY) begin
+        fail($sformatf("%s: descriptor %0d (%s) on tile %0d: the fixed-path word of bank %0d in burst %0d left %0d cycles after its read data, not %0d",
+                       what, index, describe(d), tile, plan.lane_bank[l], burst, written - data_cycle, WRITE_LATENCY));
+        return;
+      end
+      if (plan.lane_queued[l] && written - data_cycle <= WRITE_LATENCY) begin
+        fail($sformatf("%s: descriptor %0d (%s) on tile %0d: a queued word of bank %0d in burst %0d left %0d cycles after its read data, no later than the fixed path",
+                       what, index, describe(d), tile, plan.lane_bank[l], burst, written - data_cycle));
+        return;
+      end
+      if (plan.lane_queued[l]) begin
+        int bank;
+        bank = plan.lane_bank[l];
+        if (last_write[bank] >= written) begin
+          fail($sformatf("%s: descriptor %0d (%s) on tile %0d: bank %0d wrote queued word %0d in cycle %0d, not after word %0d queued ahead of it (cycle %0d)",
+                         what, index, describe(d), tile, bank, l, written, last_lane[bank], last_write[bank]));
+          return;
+        end
+        last_lane[bank] = l;
+        last_write[bank] = written;
+      end
+      lane_written.push_back(written);
+    end
+    foreach (lane_written[l]) begin
+      if (exact && lane_written[l] - start != plan.lane_write[l]) begin
+        fail($sformatf("%s: descriptor %0d (%s) on tile %0d: %s word of bank %0d in burst %0d written %0d cycles after the first issue, expected %0d at QUEUE_DEPTH %0d",
+                       what, index, describe(d), tile, plan.lane_queued[l] ? "queued" : "fixed-path", plan.lane_bank[l],
+                       plan.lane_burst[l], lane_written[l] - start, plan.lane_write[l], queue_depth));
+        return;
+      end
+    end
+    plans_compared += exact;
+  endfunction
+
+  function automatic bit same_words(int first [$], int second [$]);
+    if (first.size() != second.size()) begin
+      return 1'b0;
+    end
+    foreach (first[k]) begin
+      if (first[k] != second[k]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The first read of a descriptor that has started, or -1. Sources of one round may
+  // share words, so the read must also be its tile's first since the figures were cleared.
+  function automatic longint first_read_of(int index, output int tile);
+    int word;
+    tile = -1;
+    if (sent_accept[index] < 0) begin
+      return -1;
+    end
+    word = plans[index].element_source[0] / 4;
+    for (int event_index = memory.first_read_index(sent_accept[index]); event_index < memory.read_log.size(); event_index++) begin
+      if (memory.read_log[event_index].word == word) begin
+        tile = memory.read_log[event_index].tile;
+        if (memory.tile_first_read[tile] != memory.read_log[event_index].cycle) begin
+          tile = -1;
+          return -1;
+        end
+        return memory.read_log[event_index].cycle;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Each byte written exactly as many times as the descriptors from first write it
+  function automatic void check_write_counts(int first, string what);
+    int expected [MEM_BYTES];
+    int mismatches;
+    for (int address = 0; address < MEM_BYTES; address++) begin
+      expected[address] = 0;
+    end
+    for (int index = first; index < sent.size(); index++) begin
+      descriptor_t d;
+      d = sent[index];
+      if (!is_legal(d) || sent_state[index] == LOST) begin
+        continue;
+      end
+      for (int i3 = 0; i3 < int'(d.count[3]); i3++) begin
+        for (int i2 = 0; i2 < int'(d.count[2]); i2++) begin
+          for (int i1 = 0; i1 < int'(d.count[1]); i1++) begin
+            for (int i0 = 0; i0 < int'(d.count[0]); i0++) begin
+              for (int offset = 0; offset < element_bytes(d.elem_type); offset++) begin
+                expected[(destination_address(d, i0, i1, i2, i3) + offset) & (MEM_BYTES - 1)]++;
+              end
+            end
+          end
+        end
+      end
+    end
+    mismatches = 0;
+    for (int address = 0; address < MEM_BYTES; address++) begin
+      if (memory.byte_writes[address] != expected[address]) begin
+        mismatches++;
+        if (mismatches <= 4) begin
+          fail($sformatf("%s: byte %04h was written %0d times, expected %0d (last by tile %0d in cycle %0d)", what, address,
+                         memory.byte_writes[address], expected[address], memory.byte_tile[address], memory.byte_cycle[address]));
+        end
+      end
+    end
+    if (mismatches > 4) begin
+      fail($sformatf("%s: %0d bytes were written a wrong number of times in all", what, mismatches));
+    end
+  endfunction
+
+  // Send one round, at most one descriptor per tile, each with its plan. Nothing else is
+  // in flight, so dispatch gives each a tile of its own.
+  function automatic void send_planned(descriptor_t d, int late);
+    burst_plan plan;
+    int index;
+    plan = new(d);
+    foreach (plan.element_destination[e]) begin
+      for (int offset = 0; offset < plan.size; offset++) begin
+        memory.write_budget[(plan.element_destination[e] + offset) & (MEM_BYTES - 1)]++;
+      end
+    end
+    plan.schedule(queue_depth, late);
+    index = send(d);
+    plans[index] = plan;
+  endfunction
+
+  task automatic finish_round(int first, bit exact, string what);
+    bit shared [int];
+
+    // A round that stops is compared with its plans before the run ends, since they tell
+    // which word went missing.
+    last_progress = cycle;
+    while ((send_queue.size() != 0 || link_busy || outstanding.size() != 0) && cycle - last_progress < HANG_CYCLES) begin
+      @(posedge clk);
+    end
+    if (outstanding.size() != 0) begin
+      for (int index = first; index < sent.size(); index++) begin
+        int tile;
+        if (sent_state[index] != ACCEPTED || !plans.exists(index) || first_read_of(index, tile) < 0) begin
+          continue;
+        end
+        sent_tile[index] = tile;
+        sent_record[index] = cycle;
+        check_plan(index, exact, $sformatf("%s, stopped", what));
+      end
+    end
+    wait_idle(20000, what);
+    for (int index = first; index < sent.size(); index++) begin
+      for (int other = first; other < sent.size(); other++) begin
+        if (other != index && sent_tile[other] == sent_tile[index]) begin
+          shared[index] = 1'b1;
+        end
+      end
+    end
+    for (int index = first; index < sent.size(); index++) begin
+      if (!plans.exists(index) || shared.exists(index) || sent_state[index] != COMPLETED) begin
+        continue;
+      end
+      plans_alone++;
+      check_plan(index, exact, what);
+    end
+    check_write_counts(first, what);
+    memory.clear_write_counts();
+  endtask
+
+  // A round shares one 2 mod 4 pitch, from 6 to 22 words, so that its destinations can
+  // interleave. Patterns of two pitches meet wherever their spans overlap.
+  function automatic int round_pitch();
+    return 4 * random.range(1, 5) + 2;
+  endfunction
+
+  task automatic scatter_round(int shape_base, int late, bit exact, string what);
+    int first;
+    int pitch;
+    descriptor_t shapes [$];
+    first = sent.size();
+    pitch = round_pitch();
+    for (int n = 0; n < TILES; n++) begin
+      descriptor_t d;
+      d = scatter_shape((shape_base + n) % 9, pitch);
+      d.sem = 6'(n);
+      shapes.push_back(d);
+    end
+    send_round(shapes, late, what);
+    finish_round(first, exact, what);
+  endtask
+
+  // The pipeline model's counterexamples for the projected count, as bench cases: a
+  // decrement in a bank that the burst writes, a decrement at zero, and the pop bit a
+  // stage early or late. Each descriptor runs on an idle tile against its plan, with
+  // credits at the four-cycle maximum and then at random in the window.
+  task automatic test_protocol_cases();
+    memory.clear_write_counts();
+    memory.budget_armed = 1'b1;
+    plans_compared = 0;
+    plans_alone = 0;
+    for (int mode = 0; mode < 2; mode++) begin
+      int first;
+      descriptor_t d;
+      string credits;
+      credits = (mode == 0) ? "credits at the maximum" : "random credits";
+      memory.credit_at_max = (mode == 0);
+
+      // decrement in a written bank
+      memory.clear_figures();
+      first = sent.size();
+      d = unit_copy(FP32, 16'h0000, 16'h4000, 256);
+      d.dst_stride[0] = 16'd32;
+      send_planned(d, 0);
+      d = unit_copy(FP32, 16'h1000, 16'h5000, 512);
+      d.dst_stride[0] = 16'd40;
+      send_planned(d, 0);
+      finish_round(first, 1'b1, $sformatf("one-bank scatter and a row at a pitch of 10 words, %s", credits));
+
+      // pop bit a stage off
+      memory.clear_figures();
+      first = sent.size();
+      d = unit_copy(FP32, 16'h0000, 16'h4000, 8);
+      d.count[1] = 16'd8;
+      d.src_stride[1] = 16'd8;
+      d.dst_stride[0] = 16'd32;
+      d.dst_stride[1] = 16'd80;
+      send_planned(d, 0);
+      finish_round(first, 1'b1, $sformatf("rows alternating between banks 0 and 4, %s", credits));
+
+      // decrement at zero, with the block idle before and after
+      for (int pass = 0; pass < 2; pass++) begin
+        longint requests;
+        requests = memory.requests_total;
+        wait_cycles(100);
+        if (memory.requests_total != requests) begin
+          fail($sformatf("%0d memory requests in 100 cycles with no descriptor in the block (%s)", memory.requests_total - requests,
+                         credits));
+        end
+        if (pass == 0) begin
+          memory.clear_figures();
+          first = sent.size();
+          send_planned(unit_copy(FP32, 16'h0000, 16'h4000, 256), 0);
+          d = unit_copy(FP32, 16'h1000, 16'h6000, 256);
+          d.dst_stride[0] = 16'd32;
+          send_planned(d, 0);
+          finish_round(first, 1'b1, $sformatf("a copy and a one-bank scatter after 100 idle cycles, %s", credits));
+        end
+      end
+    end
+    memory.budget_armed = 1'b0;
+    memory.credit_at_max = 1'b1;
+    $display("FIGURE protocol_cases_compared %0d", plans_compared);
+    if (plans_compared != plans_alone || plans_alone != 10) begin
+      fail($sformatf("%0d of %0d protocol-model cases were compared cycle by cycle with their plans", plans_compared, plans_alone));
+    end
+    check_memory("protocol-model cases");
+  endtask
+
+  // Queue-filling scatters at 2 mod 4 pitches, with credits at the four-cycle maximum, at
+  // random within the window and bunched
+  task automatic test_queue_fill();
+    int first;
+    memory.configure(1'b1, 64'(seed) + 64'hE1);
+    memory.budget_armed = 1'b1;
+    plans_compared = 0;
+    plans_alone = 0;
+    fill_memory(64'(seed) + 64'h4D);
+    memory.clear_write_counts();
+    for (int mode = 0; mode < 3; mode++) begin
+      string name;
+      name = (mode == 0) ? "credits at the maximum" : ((mode == 1) ? "random credits" : "bunched credits");
+      memory.credit_at_max = (mode == 0);
+      memory.credit_bunched = (mode == 2);
+      for (int round = 0; round < 3; round++) begin
+        scatter_round(8 * round + mode, 0, 1'b1, $sformatf("queue-filling scatters with %s, round %0d", name, round));
+      end
+      check_memory($sformatf("queue-filling scatters with %s", name));
+    end
+
+    // The rows of the specification's example: FP32 at a pitch of 10 words, rows of 128,
+    // 64 and 32 elements alone, the 8 x 128 tile of the mixed-stride workload, and BF16 and
+    // FP8 rows of 128 on the same four banks for two and four rows. At a pitch of 12 words
+    // a burst is cut to six elements, three in each of two banks, so both write ports of
+    // a queue are used in every burst.
+    memory.credit_at_max = 1'b1;
+    memory.credit_bunched = 1'b0;
+    first = sent.size();
+    begin
+      descriptor_t shapes [$];
+      shapes.push_back(column_scatter(FP32, 128, 1, 10));
+      shapes.push_back(column_scatter(FP32, 64, 1, 10));
+      shapes.push_back(column_scatter(FP32, 32, 1, 10));
+      shapes.push_back(column_scatter(FP32, 128, 8, 10));
+      shapes.push_back(column_scatter(BF16, 128, 2, 10));
+      shapes.push_back(column_scatter(FP8, 128, 4, 10));
+      shapes.push_back(column_scatter(FP32, 96, 1, 12));
+      shapes.push_back(column_scatter(BF16, 96, 2, 12));
+      foreach (shapes[k]) begin
+        shapes[k].sem = 6'(8 + k);
+      end
+      send_round(shapes, 0, "rows at pitches of 10 and 12 words");
+    end
+    finish_round(first, 1'b1, "rows at pitches of 10 and 12 words");
+    for (int k = 0; k < 8; k++) begin
+      int index;
+      longint first_read;
+      longint last_read;
+      string type_name;
+      index = first + k;
+      first_read = -1;
+      last_read = -1;
+      for (int event_index = memory.first_read_index(sent_accept[index]); event_index < memory.read_log.size(); event_index++) begin
+        if (memory.read_log[event_index].cycle > sent_record[index]) begin
+          break;
+        end
+        if (memory.read_log[event_index].tile == sent_tile[index]) begin
+          if (first_read < 0) begin
+            first_read = memory.read_log[event_index].cycle;
+          end
+          last_read = memory.read_log[event_index].cycle;
+        end
+      end
+      type_name = (sent[index].elem_type == FP32) ? "fp32" : ((sent[index].elem_type == BF16) ? "bf16" : "fp8");
+      $display("FIGURE pitch%0d_%s_%0dx%0d_issue_cycles %0d", stride_of(sent[index].dst_stride[0]) / 4, type_name,
+               sent[index].count[1], sent[index].count[0], last_read - first_read + 1);
+      $display("FIGURE pitch%0d_%s_%0dx%0d_bytes_per_issue_cycle %0.2f", stride_of(sent[index].dst_stride[0]) / 4, type_name,
+               sent[index].count[1], sent[index].count[0], real'(byte_count(sent[index])) / real'(last_read - first_read + 1));
+    end
+    check_memory("rows at pitches of 10 and 12 words");
+
+    $display("FIGURE queue_fill_plans_compared %0d", plans_compared);
+    if (plans_compared < plans_alone || plans_alone < 60) begin
+      fail($sformatf("only %0d of %0d descriptors were compared cycle by cycle with their plans", plans_compared, plans_alone));
+    end
+    memory.budget_armed = 1'b0;
+    check_everything("queue-filling scatters", 0, 15, 6);
+  endtask
+
+  // Credits later than the interface's window. Issue stalls and pops wait, so copies and
+  // scatters slow down as the credit loop grows, and every word is still written once.
+  task automatic test_late_credit();
+    int lates [4] = '{8, 9, 12, 20};
+    int open_peak;
+    memory.configure(1'b1, 64'(seed) + 64'hF1);
+    memory.budget_armed = 1'b1;
+    plans_compared = 0;
+    plans_alone = 0;
+    fill_memory(64'(seed) + 64'h5B);
+    memory.clear_write_counts();
+
+    // Copies: 24 credits against a loop of 16 cycles plus the delay
+    foreach (lates[k]) begin
+      int first;
+      real worst;
+      real bound;
+      memory.credit_late_low = lates[k];
+      memory.credit_late_high = lates[k];
+      memory.clear_figures();
+      maker.new_group();
+      first = sent.size();
+      for (int n = 0; n < TILES; n++) begin
+        descriptor_t d;
+        d = unit_copy(FP32, 256 * n, SOURCE_TOP + 2048 * n, 2048);
+        d.sem = 6'(n);
+        send_planned(d, lates[k]);
+      end
+      finish_round(first, 1'b1, $sformatf("copies with credits %0d cycles late", lates[k]));
+      worst = 1.0e9;
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (tile_write_rate(tile) < worst) begin
+          worst = tile_write_rate(tile);
+        end
+      end
+      bound = 32.0 * real'(WRITE_CREDITS) / real'(CREDIT_LOOP + lates[k]);
+      bound = bound > 32.0 ? 32.0 : bound;
+      $display("FIGURE late%0d_copy_worst_tile_bytes_per_cycle %0.3f", lates[k], worst);
+      $display("FIGURE late%0d_copy_steady_bytes_per_cycle %0.3f", lates[k], bound);
+    end
+    check_memory("copies with late credits");
+
+    // Queue-filling scatters, with a fixed delay and with delays drawn from 1 to 20
+    for (int k = 1; k < 4; k++) begin
+      memory.credit_late_low = lates[k];
+      memory.credit_late_high = lates[k];
+      scatter_round(3 * k, lates[k], 1'b1, $sformatf("queue-filling scatters with credits %0d cycles late", lates[k]));
+    end
+    memory.credit_late_low = 1;
+    memory.credit_late_high = 20;
+    for (int round = 0; round < 2; round++) begin
+      scatter_round(4 * round + 1, 1, 1'b0, $sformatf("queue-filling scatters with credits 1 to 20 cycles late, round %0d", round));
+    end
+    check_memory("queue-filling scatters with late credits");
+
+    // Rows of eight FP32 elements at a 2 mod 4 pitch, each starting an odd number of words
+    // after the last, alternate between the even and odd banks, so each bank writes in
+    // every cycle, half of it from its queue. With credits 20 cycles late all eight banks
+    // run out of credits together, and bursts and pops take each credit as it comes back.
+    begin
+      int first;
+      descriptor_t shapes [$];
+      memory.credit_late_low = 20;
+      memory.credit_late_high = 20;
+      memory.clear_figures();
+      first = sent.size();
+      for (int n = 0; n < TILES; n++) begin
+        descriptor_t d;
+        d = column_scatter(FP32, 8, 32, 6);
+        d.dst_stride[1] = 16'(4 * (8 * int'(d.dst_stride[0]) / 4 + 1));
+        d.sem = 6'(n);
+        shapes.push_back(d);
+      end
+      send_round(shapes, 20, "alternating rows with credits 20 cycles late");
+      finish_round(first, 1'b1, "alternating rows with credits 20 cycles late");
+      open_peak = 0;
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (memory.tile_open_peak[tile] > open_peak) begin
+          open_peak = memory.tile_open_peak[tile];
+        end
+      end
+      $display("FIGURE open_words_peak %0d", open_peak);
+      check_memory("alternating rows with late credits");
+    end
+    $display("FIGURE late_credit_plans_compared %0d", plans_compared);
+    memory.budget_armed = 1'b0;
+    check_everything("late credits", 0, 15, 6);
+  endtask
+
+  // rst_n in mid-traffic while queues are full, then the same kind of traffic again. A
+  // tile that kept a projected count, a queued word or a pop bit across the reset would
+  // run the new descriptors off their plans or write a stale word.
+  task automatic test_reset_full();
+    memory.configure(1'b0, 64'(seed) + 64'hC7);
+    memory.budget_armed = 1'b1;
+    plans_compared = 0;
+    plans_alone = 0;
+    fill_memory(64'(seed) + 64'h6F);
+    memory.clear_write_counts();
+    for (int variant = 0; variant < 3; variant++) begin
+      int first;
+      int late;
+      int full_tiles;
+      longint waited;
+      int pitch;
+      descriptor_t shapes [$];
+      string what;
+      what = (variant == 0) ? "rst_n with full queues"
+           : (variant == 1) ? "rst_n with full queues and credits 20 cycles late" : "rst_n while queues drain after the last issue";
+      late = (variant == 1) ? 20 : 0;
+      memory.credit_late_low = late;
+      memory.credit_late_high = late;
+      memory.clear_figures();
+      first = sent.size();
+      shapes.delete();
+      for (int n = 0; n < TILES; n++) begin
+        descriptor_t d;
+        d = (n % 2 == 0) ? column_scatter(FP8, 128, 4, 10) : column_scatter(BF16, 128, 2, 10);
+        d.sem = 6'(n);
+        shapes.push_back(d);
+      end
+      send_round(shapes, late, what);
+
+      // Wait for a cycle in which the plans put most tiles at a full queue, or past their
+      // last issue with words still queued, for the whole of the reset's entry.
+      waited = 0;
+      full_tiles = 0;
+      while (waited < 2000) begin
+        full_tiles = 0;
+        for (int index = first; index < sent.size(); index++) begin
+          int tile;
+          burst_plan plan;
+          longint started;
+          int offset;
+          bit hit;
+          plan = plans[index];
+          started = first_read_of(index, tile);
+          if (started < 0) begin
+            continue;
+          end
+          offset = int'(memory.cycle - started + 1);
+          hit = 1'b1;
+          if (variant < 2) begin
+            for (int k = 0; k <= RESET_ENTRY_CYCLES + 4; k++) begin
+              hit = hit && plan.peak_at(offset + k) >= queue_depth - 1;
+            end
+          end else begin
+            hit = offset + RESET_ENTRY_CYCLES >= plan.issue_cycles() - 2 && offset + RESET_ENTRY_CYCLES <= plan.issue_cycles() + 2;
+          end
+          full_tiles += hit;
+        end
+        if (full_tiles >= ((variant < 2) ? TILES / 2 : 2)) begin
+          break;
+        end
+        @(posedge clk);
+        waited++;
+      end
+      $display("FIGURE reset_full_%0d_tiles %0d", variant, full_tiles);
+      if (full_tiles < ((variant < 2) ? TILES / 2 : 2)) begin
+        fail($sformatf("%s: too few tiles were at the planned point when rst_n fell (%0d)", what, full_tiles));
+      end
+
+      // The memory may leave reset up to 20 cycles after rst_n, and credits restart on
+      // both sides. The next round waits on the link through the reset.
+      memory.release_delay = (variant == 1) ? RESET_RECOVERY_CYCLES : 0;
+      assert_rst_n();
+      wait_cycles(RESET_ENTRY_CYCLES + 2);
+      memory.clear_write_counts();
+      memory.credit_late_low = 0;
+      memory.credit_late_high = 0;
+      memory.clear_figures();
+      first = sent.size();
+      shapes.delete();
+      pitch = round_pitch();
+      for (int n = 0; n < TILES; n++) begin
+        descriptor_t d;
+        d = scatter_shape((3 * variant + n) % 9, pitch);
+        d.sem = 6'(n);
+        shapes.push_back(d);
+      end
+      send_round(shapes, 0, $sformatf("traffic after %s", what));
+      release_rst_n();
+      finish_round(first, 1'b1, $sformatf("traffic after %s", what));
+      memory.release_delay = 0;
+      check_memory(what);
+      check_semaphores(0, 7);
+      check_log(4);
+    end
+    $display("FIGURE reset_full_plans_compared %0d", plans_compared);
+    if (plans_compared < 3 * TILES * 3 / 4) begin
+      fail($sformatf("only %0d descriptors after the resets were compared with their plans", plans_compared));
+    end
+    memory.budget_armed = 1'b0;
+    check_everything("resets with full queues", 0, 15, 4);
   endtask
 
   // Memory BIST: a clean run, a run under traffic, runs against APB accesses, and seeded
@@ -2752,35 +3506,10 @@ module sgdma_tb;
     $finish;
   endtask
 
-  initial begin
-    longint watchdog_ns;
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("stall=%s", stall_mode));
-    verbose = $test$plusargs("verbose");
-    random = new(64'(seed));
-    reference = new();
-    maker = new(64'(seed) + 64'h3000);
-    link_random = new(64'(seed) + 64'h1000);
-    sem_random = new(64'(seed) + 64'h2000);
-    tag_base = 16'(random.next());
-    // about three times what each test takes on a sound design
-    case (test_name)
-      "registers", "bist", "reset", "reset_sweep": watchdog_ns = 150000;
-      default: watchdog_ns = 80000;
-    endcase
-    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
-    fork
-      begin
-        #(watchdog_ns * 1.0);
-        fail($sformatf("watchdog: the test %s did not end within %0d ns", test_name, watchdog_ns));
-        finish_run();
-      end
-    join_none
-
-    start_up(test_name == "random_start");
-    $display("NOTE test %s seed %0d clk period %0.4f ns", test_name, seed, clk_period_ns);
-    case (test_name)
+  // One simulation may run several tests, named with commas between them
+  task automatic run_test(input string name);
+    $display("NOTE test %s seed %0d clk period %0.4f ns queue depth %0d", name, seed, clk_period_ns, queue_depth);
+    case (name)
       "workload": test_workload();
       "mixed_stride": test_mixed_stride();
       "random": test_random();
@@ -2792,8 +3521,57 @@ module sgdma_tb;
       "reset_sweep": test_reset_sweep();
       "random_start": test_random_start();
       "collisions": test_collisions();
-      default: fail($sformatf("unknown test %s", test_name));
+      "queue_fill": test_queue_fill();
+      "late_credit": test_late_credit();
+      "reset_full": test_reset_full();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    longint watchdog_ns;
+    string names [$];
+    int from;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("stall=%s", stall_mode));
+    void'($value$plusargs("queue_depth=%d", queue_depth));
+    verbose = $test$plusargs("verbose");
+    random = new(64'(seed));
+    reference = new();
+    maker = new(64'(seed) + 64'h3000);
+    link_random = new(64'(seed) + 64'h1000);
+    sem_random = new(64'(seed) + 64'h2000);
+    tag_base = 16'(random.next());
+    from = 0;
+    for (int position = 0; position <= test_name.len(); position++) begin
+      if (position == test_name.len() || test_name[position] == ",") begin
+        names.push_back(test_name.substr(from, position - 1));
+        from = position + 1;
+      end
+    end
+
+    // about three times what each test takes on a sound design
+    watchdog_ns = 0;
+    foreach (names[k]) begin
+      case (names[k])
+        "registers", "bist", "reset", "reset_sweep": watchdog_ns += 150000;
+        default: watchdog_ns += 80000;
+      endcase
+    end
+    void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        fail($sformatf("watchdog: the test %s did not end within %0d ns", test_name, watchdog_ns));
+        finish_run();
+      end
+    join_none
+
+    start_up(names[0] == "random_start");
+    foreach (names[k]) begin
+      run_test(names[k]);
+    end
     finish_run();
   end
 

@@ -25,6 +25,10 @@ module sgdma_tb_memory
   // four-cycle maximum and the rest as early as write order allows.
   bit credit_bunched = 1'b0;
 
+  // Credits later than the interface's window, by a number of cycles drawn from this range
+  int credit_late_low = 0;
+  int credit_late_high = 0;
+
   // The memory may leave reset this many cycles after rst_n rises, and ignores every
   // request until then.
   int release_delay = 0;
@@ -82,6 +86,18 @@ module sgdma_tb_memory
   longint tile_first_write [TILES];
   longint tile_last_write [TILES];
   longint requests_total = 0;
+
+  // Strobed writes to each byte since the counts were last cleared, and while the budget
+  // is armed, the writes still due to each byte from the descriptors sent since then
+  int byte_writes [MEM_BYTES];
+  int write_budget [MEM_BYTES];
+  bit budget_armed = 1'b0;
+
+  // Words read and not yet given their credit back, per tile, from the last clearing of
+  // the figures on an idle port. Where every element is a word of its own on both sides,
+  // this counts the words that the tile has open.
+  int tile_open_words [TILES];
+  int tile_open_peak [TILES];
   realtime first_read_time = 0;
   realtime last_write_time = 0;
 
@@ -104,6 +120,8 @@ module sgdma_tb_memory
       byte_write[address] = -1;
       byte_tile[address] = -1;
       byte_cycle[address] = -1;
+      byte_writes[address] = 0;
+      write_budget[address] = 0;
     end
     for (int index = 0; index < WRITE_RING; index++) begin
       ring_write[index] = -1;
@@ -124,7 +142,17 @@ module sgdma_tb_memory
 
   function automatic void configure(bit at_max, bit [63:0] seed);
     credit_at_max = at_max;
+    credit_bunched = 1'b0;
+    credit_late_low = 0;
+    credit_late_high = 0;
     random = new(seed);
+  endfunction
+
+  function automatic void clear_write_counts();
+    for (int address = 0; address < MEM_BYTES; address++) begin
+      byte_writes[address] = 0;
+      write_budget[address] = 0;
+    end
   endfunction
 
   function automatic void restart_credits();
@@ -134,6 +162,9 @@ module sgdma_tb_memory
       return_write[port].delete();
       last_return[port] = 0;
     end
+    for (int tile = 0; tile < TILES; tile++) begin
+      tile_open_words[tile] = 0;
+    end
   endfunction
 
   function automatic void clear_figures();
@@ -142,6 +173,8 @@ module sgdma_tb_memory
       tile_first_read[tile] = -1;
       tile_first_write[tile] = -1;
       tile_last_write[tile] = -1;
+      tile_open_words[tile] = 0;
+      tile_open_peak[tile] = 0;
     end
     requests_total = 0;
     first_read_time = 0;
@@ -303,6 +336,7 @@ module sgdma_tb_memory
         if (rd_valid[port]) begin
           read_now[32*port +: 32] = bank_word(port % BANKS, int'(rd_row[10*port +: 10]));
           requests_total++;
+          tile_open_words[port / BANKS]++;
           read_log.push_back('{cycle, port / BANKS, int'(rd_row[10*port +: 10]) * BANKS + port % BANKS});
           if (tile_first_read[port / BANKS] < 0) begin
             tile_first_read[port / BANKS] = cycle;
@@ -317,6 +351,7 @@ module sgdma_tb_memory
       for (int port = 0; port < PORTS; port++) begin
         if (wr_credit[port]) begin
           credits[port]++;
+          tile_open_words[port / BANKS]--;
           if (credits[port] > WRITE_CREDITS) begin
             fail($sformatf("memory model returned more than %0d credits on tile %0d bank %0d", WRITE_CREDITS, port / BANKS, port % BANKS));
           end
@@ -346,6 +381,12 @@ module sgdma_tb_memory
               byte_write[address] = write_total;
               byte_tile[address] = tile;
               byte_cycle[address] = cycle;
+              byte_writes[address]++;
+              write_budget[address]--;
+              if (budget_armed && write_budget[address] == -1) begin
+                fail($sformatf("tile %0d wrote byte %04h (bank %0d row %0d) once more than the descriptors sent write it", tile,
+                               address, bank, row));
+              end
               tile_bytes[tile]++;
             end
           end
@@ -366,6 +407,7 @@ module sgdma_tb_memory
           end else begin
             delay = random.range(2, 5);
           end
+          delay += random.range(credit_late_low, credit_late_high);
           due = cycle + delay;
           if (due <= last_return[port]) begin
             due = last_return[port] + 1;
@@ -392,6 +434,11 @@ module sgdma_tb_memory
         end
       end
       wr_credit <= credit_next;
+      for (int tile = 0; tile < TILES; tile++) begin
+        if (tile_open_words[tile] > tile_open_peak[tile]) begin
+          tile_open_peak[tile] = tile_open_words[tile];
+        end
+      end
 
       stage1_valid <= rd_valid;
       stage1_data <= read_now;

@@ -541,4 +541,267 @@ package sgdma_tb_pkg;
     endfunction
   endclass
 
+  // Issue to the write on the pins, from the pipeline table
+  localparam int ISSUE_TO_WRITE = 9;
+
+  // A credit reserved in cycle 0 can be reserved again in cycle 16 when the memory returns
+  // it at the four-cycle maximum, and that many cycles later for each cycle of lateness.
+  localparam int CREDIT_LOOP = 16;
+
+  // A schedule whose words wait this long in a queue may meet an age hold, which it leaves
+  // out, so it is not compared cycle by cycle.
+  localparam int AGE_GUARD = 56;
+
+  // Bursts of one descriptor by the burst rule, and the cycles that the projected queue
+  // count gives them on a tile that starts idle. Lanes are the burst's distinct
+  // destination words in element order, numbered across the descriptor, and the first
+  // lane of each bank takes the fixed path.
+  class burst_plan;
+    int element_source [$];
+    int element_destination [$];
+    int element_lane [$];
+    int lane_bank [$];
+    int lane_burst [$];
+    bit lane_queued [$];
+    int burst_first_element [$];
+    int burst_elements [$];
+    int burst_first_lane [$];
+    int burst_lanes [$];
+    int size;
+    bit merges;
+
+    // schedule, in cycles after the first issue
+    int burst_issue [$];
+    int lane_write [$];
+    int queue_peak [$];
+    int wait_peak;
+    int depth;
+
+    function new(descriptor_t d);
+      size = element_bytes(d.elem_type);
+      merges = 1'b0;
+      for (int k = 0; k < 3; k++) begin
+        if (d.count[k + 1] > 1 && stride_of(d.src_stride[k + 1]) == int'(d.count[k]) * stride_of(d.src_stride[k])
+            && stride_of(d.dst_stride[k + 1]) == int'(d.count[k]) * stride_of(d.dst_stride[k])) begin
+          merges = 1'b1;
+        end
+      end
+      for (int i3 = 0; i3 < int'(d.count[3]); i3++) begin
+        for (int i2 = 0; i2 < int'(d.count[2]); i2++) begin
+          for (int i1 = 0; i1 < int'(d.count[1]); i1++) begin
+            int row_start;
+            row_start = element_source.size();
+            for (int i0 = 0; i0 < int'(d.count[0]); i0++) begin
+              element_source.push_back(source_address(d, i0, i1, i2, i3));
+              element_destination.push_back(destination_address(d, i0, i1, i2, i3));
+            end
+            form_row(row_start, int'(d.count[0]));
+          end
+        end
+      end
+    endfunction
+
+    // Whether elements first to first+n-1 make a legal burst
+    function bit fits(int first, int n);
+      int source_words [$];
+      int destination_words [$];
+      int per_bank [BANKS];
+      for (int b = 0; b < BANKS; b++) begin
+        per_bank[b] = 0;
+      end
+      for (int e = first; e < first + n; e++) begin
+        int word;
+        bit seen;
+        word = element_source[e] / 4;
+        seen = 1'b0;
+        foreach (source_words[k]) begin
+          if (source_words[k] == word) begin
+            seen = 1'b1;
+          end else if (source_words[k] % BANKS == word % BANKS) begin
+            return 1'b0;
+          end
+        end
+        if (!seen) begin
+          source_words.push_back(word);
+        end
+        word = element_destination[e] / 4;
+        seen = 1'b0;
+        foreach (destination_words[k]) begin
+          if (destination_words[k] == word) begin
+            seen = 1'b1;
+          end
+        end
+        if (!seen) begin
+          destination_words.push_back(word);
+          per_bank[word % BANKS]++;
+          if (destination_words.size() > 8 || per_bank[word % BANKS] > 3) begin
+            return 1'b0;
+          end
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function void form_row(int row_start, int length);
+      int start;
+      start = row_start;
+      while (start < row_start + length) begin
+        int n;
+        int burst;
+        int words [$];
+        bit bank_used [BANKS];
+        n = 1;
+        while (n < row_start + length - start && n < 32 / size && fits(start, n + 1)) begin
+          n++;
+        end
+        burst = burst_first_element.size();
+        burst_first_element.push_back(start);
+        burst_elements.push_back(n);
+        burst_first_lane.push_back(lane_bank.size());
+        for (int b = 0; b < BANKS; b++) begin
+          bank_used[b] = 1'b0;
+        end
+        for (int e = start; e < start + n; e++) begin
+          int word;
+          int lane;
+          word = element_destination[e] / 4;
+          lane = -1;
+          foreach (words[k]) begin
+            if (words[k] == word) begin
+              lane = burst_first_lane[burst] + k;
+            end
+          end
+          if (lane < 0) begin
+            lane = lane_bank.size();
+            words.push_back(word);
+            lane_bank.push_back(word % BANKS);
+            lane_burst.push_back(burst);
+            lane_queued.push_back(bank_used[word % BANKS]);
+            bank_used[word % BANKS] = 1'b1;
+          end
+          element_lane.push_back(lane);
+        end
+        burst_lanes.push_back(words.size());
+        start += n;
+      end
+    endfunction
+
+    function int queued_lanes();
+      int total;
+      total = 0;
+      foreach (lane_queued[l]) begin
+        total += lane_queued[l];
+      end
+      return total;
+    endfunction
+
+    // The projected count of a bank is the words issued to its queue and not yet given a
+    // pop. A burst issues when each bank that it writes has a credit and room for its
+    // collided words, and each bank that it leaves free pops its oldest word when one is
+    // projected and a credit is left. Credits come back late cycles after the window.
+    int queue [BANKS][$];
+    int entered [BANKS][$];
+
+    function void schedule(int queue_depth, int late);
+      int credits [BANKS];
+      int returns [BANKS][$];
+      int next;
+      int t;
+      depth = queue_depth;
+      burst_issue.delete();
+      lane_write.delete();
+      queue_peak.delete();
+      foreach (lane_bank[l]) begin
+        lane_write.push_back(-1);
+      end
+      for (int b = 0; b < BANKS; b++) begin
+        credits[b] = WRITE_CREDITS;
+        queue[b].delete();
+        entered[b].delete();
+      end
+      wait_peak = 0;
+      next = 0;
+      t = 0;
+      while (next < burst_first_lane.size() || busy_queues()) begin
+        bit writes [BANKS];
+        int collided [BANKS];
+        bit issue;
+        int peak;
+        for (int b = 0; b < BANKS; b++) begin
+          while (returns[b].size() != 0 && returns[b][0] <= t) begin
+            void'(returns[b].pop_front());
+            credits[b]++;
+          end
+          writes[b] = 1'b0;
+          collided[b] = 0;
+        end
+        issue = 1'b0;
+        if (next < burst_first_lane.size()) begin
+          issue = 1'b1;
+          for (int l = burst_first_lane[next]; l < burst_first_lane[next] + burst_lanes[next]; l++) begin
+            writes[lane_bank[l]] = 1'b1;
+            collided[lane_bank[l]] += lane_queued[l];
+          end
+          for (int b = 0; b < BANKS; b++) begin
+            if (writes[b] && (credits[b] == 0 || queue[b].size() + collided[b] > queue_depth)) begin
+              issue = 1'b0;
+            end
+          end
+        end
+        for (int b = 0; b < BANKS; b++) begin
+          if (issue && writes[b]) begin
+            credits[b]--;
+            returns[b].push_back(t + CREDIT_LOOP + late);
+          end else if (queue[b].size() != 0 && credits[b] != 0) begin
+            lane_write[queue[b].pop_front()] = t + ISSUE_TO_WRITE;
+            if (t - entered[b][0] > wait_peak) begin
+              wait_peak = t - entered[b][0];
+            end
+            void'(entered[b].pop_front());
+            credits[b]--;
+            returns[b].push_back(t + CREDIT_LOOP + late);
+          end
+        end
+        if (issue) begin
+          for (int l = burst_first_lane[next]; l < burst_first_lane[next] + burst_lanes[next]; l++) begin
+            if (lane_queued[l]) begin
+              queue[lane_bank[l]].push_back(l);
+              entered[lane_bank[l]].push_back(t);
+            end else begin
+              lane_write[l] = t + ISSUE_TO_WRITE;
+            end
+          end
+          burst_issue.push_back(t);
+          next++;
+        end
+        peak = 0;
+        for (int b = 0; b < BANKS; b++) begin
+          if (queue[b].size() > peak) begin
+            peak = queue[b].size();
+          end
+        end
+        queue_peak.push_back(peak);
+        t++;
+      end
+    endfunction
+
+    function bit busy_queues();
+      for (int b = 0; b < BANKS; b++) begin
+        if (queue[b].size() != 0) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function int issue_cycles();
+      return burst_issue.size() == 0 ? 0 : burst_issue[burst_issue.size() - 1] + 1;
+    endfunction
+
+    // The fullest projected count at the end of a cycle after the first issue
+    function int peak_at(int t);
+      return (t >= 0 && t < queue_peak.size()) ? queue_peak[t] : 0;
+    endfunction
+  endclass
+
 endpackage
