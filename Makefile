@@ -299,6 +299,11 @@ check-outline: $(TILE_OUT)/final.gds
 throughput-depth4:
 	$(PYTHON) scripts/throughput_depth4.py
 
+# The whole testbench at another queue depth, on a copy of the RTL (make bench-depth DEPTH=4)
+.PHONY: bench-depth
+bench-depth:
+	$(PYTHON) scripts/bench_depth.py $(DEPTH)
+
 # Sign-off
 # Both levels are built to GDS with their hand-off views. The command's run on the top
 # takes over two hours and peaked near 45 GB of the machine's 48 GB beside other work, so
