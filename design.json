@@ -87,10 +87,10 @@
       "+test=random +seed=2 +stall=heavy",
       "+test=registers",
       "+test=queue",
-      "+test=directed",
-      "+test=collisions +seed=3",
+      "+test=directed,late_credit",
+      "+test=collisions,queue_fill +seed=3",
       "+test=bist",
-      "+test=reset",
+      "+test=reset,reset_full",
       "+test=reset_sweep",
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+7"
     ]
