@@ -175,7 +175,8 @@ for now. The RTL took it with that change in 3d1226e (*Throughput at queue depth
      - The RTL decides each pop at issue with its credit (3d1226e), with assertions that
        no collided word enters a full queue and no pop finds its queue empty. The
        throughput model with credits 9, 12 and 20 cycles late slows to 24.6, 21.8 and
-       16.8 B/cycle. Open: no bench run returns credits outside the window yet.
+       16.8 B/cycle, and bench ``+test=late_credit`` keeps data correct with credits up to
+       20 cycles late.
    * - Q2
      - The Issue and Reorder queues sections, and protocol rules 2 and 4, describe slots
        reserved at issue and freed on pop.
@@ -195,7 +196,7 @@ for now. The RTL took it with that change in 3d1226e (*Throughput at queue depth
        banks with 2 credits, and with the drain check on one bank at depth 4
        (*Protocol models*, Results). ``make model-broken``: a decrement in a written
        bank, one without the zero guard, and the pop bit a stage early or late each fail.
-       Open: their three bench cases are described but not yet in the bench.
+       Their three cases run in bench ``+test=directed``.
    * - Q4
      - The retirement counter is sized for ``QUEUE_DEPTH`` unpopped words per bank, and
        queued plus in-flight words reach 9 at depth 4 and 21 at depth 16.
@@ -210,9 +211,13 @@ for now. The RTL took it with that change in 3d1226e (*Throughput at queue depth
      - Run the whole bench at depths 4, 16 and 20, with credits at the maximum, random and
        bunched, a reset under full queues, a check of the projection against the queues
        and mutants on the new terms.
-     - The twelve bench runs pass at depths 4, 16 and 20 on the new RTL (*Throughput at
-       queue depth 4*, RTL). Open: the runs with bunched credits, a reset under full
-       queues and the three protocol-model cases are not yet in the bench.
+     - Bench ``+test=queue_fill`` (FP32, BF16 and FP8 rows at 2 mod 4 pitches, credits at
+       the maximum, random and bunched), ``+test=late_credit`` (credits 8 to 20 cycles
+       late: data correct, copies at 31.0 to 23.3 B/cycle), ``+test=reset_full`` and the
+       three protocol-model cases in ``+test=directed``, each checking every read and write
+       cycle against the projected count; all pass at depths 4, 16 and 20, and each failed
+       on a broken copy of the RTL (seven variants). ``make bench-depth DEPTH=N`` runs the
+       bench at any depth.
    * - Q6
      - Paired rows make the mixed-stride figure independent of queue depth, help only
        FP32 tiles with a packed source at a 2 mod 4 pitch, and need a decode qualifier

@@ -385,9 +385,11 @@ The four-state reset check (``make xcheck``) passes, and ``signoff run --only de
 passes on the tile.
 
 The pipeline protocol model has since taken the projected count and the pop bit and
-passes its checks (*Protocol models*), and the depth-4 row left signoff/pending. Not done
-yet: the bench has no run with credits outside the interface's window, a reset under full
-queues or the protocol model's three cases (design review Q5). The assertions cover the
+passes its checks (*Protocol models*), and the depth-4 row left signoff/pending. The bench
+has since taken runs with queue-filling scatters, credits up to 20 cycles late, resets under
+full queues and the protocol model's three cases, each checked cycle by cycle against the
+projected count (design review Q5); the mixed-stride worst tile stays at 25.07 and 29.40
+B/cycle at depths 4 and 16. The assertions cover the
 projection inside the RTL runs only. The layouts of the new RTL went through the flow
 with positive slack at both levels (tile +3.8 ps, top +26.8 ps at SS), but not through
 sign-off in this record.

@@ -70,10 +70,10 @@ Open:
 - No `make signoff` run has yet given `SIGNOFF PASS`. The release run of 055ac6a failed
   on the set-up faults above, and the layouts of the small-queue RTL have not been through
   sign-off. `runs/signoff.csv` must be renewed with `--record` on the final layouts first.
-- The small-queue change: the bench has no run yet with credits returned outside the
-  interface's window, a reset under full queues, or the protocol model's three new cases
-  (design review Q5), and a control mutant of the read pipeline's busy term
-  (`|stage_valid` inverted) survives the bench.
+- The small-queue change: a control mutant of the read pipeline's busy term
+  (`|stage_valid` inverted) survived the bench before its new runs (queue-filling
+  scatters, late credits, resets under full queues) were added, and has not been tried
+  against them.
 - The design is about 529,000 cells against the estimate of 325,000, because the depth-16
   queues are kept for throughput.
 - `make check-handoff` reads every view of 055ac6a back and finds them equal to the
