@@ -71,9 +71,8 @@ Open:
   on the set-up faults above, and the layouts of the small-queue RTL have not been through
   sign-off. `runs/signoff.csv` must be renewed with `--record` on the final layouts first.
 - The small-queue change: a control mutant of the read pipeline's busy term
-  (`|stage_valid` inverted) survived the bench before its new runs (queue-filling
-  scatters, late credits, resets under full queues) were added, and has not been tried
-  against them.
+  (`|stage_valid` inverted) survives the bench, its new runs included, and needs a better
+  test.
 - The design is about 529,000 cells against the estimate of 325,000, because the depth-16
   queues are kept for throughput.
 - `make check-handoff` reads every view of 055ac6a back and finds them equal to the
