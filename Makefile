@@ -36,6 +36,7 @@ ci:
 	signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TILE)
 	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
 	$(PYTHON) tests/model/test_model.py
+	$(MAKE) unit-gate
 	$(MAKE) finish-tile finish-top
 	$(MAKE) check-tile check-top
 	$(MAKE) early-tile early-top EARLY_OUT=$(CI_OUT)
@@ -320,7 +321,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 6
 PROJECT_CHECKS := scan_chains_tile:scan-sim-tile scan_chains_top:scan-sim-top reset_xcheck:xcheck \
 	netlist_test:netlist-test slvt_share:check-vt idle_power:check-power flat_timing:flat-timing \
-	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4
+	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4 tile_gate:unit-gate
 .PHONY: signoff signoff-command-tile signoff-command-top project-checks
 signoff:
 	@mkdir -p $(RESULTS)
@@ -353,6 +354,11 @@ project-checks: $(TILE_OUT)/final.gds $(TOP_OUT)/final.gds
 
 clean:
 	rm -rf $(TILE_OUT) $(TOP_OUT)
+
+# Root clock gate of one tile, from inside, with mutants that open or close it wrongly
+.PHONY: unit-gate
+unit-gate:
+	sh tb/unit/run_tile_gate.sh
 
 # Protocol models, outside CI (they need Debian's rumur)
 include model/murphi/model.mk
