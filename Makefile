@@ -16,8 +16,8 @@ TOP_OUT := build/$(TOP)
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SCAN_SCRIPT := scripts/scan_insert.tcl
-TILE_SDC := $(wildcard constraints/$(TILE)/*)
-TOP_SDC := $(wildcard constraints/$(TOP)/*)
+TILE_SDC := $(sort $(wildcard constraints/$(TILE)/*.sdc constraints/$(TILE)/*.tcl))
+TOP_SDC := $(sort $(wildcard constraints/$(TOP)/*.sdc constraints/$(TOP)/*.tcl))
 CORNERS := SS TT FF
 TILE_VIEWS = $(TILE_OUT)/abstract/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE_OUT)/abstract/$(TILE)_$(corner).lib)
 
@@ -257,9 +257,11 @@ $(HANDOFF)/$(TOP)/$(TOP).gds: $(TOP_OUT)/final.gds $(TOP_SDC) flow/handoff.tcl
 # Each level's LEF goes into the layout tool over the platform's LEF, and its netlist is
 # timed with its SPEF, its Liberty and the SDC of each mode at every corner, one session a
 # corner. The top's session takes the tile's hand-off Liberty and LEF. The verdict then
-# reads the GDS. It must first fail on a truncated LEF whose other views are missing.
+# reads the GDS. It must first fail on a truncated LEF whose other views are missing, and on
+# a list of the top's unconstrained endpoints with one missing and one too many.
 HANDOFF_CHECK := build/checks/handoff
 HANDOFF_BAD := tests/cases/handoff_truncated
+HANDOFF_SHORT_LIST := tests/cases/handoff_short_list
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),$(PYTHON))
 HANDOFF_VERDICT = $(HANDOFF_PYTHON) scripts/check_handoff.py --tile $(TILE) --corners $(CORNERS) \
 	--layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp
@@ -284,6 +286,11 @@ check-handoff:
 		$(foreach corner,$(CORNERS),$(call handoff_session,scripts/handoff_timing.tcl,$(HANDOFF_CHECK)/$(level)/$(corner),\
 			HANDOFF_LEVEL=$(level) HANDOFF_CORNER=$(corner) HANDOFF_VIEWS=$(HANDOFF)/$(level) \
 			HANDOFF_MODES='$(call handoff_modes,$(level))' HANDOFF_TILE=$(TILE) HANDOFF_TILE_VIEWS=$(HANDOFF)/$(TILE))))
+	! $(HANDOFF_VERDICT) --views $(HANDOFF) --out $(HANDOFF_CHECK) --levels $(TOP) \
+		--listed $(HANDOFF_SHORT_LIST) > $(HANDOFF_CHECK)/short_list.txt
+	grep -q '^FAULT $(TOP): SS func: 1 unconstrained endpoints that unconstrained.txt does not list' \
+		$(HANDOFF_CHECK)/short_list.txt
+	grep -q '^FAULT $(TOP): SS func: 1 endpoints in unconstrained.txt are constrained' $(HANDOFF_CHECK)/short_list.txt
 	$(HANDOFF_VERDICT) --views $(HANDOFF) --out $(HANDOFF_CHECK) --levels $(TILE) $(TOP) --layouts build
 
 # The top's IR feed points, from the bump array and the final M9 straps. The file is

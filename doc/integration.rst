@@ -165,7 +165,9 @@ A constraint check of the top's views lists 27 unconstrained endpoints in every 
 are 23 APB input bits that no register reads (``apb_paddr[1:0]``, ``apb_pprot``,
 ``apb_pstrb[3:2]`` and ``apb_pwdata[31:16]``) and the
 first stages of the four reset synchronizers, whose setup is bounded from ``rst_n`` and
-``presetn`` and whose hold is cut on purpose (*Hand-off views read back*).
+``presetn`` and whose hold is cut on purpose (*Hand-off views read back*). They are listed
+in ``constraints/sgdma_top/unconstrained.txt``, and ``make check-handoff`` fails on any
+other unconstrained endpoint.
 
 These are the figures of ``constraints/sgdma_top/ports.tcl`` and ``clocks.tcl``. The
 shared-memory ports pass through buffers in the strips along the north and south edges to

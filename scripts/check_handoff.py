@@ -128,6 +128,19 @@ def read_gds(path, names):
     return found
 
 
+def read_loose_list(path):
+    """Endpoints that a level's hand-off SDC leaves unconstrained on purpose, one a line,
+    each under a comment that gives the reason."""
+    if not path.is_file():
+        return set()
+    names = set()
+    for line in path.read_text().splitlines():
+        text = line.strip()
+        if text and not text.startswith("#"):
+            names.add(text)
+    return names
+
+
 class Level:
     """One level's views, its figures as rows of a table, and its faults."""
 
@@ -143,6 +156,7 @@ class Level:
         self.lef_size = None
         self.lef_pins = {}
         self.modes = sorted(path.stem for path in (args.constraints / name).glob("*.sdc"))
+        self.loose_listed = read_loose_list((args.listed or args.constraints) / name / "unconstrained.txt")
 
     def view(self, suffix):
         return self.views / f"{self.name}{suffix}"
@@ -289,9 +303,17 @@ class Level:
             self.rows.append((f"{mode} {corner}", f"setup {float(setup[1]):+.2f} ps ({setup[3]} ends), "
                                                   f"hold {float(hold[1]):+.2f} ps ({hold[3]} ends), "
                                                   f"{loose[1]} unconstrained, {unclocked[1]} unclocked"))
-            if loose[1] != "0" or loose[2] != loose[1]:
-                self.faults.append(f"{corner} {mode}: {loose[1]} unconstrained endpoints ({loose[2]} listed), "
-                                   f"such as {' '.join(loose[3:6])}")
+            if loose[2] != loose[1]:
+                self.faults.append(f"{corner} {mode}: {loose[1]} unconstrained endpoints, but {loose[2]} names")
+            names = set(loose[3:])
+            unlisted = sorted(names - self.loose_listed)
+            constrained = sorted(self.loose_listed - names)
+            if unlisted:
+                self.faults.append(f"{corner} {mode}: {len(unlisted)} unconstrained endpoints that "
+                                   f"unconstrained.txt does not list, such as {' '.join(unlisted[:3])}")
+            if constrained:
+                self.faults.append(f"{corner} {mode}: {len(constrained)} endpoints in unconstrained.txt are "
+                                   f"constrained, such as {' '.join(constrained[:3])}")
             if unclocked[1] != "0":
                 self.faults.append(f"{corner} {mode}: {unclocked[1]} unclocked register pins")
 
@@ -321,6 +343,8 @@ def main():
     parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"])
     parser.add_argument("--constraints", type=Path, default=Path("constraints"),
                         help="folder of each level's SDC files, which name the modes")
+    parser.add_argument("--listed", type=Path,
+                        help="folder of each level's unconstrained.txt, if not the SDC folder")
     parser.add_argument("--layer-names", type=Path, help="the platform's KLayout layer properties")
     parser.add_argument("--layouts", type=Path, help="build folder whose LEVEL/final.* the views must equal")
     args = parser.parse_args()
