@@ -93,6 +93,8 @@ mutant() {
 
 # open while idle
 mutant readpipe_busy sgdma_tile_readpipe.sv 's/assign busy = |stage_valid || |stage_pop;/assign busy = !(|stage_valid || |stage_pop);/'
+mutant stage_valid sgdma_tile_readpipe.sv 's/assign busy = |stage_valid || |stage_pop;/assign busy = !(|stage_valid) || |stage_pop;/'
+mutant front_open sgdma_tile_front.sv 's/= intake_busy || decode_busy || agu_busy/= 1'"'"'b1 || agu_busy/'
 mutant always_open sgdma_tile.sv 's/= reset_q || front_busy || back_busy;/= 1'"'"'b1 || back_busy;/'
 
 # closed while the tile has work or is in reset
