@@ -314,9 +314,10 @@ bench-depth:
 
 # Sign-off
 # Both levels are built to GDS with their hand-off views. The command judges the tile
-# first, since the top's run needs the tile's own PASS on the same GDS, and the project
-# checks go beside it. The top's run takes over two hours and peaked at 27 GB, so it runs
-# alone after them, on SIGNOFF_TOP_JOBS cores. Each part's run time and peak memory go to
+# first, since the top's run needs the tile's own PASS on the same GDS, and then the top,
+# on SIGNOFF_TOP_JOBS cores. The project checks run beside the two, the heaviest first:
+# flat timing (15 GB) and the top's scan shift (13 GB) mostly overlap the tile's run, and
+# the top's run peaked at 23 GB of its own. Each part's run time and peak memory go to
 # build/checks/results/resources.tsv, and each check's exit code to build/checks/results. A
 # check that fails must stand in signoff/pending under its key, and a failed command run
 # fails the target. SIGNOFF_FLAGS passes options to both command runs, such as --release
@@ -326,21 +327,24 @@ RESOURCES := $(RESULTS)/resources.tsv
 MEASURED = $(PYTHON) scripts/run_measured.py $(RESOURCES)
 SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 6
-PROJECT_CHECKS := scan_chains_tile:scan-sim-tile scan_chains_top:scan-sim-top reset_xcheck:xcheck \
-	netlist_test:netlist-test slvt_share:check-vt idle_power:check-power flat_timing:flat-timing \
+PROJECT_CHECKS := flat_timing:flat-timing scan_chains_top:scan-sim-top scan_chains_tile:scan-sim-tile \
+	reset_xcheck:xcheck netlist_test:netlist-test slvt_share:check-vt idle_power:check-power \
 	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4 tile_gate:unit-gate
-.PHONY: signoff signoff-command-tile signoff-command-top project-checks
+.PHONY: signoff signoff-commands signoff-command-tile signoff-command-top project-checks
 signoff:
 	@mkdir -p $(RESULTS)
 	@rm -f $(RESOURCES)
 	$(MEASURED) build $(MAKE) finish-tile finish-top handoff scan-doc
-	$(MAKE) -j 2 signoff-command-tile project-checks; echo $$? > $(RESULTS)/checks.status
-	$(MAKE) signoff-command-top
+	$(MAKE) -j 2 signoff-commands project-checks; echo $$? > $(RESULTS)/checks.status
 	@cat $(RESOURCES)
 	@for level in $(TILE) $(TOP); do \
 		test "$$(cat $(RESULTS)/command_$$level.status)" = 0 || { echo "the sign-off run of $$level failed"; exit 1; }; \
 	done
 	@test "$$(cat $(RESULTS)/checks.status)" = 0 || { echo "a project check failed"; exit 1; }
+
+signoff-commands:
+	$(MAKE) signoff-command-tile
+	$(MAKE) signoff-command-top
 
 signoff-command-tile:
 	@mkdir -p $(RESULTS)

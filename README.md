@@ -110,7 +110,7 @@ each level's last netlist with the RTL.
 |---|---|
 | `make finish-tile finish-top` | both levels to GDS under `build/` |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels, under `build/handoff/` |
-| `make signoff` | both levels to GDS with their views, the sign-off command on the tile beside `make project-checks`, then on the top alone; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | both levels to GDS with their views, then the sign-off command on the tile and after it on the top, with `make project-checks` beside them; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make project-checks` | the project's own checks, each held to its row in `signoff/pending` |
 | `make scan-sim-tile`, `make scan-sim-top` | scan shift through every chain of the final netlists |
 | `make netlist-test` | IDCODE and memory BIST, with a stuck bit in each SRAM, on the final netlists |
@@ -118,4 +118,6 @@ each level's last netlist with the RTL.
 | `make check-vt`, `make check-power` | SLVT share of each level; idle against full-load power |
 | `make flat-timing`, `make check-skew` | the top and its tiles timed flat; clock skew within a tile and across the levels |
 | `make check-outline`, `make throughput-depth4` | the routed tile's aspect and utilization; throughput at `QUEUE_DEPTH` 4 |
+| `make unit-gate` | the tile's root clock gate from inside, on four seeds and seven mutants of its enable |
+| `make check-handoff` | every hand-off view read back in the layout and timing tools |
 | `make model` | the protocol models (they need Debian's `rumur`) |
