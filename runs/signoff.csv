@@ -10,13 +10,41 @@ sgdma_tile,bench_cycles,1295
 sgdma_tile,bench_fenced_read_after_write_cycles,34
 sgdma_tile,bench_idle_end_ns,1519.1
 sgdma_tile,bench_idle_start_ns,1119.5
+sgdma_tile,bench_late12_copy_steady_bytes_per_cycle,27.429
+sgdma_tile,bench_late12_copy_worst_tile_bytes_per_cycle,28.444
+sgdma_tile,bench_late20_copy_steady_bytes_per_cycle,21.333
+sgdma_tile,bench_late20_copy_worst_tile_bytes_per_cycle,23.273
+sgdma_tile,bench_late8_copy_steady_bytes_per_cycle,32
+sgdma_tile,bench_late8_copy_worst_tile_bytes_per_cycle,32
+sgdma_tile,bench_late9_copy_steady_bytes_per_cycle,30.72
+sgdma_tile,bench_late9_copy_worst_tile_bytes_per_cycle,31.03
+sgdma_tile,bench_late_credit_plans_compared,64
 sgdma_tile,bench_late_credit_worst_tile_bytes_per_cycle,32
 sgdma_tile,bench_late_memory_first_request_cycles,40
 sgdma_tile,bench_late_memory_worst_tile_bytes_per_cycle,32
 sgdma_tile,bench_mixed_stride_bytes,208896
 sgdma_tile,bench_mixed_stride_cycles,929
 sgdma_tile,bench_most_open_ahead,9
+sgdma_tile,bench_open_words_peak,192
+sgdma_tile,bench_pitch10_bf16_2x128_bytes_per_issue_cycle,10.67
+sgdma_tile,bench_pitch10_bf16_2x128_issue_cycles,48
+sgdma_tile,bench_pitch10_fp32_1x128_bytes_per_issue_cycle,32
+sgdma_tile,bench_pitch10_fp32_1x128_issue_cycles,16
+sgdma_tile,bench_pitch10_fp32_1x32_bytes_per_issue_cycle,32
+sgdma_tile,bench_pitch10_fp32_1x32_issue_cycles,4
+sgdma_tile,bench_pitch10_fp32_1x64_bytes_per_issue_cycle,32
+sgdma_tile,bench_pitch10_fp32_1x64_issue_cycles,8
+sgdma_tile,bench_pitch10_fp32_8x128_bytes_per_issue_cycle,32
+sgdma_tile,bench_pitch10_fp32_8x128_issue_cycles,128
+sgdma_tile,bench_pitch10_fp8_4x128_bytes_per_issue_cycle,4.57
+sgdma_tile,bench_pitch10_fp8_4x128_issue_cycles,112
+sgdma_tile,bench_pitch12_bf16_2x96_bytes_per_issue_cycle,6
+sgdma_tile,bench_pitch12_bf16_2x96_issue_cycles,64
+sgdma_tile,bench_pitch12_fp32_1x96_bytes_per_issue_cycle,12
+sgdma_tile,bench_pitch12_fp32_1x96_issue_cycles,32
+sgdma_tile,bench_protocol_cases_compared,10
 sgdma_tile,bench_queue_accepted_when_full,257
+sgdma_tile,bench_queue_fill_plans_compared,80
 sgdma_tile,bench_queue_status_when_full,257
 sgdma_tile,bench_r3_bytes_per_cycle,32
 sgdma_tile,bench_r4_bytes_per_cycle,29.898
@@ -26,6 +54,10 @@ sgdma_tile,bench_r5_tiles_with_both,8
 sgdma_tile,bench_r5_words_at_write_latency,32834
 sgdma_tile,bench_random_descriptors,240
 sgdma_tile,bench_read_to_write_cycles,5
+sgdma_tile,bench_reset_full_0_tiles,4
+sgdma_tile,bench_reset_full_1_tiles,4
+sgdma_tile,bench_reset_full_2_tiles,2
+sgdma_tile,bench_reset_full_plans_compared,24
 sgdma_tile,bench_reset_to_ready_cycles,19
 sgdma_tile,bench_sem_writes_against_stream,7
 sgdma_tile,bench_short_descriptor_cycles,221
@@ -44,19 +76,19 @@ sgdma_tile,bench_workload_end_ns,1102.8
 sgdma_tile,bench_workload_start_ns,241
 sgdma_tile,bench_workload_worst_tile_bytes_per_cycle,31.801
 sgdma_tile,bench_worst_tile,7
-sgdma_tile,bench_worst_tile_bytes_per_cycle,29.487
-sgdma_tile,cell_area_um2,11825.2
-sgdma_tile,core_area_um2,19193.3
-sgdma_tile,die_area_um2,19800.2
+sgdma_tile,bench_worst_tile_bytes_per_cycle,29.403
+sgdma_tile,cell_area_um2,11919.3
+sgdma_tile,core_area_um2,19282
+sgdma_tile,die_area_um2,19890.3
 sgdma_tile,excepted_endpoints,0
 sgdma_tile,exceptions,3
-sgdma_tile,hold_slack_ns,0.010111
+sgdma_tile,hold_slack_ns,0.010669
 sgdma_tile,period_ns,0.666667
-sgdma_tile,power_mw,12.7137
-sgdma_tile,setup_slack_ns,0.01046
-sgdma_tile,synth_cells,69023
-sgdma_tile,timed_endpoints,89178
-sgdma_tile,wire_length_um,496345
+sgdma_tile,power_mw,12.9733
+sgdma_tile,setup_slack_ns,0.005486
+sgdma_tile,synth_cells,69574
+sgdma_tile,timed_endpoints,89511
+sgdma_tile,wire_length_um,511422
 sgdma_top,bench_age_limit_margin_cycles,0
 sgdma_top,bench_apb_access_cycles,75
 sgdma_top,bench_bist_cycles,3123
@@ -68,13 +100,41 @@ sgdma_top,bench_cycles,1295
 sgdma_top,bench_fenced_read_after_write_cycles,34
 sgdma_top,bench_idle_end_ns,1519.1
 sgdma_top,bench_idle_start_ns,1119.5
+sgdma_top,bench_late12_copy_steady_bytes_per_cycle,27.429
+sgdma_top,bench_late12_copy_worst_tile_bytes_per_cycle,28.444
+sgdma_top,bench_late20_copy_steady_bytes_per_cycle,21.333
+sgdma_top,bench_late20_copy_worst_tile_bytes_per_cycle,23.273
+sgdma_top,bench_late8_copy_steady_bytes_per_cycle,32
+sgdma_top,bench_late8_copy_worst_tile_bytes_per_cycle,32
+sgdma_top,bench_late9_copy_steady_bytes_per_cycle,30.72
+sgdma_top,bench_late9_copy_worst_tile_bytes_per_cycle,31.03
+sgdma_top,bench_late_credit_plans_compared,64
 sgdma_top,bench_late_credit_worst_tile_bytes_per_cycle,32
 sgdma_top,bench_late_memory_first_request_cycles,40
 sgdma_top,bench_late_memory_worst_tile_bytes_per_cycle,32
 sgdma_top,bench_mixed_stride_bytes,208896
 sgdma_top,bench_mixed_stride_cycles,929
 sgdma_top,bench_most_open_ahead,9
+sgdma_top,bench_open_words_peak,192
+sgdma_top,bench_pitch10_bf16_2x128_bytes_per_issue_cycle,10.67
+sgdma_top,bench_pitch10_bf16_2x128_issue_cycles,48
+sgdma_top,bench_pitch10_fp32_1x128_bytes_per_issue_cycle,32
+sgdma_top,bench_pitch10_fp32_1x128_issue_cycles,16
+sgdma_top,bench_pitch10_fp32_1x32_bytes_per_issue_cycle,32
+sgdma_top,bench_pitch10_fp32_1x32_issue_cycles,4
+sgdma_top,bench_pitch10_fp32_1x64_bytes_per_issue_cycle,32
+sgdma_top,bench_pitch10_fp32_1x64_issue_cycles,8
+sgdma_top,bench_pitch10_fp32_8x128_bytes_per_issue_cycle,32
+sgdma_top,bench_pitch10_fp32_8x128_issue_cycles,128
+sgdma_top,bench_pitch10_fp8_4x128_bytes_per_issue_cycle,4.57
+sgdma_top,bench_pitch10_fp8_4x128_issue_cycles,112
+sgdma_top,bench_pitch12_bf16_2x96_bytes_per_issue_cycle,6
+sgdma_top,bench_pitch12_bf16_2x96_issue_cycles,64
+sgdma_top,bench_pitch12_fp32_1x96_bytes_per_issue_cycle,12
+sgdma_top,bench_pitch12_fp32_1x96_issue_cycles,32
+sgdma_top,bench_protocol_cases_compared,10
 sgdma_top,bench_queue_accepted_when_full,257
+sgdma_top,bench_queue_fill_plans_compared,80
 sgdma_top,bench_queue_status_when_full,257
 sgdma_top,bench_r3_bytes_per_cycle,32
 sgdma_top,bench_r4_bytes_per_cycle,29.898
@@ -84,6 +144,10 @@ sgdma_top,bench_r5_tiles_with_both,8
 sgdma_top,bench_r5_words_at_write_latency,32834
 sgdma_top,bench_random_descriptors,240
 sgdma_top,bench_read_to_write_cycles,5
+sgdma_top,bench_reset_full_0_tiles,4
+sgdma_top,bench_reset_full_1_tiles,4
+sgdma_top,bench_reset_full_2_tiles,2
+sgdma_top,bench_reset_full_plans_compared,24
 sgdma_top,bench_reset_to_ready_cycles,19
 sgdma_top,bench_sem_writes_against_stream,7
 sgdma_top,bench_short_descriptor_cycles,221
@@ -102,17 +166,17 @@ sgdma_top,bench_workload_end_ns,1102.8
 sgdma_top,bench_workload_start_ns,241
 sgdma_top,bench_workload_worst_tile_bytes_per_cycle,31.801
 sgdma_top,bench_worst_tile,7
-sgdma_top,bench_worst_tile_bytes_per_cycle,29.487
-sgdma_top,cell_area_um2,4645.49
-sgdma_top,core_area_um2,230760
-sgdma_top,die_area_um2,232930
+sgdma_top,bench_worst_tile_bytes_per_cycle,29.403
+sgdma_top,cell_area_um2,4236.86
+sgdma_top,core_area_um2,231243
+sgdma_top,die_area_um2,233415
 sgdma_top,excepted_endpoints,888
 sgdma_top,exceptions,16
-sgdma_top,hold_slack_ns,0.001183
+sgdma_top,hold_slack_ns,0.007709
 sgdma_top,max_delays_ns,5.66667
 sgdma_top,period_ns,0.666667
-sgdma_top,power_mw,154.453
-sgdma_top,setup_slack_ns,-0.004934
+sgdma_top,power_mw,153.77
+sgdma_top,setup_slack_ns,0.02453
 sgdma_top,synth_cells,16272
 sgdma_top,timed_endpoints,75462
-sgdma_top,wire_length_um,544804
+sgdma_top,wire_length_um,540139
