@@ -75,14 +75,14 @@ not yet passed.
      - high
      - The gate is enabled while the tile's reset is asserted, and the minimum reset
        length covers every stage.
-     - Bench ``+test=random_start`` and ``+test=reset`` from random and all-ones start states; the four-state reset check (``make xcheck``).
+     - Bench ``+test=random_start`` and ``+test=reset`` from random and all-ones start states; the four-state reset check (``make xcheck``); ``make unit-gate``, which requires the tile's root clock gate open in every cycle of a reset and is seen to fail when the gate drops ``reset_q``.
    * - R9
      - With the completion handshake behind the root gate, the gate could close with
        ``done_valid`` high, and the top would count one completion many times or never.
      - medium
      - A pending completion keeps the gate open, and the handshake runs on the ungated
        clock.
-     - Bench ``+test=queue``: ``sem_ready`` held low while all eight tiles finish, each completion counted once.
+     - Bench ``+test=queue``: ``sem_ready`` held low while all eight tiles finish, each completion counted once; ``make unit-gate``, which holds completions back up to 80 cycles and requires the gate open until each is taken, and is seen to fail when the gate drops the retire unit's busy term.
    * - R10
      - TDO launches on the falling edge of TCK, so a 10 ns output delay against the next
        rising edge leaves no time, and the APB and TAP budgets had been put against
@@ -110,7 +110,7 @@ not yet passed.
        to about 67%.
      - medium
      - The outline is sized so that the routed tile sits at 62%.
-     - The floorplan check (``make check-tile``) on the placed tile, and ``make check-outline`` on the routed tile: 62.0% at 1.245 to 1 (*sgdma_tile: outline for 62% and a denser M5 grid*).
+     - The floorplan check (``make check-tile``) on the placed tile, and ``make check-outline`` on the routed tile: 62.2% at 1.246 to 1 in the release run of ff43bd0 (*sgdma_tile: outline for 62% and a denser M5 grid*; *Sign-off of both levels*, release 1.0).
    * - S1
      - The TAP flops have no reset and ``rst_n`` does not reach them. With ``tck`` parked,
        ``test_mode`` can power up at 1 and block every APB access, or the BIST start can

@@ -698,7 +698,8 @@ to 4. Both passed. With issue ignoring ``credit_avail`` at 3 credits the run fai
 write without a credit, and with issue ignoring ``slot_avail`` at depth 4 it failed on a
 completion that came before its descriptor's writes. These runs are not part of the bench.
 
-The last three cases come from the projected count and are not yet in the bench. Each is
+The last three cases come from the projected count, and the bench's ``+test=directed`` run
+replays them with credits at the maximum and at random. Each is
 described in a file of its own under ``tests/cases/`` with the model's trace, the
 descriptors, the credit setting and the cycles, counted from the issue of the first
 burst, at which the correct design and the broken one differ. Credits at the four-cycle
