@@ -25,14 +25,14 @@ not yet passed.
      - 24 credits per bank. Issue reserves a credit only for each bank's first word, and a
        collided word takes its credit when popped. L never exceeds 6. The loop is derived in
        the specification.
-     - Bench runs ``+test=workload`` (31.8 B/cycle per tile, 31.80 in the sign-off run of 055ac6a) and ``+test=mixed_stride`` with every credit at the four-cycle maximum; the model's credit-loop figures (*Models and workloads*); the Murphi pipeline model.
+     - Bench runs ``+test=workload`` (31.80 B/cycle per tile in the release run of ff43bd0) and ``+test=mixed_stride`` with every credit at the four-cycle maximum; the model's credit-loop figures (*Models and workloads*); the Murphi pipeline model.
    * - R2
      - Registering the top's memory ports makes the collision-free latency 8 cycles at the
        top pins, over the limit of 7, and adds 5,824 flops.
      - medium
      - The top's memory ports are buffered feed-throughs. The tile's memory-port budgets
        are derived from the top's 300 ps.
-     - Bench ``+test=workload``: ``read_to_write_cycles`` 5 at the top pins. The tile's memory-port budgets are now derived from the top's with its feed-through, derates and clock offset (specification, Timing budgets). Sign-off ``slack`` on the top of 055ac6a: every port path met, worst +9.6 ps at SS (*Sign-off of both levels*, third sign-off); the flow's routed report reads +30.3 ps on the memory read inputs.
+     - Bench ``+test=workload``: ``read_to_write_cycles`` 5 at the top pins. The tile's memory-port budgets are now derived from the top's with its feed-through, derates and clock offset (specification, Timing budgets). Sign-off ``slack`` on the top in the release run of ff43bd0: every path met, worst +24.5 ps at SS and hold +7.7 ps at FF (*Sign-off of both levels*, release 1.0).
    * - R3
      - Bursts that end at each innermost row run a contiguous 2-D FP32 copy with an inner
        count of 3 at 12 B/cycle (FP8 at 3 B/cycle).
@@ -90,7 +90,7 @@ not yet passed.
      - high
      - APB budgets are against ``pclk`` and TAP budgets against ``tck``. TDO's 10 ns counts
        from the falling edge that launches it.
-     - Sign-off's ``sdc`` and ``slack`` checks on the routed top of 055ac6a: the TAP and APB ports meet their budgets in every mode and corner (*Sign-off of both levels*, third sign-off).
+     - Sign-off's ``sdc`` and ``slack`` checks on the routed top in the release run of ff43bd0: the TAP and APB ports meet their budgets in every mode and corner (*Sign-off of both levels*, release 1.0).
    * - R11
      - The kit's SRAM models OR each write into the old word, so March C- fails on a
        fault-free netlist and the descriptor ring corrupts when it wraps.
@@ -104,7 +104,7 @@ not yet passed.
      - medium
      - Shares of 0.5% for the tile and 1.9% for the top at workload power. The M8 and M9
        mesh is sized from an early top IR run fed at the bumps.
-     - Sign-off ``ir`` on 055ac6a: the tile drops 0.29% of VDD against its 0.5% share, the top 1.11% of VDD and 0.99% of VSS against its 1.9% share, fed under 16 um pads of the bump array, after the mesh was widened and the spine given M5 and M6 straps (*Sign-off of both levels*, third sign-off). The first layout had dropped 4.05%.
+     - Sign-off ``ir`` in the release run of ff43bd0: the tile drops 0.21% of VDD and 0.22% of VSS against its 0.5% share, the top 1.13% of VDD and 1.05% of VSS against its 1.9% share, fed under 16 um pads of the bump array, after the mesh was widened and the spine given M5 and M6 straps (*Sign-off of both levels*, release 1.0). The first layout had dropped 4.05%.
    * - R13
      - 119 by 95 um is 7,000 um2 at 62% before taps, tree and repair, which bring the tile
        to about 67%.

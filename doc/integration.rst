@@ -9,8 +9,8 @@ power grid takes M8 and M9, with the supply pins on M9. What is seen at the pins
 registers is specified in *Interface of Issoudun-SGDMA*, the TAP in *TAP instructions and
 registers*, and the scan chains in *Scan chains*.
 
-Every figure below names the run or file it comes from. The top is not signed off yet,
-and its open items are listed at the end.
+Every figure below names the run or file it comes from. Both levels are signed off in
+release 1.0 (ff43bd0), and what remains open is listed at the end.
 
 Clocks
 ------
@@ -31,28 +31,28 @@ Clocks
    * - top
      - ``clk``
      - insertion delay to the port registers, mean, SS / TT / FF
-     - 397 / 309 / 262 ps
-     - *sgdma_top: clock tree, routing and repair on the routed database*, Clock pin in
-       the channel (5a46ca3)
+     - 399 / 315 / 270 ps
+     - sign-off ``clocks`` in the release run of ff43bd0 (*Sign-off of both levels*,
+       release 1.0)
    * - top
      - ``clk``
-     - insertion delay to every register, mean and range, SS
-     - 391 ps, 363 to 402 ps
-     - the same
+     - insertion delay to the top's registers, mean and range, SS
+     - 381.5 ps, 371.1 to 393.2 ps
+     - ``make check-skew`` in the same run
    * - top
      - ``clk``
-     - insertion delay to the tile clock pins, SS / TT / FF
-     - 205 / 165 / 144 ps
-     - the same
+     - insertion delay to the tile clock pins, earliest, SS / TT / FF
+     - 190 / 153 / 133 ps
+     - the repair stage's latency reports of the same build
    * - top
      - ``pclk``
-     - pin, and insertion delay to its registers, mean, SS / TT / FF
-     - east edge, M4, 232 / 186 / 161 ps
-     - ``flow/sgdma_top/floorplan.tcl`` and the same run as above
+     - pin, and insertion delay to its registers, range, SS / TT / FF
+     - east edge, M4, 192 to 228 / 155 to 182 / 136 to 158 ps
+     - ``flow/sgdma_top/floorplan.tcl`` and the same reports
    * - top
      - ``tck``
-     - pin, and insertion delay to its registers, mean, SS / TT / FF
-     - west edge, M4, 170 / 133 / 113 ps
+     - pin, and insertion delay to its registers, range, SS / TT / FF
+     - west edge, M4, 124 to 153 / 96 to 121 / 82 to 104 ps
      - the same
    * - tile
      - ``clk``
@@ -61,18 +61,19 @@ Clocks
      - *Clock tree of sgdma_tile*, Two fixes from later stages
    * - tile
      - ``clk``
-     - insertion delay at SS, shortest to longest path
-     - 172.3 to 201.6 ps
-     - *Fill, GDS and views of sgdma_tile*, Views (first routed tile, 448a814)
+     - insertion delay to its registers at SS, earliest, mean and latest
+     - 186.4, 193.0 and 210.4 ps
+     - ``make check-skew`` in the release run of ff43bd0 (*Sign-off of both levels*,
+       release 1.0)
    * - tile
      - ``clk``
-     - insertion delay at TT
-     - 133.9 to 154.2 ps
+     - the same at TT
+     - 141.3, 147.7 and 155.8 ps
      - the same
    * - tile
      - ``clk``
-     - insertion delay at FF
-     - 111.4 to 129.2 ps
+     - the same at FF
+     - 117.1, 123.7 and 129.8 ps
      - the same
 
 ``clk`` runs at 1.5 GHz (666.667 ps) in functional operation, memory BIST and at-speed
@@ -219,14 +220,14 @@ its own rail that lie wholly under it.
      - 480 on VDD and 496 on VSS
      - the same, written from the final DEF by ``scripts/bump_sources.py``
    * - power of one tile on the unit-stride workload, TT
-     - 12.7 mW
-     - *Sign-off of both levels*, first sign-off (f679570)
-   * - power of the whole block on that workload, TT, each tile at 12.71 mW and each SRAM
+     - 13.0 mW
+     - *Sign-off of both levels*, release 1.0 (ff43bd0)
+   * - power of the whole block on that workload, TT, each tile at 12.97 mW and each SRAM
        at 2.5 mW
-     - 154.5 mW
+     - 153.8 mW
      - the same, figures recorded by the top's run
    * - current per rail at the 0.7 V of the IR analysis
-     - about 221 mA into VDD and out of VSS, 276 mA at 1.25 times that power
+     - about 220 mA into VDD and out of VSS, 275 mA at 1.25 times that power
      - from the line above
 
 The three SRAMs count as 2.5 mW each, as the requirements fix, because the kit's models
@@ -249,17 +250,17 @@ crosses up to 71 um of M9 and M8 to reach a bump.
    * - tile
      - 0.5%
      - 0.625%
-     - 0.29%
-     - 0.27%
-     - *Sign-off of both levels*, third sign-off (055ac6a)
+     - 0.21%
+     - 0.22%
+     - *Sign-off of both levels*, release 1.0 (ff43bd0)
    * - top
      - 1.9%
      - 2.375%
-     - 1.11%
-     - 0.99%
+     - 1.13%
+     - 1.05%
      - the same
 
-At 1.25 times the power the two levels together drop 1.75% on VDD, against 3%. Sign-off
+At 1.25 times the power the two levels together drop 1.68% on VDD, against 3%. Sign-off
 feeds each rail from ideal supplies at the feed points, so the drop in the bumps, the
 package and the chip's grid above them is not in these figures.
 
@@ -289,7 +290,8 @@ estimate.
 Open items
 ----------
 
-The release run of 055ac6a passed every check of the layout at both levels and failed only
-on faults of the project's set-up, fixed since (*Sign-off of both levels*, third
-sign-off). The tile's RTL has since taken the small-queue change, whose layouts have not
-been through sign-off, so neither level is signed off yet.
+Release 1.0 (ff43bd0) is signed off at both levels: ``make signoff SIGNOFF_FLAGS=--release``
+from a clean clone gave ``SIGNOFF PASS`` on the tile and the top and passed every project
+check (*Sign-off of both levels*, release 1.0). The SRAM timing and power rest on the
+kit's typical-only views and a fixed 2.5 mW, so every figure that depends on them is an
+estimate.

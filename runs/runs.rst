@@ -199,3 +199,23 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - tile 69,574 cells synthesized
      - *Throughput at queue depth 4*
+   * - --record runs on the small-queue layouts (2806854), tile whole, top in part
+     - tile, top
+     - sign-off
+     - tile +5.5, top +24.5 (sign-off)
+     - 0
+     - tile +10.7, top +7.7 (sign-off)
+     -
+     - 0
+     - tile 19,890 um2, top 233,415 um2 die
+     - *Sign-off of both levels*
+   * - release 1.0: make signoff --release, clean clone of ff43bd0
+     - tile, top
+     - sign-off
+     - tile +5.5, top +24.5 (sign-off)
+     - 0
+     - tile +10.7, top +7.7 (sign-off)
+     -
+     - 0
+     - tile 19,890 um2, top 233,415 um2 die
+     - *Sign-off of both levels*

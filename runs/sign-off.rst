@@ -1,7 +1,162 @@
 Sign-off of both levels
 =======================
 
-The RTL of every run below is that of 448a814. The newest run comes first.
+The newest run comes first. The RTL of release 1.0 is that of 3d1226e, and that of every
+earlier run is 448a814's.
+
+Release 1.0: make signoff --release from a clean clone of ff43bd0
+-----------------------------------------------------------------
+
+Two runs with ``--record`` came first, in the working build of 2806854, whose layouts are
+the same as ff43bd0's bit for bit. The tile's whole run ended ``SIGNOFF PASS`` in 32
+minutes on 8 cores. The top's bench, size, placement, routing, power and timing checks
+then renewed its figures in 1 h 57 min on 4 cores. That run started while the tile's was
+still going, and the top's ``power`` counts the tiles' power only once the tile's own run
+has passed, so it read 50.0 mW. A second ``--only power`` run after the tile's PASS read
+153.8 mW, and runs/signoff.csv took that figure (ff43bd0).
+
+``make signoff SIGNOFF_FLAGS=--release`` then ran as one command in a fresh clone of
+ff43bd0, from an empty ``build/``, with an empty environment apart from the tools' paths,
+and its ``lock`` checks compared the locked limits and passed. It built both levels to GDS with the hand-off views in 368 s,
+and the GDS, netlists and SPEF are the same bit for bit as the working build's. The
+command then ran on the tile and, straight after its PASS, on the top, with the project
+checks beside the two (2806854's order).
+
+::
+
+    PASS  slack        45 of 45 items passed, 2075 s
+    PASS  drc          3 of 3 items passed, 2839 s
+    PASS  ir           2 of 2 items passed, 2957 s
+    PASS  clocks       15 of 15 items passed, 3580 s
+    PASS  record       92 of 92 items passed, 0 s
+    SIGNOFF PASS sgdma_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    PASS  ir           2 of 2 items passed, 3251 s
+    PASS  slack        72 of 72 items passed, 4005 s
+    PASS  drc          3 of 3 items passed, 4102 s
+    PASS  clocks       44 of 44 items passed, 8061 s
+    PASS  routing      6 of 6 items passed, 8109 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       93 of 93 items passed, 0 s
+    SIGNOFF PASS sgdma_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    make signoff exit 0
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third sign-off (055ac6a)
+     - release 1.0 (ff43bd0)
+     - limit
+   * - top setup slack, SS
+     - +9.6 ps
+     - +24.5 ps
+     - 0
+   * - top hold slack, FF
+     - +9.8 ps
+     - +7.7 ps
+     - 0
+   * - top port skew, SS
+     - 10.6 ps
+     - 11.2 ps
+     - 33.3 ps
+   * - top clock slew, TT
+     - 33.7 ps
+     - 43.4 ps
+     - 60 ps
+   * - top static IR drop, VDD / VSS
+     - 1.11% / 0.99%
+     - 1.13% / 1.05%
+     - 1.9%
+   * - top power on the workload, TT, with the tiles
+     - 50.0 mW (tiles not counted)
+     - 153.8 mW
+     -
+   * - tile setup / hold slack
+     - +8.4 / +9.1 ps
+     - +5.5 / +10.7 ps
+     - 0
+   * - tile port skew, clock slew at TT
+     - 7.1 ps, 30.9 ps
+     - 18.6 ps, 31.0 ps
+     - 33.3 ps, 60 ps
+   * - tile static IR drop, VDD / VSS
+     - 0.29% / 0.27%
+     - 0.21% / 0.22%
+     - 0.5%
+   * - tile power on the workload, TT
+     - 12.9 mW
+     - 13.0 mW
+     -
+   * - tile synthesized cells, die
+     - 69,136, 157.0 x 126.1 um
+     - 69,574, 157.4 x 126.4 um
+     - 76,000 cells, 20,200 um2
+
+The tile's port skew grew from 7.1 to 18.6 ps. The worst port register is now
+``scan_lockup_0_2``, a lockup latch whose falling edge sign-off counts, 211 ps against a
+mean of 193 ps.
+
+Project checks and resources of this run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every project check passed. Flat timing: setup +8.8 ps at SS, hold +10.4 ps at FF. Skew
+within the tile 32.0 ps (limit 60), across the levels 51.0 ps at SS (limit 120), up from
+35.3 ps, because the tile's latest register is now a lockup latch whose falling edge
+counts. SLVT share: tile 4.88%, top 9.63%. Idle power 9.55% of full load. Routed tile
+62.2% at 1.246 to 1. Depth-4 throughput 25.07 B/cycle on the worst tile against 20. The
+scan shift through all 24 chains, BIST with a stuck bit in each SRAM, IDCODE, the
+four-state reset check and the clock-gate unit bench with its seven mutants pass.
+
+.. list-table:: Run time and peak memory of each part (``build/checks/results/resources.tsv``)
+   :header-rows: 1
+
+   * - part
+     - seconds
+     - peak of the part, GB
+     - peak of the machine, GB
+   * - build of both levels, views and scan description
+     - 368
+     - 2.9
+     - 11.3
+   * - command on the tile
+     - 3,595
+     - 20.1
+     - 34.8
+   * - command on the top
+     - 8,123
+     - 30.3
+     - 40.7
+   * - scan shift of the top
+     - 2,315
+     - 15.9
+     - 40.7
+   * - flat timing
+     - 1,976
+     - 14.8
+     - 34.8
+   * - idle power
+     - 1,498
+     - 5.1
+     - 26.9
+   * - throughput at depth 4
+     - 819
+     - 2.6
+     - 39.9
+   * - clock-gate unit bench
+     - 294
+     - 0.4
+     - 22.9
+   * - the other five checks
+     - 199 in all
+     - 5.8 at most
+     - 
+
+Two other jobs ran beside it: the hand-off read-back (68 s, 2.2 GB) after the build, and
+a clean-clone CI rehearsal of 918cd39 for 37 minutes during the top's run, which passed.
+The machine's peaks of 39.9 and 40.7 GB fall in the rehearsal's time and in the tile's
+run beside the top's scan shift.
 
 Third sign-off: make signoff --release from a clean clone of 055ac6a
 ---------------------------------------------------------------------

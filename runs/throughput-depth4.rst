@@ -391,5 +391,7 @@ full queues and the protocol model's three cases, each checked cycle by cycle ag
 projected count (design review Q5); the mixed-stride worst tile stays at 25.07 and 29.40
 B/cycle at depths 4 and 16. The assertions cover the
 projection inside the RTL runs only. The layouts of the new RTL went through the flow
-with positive slack at both levels (tile +3.8 ps, top +26.8 ps at SS), but not through
-sign-off in this record.
+with positive slack at both levels (tile +3.8 ps, top +26.8 ps at SS). The release run of
+ff43bd0 then took them through sign-off, and its ``make throughput-depth4`` gave the same
+25.07 B/cycle on the worst tile (tile 3) against 20 (*Sign-off of both levels*, release
+1.0).

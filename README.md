@@ -8,76 +8,78 @@ completion log, and holds an APB4 register port, an IEEE 1149.1 TAP and memory B
 built in ASAP7 at 1.5 GHz with scan. The tile (`sgdma_tile`) is hardened once and placed
 eight times in the top (`sgdma_top`).
 
-![sgdma_top after routing](runs/sgdma_top-routed.png)
+![sgdma_top after routing](runs/sgdma_top-routed-small.png)
 
-**Status: not signed off, no release yet.** The release run, `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone of commit 055ac6a (frozen RTL of 448a814),
-passed every check of the layout at both levels: timing in every mode and corner, port
-skew, clock slews, IR drop, DRC, LVS by metal trace, routing and the grid, and every
-project check but the depth-4 throughput of the frozen RTL. It still ended `SIGNOFF FAIL`, on three
-faults of the project's own set-up that are fixed since: the tile's configuration held
-the old memory-port budget, the target ran the top before the tile, whose own PASS the
-top's `levels` check needs, and `runs/signoff.csv` held the figures of an older layout.
-Since then the tile's RTL takes the small-queue change below, which meets the depth-4
-throughput. Its layouts went through the flow with positive slack at both levels, but not
-through sign-off. Release 1.0 needs a run with `--record` on the final layouts, its
-commit, and then the release run of that commit.
+**Release 1.0 is commit ff43bd0, signed off at both levels.** `make signoff
+SIGNOFF_FLAGS=--release`, run as one command in a clean clone of ff43bd0, rebuilt both
+levels to GDS with their hand-off views, and the sign-off command ended `SIGNOFF PASS`
+under the release bars on the tile and then on the top, whose `levels` and `record`
+checks passed too. All twelve project checks passed, and the target ended with exit 0
+after 201 minutes. The hand-off views of the same clone read back with `HANDOFF VIEWS
+PASS`. Later commits change only records, documents and checks that the release run does
+not read.
 
-Unless a row names another run, the figures below come from the release run of 055ac6a
-(*Sign-off of both levels*, third sign-off).
+The figures below come from that release run (*Sign-off of both levels*, release 1.0)
+unless a row names another run.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | setup +8.4 ps, hold +9.1 ps | sign-off `slack`, 055ac6a |
-| clock, top | the same | setup +9.6 ps, hold +9.8 ps; flat with the tiles: setup +12.3 ps, hold +10.2 ps | sign-off `slack`, `make flat-timing`, 055ac6a |
-| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.5 B/cycle (frozen RTL); 29.40 with the small-queue RTL | sign-off `bench`; *Throughput at queue depth 4* |
-| same at depth 4 | at least 20 B/cycle | 17.2 B/cycle with the frozen RTL (miss); 25.07 with the small-queue RTL | `make throughput-depth4` on 055ac6a and on 026de9e |
+| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | setup +5.5 ps, hold +10.7 ps | sign-off `slack` |
+| clock, top | the same | setup +24.5 ps, hold +7.7 ps; flat with the tiles: setup +8.8 ps, hold +10.4 ps | sign-off `slack`, `make flat-timing` |
+| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.40 B/cycle | sign-off `bench` |
+| same at depth 4 | at least 20 B/cycle | 25.07 B/cycle | `make throughput-depth4` |
 | read data to write, no collision | at most 7 cycles | 5 cycles | sign-off `bench` |
-| port skew | at most 33.3 ps at each level | tile 7.1 ps, top 10.6 ps | sign-off `clocks`, 055ac6a |
-| clock slew at TT | at most 60 ps | tile 30.9 ps, top 33.7 ps | sign-off `clocks`, 055ac6a |
-| skew within the tile | at most 60 ps | 31.9 ps (largest path skew, SS) | `make check-skew`, 055ac6a |
-| skew across the hierarchy | at most 120 ps | 35.3 ps spread over every register of both levels (SS) | `make check-skew`, 055ac6a |
-| tile outline | 1.25:1, 62% when routed | 157.0 x 126.1 um, 62.1% routed | `make check-outline`, 055ac6a |
-| top | two rows of four tiles, channels at most 10 um, M1 to M7 | 646.7 x 360.2 um, 5.3 um channels, clock pin in the north channel between tiles 1 and 2, signals on M2 to M7, M8 and M9 for power | sign-off `goals`, `make check-top` |
-| SLVT share | at most 25% of cell area at each level | tile 4.28%, top 8.60% | `make check-vt`, 055ac6a |
-| idle power | at most 15% of full load | 9.65% for the top and eight tiles | `make check-power`, 055ac6a |
-| static IR drop | 3% in all, shared 0.5% tile and 1.9% top at workload power | tile 0.29% (VDD), top 1.11% (VDD) and 0.99% (VSS), fed under 16 um bump pads | sign-off `ir`, 055ac6a |
-| scan | 16 chains per tile, 8 at the top, within 1% | shift through all 24 chains of the final netlists passes | `make scan-sim-tile`, `make scan-sim-top`, 055ac6a |
-| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass, and a stuck bit in each SRAM flagged | `make netlist-test`, 055ac6a |
-| no control output unknown after reset | four-state simulation | pass | `make xcheck`, 055ac6a |
+| port skew | at most 33.3 ps at each level | tile 18.6 ps, top 11.2 ps | sign-off `clocks` |
+| clock slew at TT | at most 60 ps | tile 31.0 ps, top 43.4 ps | sign-off `clocks` |
+| skew within the tile | at most 60 ps | 32.0 ps (largest path skew, SS) | `make check-skew` |
+| skew across the hierarchy | at most 120 ps | 51.0 ps spread over every register of both levels (SS) | `make check-skew` |
+| tile outline | 1.25:1, 62% when routed | 157.4 x 126.4 um, 1.246:1, 62.2% routed | `make check-outline` |
+| top | two rows of four tiles, channels at most 10 um, M1 to M7 | 647.1 x 360.7 um, clock pin in the north channel between tiles 1 and 2, signals on M2 to M7, M8 and M9 for power | sign-off `goals`, `make check-top` |
+| SLVT share | at most 25% of cell area at each level | tile 4.88%, top 9.63% | `make check-vt` |
+| idle power | at most 15% of full load | 9.55% for the top and eight tiles | `make check-power` |
+| static IR drop | 3% in all, shared 0.5% tile and 1.9% top at workload power | tile 0.21% (VDD) and 0.22% (VSS), top 1.13% (VDD) and 1.05% (VSS), fed under 16 um bump pads | sign-off `ir` |
+| scan | 16 chains per tile, 8 at the top, within 1% | shift through all 24 chains of the final netlists passes | `make scan-sim-tile`, `make scan-sim-top` |
+| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass, and a stuck bit in each SRAM flagged | `make netlist-test` |
+| no control output unknown after reset | four-state simulation | pass | `make xcheck` |
 | coverage | 90% of lines and branches | top 99.9% and 99.8%, tile 100% and 100% | sign-off `coverage` |
-| tile size | about 38,000 cells | 69,136 cells synthesized at depth 16 (69,574 with the small-queue RTL) | *Throughput at queue depth 4* |
+| mutants | 85% of 30, 70% of 20 in control logic | tile 93.3% and 95.0%, top 90.0% and 75.0% | sign-off `mutants` |
+| tile size | about 38,000 cells | 69,574 cells synthesized at depth 16 | sign-off `size` |
 | whole design | about 325,000 cells | about 529,000 cells | *Trial synthesis and the queue depth* |
 
 ## Closed and open
 
-Closed: the specification and interface, the reference, throughput and protocol models,
-the RTL, a self-checking testbench with every protocol-model counterexample as a case,
-both levels to GDS with scan, clock trees, routing and the top's repair on its routed
-database, equivalence of each level's final netlist with the RTL, and, on the layouts of
-055ac6a, every sign-off check of the layout at both levels and the project checks of
-scan, BIST and IDCODE, reset, SLVT and idle power. The top's clock now enters in the north
-channel between tiles 1 and 2, which cut its mean latency from 566 to 391 ps at SS, and
-the tile's memory-port budgets are derived from the top's (*Issoudun-SGDMA
-specification*, Clock and Timing budgets). `make handoff` writes the hand-off views and
-`make check-handoff` reads them back; *Integration notes*, *Scan chains* and *TAP
-instructions and registers* are written for the integrators.
+Signed off in release 1.0: the specification and interface, the reference, throughput and
+protocol models, the RTL with the small-queue change (the queue slot counted at arrival,
+the pop credit reserved at issue), the self-checking testbench, both levels to GDS with
+scan, clock trees, routing and the top's repair on its routed database, every check of the
+sign-off command at both levels, and the project checks of scan, BIST and IDCODE, reset,
+flat timing, skew, SLVT, idle power, the tile's outline, the depth-4 throughput and the
+tile's clock gate. `make handoff` writes the hand-off views and `make check-handoff` reads
+them back; *Integration notes*, *Scan chains* and *TAP instructions and registers* are
+written for the integrators.
 
-Open:
+Open, and weaknesses that we know of:
 
-- No `make signoff` run has yet given `SIGNOFF PASS`. The release run of 055ac6a failed
-  on the set-up faults above, and the layouts of the small-queue RTL have not been through
-  sign-off. `runs/signoff.csv` must be renewed with `--record` on the final layouts first.
-- The small-queue change: a control mutant of the read pipeline's busy term
-  (`|stage_valid` inverted) survives the bench, its new runs included, and needs a better
-  test.
 - The design is about 529,000 cells against the estimate of 325,000, because the depth-16
-  queues are kept for throughput.
-- `make check-handoff` reads every view of 055ac6a back and finds them equal to the
-  layouts, but fails on the top's 27 unconstrained endpoints (23 unread APB input bits and
-  the first stages of four reset synchronizers), which the integration notes list.
+  queues are kept for the 28 B/cycle goal. Depth 4 gives about 37,400 cells per tile and
+  25.07 B/cycle on the worst tile.
+- Mutants that only power can show survive the top-level bench, which may not look inside
+  the design: the read pipeline's busy term (tile survivor 95) and the front's busy terms
+  (tile survivor 12) hold the tile's root clock gate open while idle, as do the top
+  run's survivors 98 and 99 on the same terms. `make unit-gate` catches each of these
+  faults from inside the tile. Most terms of the tile's back-end busy never decide
+  when the gate closes, because an open descriptor already keeps it open, so mutants on
+  them will keep surviving. Tile survivor 27 (the decoder's idle case inverted) is
+  unreachable from the ports by reading, not by proof.
+- The tile meets setup by 5.5 ps at SS, the thinnest margin of the design, on the credit
+  ledger's projection; its memory read inputs carry more hold buffering than they need.
+- Flat timing does not join the two SPEF halves of the 7,847 nets that cross a tile pin,
+  so boundary paths are slightly optimistic there.
+- The top's DRC runs on a sample of windows, as the command draws them, and the SRAMs are
+  black boxes in the top's GDS. The SRAM timing is typical only, so its paths at SS and FF
+  are estimates.
 
 ## Layout of the repository
 
