@@ -21,7 +21,7 @@ TOP_SDC := $(sort $(wildcard constraints/$(TOP)/*.sdc constraints/$(TOP)/*.tcl))
 CORNERS := SS TT FF
 TILE_VIEWS = $(TILE_OUT)/abstract/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE_OUT)/abstract/$(TILE)_$(corner).lib)
 
-.PHONY: all ci synth-tile synth-top counts-tile counts-top floorplan-tile floorplan-top place-tile place-top \
+.PHONY: all ci synth-tile synth-top counts-tile counts-top area-kinds floorplan-tile floorplan-top place-tile place-top \
 	abstract-tile check-tile check-top early-tile early-top equiv-tile equiv-top clean FORCE
 .DELETE_ON_ERROR:
 
@@ -84,6 +84,13 @@ counts-top: $(TOP_OUT)/reports/counts/cells.txt
 $(TILE_OUT)/reports/counts/cells.txt: $(TILE_OUT)/stamps/synth
 	@mkdir -p $(@D)
 	$(call synthesize,$(TILE),$(TILE_RTL),constraints/$(TILE)/func.sdc,$(@D)/netlist.v,$(@D),,,1)
+
+# Tile cells by unit and by kind, from the same run
+area-kinds: $(TILE_OUT)/reports/counts/kinds.tsv
+
+$(TILE_OUT)/reports/counts/kinds.tsv: $(TILE_OUT)/reports/counts/cells.txt scripts/area_kinds.py
+	$(PYTHON) scripts/area_kinds.py $(TILE_OUT)/reports/counts/netlist.v > $@.new
+	mv $@.new $@
 
 $(TOP_OUT)/reports/counts/cells.txt: $(TOP_OUT)/stamps/synth
 	@mkdir -p $(@D)

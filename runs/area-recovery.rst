@@ -1,0 +1,271 @@
+Area recovery of the tile
+=========================
+
+Release 1.0 (ff43bd0) signs the tile off at 69,574 synthesized cells at ``QUEUE_DEPTH`` 16,
+against the 38,000 of the plan, and the whole design at 8 x 69,574 + 16,272 = 572,864
+cells against 325,000. This record counts where the tile's cells go, chooses the change
+from those counts, and follows it to the layouts.
+
+Where the cells go
+------------------
+
+The counts come from one synthesis of release 1.0's RTL with every module kept
+(``make counts-tile``, netlist ``build/sgdma_tile/reports/counts/netlist.v``), split by
+``scripts/area_kinds.py`` (``make area-kinds``). The script puts every cell of a unit in
+one kind:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cells
+   * - storage
+     - the queue slot registers (``entries``)
+   * - hold
+     - cells in a slot register's own input cone that read the register's output, the
+       hold multiplexer of a register without an enable flop
+   * - slot select
+     - the rest of a slot register's own input cone, the per-slot choice between the
+       first and the second word of a cycle
+   * - word pick
+     - shared logic ahead of the slots, which picks a bank's first and second collided
+       word out of the eight lanes
+   * - read select
+     - logic after the slots up to the next register (head word, following stamp)
+   * - control flops
+     - every other register
+   * - control hold
+     - the hold multiplexer of another register
+   * - control logic
+     - the rest
+
+A cell is in a register's own input cone when all of its loads are in that cone. The
+hold multiplexer and the slot select of one bit are often one complex gate, which is
+then counted as hold.
+
+.. list-table:: Tile at release 1.0, cells by unit and kind (hierarchy kept, 63,876 cells)
+   :header-rows: 1
+
+   * - unit
+     - storage
+     - hold
+     - slot select
+     - word pick
+     - read select
+     - control flops
+     - control hold
+     - control logic
+     - total
+   * - intake
+     -
+     -
+     -
+     -
+     -
+     - 479
+     - 481
+     - 485
+     - 1,445
+   * - decode
+     -
+     -
+     -
+     -
+     -
+     - 303
+     - 319
+     - 1,998
+     - 2,620
+   * - address generator
+     -
+     -
+     -
+     -
+     -
+     - 977
+     - 1,159
+     - 2,781
+     - 4,917
+   * - burst former
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2,251
+     - 2,251
+   * - issue
+     -
+     -
+     -
+     -
+     -
+     - 435
+     - 829
+     - 140
+     - 1,404
+   * - read pipeline
+     -
+     -
+     -
+     -
+     -
+     - 2,544
+     -
+     - 4,126
+     - 6,670
+   * - crossbar
+     -
+     -
+     -
+     -
+     -
+     - 768
+     -
+     - 5,332
+     - 6,100
+   * - reorder queues (8)
+     - 7,168
+     - 8,632
+     - 6,237
+     - 3,836
+     - 4,374
+     - 872
+     - 147
+     - 2,023
+     - 33,289
+   * - credits
+     -
+     -
+     -
+     -
+     -
+     - 113
+     - 84
+     - 1,182
+     - 1,379
+   * - retirement
+     -
+     -
+     -
+     -
+     -
+     - 718
+     - 849
+     - 1,627
+     - 3,194
+   * - lane register and glue
+     -
+     -
+     -
+     -
+     -
+     - 266
+     - 5
+     - 336
+     - 607
+   * - total
+     - 7,168
+     - 8,632
+     - 6,237
+     - 3,836
+     - 4,374
+     - 7,475
+     - 3,873
+     - 22,281
+     - 63,876
+
+The flat synthesis that sign-off counts (69,574 cells) maps the slots less tightly. The
+same script on it, with the slot registers found by name, gives 7,168 storage, 10,670
+hold, 10,606 slot select, 4,441 word pick and 4,161 read select cells, 37,046 in all, and
+1,898 control hold cells.
+
+A slot bit costs its flop, about 1.2 hold cells and 0.9 slot select cells with the
+hierarchy kept, and 1.5 and 1.5 in the flat netlist. Hold and slot select together are
+14,869 cells of the tile (21,276 flat), more than the 14,574 that the 55,000-cell goal
+needs. The control hold outside the queues is 3,726 cells, of which the issue unit's
+burst record, ``bank_used`` and ``bank_queued`` stay on their multiplexers (their enable
+is the issue-cycle stall). Narrowing the age stamp from 8 to 7 bits would save 128 slot
+bits with their read select, about 1% of the goal.
+
+The change
+----------
+
+We remove both per-bit costs of a slot and nothing else:
+
+* Fixed source per slot. A cycle writes at most two collided words into a bank's queue,
+  at the fill pointer and the slot after it, so one lands in an even slot and the other
+  in an odd one. The queue picks an even word and an odd word out of the eight lanes,
+  with the pick vectors swapped when the fill pointer is odd, and every even slot takes
+  the even word, every odd slot the odd word. The per-slot choice goes, and the pick
+  costs what the first and second word's pick cost before.
+* One clock gate per slot. Each slot's 56 bits load on a gated clock through the
+  clock-gate wrapper, enabled when the slot is written in that cycle, and the hold
+  multiplexers go. The gates take the tile's gated clock and have ``scan_en`` as their
+  test enable, as the root gate does. The count, the head and fill pointers, the age
+  register, the write register and the pipeline valid bits stay on the tile's gated clock
+  without a second gate. A slot's contents are only read at the head pointer, inside the
+  count, so a slot needs no reset and its gate's latch none either.
+
+The 16 gates of a bank are 128 a tile. The age stamp stays at 8 bits, and the front's
+constants and the intake stay as they are, since the counts do not need them. The
+expected tile is about 69,574 - 21,276 + 128 + 100 = 48,500 cells flat, and 63,876 -
+14,869 + 228 = 49,200 with the hierarchy kept, with the queues near 18,600 against the
+plan's 19,000.
+
+Enable timing on the release 1.0 database
+-----------------------------------------
+
+A slot's enable is ``(write_first and tail[k]) or (write_second and tail[k-1])``, where
+``write_first`` and ``write_second`` decode the registered collided count of the bank
+and ``tail`` is the fill pointer register, both on the gated clock. On the routed and
+extracted release 1.0 tile at SS (``build/sgdma_tile/final.odb``, ``final.spef``) those
+registers are clocked at 207 to 211 ps and their outputs settle at 295 ps. Today's select
+logic spends two gates (about 130 ps) before it fans out to the 56 bits, so the enable
+would reach a gate's input at about 430 ps. A slot gate placed by its slot as a leaf of
+the gated tree is clocked at about 207 ps, like the slot registers today (206 to 216 ps),
+so its enable is required by about 667 + 207 - 20 - 35 = 819 ps, and has about 390 ps in
+hand.
+
+The slots' own registers move about one gate delay (30 to 40 ps at SS) later than the
+other leaves if the tree builder does not balance through the gates. Their worst paths
+on release 1.0 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path at SS, release 1.0
+     - slack
+     - with the slots 40 ps later
+   * - slot to write register (read select)
+     - +205.9 ps
+     - about +166 ps
+   * - lane register to slot (through the per-slot select, which goes)
+     - +40.0 ps
+     - more, since the capture is later and the select goes
+   * - hold, lane register to slot (FF)
+     - +62.9 ps
+     - about +23 ps
+   * - hold, scan input of a slot
+     - +36.4 ps
+     - a lockup latch at each branch change
+
+Scan and lockup latches
+-----------------------
+
+Today's stitching sorts each leg by the gated flag and then by position, and adds a
+lockup latch at every change of clock net, 47 a tile. With 128 slot branches placed bit
+by bit that would put a latch after almost every slot flop. The stitching will take each
+slot's registers as one group: flops are sorted across the sweep with a group at its
+mean position, so a group falls into one strip unless a strip boundary splits it, and
+inside each leg the ungated flops come first, then the root-gated flops, then one group
+after another, each in order along the leg. A tile should then have about 128 + 16 x 4
+latches. The floorplan and scan check gets a ceiling on the latch count and reports the
+spread of each slot group.
+
+Status
+------
+
+The change is proposed. Its review, the RTL and the runs follow.
