@@ -231,3 +231,118 @@ for now. The RTL took it with that change in 3d1226e (*Throughput at queue depth
      - note
      - Corrected in the text.
      - Reading of the RTL against the model.
+
+Area recovery
+-------------
+
+The plan to recover the tile's area at ``QUEUE_DEPTH`` 16 (*Area recovery of the tile*)
+was read by a reviewer with no part in it, against the requirements, the plan and release
+1.0's records, and A1 to A5 came from that reading. The proposed change itself (slot clock
+gates and a fixed even or odd source for each slot) was then read the same way before any
+RTL was written, against the specification, the requirements and the RTL, which gave B1
+to B7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - Clock-gated slots, narrower fields and a gated front together remove at most about
+       9,400 of the 14,574 cells that a 55,000-cell tile needs, because each slot still
+       picks the first or the second word of a cycle (7,168 choices a tile).
+     - high
+     - The two words of a cycle land in one even and one odd slot, so an even and an odd
+       word per bank feed the slots with no per-slot choice. The cells of a stored bit
+       were counted by kind first.
+     - The area record's table by unit and kind (``make area-kinds``); sign-off ``size``
+       and the tile's ``synth_cells`` goal. Open.
+   * - A2
+     - Scan legs sorted by the gated flag and then by position interleave the 128 slot
+       branches and put a lockup latch after almost every slot flop.
+     - high
+     - Each slot's registers are stitched as one group, and the floorplan and scan check
+       bounds the latch count.
+     - The floorplan and scan check (``lockup_count``, ``slot_spread``, ``scan_wire``);
+       the scan shift simulation; sign-off port skew and ``make check-skew``. Open.
+   * - A3
+     - A gate ahead of the burst record, ``bank_used`` and ``bank_queued`` takes about 80 ps
+       from the issue-cycle stall, which shares the +5.5 ps credit-ledger path.
+     - medium
+     - Those registers keep their hold multiplexers. Only the slot enables are gated,
+       timed against the gate's clock arrival on the release 1.0 database first.
+     - The enable study in the area record; placed and routed timing at SS; sign-off
+       ``slack``. Open.
+   * - A4
+     - The release bars allow nothing open, so a cell goal still pending after three
+       attempts would leave no release run.
+     - medium
+     - The release then comes from a plain ``make signoff`` ending SIGNOFF OPEN at the
+       tile, and the README names the open goal.
+     - The release record. Open.
+   * - A5
+     - The whole design was stated as about 529,000 cells, the trial synthesis's figure.
+       Release 1.0's own figures give 8 x 69,574 + 16,272 = 572,864. The 10 ps margin aim
+       also misses the top's hold of +7.7 ps.
+     - low
+     - The README states 572,864 for release 1.0. The top's hold joins the margin work.
+     - README table; sign-off ``slack`` at both levels. Open.
+   * - B1
+     - At an odd depth (5 to 19) the last slot and slot 0 are both even, so two words
+       written from the last slot both take the even word and the second is lost.
+     - medium
+     - At an odd depth the last slot counts as odd for the pick and chooses between the
+       two words itself (one 2:1 choice on one slot).
+     - ``make bench-depth DEPTH=5``. Open.
+   * - B2
+     - A chain whose back leg ends in a slot group ends on that slot's gated clock, and its
+       end latch, a port register, would come about 54 ps from the port registers' mean
+       against the 33.3 ps limit.
+     - high
+     - The back leg takes the slot groups first and the ungated flops last, so every chain
+       ends on the ungated or the root-gated clock. The floorplan and scan check fails on
+       an end latch behind a slot gate.
+     - The floorplan and scan check (``lockups_*``); sign-off port skew. Open.
+   * - B3
+     - On release 1.0's placement one slot's 56 flops span a median of 29 by 41 um, so
+       stitching them as groups would take the scan wire from 31 mm to about 99 mm.
+     - medium
+     - Each slot now has a clock net of its own, which placement sees. The check reports
+       each group's spread and the scan wire, each with a ceiling.
+     - The floorplan and scan check (``slot_spread``, ``scan_wire``). Open.
+   * - B4
+     - The floorplan check's ``root_gate`` passes only with exactly one clock gate.
+     - low
+     - The root gate is the one on the ``clk`` port's net, as the floorplan finds it. A
+       new check counts the slot gates and finds each inside its registers' box.
+     - The floorplan and scan check (``root_gate``, ``slot_gates``); it fails on release
+       1.0's placement (no slot gates).
+   * - B5
+     - A slot enable that also loads slots outside the count (an empty queue, or the slot
+       after the fill pointer on a single write) passes every test, since such slots are
+       rewritten before they are read, yet it restores the slot clock power. A slot gate's
+       test enable tied low shows only in the scan shift simulation.
+     - medium
+     - A bound check in the bench compares every slot gate's enable with its write decode
+       and allows at most two adjacent slots a cycle. A queue unit bench counts slot clock
+       edges against words written, with slot-gate mutants.
+     - ``make unit-queue``; the bound check in every bench run; the scan shift
+       simulations. Open.
+   * - B6
+     - Without the per-slot multiplexer, ``now`` (1,024 stamp pins a tile) and the lane ID
+       (256 pins) reach the slots through fanout buffers alone, captured behind the slot
+       gate, so their hold at FF needs a look.
+     - low
+     - Time them at FF on the placed and routed tile, and count any hold buffers.
+     - FF hold on the routed tile; sign-off ``slack``. Open.
+   * - B7
+     - On the power workload the slots see no collided words, so their gates stay shut and
+       full-load power falls, which raises the idle share from 9.3% to an estimated 12 to
+       14% against the 15% limit.
+     - low
+     - No design change. The figure is stated and the idle power check is rerun.
+     - ``make check-power``; sign-off ``power``. Open.
