@@ -146,6 +146,17 @@ A queue pops in exactly the cycles that its pop bit reaches write select, and in
 other, and a pop needs no credit check of its own there. The select, the pop and the
 pointer update close in one cycle.
 
+A slot holds 56 bits: the word, its strobes and row, the descriptor ID and the age
+stamp. The two words that a cycle can write land at the fill pointer and the slot after
+it, so one is in an even slot and the other in an odd one. The queue therefore picks an
+even word and an odd word out of the eight lanes, the first collided word going to the
+odd side when the fill pointer is odd, and each slot loads only from the word of its own
+parity. At an odd depth the last slot and slot 0 are both even, so the last slot counts
+as odd for the pick and chooses between the two words itself. Each slot loads on its own
+gated clock (*Slot clock gates*), so a slot has no hold multiplexer and no choice of its
+own. Slot contents are read only at the head pointer and inside the count, so they need
+no reset.
+
 Issue keeps a projected count for each bank: the number of words that the bank's queue
 will hold once every burst issued so far has passed write select. Read latency and L are
 fixed, so every write cycle of the bank up to then is already known at issue. In each
@@ -261,6 +272,17 @@ The intake, the completion handshake and the gate's own enable logic run on the 
 clock. The gate's test enable is ``scan_en``. Keeping the gate open in reset is what
 lets the gated control state (write valids, credit counters, queue valid bits) see
 clock edges during a synchronous reset (design review R8).
+
+Slot clock gates
+~~~~~~~~~~~~~~~~
+
+Below the root gate, each queue slot has a clock gate of its own, 16 a bank and 128 a
+tile, behind the same wrapper. A gate is enabled in the cycle that writes its slot, from
+the registered collided count and the fill pointer, and its test enable is ``scan_en``,
+so shift clocks every slot and capture loads a slot only as the function does. The
+count, the pointers, the age register, the write register and every valid bit stay on
+the root-gated clock. On release 1.0's routed tile the enable would reach a gate about
+390 ps before it is needed at SS (*Area recovery of the tile*).
 
 Top
 ---

@@ -86,6 +86,7 @@ module sgdma_tile
   sgdma_tile_back u_back (
     .clk              (clk),
     .gated_clk        (gated_clk),
+    .test_enable      (scan_en),
     .reset_q          (reset_q),
     .burst_valid      (burst_valid),
     .burst            (burst),

@@ -4,6 +4,7 @@ module sgdma_tile_back
 (
   input  logic                        clk,
   input  logic                        gated_clk,
+  input  logic                        test_enable,
   input  logic                        reset_q,
 
   input  logic                        burst_valid,
@@ -122,6 +123,7 @@ module sgdma_tile_back
       .STAMP_BITS (STAMP_BITS)
     ) u_queue (
       .clk          (gated_clk),
+      .test_enable  (test_enable),
       .reset_q      (reset_q),
       .now          (now),
       .lane_fixed    (lane_fixed[b]),

@@ -1,9 +1,11 @@
 // Reorder queue, arbiter and write register of one bank
 //
 // Collided words of this bank are written from the lane register into QUEUE_DEPTH
-// slots, two per cycle at most. The round-robin pointer walks the slots in the
-// order they were filled, so the pick is always the slot at the pointer and the
-// oldest word leaves first. Issue decided each pop eight cycles earlier, with its
+// slots, two per cycle at most. Those two land at the fill pointer and the slot after
+// it, one even and one odd, so every even slot loads from one even word and every odd
+// slot from one odd word, each slot on its own gated clock. The round-robin pointer
+// walks the slots in the order they were filled, so the pick is always the slot at
+// the pointer and the oldest word leaves first. Issue decided each pop eight cycles earlier, with its
 // credit, for a cycle that the fixed path leaves free, and the pop bit arrives here
 // one cycle ahead. The write register on the pins takes either the fixed word of the
 // lane register or the popped word.
@@ -14,6 +16,7 @@ module sgdma_tile_queue
   parameter int STAMP_BITS = 8
 ) (
   input  logic                        clk,
+  input  logic                        test_enable,
   input  logic                        reset_q,
   input  logic [STAMP_BITS-1:0]       now,
 
@@ -67,8 +70,12 @@ module sgdma_tile_queue
   logic [LANES-1:0] second_pick;
   logic write_first;
   logic write_second;
-  entry_t first_entry;
-  entry_t second_entry;
+  logic first_odd;
+  logic [LANES-1:0] even_pick;
+  logic [LANES-1:0] odd_pick;
+  entry_t even_entry;
+  entry_t odd_entry;
+  logic [QUEUE_DEPTH-1:0] slot_load;
   entry_t head_entry;
 
   logic [QUEUE_DEPTH-1:0] head_next;
@@ -89,38 +96,71 @@ module sgdma_tile_queue
     write_second = lane_collided_count == 2'd2;
   end
 
+  // Words for the even and the odd slots. The first word goes to the odd slots when the
+  // fill pointer is odd, or, at an odd depth, on the last slot, whose next slot 0 is even
+  // too.
   always_comb begin
-    first_entry = '0;
-    second_entry = '0;
-    for (int w = 0; w < LANES; w++) begin
-      if (first_pick[w]) begin
-        first_entry.data = first_entry.data | lane_data[w];
-        first_entry.strb = first_entry.strb | lane_strb[w];
-        first_entry.row = first_entry.row | lane_row[w];
-      end
-      if (second_pick[w]) begin
-        second_entry.data = second_entry.data | lane_data[w];
-        second_entry.strb = second_entry.strb | lane_strb[w];
-        second_entry.row = second_entry.row | lane_row[w];
+    first_odd = 1'b0;
+    for (int k = 0; k < QUEUE_DEPTH; k++) begin
+      if (k % 2 == 1 || (QUEUE_DEPTH % 2 == 1 && k == QUEUE_DEPTH - 1)) begin
+        first_odd = first_odd | tail[k];
       end
     end
-    first_entry.id = lane_id;
-    first_entry.stamp = now;
-    second_entry.id = lane_id;
-    second_entry.stamp = now;
+    even_pick = first_odd ? second_pick : first_pick;
+    odd_pick = first_odd ? first_pick : second_pick;
   end
 
-  // slot writes at the fill pointer
-  assign tail_next_slot = {tail[QUEUE_DEPTH-2:0], tail[QUEUE_DEPTH-1]};
-
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < QUEUE_DEPTH; k++) begin
-      if (write_first && tail[k]) begin
-        entries[k] <= first_entry;
-      end else if (write_second && tail_next_slot[k]) begin
-        entries[k] <= second_entry;
+  always_comb begin
+    even_entry = '0;
+    odd_entry = '0;
+    for (int w = 0; w < LANES; w++) begin
+      if (even_pick[w]) begin
+        even_entry.data = even_entry.data | lane_data[w];
+        even_entry.strb = even_entry.strb | lane_strb[w];
+        even_entry.row = even_entry.row | lane_row[w];
+      end
+      if (odd_pick[w]) begin
+        odd_entry.data = odd_entry.data | lane_data[w];
+        odd_entry.strb = odd_entry.strb | lane_strb[w];
+        odd_entry.row = odd_entry.row | lane_row[w];
       end
     end
+    even_entry.id = lane_id;
+    even_entry.stamp = now;
+    odd_entry.id = lane_id;
+    odd_entry.stamp = now;
+  end
+
+  // slot writes at the fill pointer, each slot on its own gated clock
+  assign tail_next_slot = {tail[QUEUE_DEPTH-2:0], tail[QUEUE_DEPTH-1]};
+  assign slot_load = ({QUEUE_DEPTH{write_first}} & tail) | ({QUEUE_DEPTH{write_second}} & tail_next_slot);
+
+  for (genvar k = 0; k < QUEUE_DEPTH; k++) begin : g_slot
+    logic slot_clk;
+    entry_t stored;
+
+    sgdma_clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (slot_load[k]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_clk)
+    );
+
+    if (QUEUE_DEPTH % 2 == 1 && k == QUEUE_DEPTH - 1) begin : g_last
+      always_ff @(posedge slot_clk) begin
+        stored <= tail[k] ? odd_entry : even_entry;
+      end
+    end else if (k % 2 == 0) begin : g_even
+      always_ff @(posedge slot_clk) begin
+        stored <= even_entry;
+      end
+    end else begin : g_odd
+      always_ff @(posedge slot_clk) begin
+        stored <= odd_entry;
+      end
+    end
+
+    assign entries[k] = stored;
   end
 
   // pointers and occupancy
