@@ -37,6 +37,7 @@ ci:
 	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
 	$(PYTHON) tests/model/test_model.py
 	$(MAKE) unit-gate
+	$(MAKE) unit-queue
 	$(MAKE) finish-tile finish-top
 	$(MAKE) check-tile check-top
 	$(MAKE) early-tile early-top EARLY_OUT=$(CI_OUT)
@@ -336,7 +337,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_TOP_JOBS ?= 6
 PROJECT_CHECKS := flat_timing:flat-timing scan_chains_top:scan-sim-top scan_chains_tile:scan-sim-tile \
 	reset_xcheck:xcheck netlist_test:netlist-test slvt_share:check-vt idle_power:check-power \
-	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4 tile_gate:unit-gate
+	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4 tile_gate:unit-gate \
+	tile_queue:unit-queue
 .PHONY: signoff signoff-commands signoff-command-tile signoff-command-top project-checks
 signoff:
 	@mkdir -p $(RESULTS)
@@ -377,6 +379,11 @@ clean:
 .PHONY: unit-gate
 unit-gate:
 	sh tb/unit/run_tile_gate.sh
+
+# Queue slots and their clock gates, from inside the tile, with mutants
+.PHONY: unit-queue
+unit-queue:
+	sh tb/unit/run_tile_queue.sh
 
 # Protocol models, outside CI (they need Debian's rumur)
 include model/murphi/model.mk

@@ -1,4 +1,4 @@
-// Root clock gate, the kit's integrated clock gate cell
+// Clock gate, the kit's integrated clock gate cell
 module sgdma_clock_gate (
   input  logic clk,
   input  logic enable,
