@@ -24,6 +24,11 @@ TARGETS = {
         "chains": 16,
         "balance": 0.01,
         "slvt_share": 0.25,
+        "slot_gates": 128,
+        "slot_gate_margin_um": 2.0,
+        "lockups_max": 240,
+        "scan_wire_mm": 45.0,
+        "slot_spread_um": 25.0,
     },
     "sgdma_top": {
         "signal_top": "M7",
@@ -35,6 +40,7 @@ TARGETS = {
         "tile_order": [0, 1, 2, 3, 7, 6, 5, 4],
         "balance": 0.01,
         "slvt_share": 0.25,
+        "lockups_max": 40,
         "west": ("desc_", "rst_n", "tck", "tap_", "scan_"),
         "east": ("sem_", "apb_", "pclk", "presetn"),
     },
@@ -282,11 +288,14 @@ def utilization(design, lef):
     return 100 * used / ((x1 - x0) * (y1 - y0))
 
 
-def trace_chains(report, design, count, inputs, outputs, lockup_prefix="DLL", through=None):
+def trace_chains(report, design, count, inputs, outputs, lockup_prefix="DLL", through=None, gated_nets=()):
     """Follow each chain from its input port, over SI pins, lockup latches and, at the top, the
-    tiles' own chains, to its output port. Returns the lengths and the tiles passed."""
+    tiles' own chains, to its output port. Returns the lengths, the tiles passed, the number of
+    lockup latches and the scan wire length in um, from element to element."""
     lengths = []
     passed = []
+    latches = 0
+    wire = 0.0
     for chain in range(count):
         start, end = f"{inputs}[{chain}]", f"{outputs}[{chain}]"
         net = design.pins.get(start, {}).get("net")
@@ -355,12 +364,18 @@ def trace_chains(report, design, count, inputs, outputs, lockup_prefix="DLL", th
                     lockup_problems.append(f"{current[1]} is not clocked like {previous[1]}")
             if not elements or elements[-1][0] != "lockup":
                 lockup_problems.append("no lockup latch before the output")
+            elif elements[-1][2] in gated_nets:
+                lockup_problems.append(f"the end latch {elements[-1][1]} is clocked behind a slot gate")
             report.check(f"lockups_{inputs}_{chain}", not lockup_problems,
                          "; ".join(lockup_problems[:3]) if lockup_problems else
                          f"{sum(1 for e in elements if e[0] == 'lockup')} lockup latches at clock changes and the end")
         lengths.append(flops)
         passed.append(tiles)
-    return lengths, passed
+        latches += sum(1 for e in elements if e[0] == "lockup")
+        spots = [design.pins[start]["at"]] + [(design.components[e[1]]["x"], design.components[e[1]]["y"])
+                                              for e in elements] + [design.pins[end]["at"]]
+        wire += sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(spots, spots[1:]) if a and b)
+    return lengths, passed, latches, wire
 
 
 def check_balance(report, name, lengths, balance):
@@ -431,15 +446,49 @@ def check_tile(report, design, lef, settings, target):
                  f"clk at x = {clock[0]:.2f} um, centre {centre:.2f} um" if clock else "clk is not placed")
 
     # Root clock gate at the clock pin
+    clock_net = design.pins.get("clk", {}).get("net")
     gates = [n for n, c in design.components.items() if c["master"].startswith("ICG")]
-    if len(gates) == 1:
-        gate = design.components[gates[0]]
+    roots = [n for n in gates if design.net(n, "CLK") == clock_net]
+    if len(roots) == 1:
+        gate = design.components[roots[0]]
         distance = abs(gate["x"] - centre)
         report.check("root_gate", gate["status"] in ("FIXED", "FIRM") and distance <= target["gate_from_centre_um"]
                      and gate["y"] - y0 < 5,
-                     f"{gates[0]} {gate['status']} at ({gate['x']:.2f}, {gate['y']:.2f}), {distance:.2f} um from the centre")
+                     f"{roots[0]} {gate['status']} at ({gate['x']:.2f}, {gate['y']:.2f}), {distance:.2f} um from the centre")
     else:
-        report.check("root_gate", False, f"{len(gates)} clock gates, wanted one")
+        report.check("root_gate", False, f"{len(roots)} clock gates on the clk port's net, wanted one")
+
+    # Slot clock gates, each by the registers that it clocks
+    slots = [n for n in gates if n not in roots]
+    slot_nets = set()
+    spreads = []
+    astray = []
+    margin = target["slot_gate_margin_um"]
+    for name in slots:
+        net = design.net(name, "GCLK")
+        slot_nets.add(net)
+        members = [design.components[i] for i, pin in design.net_pins.get(net, [])
+                   if pin == "CLK" and i in design.components and design.components[i]["master"].startswith("SDF")]
+        if not members:
+            astray.append(f"{name} clocks no scan flop")
+            continue
+        xs = [m["x"] for m in members]
+        ys = [m["y"] for m in members]
+        spreads.append((max(xs) - min(xs) + max(ys) - min(ys), name))
+        gate = design.components[name]
+        if not (min(xs) - margin <= gate["x"] <= max(xs) + margin and min(ys) - margin <= gate["y"] <= max(ys) + margin):
+            astray.append(f"{name} lies outside its registers' box")
+    report.check("slot_gates", len(slots) == target["slot_gates"] and not astray,
+                 f"{len(slots)} slot clock gates, {target['slot_gates']} wanted, {len(slots) - len(astray)} by their registers"
+                 + (f"; {astray[0]}" if astray else ""))
+    spreads.sort()
+    if spreads:
+        middle = spreads[len(spreads) // 2][0]
+        report.check("slot_spread", spreads[-1][0] <= target["slot_spread_um"],
+                     f"slot register groups span {middle:.1f} um (median) to {spreads[-1][0]:.1f} um "
+                     f"({spreads[-1][1]}) in width plus height, at most {target['slot_spread_um']:.0f} um")
+    else:
+        report.check("slot_spread", False, "no slot register groups")
 
     # Memory-port registers in their band along the north edge, bank by bank under the pins
     bands = {name: boxes for name, boxes in design.regions.items() if name.startswith(target["band_region"])}
@@ -456,9 +505,14 @@ def check_tile(report, design, lef, settings, target):
                  f"{len(members) - len(outside)} of {len(members)} port registers and gates in {len(bands)} bank "
                  f"bands from {min(lows, default=0):.2f} to {max(tops, default=0):.2f} um")
 
-    lengths, _ = trace_chains(report, design, target["chains"], settings["scan_inputs"], settings["scan_outputs"])
+    lengths, _, latches, wire = trace_chains(report, design, target["chains"], settings["scan_inputs"],
+                                             settings["scan_outputs"], gated_nets=slot_nets)
     report.check("chain_count", int(settings["scan_chains"]) == target["chains"] and len(lengths) == target["chains"],
                  f"{settings['scan_chains']} chains in the flow, {target['chains']} wanted")
+    report.check("lockup_count", latches <= target["lockups_max"],
+                 f"{latches} lockup latches in all, at most {target['lockups_max']}")
+    report.check("scan_wire", wire / 1000 <= target["scan_wire_mm"],
+                 f"{wire / 1000:.1f} mm of scan wire from element to element, at most {target['scan_wire_mm']:.0f} mm")
     scan_flops = sum(1 for c in design.components.values() if c["master"].startswith("SDF"))
     report.check("chains_cover_flops", sum(lengths) == scan_flops, f"{sum(lengths)} of {scan_flops} scan flops in chains")
     check_balance(report, "chains", lengths, target["balance"])
@@ -588,15 +642,19 @@ def check_top(report, design, lef, settings, target):
     report.check("supply_mesh", upper == target["supply_layers"],
                  f"supply wires above M6 on {sorted(upper)}, wanted {sorted(target['supply_layers'])}")
 
-    lengths, _ = trace_chains(report, design, target["chains"], settings["scan_inputs"], settings["scan_outputs"])
+    lengths, _, latches, _ = trace_chains(report, design, target["chains"], settings["scan_inputs"],
+                                          settings["scan_outputs"])
     report.check("chain_count", int(settings["scan_chains"]) == target["chains"] and len(lengths) == target["chains"],
                  f"{settings['scan_chains']} chains in the flow, {target['chains']} wanted")
+    report.check("lockup_count", latches <= target["lockups_max"],
+                 f"{latches} lockup latches in all, at most {target['lockups_max']}")
     scan_flops = sum(1 for c in design.components.values() if c["master"].startswith("SDF"))
     report.check("chains_cover_flops", sum(lengths) == scan_flops, f"{sum(lengths)} of {scan_flops} scan flops in chains")
     check_balance(report, "chains", lengths, target["balance"])
 
     order = [index[t] for t in target["tile_order"]]
-    _, passed = trace_chains(report, design, target["tile_chains"], "scan_tile_in", "scan_tile_out", through="sgdma_tile")
+    _, passed, _, _ = trace_chains(report, design, target["tile_chains"], "scan_tile_in", "scan_tile_out",
+                                   through="sgdma_tile")
     report.check("tile_chain_order", all(p == order for p in passed),
                  "tile chains through tiles " + ", ".join(map(str, target["tile_order"])))
 

@@ -16,7 +16,7 @@ proc scan_driver {net} {
 }
 
 # The port and net that clock a pin, through buffers, inverters and clock gates, and
-# whether a gate lies on the way: {root_port clock_net gated}
+# how many gates lie on the way: {root_port clock_net gates}
 proc scan_clock_of {iterm} {
     set net [$iterm getNet]
     set clock_net $net
@@ -29,7 +29,7 @@ proc scan_clock_of {iterm} {
         if {$kind eq "none"} break
         set master [[$inst getMaster] getName]
         if {[string match ICG* $master]} {
-            set gated 1
+            incr gated
             set net [[$inst findITerm CLK] getNet]
         } elseif {[string match BUF* $master] || [string match INV* $master] || [string match HB* $master]} {
             set net [[$inst findITerm A] getNet]
@@ -187,22 +187,14 @@ proc scan_pin_place {port} {
 
 # Stitch every scan flop into chains by location. The flops are cut into strips across the
 # sweep, one a chain with equal counts. Each chain runs out along the first half of its
-# strip and back along the second, so it starts and ends at the edge with the scan pins;
-# inside each half the flops of one clock net come together, so that the few lockup latches
-# sit at clock changes and at the chain's end.
+# strip and back along the second, so it starts and ends at the edge with the scan pins.
+# The flops behind a second clock gate (the queue slots) are taken as one group for each
+# gate, placed across the sweep at their mean, so that a group is split only where a strip
+# or a half ends. The out leg takes the ungated flops, then the root-gated ones, then the
+# groups one after another; the back leg the reverse, so that every chain ends on the
+# ungated clock. The lockup latches sit at clock changes and at the chain's end.
 proc scan_stitch {chains inputs outputs sweep report} {
     set block [ord::get_db_block]
-    set flops {}
-    foreach inst [$block getInsts] {
-        if {![string match SDF* [[$inst getMaster] getName]]} continue
-        lassign [$inst getLocation] x y
-        lassign [scan_clock_of [$inst findITerm CLK]] root clock_net gated
-        lappend flops [list $inst $x $y [$clock_net getName] $gated]
-    }
-    set count [llength $flops]
-    if {$count < $chains} {
-        error "$count scan flops for $chains chains"
-    }
 
     # along: the way a chain runs out; across: the way strips are cut
     switch $sweep {
@@ -210,7 +202,49 @@ proc scan_stitch {chains inputs outputs sweep report} {
         east { set across 2; set along 1 }
         default { error "sweep must be north or east" }
     }
-    set flops [lsort -integer -index $across $flops]
+
+    # flop records: {inst x y clock_net class group_along order}, where a group's flops are
+    # ordered across the sweep, since the strips that hold them lie that way
+    set singles {}
+    set groups [dict create]
+    foreach inst [$block getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        set location [$inst getLocation]
+        lassign $location x y
+        lassign [scan_clock_of [$inst findITerm CLK]] root clock_net gates
+        set order [lindex $location [expr {$gates >= 2 ? $across - 1 : $along - 1}]]
+        set record [list $inst $x $y [$clock_net getName] [expr {min($gates, 2)}] 0 $order]
+        if {$gates >= 2} {
+            dict lappend groups [$clock_net getName] $record
+        } else {
+            lappend singles $record
+        }
+    }
+
+    # items across the sweep, a group at its mean
+    set items {}
+    foreach record $singles {
+        lappend items [list [lindex $record $across] [list $record]]
+    }
+    dict for {name members} $groups {
+        set sum_across 0
+        set sum_along 0
+        foreach record $members {
+            incr sum_across [lindex $record $across]
+            incr sum_along [lindex $record $along]
+        }
+        set mean_along [expr {$sum_along / [llength $members]}]
+        set members [lmap record $members { lreplace $record 5 5 $mean_along }]
+        lappend items [list [expr {$sum_across / [llength $members]}] [lsort -integer -index $across $members]]
+    }
+    set flops {}
+    foreach item [lsort -integer -index 0 $items] {
+        lappend flops {*}[lindex $item 1]
+    }
+    set count [llength $flops]
+    if {$count < $chains} {
+        error "$count scan flops for $chains chains"
+    }
 
     set file [open $report w]
     puts $file "# chain\tinput\toutput\tlength\tlockups"
@@ -219,11 +253,13 @@ proc scan_stitch {chains inputs outputs sweep report} {
     for {set chain 0} {$chain < $chains} {incr chain} {
         set first [expr {$chain * $count / $chains}]
         set last [expr {($chain + 1) * $count / $chains - 1}]
-        set strip [lsort -integer -index $across [lrange $flops $first $last]]
+        set strip [lrange $flops $first $last]
         set half [expr {[llength $strip] / 2}]
-        set out_leg [lsort -integer -index $along [lrange $strip 0 [expr {$half - 1}]]]
+        set out_leg [lsort -integer -index 6 [lrange $strip 0 [expr {$half - 1}]]]
+        set out_leg [lsort -integer -index 5 $out_leg]
         set out_leg [lsort -integer -index 4 $out_leg]
-        set back_leg [lsort -decreasing -integer -index $along [lrange $strip $half end]]
+        set back_leg [lsort -decreasing -integer -index 6 [lrange $strip $half end]]
+        set back_leg [lsort -decreasing -integer -index 5 $back_leg]
         set back_leg [lsort -decreasing -integer -index 4 $back_leg]
         set order [concat $out_leg $back_leg]
 

@@ -88,6 +88,38 @@ for {set bank 0} {$bank < 8} {incr bank} {
         [list $west [expr {$band_top - $band_height}] [expr {$west + $core_width / 8}] $band_top]
 }
 
+# Queue slots in strips, bank by bank below the port band
+# Each slot's registers and clock gate share one strip across the width of their bank's
+# stretch of the edge, and a bank's slots are stacked downward from the port band in slot
+# order. The gaps between strips take the bank's pick and read logic. A slot kept in one
+# strip lets its scan chain cross it once, so a lockup latch comes only at its ends; the
+# placer alone spreads a slot's bits over the width of the tile.
+set slot_cells [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_back\.g_bank\\?\[(\d+)\\?\]\.u_queue\.g_slot\\?\[(\d+)\\?\]\.} [$inst getName] -> bank slot]} {
+        dict lappend slot_cells "$bank $slot" $inst
+    }
+}
+set column [expr {$core_width / 8}]
+set strip_width [expr {$column - 2 * $slot_strip_margin}]
+set slot_area 0
+foreach inst [dict get $slot_cells "0 0"] {
+    set master [$inst getMaster]
+    if {[regexp {^([A-Za-z0-9]+)_(ASAP7_75t_.*)$} [$master getName] -> base tail] && [dict exists $scan_flops $base]} {
+        set master [[ord::get_db] findMaster [dict get $scan_flops $base]_$tail]
+    }
+    set slot_area [expr {$slot_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set strip_height [expr {ceil($slot_area / $slot_strip_density / $strip_width / $row_height) * $row_height}]
+set strip_pitch [expr {ceil($strip_height * $slot_strip_pitch / $row_height) * $row_height}]
+set queue_top [expr {$band_top - $band_height}]
+dict for {key insts} $slot_cells {
+    lassign $key bank slot
+    set west [expr {$core_margin + $bank * $column + $slot_strip_margin}]
+    set top [expr {$queue_top - $slot * $strip_pitch}]
+    keep_in_region slot_strip_${bank}_$slot $insts [list $west [expr {$top - $strip_height}] [expr {$west + $strip_width}] $top]
+}
+
 # Spine-side registers in a band along the south edge
 # The dispatch, completion and reset registers face the top's spine, whose bus spends most
 # of the cycle, so they are kept by their pins too.

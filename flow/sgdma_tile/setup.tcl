@@ -20,6 +20,11 @@ set supply_pin_layer M6
 # Memory-port registers lie in a band along the north edge, under their pins
 set port_band_utilization 0.5
 
+# Queue slots: strips filled to 70%, one strip every two strip heights
+set slot_strip_density 0.7
+set slot_strip_pitch 2.0
+set slot_strip_margin 0.3
+
 # Placement
 set placement_density 0.66
 
