@@ -191,10 +191,21 @@ $(TILE_OUT)/routed.odb: $(TILE_OUT)/stamps/route
 	@mkdir -p $(TILE_OUT)/reports/route
 	$(call layout,flow/$(TILE)/route.tcl,$(TILE_OUT)/reports/route/route.log)
 
+# Repair on the routed database, from extracted wires
+.PHONY: eco-tile
+eco-tile: $(TILE_OUT)/eco.odb
+
+$(TILE_OUT)/stamps/eco: $(TILE_OUT)/routed.odb FORCE
+	$(call stamp,$< $(TILE_OUT)/routed.spef $(FLOW_LIB) $(TILE_SDC) flow/$(TILE)/setup.tcl flow/$(TILE)/eco.tcl tools/tools.mk,$(PNR_VERSION))
+
+$(TILE_OUT)/eco.odb: $(TILE_OUT)/stamps/eco
+	@mkdir -p $(TILE_OUT)/reports/eco
+	$(call layout,flow/$(TILE)/eco.tcl,$(TILE_OUT)/reports/eco/eco.log)
+
 # Fill, final DEF, netlist, parasitics and GDS
 finish-tile: $(TILE_OUT)/final.gds
 
-$(TILE_OUT)/stamps/finish: $(TILE_OUT)/routed.odb FORCE
+$(TILE_OUT)/stamps/finish: $(TILE_OUT)/eco.odb FORCE
 	$(call stamp,$< $(FLOW_LIB) flow/lib/stream_gds.py flow/$(TILE)/setup.tcl flow/$(TILE)/finish.tcl tools/tools.mk,$(PNR_VERSION))
 
 $(TILE_OUT)/final.gds: $(TILE_OUT)/stamps/finish

@@ -67,10 +67,14 @@ foreach corner {SS FF} {
 # Repair at both corners
 # Hold is only met here, and padded to 10 ps on global routes and extracted wires. On
 # placement estimates the tree reaches the read registers later than it does when routed,
-# and a 10 ps margin here took memory read inputs, whose hold budget is negative, to 1 ps
-# of setup while their hold at FF ended 31 ps over.
+# so hold repair here gave the memory read inputs, whose hold budget is negative, buffers
+# that the routed tile did not need: release 1.0 ended 31 ps over at FF there and 5.5 ps
+# of setup at SS. Those inputs are left to the routing stage's hold repair, which sees
+# the routed tree.
 repair_timing -setup
+set_false_path -hold -from [get_ports {mem_rd_data* mem_wr_credit*}]
 repair_timing -hold -setup_margin 10
+read_sdc constraints/$block/func.sdc
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -1,7 +1,7 @@
 # sgdma_tile fill and final views
 
 source flow/sgdma_tile/setup.tcl
-read_db $out/routed.odb
+read_db $out/eco.odb
 
 # Fill
 # Only the plain fillers go in, since they draw nothing but the rails. The decap cells

@@ -28,6 +28,11 @@ set slot_strip_margin 0.3
 # Placement
 set placement_density 0.66
 
+# Repair on the routed database
+# Hold is padded to 15 ps on extracted wires there, since sign-off reads the memory read
+# inputs' hold up to 3.5 ps worse than this extraction does.
+set hold_trim_margin 15
+
 # Scan
 set scan_clock clk
 set scan_chains 16
