@@ -29,15 +29,30 @@ all: finish-tile finish-top
 
 # CI: the sources, then the flow of both levels to GDS, the checks of the layout, and the
 # equivalence of each level's last netlist with the RTL.
-# The first step that fails stops the run.
+# The command's runs on the sources read nothing that the flow writes, so they, the unit
+# tests and the flow run as separate parts, CI_PARTS at a time and each on THREADS threads.
+# Make prints each command's output whole when it ends. The first step that fails stops its
+# part, and the run fails once the other parts have ended.
 CI_OUT := build/ci
+CI_PARTS ?= 3
 
+.PHONY: ci-sources-tile ci-sources-top ci-unit-tests ci-layout
 ci:
+	$(MAKE) -j $(CI_PARTS) --output-sync=line --no-print-directory \
+		ci-sources-top ci-layout ci-sources-tile ci-unit-tests
+
+ci-sources-tile:
 	signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TILE)
-	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
+
+ci-unit-tests:
 	$(PYTHON) tests/model/test_model.py
 	$(MAKE) unit-gate
 	$(MAKE) unit-queue
+
+ci-sources-top:
+	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
+
+ci-layout:
 	$(MAKE) finish-tile finish-top
 	$(MAKE) check-tile check-top
 	$(MAKE) early-tile early-top EARLY_OUT=$(CI_OUT)
