@@ -336,7 +336,7 @@ bumps-top: $(TOP_OUT)/final.gds
 # Project checks of the final layout that the sign-off command does not make
 .PHONY: check-outline throughput-depth4
 check-outline: $(TILE_OUT)/final.gds
-	$(PYTHON) scripts/check_tile_outline.py $(TILE_OUT)/final.def $(TILE_OUT)/reports/route/utilization.txt
+	$(PYTHON) scripts/check_tile_outline.py $(TILE_OUT)/final.def $(TILE_OUT)/reports/eco/utilization.txt
 
 throughput-depth4:
 	$(PYTHON) scripts/throughput_depth4.py

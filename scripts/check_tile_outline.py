@@ -33,7 +33,7 @@ def routed_utilization(report):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path, help="the tile's final DEF")
-    parser.add_argument("utilization_report", type=Path, help="the routing stage's utilization report")
+    parser.add_argument("utilization_report", type=Path, help="the utilization report of the routed tile's last repair")
     args = parser.parse_args()
 
     try:

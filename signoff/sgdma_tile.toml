@@ -1,6 +1,12 @@
 include = "signoff/sgdma_tile.limits.toml"
 design = "designs/sgdma_tile.json"
 
+# Area recovery at QUEUE_DEPTH 16: at most 55,000 synthesized cells, 21% under release
+# 1.0's 69,574, with the queues near their planned 19,000
+[[goal]]
+figure = "synth_cells"
+max = 55000
+
 [files]
 synth = "build/sgdma_tile/synth.v"
 def = "build/sgdma_tile/final.def"

@@ -7,10 +7,11 @@ set block sgdma_tile
 set out build/$block
 
 # Floorplan
-# The core is sized for 57% of it in synthesized cells. Scan flops, timing-driven placement
-# and repair bring that near 60%, and taps, the clock tree and the hold and repair buffers
-# bring the routed tile to 62%.
-set utilization 0.57
+# The core is sized for 55% of it in synthesized cells. Scan flops, timing-driven placement
+# and repair bring that near 58%, and taps, the clock tree and the hold and repair buffers
+# bring the routed tile to 62%. With the slot clock gates the clock tree and the hold
+# buffers take more than before, and 57% routed at 64%.
+set utilization 0.55
 set aspect 1.25
 set core_margin 1.08
 set signal_layers M2-M6
