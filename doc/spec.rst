@@ -512,7 +512,9 @@ Test
 
 Each tile has 16 scan chains and the top's own ``clk`` logic has 8. Chains are ordered
 by placement and balanced to within 1% of their mean length. A lockup latch follows
-wherever a chain leaves a gated clock branch or a tile. The tile chains run through the
+wherever a chain leaves a gated clock branch or a tile. A queue slot's registers are
+stitched as one group, so a chain enters and leaves each slot once, and every chain ends
+on the ungated or the root-gated clock. A tile has about 200 lockup latches, at most 240. The tile chains run through the
 eight tiles in the order 0, 1, 2, 3, 7, 6, 5, 4, from ``scan_tile_in`` to
 ``scan_tile_out``. The few flops on ``pclk`` and ``tck`` are not scanned. Scan flops are
 swapped in after the floorplan and stitched after the first global placement. The scan
@@ -576,3 +578,10 @@ One RTL change has come after the freeze. The tile's queue slots are counted at 
 with each pop decided at issue with its credit (3d1226e), because the depth-4 throughput
 missed the requirements' 20 B/cycle (17.2) and the design review's small-queue findings
 asked for this form of the change. It raises the worst tile at depth 4 to 25.07 B/cycle.
+
+A second change has come after the freeze, for size. Release 1.0 signed the tile off at
+69,574 cells against the plan's 38,000, and half of them were queue slots, each bit with
+a hold multiplexer and a choice between the cycle's two words. Each slot now loads the
+word of its own parity on a gated clock of its own (*Reorder queues*, *Slot clock gates*),
+which brings the tile to 48,670 cells (*Area recovery of the tile*). The design review's
+rows A1 to A5 and B1 to B7 cover it.

@@ -265,7 +265,127 @@ after another, each in order along the leg. A tile should then have about 128 + 
 latches. The floorplan and scan check gets a ceiling on the latch count and reports the
 spread of each slot group.
 
-Status
+Review
 ------
 
-The change is proposed. Its review, the RTL and the runs follow.
+The change was read against the specification, the requirements and the RTL by a
+reviewer with no part in it before any RTL was written. The seven findings, B1 to B7 in
+the design review, changed two things in it. At an odd depth the last slot and slot 0 are
+both even, so the last slot counts as odd for the pick and chooses between the two words
+itself (B1). The back leg of each chain takes the slot groups first, so that no chain ends
+behind a slot gate, where its end latch would have come 54 ps from the port registers'
+mean (B2). The others are covered by the unit bench, the floorplan check and the runs
+below.
+
+RTL and tests
+-------------
+
+The RTL synthesizes to 48,670 cells flat (sign-off ``size``), 30% under release 1.0's
+69,574, and to 48,475 with every module kept, of which the queues take 18,200 (plan
+19,000). Every kind that the table counts as hold or slot select is gone from the queues,
+and the word pick went from 3,836 to 3,256 cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - sign-off ``design`` and ``bench`` on the tile configuration
+     - 14 and 15 items passed; mixed-stride worst tile 29.40 B/cycle, read to write 5 cycles
+   * - ``make bench-depth DEPTH=5``
+     - 15 runs passed, mixed-stride worst tile 25.85 B/cycle
+   * - ``make throughput-depth4``
+     - 25.07 B/cycle on the worst tile, as at release 1.0 (limit 20)
+   * - ``make unit-queue``
+     - 24 passed: 4 seeds at depth 16 and 2 at depth 5, 9 mutants caught, the bound
+       checker on 4 seeds and 5 mutants
+   * - ``make unit-gate``
+     - 11 passed
+   * - equivalence of the routed netlist with the RTL
+     - proven
+
+Floorplan and scan
+------------------
+
+On the first placement of the new netlist the placer spread each slot's bits over the
+whole width of the tile (136 um of width plus height at the median), following the eight
+lanes that feed every bank. Stitched as groups, those slots took 199 mm of scan wire with
+197 lockup latches. Each slot's registers and gate now sit in a strip across their bank's
+stretch of the north edge, a bank's 16 strips stacked below the port band, one strip
+height apart. On that placement a slot spans 17.2 um, the chains hold 206 lockup latches
+(47 at release 1.0) and 34.7 mm of scan wire (32.3 mm), and the chains are 915 to 916
+flops long.
+
+Clock tree
+----------
+
+The tree builder hangs each slot gate on a leaf of the root-gated tree, puts a root and
+four leaves below it, and balances every other register to those deeper branches. The
+latency at SS went from 207 ps to about 240 ps (slot registers 249 ps, the rest 239 ps),
+and the derates take a tenth of it from every port path. Three ways to keep the rest near
+207 ps were tried on the placed tile and dropped:
+
+#. Each gate sized to ICGx8DC to drive its 57 clock pins alone, the tree built without
+   them, and each gate hung on the tree net whose arrival plus the gate's delay came
+   nearest the mean. Within 30 um of the queues only late nets had room, and the slot
+   registers came at 159 to 332 ps (283 ps mean), 214 ps short of setup.
+#. A branch for each bank from the earliest tree net within 80 um, with a BUFx24 by the
+   bank's gates and delay buffers ahead of it. From a level-2 net at 88 ps the branch alone
+   took about 150 ps (80 um of wire, 16 gates over 60 um, and 60 to 70 ps in the gate with
+   57 loads), so the slot registers came at 236 to 282 ps against 198 ps for the rest.
+#. The gates named leaf gates of the tree builder, with ICGx2, ICGx4, ICGx5 and ICGx8DC:
+   latency 235 to 295 ps, and up to 335 ps of slew at lockup latches far from their gate.
+
+The builder's own tree is kept. On the routed tile sign-off gives 25.3 ps of skew and
+13.7 ps of port skew. The latency's extra 33 ps costs each port path about 3 ps against
+release 1.0.
+
+Repair on the routed tile
+-------------------------
+
+The first routed tile signed off at +5.1 ps of setup and +7.7 ps of hold (sign-off
+``slack``, all modes), both on memory read inputs, and 30 scan-enable pins were 2% over
+the flops' 320 ps slew limit. Per bit, the memory read inputs had setup plus 2.5 times
+the hold at FF near 80 ps, but hold buffers were spread unevenly: bit 148 met hold by
+30 ps and setup by 4.5 ps, bit 4 hold by 11 ps and setup by 51 ps. The routing stage pads
+hold on global routes, which read these short wires slower than extraction does. The new
+stage on the routed database takes off the slowest hold buffer that a bit can spare while
+it meets hold by a margin, repairs the scan-enable slews, pads hold and routes again.
+
+.. list-table:: Sign-off of the routed tile (``slack``, ``electrical``), worst of all modes
+   :header-rows: 1
+
+   * - repair on the routed tile
+     - setup (ps)
+     - hold (ps)
+     - electrical
+   * - none
+     - +5.1
+     - +7.7
+     - 30 scan-enable pins over
+   * - nearest hold buffer only, margin 13 ps everywhere
+     - +9.8
+     - +10.4
+     - pass
+   * - slowest buffer that the bit can spare, 13 ps on the memory inputs, 10 ps elsewhere
+     - +14.4
+     - +9.4
+     - pass
+   * - the same at 14 and 10 ps
+     - +14.2
+     - +9.7
+     - pass
+   * - the same at 15 and 11 ps (kept)
+     - +14.9
+     - +10.6
+     - pass
+
+Sign-off reads the memory inputs' hold up to 3.5 ps worse than the flow's extraction,
+hence the 15 ps margin there.
+
+Open
+----
+
+The runs of the top with the new tile, the whole sign-off of both levels, the project
+checks (skew, idle power, scan shift, four-state reset, flat timing) and the release are
+recorded below as they come.
