@@ -33,13 +33,17 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name tiles -macro -cells $tile -halo 0 -voltage_domains CORE
+# The spine's M5 and M6 straps stop a halo short of each tile and SRAM. Run up to the
+# tile's edge, an M5 strap left 0.15 um below a tile pin in its column, and the router
+# reached such pins through the tile's blockage from M6 (14 shorts). At the log SRAM's edge
+# the spine's M6-M7 cuts stood beside the SRAM grid's own (64 cut-spacing faults).
+define_pdn_grid -name tiles -macro -cells $tile -halo $macro_halo -voltage_domains CORE
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch 0.078
 
 # Each SRAM's current reaches M7 through straps on M5 and M6 that cross all of its M4 pins.
 # Joined to M7 alone, its pins met the grid only where two M7 straps crossed them, and the
 # log SRAM was the top's worst point.
-define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -halo 0 -voltage_domains CORE
+define_pdn_grid -name srams -macro -cells {fakeram_256x128 fakeram_256x64} -halo $macro_halo -voltage_domains CORE
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.15
 add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid srams -layers {M4 M5}
