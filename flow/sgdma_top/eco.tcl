@@ -103,6 +103,7 @@ repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap -setup_margin 20
 repair_timing -hold -hold_margin 5 -setup_margin 20
+
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -115,6 +116,33 @@ drt::check_drc -output_file $reports/drc_check.rpt
 # that come within 12 ps of missing to faster flavours of the same footprint, which needs
 # no new routing. Sign-off read these inputs 6 ps worse than this extraction, and the
 # margin covers that.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+read_spef $out/eco.spef
+
+# Scan shift paths, on the extracted wires
+# Sign-off checks hold into every scan input pin in the mission modes too. Link registers
+# that took a clock from another leaf above can sit 40 ps after the register ahead of them
+# in the chain, and their new leaf wires are known only once routed: such a shift path met
+# hold by 8 ps at FF, after a pass on the global routes had put 2,241 hold buffers on shift
+# paths. A shift path runs from a register's output straight to the next one's scan input,
+# with hundreds of picoseconds of setup to spare, so these alone take a margin of 12 ps
+# here, with every other hold check set aside for the repair, and are routed again. A
+# margin of 15 ps took 2,218 buffers, and 12 ps took 309.
+global_route -start_incremental
+set_false_path -hold -from [all_inputs]
+set_false_path -hold -to [get_pins -of_objects [all_registers -edge_triggered] \
+    -filter "direction == input && lib_pin_name != SI"]
+set_false_path -hold -to [get_pins -of_objects [all_registers -level_sensitive] -filter "direction == input"]
+set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"]
+set_false_path -hold -to [all_outputs]
+repair_timing -hold -hold_margin 12 -setup_margin 20
+read_sdc constraints/$block/func.sdc
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+detailed_route -output_drc $reports/drc_shift.rpt -verbose 1
+drt::check_drc -output_file $reports/drc_check.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco.spef
 read_spef $out/eco.spef
