@@ -33,6 +33,11 @@ set placement_density 0.66
 # Hold is padded to 15 ps on extracted wires there, since sign-off reads the memory read
 # inputs' hold up to 3.5 ps worse than this extraction does.
 set hold_trim_margin 15
+# Hold and the setup floor of the scan inputs' buffer choice in the repair on the routed tile
+set scan_hold_target 15.5
+set scan_setup_floor 12.5
+# Time taken from the root clock gate's enable check for the repair on the routed tile
+set root_gate_tightening 45
 
 # Scan
 set scan_clock clk
