@@ -113,9 +113,9 @@ drt::check_drc -output_file $reports/drc_check.rpt
 # Threshold swaps on the extracted wires
 # The repairs above see the wires of the global route, which put some descriptor link
 # inputs 10 to 20 ps better than extraction does. A last round swaps cells on the paths
-# that come within 12 ps of missing to faster flavours of the same footprint, which needs
-# no new routing. Sign-off read these inputs 6 ps worse than this extraction, and the
-# margin covers that.
+# that come within 15 ps of missing to faster flavours of the same footprint, which needs
+# no new routing. Sign-off reads the port paths (link inputs, memory feed-throughs into
+# the tiles) up to 6 ps worse than this extraction: at a 12 ps margin it read +8.9 ps.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco.spef
 read_spef $out/eco.spef
@@ -146,7 +146,7 @@ drt::check_drc -output_file $reports/drc_check.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco.spef
 read_spef $out/eco.spef
-repair_timing -setup -setup_margin 12 -sequence vt_swap -match_cell_footprint
+repair_timing -setup -setup_margin 15 -sequence vt_swap -match_cell_footprint
 write_stage eco
 
 # Extracted timing after the repair

@@ -16,6 +16,24 @@ global_connect
 
 # Port buffers, so that each memory feed-through has one in the strip by its pin
 buffer_ports
+# The inputs that now meet one buffer, to be checked again after the setup repair below
+proc single_buffer_load {port} {
+    set net [[ord::get_db_block] findNet [get_full_name $port]]
+    if {$net eq "NULL"} {
+        return 0
+    }
+    set loads [$net getITerms]
+    if {[llength $loads] != 1} {
+        return 0
+    }
+    return [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]
+}
+set buffered_inputs {}
+foreach port [all_inputs] {
+    if {[single_buffer_load $port]} {
+        lappend buffered_inputs $port
+    }
+}
 global_placement -timing_driven -density $placement_density
 
 # Chains by location
@@ -28,6 +46,20 @@ repair_design -case_ports
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup
+
+# Port buffers again
+# The repair can fold a port's buffer into logic that it rebuilds: desc_data[209] met an
+# AO32 gate directly after one such repair, and sign-off wants a buffer at every input that
+# switches. An input buffered above that no longer meets a single buffer gets one again.
+set mended 0
+foreach port $buffered_inputs {
+    if {![single_buffer_load $port]} {
+        insert_buffer -net [get_full_name $port] -buffer_cell $port_buffer \
+            -buffer_name port_mend -net_name port_mend
+        incr mended
+    }
+}
+puts "$mended input port buffers put back after the setup repair"
 detailed_placement
 check_placement -verbose
 check_power_grid -net VDD

@@ -38,6 +38,8 @@ set clock_wire_layer M6
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set delay_buffer BUFx4f_ASAP7_75t_SL
+# The input port buffers, as the placement stage first puts them
+set port_buffer BUFx3_ASAP7_75t_SL
 set alignment_tolerance 8.0
 
 # Scan: the top's own clk registers, and the tile chains that run through the top
