@@ -130,13 +130,15 @@ read_spef $out/eco.spef
 # here, with every other hold check set aside for the repair, and are routed again. A
 # margin of 15 ps took 2,218 buffers, and 12 ps took 309.
 global_route -start_incremental
+set shift_free_ends [concat [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input && lib_pin_name != SI"] \
+    [get_pins -of_objects [all_registers -level_sensitive] -filter "direction == input"] \
+    [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"] [all_outputs]]
 set_false_path -hold -from [all_inputs]
-set_false_path -hold -to [get_pins -of_objects [all_registers -edge_triggered] \
-    -filter "direction == input && lib_pin_name != SI"]
-set_false_path -hold -to [get_pins -of_objects [all_registers -level_sensitive] -filter "direction == input"]
-set_false_path -hold -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "direction == input"]
-set_false_path -hold -to [all_outputs]
+set_false_path -hold -to $shift_free_ends
 repair_timing -hold -hold_margin 12 -setup_margin 20
+# Reading the SDC again adds to the exceptions and keeps these, so they are taken back
+unset_path_exceptions -hold -from [all_inputs]
+unset_path_exceptions -hold -to $shift_free_ends
 read_sdc constraints/$block/func.sdc
 detailed_placement
 check_placement -verbose
@@ -146,7 +148,80 @@ drt::check_drc -output_file $reports/drc_check.rpt
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco.spef
 read_spef $out/eco.spef
+# The SDC again, so that its reference register for the port budgets is chosen on the
+# extracted wires, as the final reports choose it
+read_sdc constraints/$block/func.sdc
+read_spef $out/eco.spef
 repair_timing -setup -setup_margin 15 -sequence vt_swap -match_cell_footprint
+
+# Port paths balanced between setup and hold
+# The 5% derates on the top's clock latency narrow each port path's window from both sides,
+# and sign-off reads the top's port paths differently from this session: on the layouts of
+# 9441d3b it read a descriptor link input's setup 10.8 ps worse and its hold 4.6 ps better
+# (+9.1 and +30.2 ps, against +19.9 and +25.6 here), and a memory feed-through's setup
+# 8.3 ps worse. The repairs above fix one side at a time, and the threshold swaps at 15 ps
+# left that link input under 10 ps at sign-off while it had hold to spare. Here each cell
+# on a port's worst path takes the threshold flavour of its own footprint that most raises
+# the lesser of its excess over port_setup_target at SS and port_hold_target at FF, until
+# both are met; no new routing is needed.
+proc port_window {port} {
+    global port_setup_target port_hold_target
+    if {[get_property $port direction] eq "input"} {
+        set ends [list -from $port]
+    } else {
+        set ends [list -to $port]
+    }
+    set hold_path [lindex [find_timing_paths {*}$ends -path_delay min -scenes FF] 0]
+    set setup_path [lindex [find_timing_paths {*}$ends -path_delay max -scenes SS] 0]
+    if {$hold_path eq "" || $setup_path eq ""} {
+        return {}
+    }
+    return [list [expr {[get_property $hold_path slack] - $port_hold_target}] \
+        [expr {[get_property $setup_path slack] - $port_setup_target}] $hold_path $setup_path]
+}
+set balanced 0
+foreach port [get_ports {desc_* sem_* mem_*}] {
+    set window [port_window $port]
+    if {$window eq ""} continue
+    lassign $window hold setup
+    set start [list $hold $setup]
+    while {min($hold, $setup) < 0} {
+        lassign [port_window $port] hold setup hold_path setup_path
+        set path [expr {$hold < $setup ? $hold_path : $setup_path}]
+        set best ""
+        set best_score [expr {min($hold, $setup) + 0.05}]
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] ne "output"} continue
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell eq ""} continue
+            set master [get_property $cell ref_name]
+            if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> kind]} continue
+            if {[regexp {^(DFF|SDF|ICG|DLL|DHL)} $kind]} continue
+            set name [get_full_name $cell]
+            foreach vt {SL L R} {
+                set candidate ${kind}_ASAP7_75t_$vt
+                if {$candidate eq $master || [llength [get_lib_cells -quiet */$candidate]] == 0} continue
+                replace_cell $name $candidate
+                lassign [port_window $port] h s
+                replace_cell $name $master
+                if {min($h, $s) > $best_score} {
+                    set best [list $name $candidate]
+                    set best_score [expr {min($h, $s)}]
+                }
+            }
+        }
+        if {$best eq ""} break
+        replace_cell {*}$best
+        lassign [port_window $port] hold setup
+        incr balanced
+    }
+    if {[list $hold $setup] ne $start} {
+        puts [format "port %s: hold %+.1f -> %+.1f ps, setup %+.1f -> %+.1f ps against the targets" \
+            [get_full_name $port] [lindex $start 0] $hold [lindex $start 1] $setup]
+    }
+}
+puts "$balanced threshold swaps on port paths"
 write_stage eco
 
 # Extracted timing after the repair

@@ -38,6 +38,10 @@ set clock_wire_layer M6
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set trunk_buffer BUFx24_ASAP7_75t_SL
 set delay_buffer BUFx4f_ASAP7_75t_SL
+# Setup at SS and hold at FF that the repair on the routed top aims at on port paths, in
+# this flow's extraction; sign-off reads port setup up to 11 ps worse
+set port_setup_target 22.0
+set port_hold_target 12.0
 # The input port buffers, as the placement stage first puts them
 set port_buffer BUFx3_ASAP7_75t_SL
 set alignment_tolerance 8.0
