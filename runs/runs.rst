@@ -219,3 +219,43 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - tile 19,890 um2, top 233,415 um2 die
      - *Sign-off of both levels*
+   * - area recovery, layouts of 1185b2c, tile with every input at 15 ps of hold
+     - tile, top
+     - sign-off ``slack``
+     - tile +11.1, top +10.3 (sign-off)
+     - 0
+     - tile +9.6, top +7.6 (sign-off)
+     -
+     - top 191 (flow's route)
+     - tile 16,860 um2 die
+     - *Area recovery of the tile*, Closing the margins
+   * - tile repair of fe6fdf2, top without the port buffer mend
+     - tile, top
+     - sign-off ``slack``, ``electrical``
+     - tile +12.6, top +8.9 (sign-off)
+     - 0
+     - tile +11.1, top +11.8 (sign-off)
+     -
+     - 0
+     - top ``port_buffers`` failed
+     - *Area recovery of the tile*, Closing the margins
+   * - top of 9441d3b
+     - top
+     - sign-off ``slack``, ``electrical``
+     - +9.1 (sign-off)
+     - 0
+     - +10.3 (sign-off)
+     -
+     - 0
+     -
+     - *Area recovery of the tile*, Closing the margins
+   * - release 1.1 layouts: --record runs of 60c3907
+     - tile, top
+     - sign-off
+     - tile +12.6, top +17.1 (sign-off)
+     - 0
+     - tile +11.1, top +10.3 (sign-off)
+     -
+     - 0
+     - tile 16,860 um2, top 203,411 um2 die
+     - *Sign-off of both levels*

@@ -4,6 +4,99 @@ Sign-off of both levels
 The newest run comes first. The RTL of release 1.0 is that of 3d1226e, and that of every
 earlier run is 448a814's.
 
+Release 1.1: --record runs on the layouts of 60c3907
+----------------------------------------------------
+
+Both levels were built from an empty build folder with ``THREADS=8`` (a CI rehearsal of
+60c3907 at 4 threads gave the same DEF of both levels bit for bit), and the sign-off
+command ran with ``--record`` on each: the tile's run (3 jobs, 87 minutes) first, and the
+top's (11 jobs, 167 minutes) from 37 minutes into it. The top's ``power``
+ran after the tile's run had passed, and counted each tile with the 10.6 mW of that run.
+runs/signoff.csv holds the figures of both runs. The project checks ran one by one on the same build,
+not as ``make project-checks``: flat timing (setup +17.9 ps at SS, hold +11.0 ps at FF),
+the SLVT share (tile 6.11%, top 9.53%), clock skew (25.1 ps within the tile, 48.5 ps
+across the levels at SS), the routed tile's outline (1.245:1, 62.0%), idle power (12.24%
+of full load at SS), the tile's scan shift through its 16 chains and the depth-4
+throughput (25.07 B/cycle) passed; the two unit benches passed in the CI rehearsal of
+60c3907 (26 minutes). The top's scan shift, the four-state reset check and the netlist test
+(BIST, stuck bit, IDCODE) were still running when this record was written.
+
+::
+
+    PASS  slack        45 of 45 items passed, 1713 s
+    PASS  bench        15 of 15 items passed, 2539 s
+    PASS  power        3 of 3 items passed, 3109 s
+    PASS  ir           2 of 2 items passed, 3516 s
+    PASS  drc          3 of 3 items passed, 3677 s
+    PASS  mutants      2 of 2 items passed, 4414 s
+    PASS  clocks       15 of 15 items passed, 5202 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS sgdma_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+    PASS  bench        17 of 17 items passed, 387 s
+    PASS  mutants      2 of 2 items passed, 994 s
+    PASS  drc          3 of 3 items passed, 2806 s
+    PASS  power        5 of 5 items passed, 3746 s
+    PASS  slack        72 of 72 items passed, 4083 s
+    PASS  ir           2 of 2 items passed, 8812 s
+    PASS  clocks       44 of 44 items passed, 10023 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS sgdma_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (ff43bd0)
+     - release 1.1 layouts (60c3907)
+     - limit
+   * - tile setup / hold slack
+     - +5.5 / +10.7 ps
+     - +12.6 / +11.1 ps
+     - 0 (aim 10 ps)
+   * - top setup / hold slack
+     - +24.5 / +7.7 ps
+     - +17.1 / +10.3 ps
+     - 0 (aim 10 ps)
+   * - tile clock latency at SS, skew, port skew, clock slew at TT
+     - 193 ps, 32.0 ps, 18.6 ps, 31.0 ps
+     - 220 ps, 27.0 ps, 15.2 ps, 33.4 ps
+     - -, 60 ps, 33.3 ps, 60 ps
+   * - top port skew, clock slew at TT
+     - 11.2 ps, 43.4 ps
+     - 12.5 ps, 41.9 ps
+     - 33.3 ps, 60 ps
+   * - tile power on the workload, TT
+     - 13.0 mW
+     - 10.6 mW
+     -
+   * - top power on the workload, TT, with the tiles
+     - 153.8 mW
+     - 136.0 mW
+     -
+   * - tile static IR drop
+     - 0.21% / 0.22% (VDD / VSS)
+     - 0.35% (worst rail)
+     - 0.5%
+   * - top static IR drop
+     - 1.13% / 1.05% (VDD / VSS)
+     - 1.25% / 1.07% (VDD / VSS)
+     - 1.9%
+   * - tile synthesized cells, cell area, die
+     - 69,574, 11,919 um2, 157.4 x 126.4 um
+     - 48,670, 10,042 um2, 144.9 x 116.4 um
+     - 76,000 cells, 20,200 um2
+   * - top synthesized cells, cell area, die
+     - 16,272, 4,237 um2, 647.1 x 360.7 um
+     - 16,272, 4,437 um2, 597.0 x 340.7 um
+     -
+
+The tile's hold, at +11.1 ps, is a shift path from the read pipeline into a queue's write
+data register; its setup, at +12.6 ps, a scan input and a dispatch input into the intake. The top's worst paths are
+descriptor link inputs (setup +17.1 ps on ``desc_data[250]``, hold +10.3 ps on ``desc_data[49]``). The minimum period that the tile's timing view gives
+its clk pin is 658.7 ps, 8.0 ps under the clock (``min_period`` at the top).
+
+
 Release 1.0: make signoff --release from a clean clone of ff43bd0
 -----------------------------------------------------------------
 

@@ -77,18 +77,18 @@ sgdma_tile,bench_workload_start_ns,241
 sgdma_tile,bench_workload_worst_tile_bytes_per_cycle,31.801
 sgdma_tile,bench_worst_tile,7
 sgdma_tile,bench_worst_tile_bytes_per_cycle,29.403
-sgdma_tile,cell_area_um2,11919.3
-sgdma_tile,core_area_um2,19282
-sgdma_tile,die_area_um2,19890.3
+sgdma_tile,cell_area_um2,10042
+sgdma_tile,core_area_um2,16300.3
+sgdma_tile,die_area_um2,16859.9
 sgdma_tile,excepted_endpoints,0
 sgdma_tile,exceptions,3
-sgdma_tile,hold_slack_ns,0.010669
+sgdma_tile,hold_slack_ns,0.011142
 sgdma_tile,period_ns,0.666667
-sgdma_tile,power_mw,12.9733
-sgdma_tile,setup_slack_ns,0.005486
-sgdma_tile,synth_cells,69574
-sgdma_tile,timed_endpoints,89511
-sgdma_tile,wire_length_um,511422
+sgdma_tile,power_mw,10.6019
+sgdma_tile,setup_slack_ns,0.01258
+sgdma_tile,synth_cells,48670
+sgdma_tile,timed_endpoints,90375
+sgdma_tile,wire_length_um,613215
 sgdma_top,bench_age_limit_margin_cycles,0
 sgdma_top,bench_apb_access_cycles,75
 sgdma_top,bench_bist_cycles,3123
@@ -167,16 +167,16 @@ sgdma_top,bench_workload_start_ns,241
 sgdma_top,bench_workload_worst_tile_bytes_per_cycle,31.801
 sgdma_top,bench_worst_tile,7
 sgdma_top,bench_worst_tile_bytes_per_cycle,29.403
-sgdma_top,cell_area_um2,4236.86
-sgdma_top,core_area_um2,231243
-sgdma_top,die_area_um2,233415
+sgdma_top,cell_area_um2,4436.84
+sgdma_top,core_area_um2,201391
+sgdma_top,die_area_um2,203412
 sgdma_top,excepted_endpoints,888
 sgdma_top,exceptions,16
-sgdma_top,hold_slack_ns,0.007709
+sgdma_top,hold_slack_ns,0.010285
 sgdma_top,max_delays_ns,5.66667
 sgdma_top,period_ns,0.666667
-sgdma_top,power_mw,153.77
-sgdma_top,setup_slack_ns,0.02453
+sgdma_top,power_mw,135.972
+sgdma_top,setup_slack_ns,0.017115
 sgdma_top,synth_cells,16272
 sgdma_top,timed_endpoints,75462
-sgdma_top,wire_length_um,540139
+sgdma_top,wire_length_um,522334
