@@ -259,24 +259,29 @@ to B7.
      - The two words of a cycle land in one even and one odd slot, so an even and an odd
        word per bank feed the slots with no per-slot choice. The cells of a stored bit
        were counted by kind first.
-     - The area record's table by unit and kind (``make area-kinds``); sign-off ``size``
-       and the tile's ``synth_cells`` goal. Open.
+     - The area record's table by unit and kind (``make area-kinds``): the queues went
+       from 33,289 to 18,200 cells. Sign-off ``size`` gives 48,670 synthesized cells in the
+       ``--record`` run of 60c3907, against the tile's goal of at most 55,000.
    * - A2
      - Scan legs sorted by the gated flag and then by position interleave the 128 slot
        branches and put a lockup latch after almost every slot flop.
      - high
      - Each slot's registers are stitched as one group, and the floorplan and scan check
        bounds the latch count.
-     - The floorplan and scan check (``lockup_count``, ``slot_spread``, ``scan_wire``);
-       the scan shift simulation; sign-off port skew and ``make check-skew``. Open.
+     - The floorplan and scan check (``lockup_count``, ``slot_spread``, ``scan_wire``):
+       207 latches, 17.4 um, 35.5 mm on the layouts of 60c3907; the scan shift simulation
+       of the tile passed on 1185b2c, whose tile has the same placement and chains; port
+       skew 15.2 ps in the ``--record`` run of 60c3907 and skew 25.1 ps within the tile
+       in ``make check-skew`` (*Area recovery of the tile*).
    * - A3
      - A gate ahead of the burst record, ``bank_used`` and ``bank_queued`` takes about 80 ps
        from the issue-cycle stall, which shares the +5.5 ps credit-ledger path.
      - medium
      - Those registers keep their hold multiplexers. Only the slot enables are gated,
        timed against the gate's clock arrival on the release 1.0 database first.
-     - The enable study in the area record; placed and routed timing at SS; sign-off
-       ``slack``. Open.
+     - The enable study in the area record; sign-off ``slack`` of the tile in the
+       ``--record`` run of 60c3907, where no slot gate's enable is among the worst paths (the
+       flow's timer gives the slot gates' enable checks 67.9 ps of slack or more at SS there).
    * - A4
      - The release bars allow nothing open, so a cell goal still pending after three
        attempts would leave no release run.
@@ -297,7 +302,9 @@ to B7.
      - medium
      - At an odd depth the last slot counts as odd for the pick and chooses between the
        two words itself (one 2:1 choice on one slot).
-     - ``make bench-depth DEPTH=5``. Open.
+     - ``make bench-depth DEPTH=5``: 15 runs pass, 25.85 B/cycle on the worst tile;
+       ``make unit-queue`` at depth 5, and its mutant without the last slot's choice is
+       caught.
    * - B2
      - A chain whose back leg ends in a slot group ends on that slot's gated clock, and its
        end latch, a port register, would come about 54 ps from the port registers' mean
@@ -306,14 +313,17 @@ to B7.
      - The back leg takes the slot groups first and the ungated flops last, so every chain
        ends on the ungated or the root-gated clock. The floorplan and scan check fails on
        an end latch behind a slot gate.
-     - The floorplan and scan check (``lockups_*``); sign-off port skew. Open.
+     - The floorplan and scan check (``lockups_*``) passes on every chain; sign-off port
+       skew of the tile, 15.2 ps, in the ``--record`` run of 60c3907.
    * - B3
      - On release 1.0's placement one slot's 56 flops span a median of 29 by 41 um, so
        stitching them as groups would take the scan wire from 31 mm to about 99 mm.
      - medium
      - Each slot now has a clock net of its own, which placement sees. The check reports
        each group's spread and the scan wire, each with a ceiling.
-     - The floorplan and scan check (``slot_spread``, ``scan_wire``). Open.
+     - The floorplan and scan check (``slot_spread``, ``scan_wire``). With each slot in a
+       strip of its own, a slot spans 17.4 um and the chains 35.5 mm (32.3 mm at release
+       1.0); without the strips the new netlist spread a slot over 136 um.
    * - B4
      - The floorplan check's ``root_gate`` passes only with exactly one clock gate.
      - low
@@ -330,19 +340,27 @@ to B7.
      - A bound check in the bench compares every slot gate's enable with its write decode
        and allows at most two adjacent slots a cycle. A queue unit bench counts slot clock
        edges against words written, with slot-gate mutants.
-     - ``make unit-queue``; the bound check in every bench run; the scan shift
-       simulations. Open.
+     - ``make unit-queue``: 24 pass, nine mutants caught, among them the enable held open
+       when the queue is empty or for free slots and the test enable tied low. The bound
+       checker runs in that script only, since the sign-off bench refuses a bind into the
+       design; mutants on the slot enables therefore still survive the sign-off
+       ``mutants`` check whenever it draws them.
    * - B6
      - Without the per-slot multiplexer, ``now`` (1,024 stamp pins a tile) and the lane ID
        (256 pins) reach the slots through fanout buffers alone, captured behind the slot
        gate, so their hold at FF needs a look.
      - low
      - Time them at FF on the placed and routed tile, and count any hold buffers.
-     - FF hold on the routed tile; sign-off ``slack``. Open.
+     - Sign-off ``slack`` of the routed tile at FF in the ``--record`` run of release 1.1's
+       layouts (mission mode): all 7,168 slot register data pins meet hold by 48.7 ps or
+       more, the worst from the stamp register ``now[4]``; the tile's worst hold path is
+       elsewhere at +11.1 ps. The hold buffers on the stamp and ID nets were not counted.
    * - B7
      - On the power workload the slots see no collided words, so their gates stay shut and
        full-load power falls, which raises the idle share from 9.3% to an estimated 12 to
        14% against the 15% limit.
      - low
      - No design change. The figure is stated and the idle power check is rerun.
-     - ``make check-power``; sign-off ``power``. Open.
+     - ``make check-power`` on the layouts of 60c3907: idle at 12.24% of full load at SS,
+       the corner that it judges (9.55% at release 1.0), and 9.08% at TT; sign-off
+       ``power`` 10.6 mW a tile on its workload in the ``--record`` run (13.0 mW before).

@@ -383,9 +383,170 @@ it meets hold by a margin, repairs the scan-enable slews, pads hold and routes a
 Sign-off reads the memory inputs' hold up to 3.5 ps worse than the flow's extraction,
 hence the 15 ps margin there.
 
-Open
-----
+Closing the margins
+-------------------
 
-The runs of the top with the new tile, the whole sign-off of both levels, the project
-checks (skew, idle power, scan shift, four-state reset, flat timing) and the release are
-recorded below as they come.
+The layouts of 1185b2c signed off with ``--record`` at the tile (``SIGNOFF PASS``, 27
+passed) with setup +12.7 ps and hold +7.6 ps, a scan input into the intake. The runs
+below took both levels to 10 ps or more; each row is a sign-off run of the named checks on
+the layouts of the commit given, rebuilt from an empty build folder on the same machine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layouts
+     - level and checks
+     - setup (ps)
+     - hold (ps)
+     - what else failed, and the cause
+   * - every tile input at the 15 ps hold margin (working tree before 043600d)
+     - tile, ``slack``
+     - +11.1
+     - +9.6
+     - Shift mode at FF read two scan inputs under 10 ps: the next hold buffer costs
+       these paths 29 ps of setup at SS, more than they have, so the repair stopped short.
+   * - the same
+     - top, ``slack``
+     - +10.3
+     - +7.6
+     - ``min_period`` failed at every tile's clk pin, 670.4 ps against 666.7 ps (below).
+       Hold: a shift path between two descriptor link registers that the repair had put
+       on clock leaves 43 ps apart. The top's route had also left 191 router markers
+       (below).
+   * - fe6fdf2 without the port buffer mend
+     - tile, ``slack``, ``electrical``
+     - +12.6
+     - +11.1
+     - none
+   * - the same
+     - top, ``slack``, ``electrical``
+     - +8.9
+     - +11.8
+     - ``port_buffers``: ``desc_data[209]`` met an AO32 gate directly (below). Setup: the
+       memory feed-throughs into ``u_tile2`` and the link inputs, with the last
+       threshold swaps aiming at 12 ps.
+   * - 9441d3b
+     - top, ``slack``, ``electrical``
+     - +9.1
+     - +10.3
+     - Setup: a descriptor link input with +30.2 ps of hold at sign-off, which the flow
+       read 10.8 ps better in setup and 4.6 ps worse in hold (below).
+   * - 60c3907 (``--record``)
+     - tile and top, every check
+     - tile +12.6, top +17.1
+     - tile +11.1, top +10.3
+     - none: ``SIGNOFF PASS`` at both levels
+
+The causes, and what changed:
+
+* **Scan inputs of the tile.** Each reaches its chain's first flop through an input
+  buffer and two or three hold buffers, with the 450 ps scan budget against it at speed.
+  The repair on the routed tile now tries each buffer on such a path in the other sizes
+  and threshold flavours of its kind, keeps the change that gains most hold while setup
+  stays at 12.5 ps, and stops at 15.5 ps of hold at FF; once before routing, and once on
+  the extracted wires over the flavours of each cell's own size.
+* **The tile view's minimum period.** The view writer gives the tile's clk pin a minimum
+  period, and sign-off of the top holds it against the clock. With the enable check of
+  the root clock gate left out of the view session the period was 658.0 ps, and with it
+  670.4 ps, although that check has 45.5 ps of slack at SS in the timer. Two ideas were
+  tried and dropped first: a setup repair with clock reconvergence pessimism removal off
+  (the timer's own period without the removal went from 672.0 to 660.1 ps, the view's
+  stayed at 671.3 ps), and a larger uncertainty on the gate's clock pin (it tightened
+  the 862 registers behind the gate as well, worst -33 ps). The repair now runs with a
+  delay limit on the enable alone that takes 45 ps from its required time; the enable
+  gains 24 ps and the view's period is 658.7 ps.
+* **Router markers at the top.** The smaller tile moved its pins against the spine's
+  power straps. M5 straps ending 0.15 um below a tile pin in their column sent the router
+  through the tile's blockage from M6 (14 shorts and 40 spacing faults at the north
+  tiles' pin edge), and at the log SRAM's east edge the spine's M6-M7 cuts stood beside
+  the SRAM grid's own (64 cut-spacing faults). The spine's M5 and M6 straps now stop a
+  macro halo short of each tile and SRAM; both routes end with no marker.
+* **Shift paths at the top.** A second repair round after routing pads hold into scan
+  input pins alone on the extracted wires, with every other hold check set aside: 309
+  hold buffers at a 12 ps margin (2,218 at 15 ps, and a round on the global routes
+  before it put 2,241 on and still left 8.3 ps).
+* **A port buffer folded into logic.** The setup repair at placement may rebuild a cone
+  of logic, and took ``desc_data[209]``'s port buffer into one. An input that was
+  buffered before that repair and no longer meets a single buffer gets one back.
+* **Top port paths.** The last threshold swaps at the top now aim at 15 ps, and after them
+  each cell on a port's worst path takes the threshold flavour of its own footprint that
+  most raises the lesser of its excess over 22 ps of setup at SS and 12 ps of hold at FF
+  (382 swaps on 386 ports). The targets are this flow's extraction's: sign-off read the
+  link inputs' setup up to 10.8 ps worse and their hold up to 4.6 ps better. The flow's
+  and sign-off's readings of port paths were not traced to their cause; both take their
+  reference register from the same SDC, and sign-off extracts the layout itself.
+
+Release 1.1
+-----------
+
+Both levels of the final layouts (60c3907) signed off with ``--record``: ``SIGNOFF PASS``
+at the tile (27 passed) and at the top (29 passed), recorded in runs/signoff.csv
+(*Sign-off of both levels*, release 1.1). The release run, ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone, has not been run: @RELEASE_NOTE@
+
+.. list-table:: Before and after: release 1.0 (ff43bd0) against the layouts of 60c3907
+   :header-rows: 1
+
+   * - item
+     - release 1.0
+     - release 1.1 layouts
+     - source
+   * - tile cells with every module kept: storage, hold, slot select, word pick, read
+       select
+     - 7,168, 8,632, 6,237, 3,836, 4,374
+     - 7,168, 0, 0, 3,256, 4,373
+     - ``make area-kinds``
+   * - the same: control flops, control hold, control logic, total
+     - 7,475, 3,873, 22,281, 63,876
+     - 7,603, 4,018, 22,057, 48,475
+     - the same
+   * - tile cells by unit: reorder queues (8), rest of the tile
+     - 33,289, 30,587
+     - 18,200, 30,275
+     - the same
+   * - tile synthesized cells (flat), whole design
+     - 69,574, 572,864
+     - 48,670, 405,632 (8 x 48,670 + 16,272)
+     - sign-off ``size``
+   * - tile cell area, top cell area
+     - 11,919 um2, 4,237 um2
+     - 10,042 um2, 4,437 um2
+     - sign-off ``size`` figures
+   * - tile die, top die
+     - 157.4 x 126.4 um (19,890 um2), 647.1 x 360.7 um (233,415 um2)
+     - 144.9 x 116.4 um (16,860 um2), 597.0 x 340.7 um (203,411 um2)
+     - the same
+   * - full-load power on the workload, TT: tile, top with its tiles
+     - 13.0 mW, 153.8 mW
+     - 10.6 mW, 136.0 mW
+     - sign-off ``power``
+   * - idle power, share of full load
+     - 9.55%
+     - 12.24% at SS (9.08% at TT)
+     - ``make check-power``
+   * - setup / hold slack, tile
+     - +5.5 / +10.7 ps
+     - +12.6 / +11.1 ps
+     - sign-off ``slack``
+   * - setup / hold slack, top
+     - +24.5 / +7.7 ps
+     - +17.1 / +10.3 ps
+     - the same
+   * - lockup latches, tile and top
+     - 47 and 8
+     - 207 and 8
+     - ``make check-tile``, ``make check-top``
+   * - sign-off run time
+     - tile 32 min on 8 jobs, top 117 min on 4 jobs (``--record``)
+     - tile 87 min on 3 jobs, top 167 min on 11 jobs (``--record``, side by
+       side)
+     - *Sign-off of both levels*
+   * - layout of both levels from an empty build folder
+     - 368 s
+     - about 6 min (tile 2, top 4) on 8 threads
+     - this session's builds
+
+The queues went from 33,289 to 18,200 cells (plan 19,000) and the tile from 69,574 to
+48,670 synthesized cells, under the 55,000 of the goal. The whole design stays above the
+325,000 of the requirements' plan (405,632 (8 x 48,670 + 16,272)): the rest of the tile is as large as at
+release 1.0, and no further change was made to it in this release.
