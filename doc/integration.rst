@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-``sgdma_top`` is a hard block of 646.7 um by 360.2 um. Eight copies of the hardened tile
+``sgdma_top`` is a hard block of 597.0 um by 340.7 um. Eight copies of the hardened tile
 ``sgdma_tile`` stand in two rows of four around a spine that holds the three SRAMs and the
 top's own logic. Tiles 0 to 3 form the north row, tiles 4 to 7 the south row, and each
 tile's shared-memory port faces the nearer outer edge. Signals route on M2 to M7, and the
@@ -9,8 +9,39 @@ power grid takes M8 and M9, with the supply pins on M9. What is seen at the pins
 registers is specified in *Interface of Issoudun-SGDMA*, the TAP in *TAP instructions and
 registers*, and the scan chains in *Scan chains*.
 
-Every figure below names the run or file it comes from. Both levels are signed off in
-release 1.0 (ff43bd0), and what remains open is listed at the end.
+Every figure below names the run or file it comes from. They are those of release 1.1's
+layouts (60c3907), which both levels signed off with ``--record`` (*Sign-off of both
+levels*, release 1.1); release 1.1's own release run is still to come, and what remains
+open is listed at the end. Release 1.0 (ff43bd0) keeps the notes of its own commit.
+
+Footprint change from release 1.0
+---------------------------------
+
+The area recovery of the tile (*Area recovery of the tile*) shrinks both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - release 1.0 (ff43bd0)
+     - release 1.1 layouts (60c3907)
+   * - ``sgdma_top`` die
+     - 646.7 um by 360.2 um
+     - 597.0 um by 340.7 um
+   * - ``sgdma_tile`` die
+     - 157.4 um by 126.4 um
+     - 144.9 um by 116.4 um
+   * - tile channels
+     - 5.3 um
+     - 5.0 um
+   * - top ``clk`` pin, north edge, M5
+     - x = 323.5 um
+     - x = 298.7 um
+   * - tile clock latency at SS, mean of its registers
+     - 193 ps
+     - 220 ps (the slot clock gates add a level)
+
+Pins stay on the same edges and layers, in the same order.
 
 Clocks
 ------
@@ -26,33 +57,28 @@ Clocks
    * - top
      - ``clk``
      - pin
-     - north edge, M5, in the channel between tiles 1 and 2 (x = 323.5 um)
+     - north edge, M5, in the channel between tiles 1 and 2 (x = 298.7 um)
      - ``flow/sgdma_top/floorplan.tcl``
    * - top
      - ``clk``
-     - insertion delay to the port registers, mean, SS / TT / FF
-     - 399 / 315 / 270 ps
-     - sign-off ``clocks`` in the release run of ff43bd0 (*Sign-off of both levels*,
-       release 1.0)
-   * - top
-     - ``clk``
-     - insertion delay to the top's registers, mean and range, SS
-     - 381.5 ps, 371.1 to 393.2 ps
-     - ``make check-skew`` in the same run
+     - insertion delay to the registers, mean, SS / TT / FF
+     - 419.4 / 329.5 / 281.9 ps
+     - sign-off ``clocks`` in the ``--record`` run of 60c3907 (*Sign-off of both levels*,
+       release 1.1)
    * - top
      - ``clk``
      - insertion delay to the tile clock pins, earliest, SS / TT / FF
-     - 190 / 153 / 133 ps
+     - 188 / 151 / 131 ps
      - the repair stage's latency reports of the same build
    * - top
      - ``pclk``
      - pin, and insertion delay to its registers, range, SS / TT / FF
-     - east edge, M4, 192 to 228 / 155 to 182 / 136 to 158 ps
+     - east edge, M4, 191 to 229 / 155 to 184 / 134 to 160 ps
      - ``flow/sgdma_top/floorplan.tcl`` and the same reports
    * - top
      - ``tck``
      - pin, and insertion delay to its registers, range, SS / TT / FF
-     - west edge, M4, 124 to 153 / 96 to 121 / 82 to 104 ps
+     - west edge, M4, 123 to 146 / 96 to 115 / 82 to 98 ps
      - the same
    * - tile
      - ``clk``
@@ -61,19 +87,14 @@ Clocks
      - *Clock tree of sgdma_tile*, Two fixes from later stages
    * - tile
      - ``clk``
-     - insertion delay to its registers at SS, earliest, mean and latest
-     - 186.4, 193.0 and 210.4 ps
-     - ``make check-skew`` in the release run of ff43bd0 (*Sign-off of both levels*,
-       release 1.0)
+     - insertion delay to its registers, mean, SS / TT / FF
+     - 220.3 / 167.3 / 138.9 ps
+     - sign-off ``clocks`` in the ``--record`` run of 60c3907 (*Sign-off of both levels*,
+       release 1.1)
    * - tile
      - ``clk``
-     - the same at TT
-     - 141.3, 147.7 and 155.8 ps
-     - the same
-   * - tile
-     - ``clk``
-     - the same at FF
-     - 117.1, 123.7 and 129.8 ps
+     - skew of its registers, and port skew, SS
+     - 27.0 ps and 15.2 ps
      - the same
 
 ``clk`` runs at 1.5 GHz (666.667 ps) in functional operation, memory BIST and at-speed
@@ -85,10 +106,10 @@ clock. The chip's clock tree must therefore deliver ``clk`` to the block's pin e
 block's insertion delay, as seen from the shared memory and the other ends of the links.
 The top's tree reaches each tile's clock pin earlier than its own registers by about one
 tile insertion delay, so the registers of both levels see the clock together. The top's
-insertion delays are taken midway between the early and late arrivals (the 5% derates
-left out), on the flow's extraction of the routed top. The tile's figures above come from
-its first layout, and its later layouts (157.0 um by 126.1 um) have none recorded per
-corner.
+insertion delays come from the repair stage's latency reports on the flow's extraction
+of the routed top, and the means from sign-off, midway between the early and late
+arrivals. The slot registers of the tile sit behind a second clock gate, about 10 ps later
+than its other registers at SS.
 
 Start-up and resets
 -------------------
@@ -214,20 +235,20 @@ its own rail that lie wholly under it.
      - value
      - source
    * - bumps
-     - 13 by 7, 46 VDD and 45 VSS
+     - 12 by 7, 42 VDD and 42 VSS
      - ``signoff/sgdma_top.bumps.toml``
    * - feed points under the pads
-     - 480 on VDD and 496 on VSS
+     - 448 on VDD and 448 on VSS
      - the same, written from the final DEF by ``scripts/bump_sources.py``
    * - power of one tile on the unit-stride workload, TT
-     - 13.0 mW
-     - *Sign-off of both levels*, release 1.0 (ff43bd0)
-   * - power of the whole block on that workload, TT, each tile at 12.97 mW and each SRAM
+     - 10.6 mW
+     - *Sign-off of both levels*, release 1.1 (``--record`` runs of 60c3907)
+   * - power of the whole block on that workload, TT, each tile at 10.6 mW and each SRAM
        at 2.5 mW
-     - 153.8 mW
+     - 136.0 mW
      - the same, figures recorded by the top's run
    * - current per rail at the 0.7 V of the IR analysis
-     - about 220 mA into VDD and out of VSS, 275 mA at 1.25 times that power
+     - about 194 mA into VDD and out of VSS, 243 mA at 1.25 times that power
      - from the line above
 
 The three SRAMs count as 2.5 mW each, as the requirements fix, because the kit's models
@@ -250,17 +271,17 @@ crosses up to 71 um of M9 and M8 to reach a bump.
    * - tile
      - 0.5%
      - 0.625%
-     - 0.21%
-     - 0.22%
-     - *Sign-off of both levels*, release 1.0 (ff43bd0)
+     - 0.35%
+     - 0.30%
+     - *Sign-off of both levels*, release 1.1 (``--record`` runs of 60c3907)
    * - top
      - 1.9%
      - 2.375%
-     - 1.13%
-     - 1.05%
+     - 1.25%
+     - 1.07%
      - the same
 
-At 1.25 times the power the two levels together drop 1.68% on VDD, against 3%. Sign-off
+At 1.25 times the power the two levels together drop 2.0% (VDD) on the worse rail, against 3%. Sign-off
 feeds each rail from ideal supplies at the feed points, so the drop in the bumps, the
 package and the chip's grid above them is not in these figures.
 

@@ -9,6 +9,23 @@ commands of the layout tool) together with the level's final netlist, its SPEF a
 hand-off SDC of every mode, one session per corner. At the top, the netlist was linked
 against the tile's hand-off Liberty of the same corner, as the integrator would do it.
 
+Release 1.1's layouts (60c3907): ``make handoff`` and ``make check-handoff`` ran in the
+working build of 60c3907, from which both levels signed off with ``--record``. The check
+ended ``HANDOFF VIEWS PASS`` with no fault in 87 s, and each view equals the level's
+``build/*/final.*``. Its figures, worst of the modes at each corner::
+
+    sgdma_tile  Liberty 1 cell, 1048 pins; SS, TT and FF timed with the final netlist, SPEF and each mode's SDC
+    sgdma_tile  FF: setup +101.24 ps, hold +11.00 ps (capture, func); shift hold +11.00 ps; 0 unconstrained
+    sgdma_top   LEF BLOCK 596.970 x 340.740 um, 6296 pins (M4 469, M5 5825, M9 2)
+    sgdma_top   tile instances: 8 of 8 resolve to sgdma_tile_<corner> with every pin connected
+    sgdma_top   SS: setup +17.28 ps, hold +35.39 ps; TT: +93.75 / +21.28 ps; FF: +128.82 / +10.03 ps
+    sgdma_top   27 unconstrained endpoints in every mode, as unconstrained.txt lists
+    HANDOFF VIEWS PASS: 0 faults
+
+The top's views read with the tile's views give setup +17.3 ps and hold +10.0 ps, against
+sign-off's +17.1 and +10.3 ps on the same layouts. The rest of this record is that of
+release 1.0.
+
 The views below are those of release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` in a
 clean clone of ff43bd0 built them, and ``make check-handoff`` ran in the same clone right
 after the build (*Sign-off of both levels*, release 1.0). It ended ``HANDOFF VIEWS PASS``

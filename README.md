@@ -10,72 +10,106 @@ eight times in the top (`sgdma_top`).
 
 ![sgdma_top after routing](runs/sgdma_top-routed-small.png)
 
-**Release 1.0 is commit ff43bd0, signed off at both levels.** `make signoff
-SIGNOFF_FLAGS=--release`, run as one command in a clean clone of ff43bd0, rebuilt both
-levels to GDS with their hand-off views, and the sign-off command ended `SIGNOFF PASS`
-under the release bars on the tile and then on the top, whose `levels` and `record`
-checks passed too. All twelve project checks passed, and the target ended with exit 0
-after 201 minutes. The hand-off views of the same clone read back with `HANDOFF VIEWS
-PASS`. Later commits change only records, documents and checks that the release run does
-not read.
+**Release 1.1 is signed off at both levels with `--record`, and not yet released.** Release 1.1 carries the area recovery of the tile:
+each reorder-queue slot loads the word of its own parity on a clock gate of its own, which
+takes the tile from 69,574 to 48,670 synthesized cells and the whole design from 572,864
+to 405,632 (*Area recovery of the tile*). Both levels were rebuilt on smaller outlines and
+signed off with `--record` on the layouts of 60c3907 (`SIGNOFF PASS` at both
+levels); the release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release`) is still to come, and until it passes release 1.0 is the signed-off release. The picture above and the column "release 1.1" below come from
+those layouts.
 
-The figures below come from that release run (*Sign-off of both levels*, release 1.0)
-unless a row names another run.
+**Release 1.0 is commit ff43bd0 (tag `v1.0`), signed off at both levels** with `make
+signoff SIGNOFF_FLAGS=--release` from a clean clone (201 minutes, *Sign-off of both
+levels*, release 1.0). It rebuilds from its own commit: `git checkout ff43bd0 && make
+signoff SIGNOFF_FLAGS=--release`.
+
+## What changed from release 1.0
+
+* The reorder queues: a fixed even and odd word for each slot in place of a per-slot
+  choice, and a clock gate for each of the 128 slots in place of their hold multiplexers
+  (design review A1 to A5 and B1 to B7, *Specification*, Reorder queues and Slot clock
+  gates). The locked testbench, the mutants, coverage and equivalence pass unchanged; a
+  new unit bench drives the queue slots and their gates (`make unit-queue`).
+* The tile's outline, 144.9 by 116.4 um at 61.9% routed (157.4 by 126.4 um before), and
+  the top's, 597.0 by 340.7 um (647.1 by 360.7 um), with the slot registers of each slot
+  in a strip of their own and stitched into scan as one group (207 lockup latches a tile,
+  47 before).
+* The repair stages on the routed databases: hold buffers that the tile's memory read
+  inputs do not need come off, each input of the tile and each port path of the top is
+  balanced between setup and hold, shift paths at the top get hold on the extracted
+  wires, and a delay limit on the tile's root clock gate enable keeps the timing view's
+  minimum period under the clock period (*Area recovery of the tile*, Closing the
+  margins).
+* The top's power grid stops its spine straps a halo short of the tiles and SRAMs, and
+  the placement stage puts back a port buffer that its repair folded into logic.
+* CI runs the sources of each level, the unit tests and the flow side by side.
 
 ## Targets and results
 
-| target | requirement | measured | run |
-|---|---|---|---|
-| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | setup +5.5 ps, hold +10.7 ps | sign-off `slack` |
-| clock, top | the same | setup +24.5 ps, hold +7.7 ps; flat with the tiles: setup +8.8 ps, hold +10.4 ps | sign-off `slack`, `make flat-timing` |
-| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.40 B/cycle | sign-off `bench` |
-| same at depth 4 | at least 20 B/cycle | 25.07 B/cycle | `make throughput-depth4` |
-| read data to write, no collision | at most 7 cycles | 5 cycles | sign-off `bench` |
-| port skew | at most 33.3 ps at each level | tile 18.6 ps, top 11.2 ps | sign-off `clocks` |
-| clock slew at TT | at most 60 ps | tile 31.0 ps, top 43.4 ps | sign-off `clocks` |
-| skew within the tile | at most 60 ps | 32.0 ps (largest path skew, SS) | `make check-skew` |
-| skew across the hierarchy | at most 120 ps | 51.0 ps spread over every register of both levels (SS) | `make check-skew` |
-| tile outline | 1.25:1, 62% when routed | 157.4 x 126.4 um, 1.246:1, 62.2% routed | `make check-outline` |
-| top | two rows of four tiles, channels at most 10 um, M1 to M7 | 647.1 x 360.7 um, clock pin in the north channel between tiles 1 and 2, signals on M2 to M7, M8 and M9 for power | sign-off `goals`, `make check-top` |
-| SLVT share | at most 25% of cell area at each level | tile 4.88%, top 9.63% | `make check-vt` |
-| idle power | at most 15% of full load | 9.55% for the top and eight tiles | `make check-power` |
-| static IR drop | 3% in all, shared 0.5% tile and 1.9% top at workload power | tile 0.21% (VDD) and 0.22% (VSS), top 1.13% (VDD) and 1.05% (VSS), fed under 16 um bump pads | sign-off `ir` |
-| scan | 16 chains per tile, 8 at the top, within 1% | shift through all 24 chains of the final netlists passes | `make scan-sim-tile`, `make scan-sim-top` |
-| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass, and a stuck bit in each SRAM flagged | `make netlist-test` |
-| no control output unknown after reset | four-state simulation | pass | `make xcheck` |
-| coverage | 90% of lines and branches | top 99.9% and 99.8%, tile 100% and 100% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | tile 93.3% and 95.0%, top 90.0% and 75.0% | sign-off `mutants` |
-| tile size | about 38,000 cells | 69,574 cells synthesized at depth 16 | sign-off `size` |
-| whole design | about 325,000 cells | about 529,000 cells | *Trial synthesis and the queue depth* |
+| target | requirement | release 1.0 (ff43bd0) | release 1.1 (layouts of 60c3907) | run |
+|---|---|---|---|---|
+| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | setup +5.5 ps, hold +10.7 ps | setup +12.6 ps, hold +11.1 ps | sign-off `slack` |
+| clock, top | the same | setup +24.5 ps, hold +7.7 ps | setup +17.1 ps, hold +10.3 ps | sign-off `slack` |
+| margins, both levels | 10 ps of setup and hold (release 1.1 aim) | not met | met: tile +12.6 / +11.1 ps, top +17.1 / +10.3 ps | sign-off `slack` |
+| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.40 B/cycle | 29.40 B/cycle | sign-off `bench` |
+| same at depth 4 | at least 20 B/cycle | 25.07 B/cycle | 25.07 B/cycle | `make throughput-depth4` |
+| read data to write, no collision | at most 7 cycles | 5 cycles | 5 cycles | sign-off `bench` |
+| tile size | at most 55,000 cells (release 1.1 goal) | 69,574 | 48,670 | sign-off `size` |
+| whole design | about 325,000 cells | 572,864 (8 x 69,574 + 16,272) | 405,632 (8 x 48,670 + 16,272) | sign-off `size` of both levels |
+| tile outline | 1.25:1, 62% when routed | 157.4 x 126.4 um, 62.2% | 144.9 x 116.4 um, 61.9% | `make check-outline` |
+| top | two rows of four tiles, channels at most 10 um | 647.1 x 360.7 um | 597.0 x 340.7 um, channels 5.0 um | `make check-top` |
+| port skew | at most 33.3 ps at each level | tile 18.6 ps, top 11.2 ps | tile 15.2 ps, top 12.5 ps | sign-off `clocks` |
+| skew within the tile, across the levels | at most 60 ps, 120 ps | 32.0 ps, 51.0 ps | 25.1 ps, 48.5 ps | `make check-skew` |
+| SLVT share | at most 25% of cell area | tile 4.88%, top 9.63% | tile 6.11%, top 9.53% | `make check-vt` |
+| idle power | at most 15% of full load | 9.55% | 12.24% | `make check-power` |
+| power on the workload, TT | | tile 13.0 mW, top with tiles 153.8 mW | tile 10.6 mW, top with tiles 136.0 mW | sign-off `power` |
+| static IR drop | tile 0.5%, top 1.9% at workload power | tile 0.21% / 0.22%, top 1.13% / 1.05% | tile 0.35% / 0.30%, top 1.25% / 1.07% | sign-off `ir` |
+| scan | 16 chains per tile, 8 at the top, within 1% | pass | pass; tile 915 to 916 flops a chain, 207 lockup latches; top 654 to 655, 8 latches | `make check-tile`, `make scan-sim-tile`, `make scan-sim-top` |
+| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass | @NETLIST@ | `make netlist-test` |
+| no control output unknown after reset | four-state simulation | pass | @XCHECK@ | `make xcheck` |
+| coverage | 90% of lines and branches | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 75.0% | sign-off `mutants` |
 
 ## Closed and open
 
-Signed off in release 1.0: the specification and interface, the reference, throughput and
-protocol models, the RTL with the small-queue change (the queue slot counted at arrival,
-the pop credit reserved at issue), the self-checking testbench, both levels to GDS with
-scan, clock trees, routing and the top's repair on its routed database, every check of the
-sign-off command at both levels, and the project checks of scan, BIST and IDCODE, reset,
-flat timing, skew, SLVT, idle power, the tile's outline, the depth-4 throughput and the
-tile's clock gate. `make handoff` writes the hand-off views and `make check-handoff` reads
-them back; *Integration notes*, *Scan chains* and *TAP instructions and registers* are
-written for the integrators.
+Signed off in release 1.0 and kept in 1.1: the specification and interface, the reference,
+throughput and protocol models, the RTL, the self-checking testbench, both levels to GDS
+with scan, clock trees, routing and repair on the routed databases, every check of the
+sign-off command at both levels, and the project checks. `make handoff` writes the
+hand-off views and `make check-handoff` reads them back; *Integration notes*, *Scan
+chains* and *TAP instructions and registers* are written for the integrators.
 
 Open, and weaknesses that we know of:
 
-- The design is about 529,000 cells against the estimate of 325,000, because the depth-16
-  queues are kept for the 28 B/cycle goal. Depth 4 gives about 37,400 cells per tile and
-  25.07 B/cycle on the worst tile.
-- Mutants that only power can show survive the top-level bench, which may not look inside
-  the design: the read pipeline's busy term (tile survivor 95) and the front's busy terms
-  (tile survivor 12) hold the tile's root clock gate open while idle, as do the top
-  run's survivors 98 and 99 on the same terms. `make unit-gate` catches each of these
-  faults from inside the tile. Most terms of the tile's back-end busy never decide
-  when the gate closes, because an open descriptor already keeps it open, so mutants on
-  them will keep surviving. Tile survivor 27 (the decoder's idle case inverted) is
-  unreachable from the ports by reading, not by proof.
-- The tile meets setup by 5.5 ps at SS, the thinnest margin of the design, on the credit
-  ledger's projection; its memory read inputs carry more hold buffering than they need.
-- Flat timing does not join the two SPEF halves of the 7,847 nets that cross a tile pin,
+- **The release run of 1.1 has not been run.** Both levels of the layouts of 60c3907
+  signed off with `--record` (`SIGNOFF PASS`, tile 27 passed, top 29), and runs/signoff.csv
+  holds their figures; `make signoff SIGNOFF_FLAGS=--release` from a clean clone of this
+  commit is the next step. It takes about three and a half hours here: the top's `clocks`
+  check runs its four timing audits at SS one after another, about 22 minutes each, and
+  follows the tile's run. Until it passes, release 1.0 is the signed-off release.
+- The whole design is 405,632 synthesized cells against the requirements' estimate of
+  325,000. The queues are at their planned size (18,200 cells with the hierarchy kept,
+  plan 19,000); the rest of the tile (30,275) and the top are as at release 1.0.
+- The slot clock gates add a level to the tile's tree: its latency at SS went from 193 to
+  220 ps, and the 5% derates take that much more of every port window at both levels.
+  The top's hold is +10.3 ps, just over the 10 ps aim, on a descriptor link input.
+- The flow and sign-off read the top's port paths differently, sign-off up to 11 ps worse
+  in setup and 5 ps better in hold; the repair balances them against targets set from
+  that comparison (22 ps setup, 12 ps hold in the flow's terms), not from a traced cause.
+- The tile's timing view takes its minimum period from the root clock gate's enable check,
+  counted about 50 ps more strictly than the timer counts it. The repair holds that period
+  at 658.7 ps, 8.0 ps under the clock, through a delay limit on the enable.
+- The tile's repair stage leaves its hold exception from every register in place after
+  the input pass, so that stage's own final reports leave out register-to-register hold.
+  Sign-off times it (+11.1 ps); the fix does not move the layout and waits for the next
+  layout change.
+- Mutants that the top-level bench does not show: the slot-gate enable mutants are caught
+  only by `make unit-queue`, since sign-off's bench refuses a bind into the design; the
+  tile's busy-term survivors 13 and 95 and the decoder's idle case (28) as at release 1.0,
+  and at the top survivors 12 (a credit count bit inverted), 15, 28, 93, 98, 99, 102 and
+  107, most of them busy and gate-enable terms that only power shows. None has a new test
+  yet.
+- Flat timing does not join the two SPEF halves of the 8,119 nets that cross a tile pin,
   so boundary paths are slightly optimistic there.
 - The top's DRC runs on a sample of windows, as the command draws them, and the SRAMs are
   black boxes in the top's GDS. The SRAM timing is typical only, so its paths at SS and FF
@@ -102,11 +136,14 @@ Open, and weaknesses that we know of:
 The test command is `make ci`. It needs the machine's sign-off command `signoff`, the ASAP7
 platform under `$FLOW_HOME`, Verilator, Python 3, and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
-`.ci/run` installs what is missing and runs it. CI runs the sign-off command's `lock`,
-`design`, `bench`, `mutants` and `coverage` checks at both levels, the model self-checks,
-both levels to GDS, the floorplan and scan check, the early sign-off run of each placed
-level, the routed slack and router markers against `signoff/pending`, and equivalence of
-each level's last netlist with the RTL.
+`.ci/run` installs what is missing and runs it. CI runs, in parallel parts, the sign-off
+command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both levels, the
+model self-checks and unit benches, both levels to GDS, the floorplan and scan check, the
+early sign-off run of each placed level, the routed slack and router markers against
+`signoff/pending`, and equivalence of each level's last netlist with the RTL.
+
+The layouts of release 1.1 came out the same bit for bit (DEF of both levels) at 8 threads
+in the working build and at 4 in a CI rehearsal.
 
 | target | what it does |
 |---|---|
@@ -121,5 +158,7 @@ each level's last netlist with the RTL.
 | `make flat-timing`, `make check-skew` | the top and its tiles timed flat; clock skew within a tile and across the levels |
 | `make check-outline`, `make throughput-depth4` | the routed tile's aspect and utilization; throughput at `QUEUE_DEPTH` 4 |
 | `make unit-gate` | the tile's root clock gate from inside, on four seeds and seven mutants of its enable |
+| `make unit-queue` | the queue slots and their clock gates from inside, at depths 16 and 5, with nine mutants |
+| `make area-kinds` | the tile's cells by unit and kind, from the synthesis that keeps every module |
 | `make check-handoff` | every hand-off view read back in the layout and timing tools |
 | `make model` | the protocol models (they need Debian's `rumur`) |
