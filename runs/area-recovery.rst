@@ -482,7 +482,9 @@ Release 1.1
 Both levels of the final layouts (60c3907) signed off with ``--record``: ``SIGNOFF PASS``
 at the tile (27 passed) and at the top (29 passed), recorded in runs/signoff.csv
 (*Sign-off of both levels*, release 1.1). The release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean clone, has not been run: @RELEASE_NOTE@
+SIGNOFF_FLAGS=--release`` from a clean clone, has not been run: it takes about three and a half hours here, since the top's ``clocks``
+check runs its four timing audits at SS one after another (about 22 minutes each), and
+it did not fit after the ``--record`` runs.
 
 .. list-table:: Before and after: release 1.0 (ff43bd0) against the layouts of 60c3907
    :header-rows: 1
