@@ -399,8 +399,14 @@ buffers add about 12%, which brings it to about 12,900 um2, and 12,900 / 0.62 = 
 um2. At 1.25 to 1 that is 161 um by 129 um. The first layout used 164.5 um by 132.0 um
 and routed at only 56.7%, because the routed cells came to 11,887 um2, well under the
 12,900 um2 assumed. The core is now sized so that the synthesized cells fill 57% of it,
-which gives an outline of 157.0 um by 126.1 um (19,193 um2 of core, on the row and track
-grids). Placement reaches 60% there and the routed tile 62.2%.
+which gave an outline of 157.0 um by 126.1 um (19,193 um2 of core, on the row and track
+grids); placement reached 60% there and the routed tile 62.2%.
+
+Release 1.1's queue change (Reorder queues, Slot clock gates) takes the tile to 48,670
+synthesized cells and 10,042 um2 of routed cells. Its core is sized so that the
+synthesized cells fill 55% of it, which gives an outline of 144.9 um by 116.4 um
+(144.882 um by 116.37 um, 1.245 to 1, 16,300 um2 of core); the routed tile is at 61.9%
+(62.0% by the outline check). The north edge keeps the memory port.
 
 The shared-memory port fills the north edge, ordered by bank from west to east. The
 south edge faces the spine and carries ``disp_``, ``done_``, scan, test and the clock pin
@@ -425,8 +431,9 @@ edge. The clock pin is on the north edge, in the channel between tiles 1 and 2. 
 routes signals on M1 to M7 and uses M8 and M9 for power. Over the tiles it routes only on
 M7, north to south, so all east-west top wiring stays in the spine.
 
-With the tiles at 157.0 um by 126.1 um and channels of 5.3 um, the top's die is
-646.7 um by 360.2 um.
+With the tiles at 157.0 um by 126.1 um and channels of 5.3 um, the top's die was
+646.7 um by 360.2 um. With release 1.1's tiles at 144.9 um by 116.4 um and channels of
+5.0 um it is 597.0 um by 340.7 um, with pins on the same edges and layers.
 
 Clock
 ~~~~~

@@ -548,6 +548,10 @@ it did not fit after the ``--record`` runs.
      - about 6 min (tile 2, top 4) on 8 threads
      - this session's builds
 
+The floorplan and scan check now holds each level's die to the outline that the
+specification gives it, within 0.5 um (``outline``): it passes on both levels of 60c3907
+and fails on a copy of the tile's placed DEF with release 1.0's die of 157.41 by 126.36 um.
+
 The queues went from 33,289 to 18,200 cells (plan 19,000) and the tile from 69,574 to
 48,670 synthesized cells, under the 55,000 of the goal. The whole design stays above the
 325,000 of the requirements' plan (405,632 (8 x 48,670 + 16,272)): the rest of the tile is as large as at

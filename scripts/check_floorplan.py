@@ -29,12 +29,17 @@ TARGETS = {
         "lockups_max": 240,
         "scan_wire_mm": 45.0,
         "slot_spread_um": 25.0,
+        # Release 1.1's outline (Specification, Floorplan), in um, and how far the die may stray
+        "outline_um": (144.882, 116.37),
+        "outline_tolerance_um": 0.5,
     },
     "sgdma_top": {
         "signal_top": "M7",
         "supply_layers": {"M7", "M8", "M9"},
         "supply_pin_layer": "M9",
         "channel_um": 10.0,
+        "outline_um": (596.97, 340.74),
+        "outline_tolerance_um": 0.5,
         "chains": 8,
         "tile_chains": 16,
         "tile_order": [0, 1, 2, 3, 7, 6, 5, 4],
@@ -388,6 +393,17 @@ def check_balance(report, name, lengths, balance):
                  f"at most {100 * balance:.0f}%")
 
 
+def check_outline(report, design, target):
+    """The die against the outline that the specification gives the level."""
+    x0, y0, x1, y1 = design.die
+    width, height = x1 - x0, y1 - y0
+    want_width, want_height = target["outline_um"]
+    tolerance = target["outline_tolerance_um"]
+    report.check("outline", abs(width - want_width) <= tolerance and abs(height - want_height) <= tolerance,
+                 f"die {width:.3f} x {height:.3f} um, the specification's {want_width} x {want_height} um "
+                 f"within {tolerance} um")
+
+
 def check_common(report, design, settings, target):
     top = settings["signal_layers"].split("-")[1]
     report.check("signal_layers", layer_index(top) <= layer_index(target["signal_top"]),
@@ -685,6 +701,7 @@ def main():
     target = TARGETS[args.block]
     report = Report()
     check_common(report, design, settings, target)
+    check_outline(report, design, target)
     check_cells(report, design, lef, target)
     if args.block == "sgdma_tile":
         check_tile(report, design, lef, settings, target)
