@@ -18,8 +18,10 @@ the SLVT share (tile 6.11%, top 9.53%), clock skew (25.1 ps within the tile, 48.
 across the levels at SS), the routed tile's outline (1.245:1, 62.0%), idle power (12.24%
 of full load at SS), the tile's scan shift through its 16 chains and the depth-4
 throughput (25.07 B/cycle) passed; the two unit benches passed in the CI rehearsal of
-60c3907 (26 minutes). The top's scan shift, the four-state reset check and the netlist test
-(BIST, stuck bit, IDCODE) were still running when this record was written.
+60c3907 (26 minutes). The scan shift through all 24 chains of the top, the four-state reset
+check and the netlist test (BIST with a stuck bit in each SRAM, IDCODE; 4 runs) passed as
+well, in 35 minutes together. Every project check therefore passed on these layouts, but
+not as one ``make project-checks`` run.
 
 ::
 

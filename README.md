@@ -65,8 +65,8 @@ signoff SIGNOFF_FLAGS=--release`.
 | power on the workload, TT | | tile 13.0 mW, top with tiles 153.8 mW | tile 10.6 mW, top with tiles 136.0 mW | sign-off `power` |
 | static IR drop | tile 0.5%, top 1.9% at workload power | tile 0.21% / 0.22%, top 1.13% / 1.05% | tile 0.35% / 0.30%, top 1.25% / 1.07% | sign-off `ir` |
 | scan | 16 chains per tile, 8 at the top, within 1% | pass | pass; tile 915 to 916 flops a chain, 207 lockup latches; top 654 to 655, 8 latches | `make check-tile`, `make scan-sim-tile`, `make scan-sim-top` |
-| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass | not yet run on these layouts | `make netlist-test` |
-| no control output unknown after reset | four-state simulation | pass | not yet run on these layouts | `make xcheck` |
+| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass | pass (4 runs) | `make netlist-test` |
+| no control output unknown after reset | four-state simulation | pass | pass | `make xcheck` |
 | coverage | 90% of lines and branches | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | sign-off `coverage` |
 | mutants | 85% of 30, 70% of 20 in control logic | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 75.0% | sign-off `mutants` |
 
