@@ -42,7 +42,10 @@ signoff SIGNOFF_FLAGS=--release`.
   margins).
 * The top's power grid stops its spine straps a halo short of the tiles and SRAMs, and
   the placement stage puts back a port buffer that its repair folded into logic.
-* CI runs the sources of each level, the unit tests and the flow side by side.
+* CI runs the sources of each level, the unit tests and the flow side by side: 26 minutes in
+  a rehearsal of 60c3907 from a clean clone with an empty environment, against 37 before,
+  where the two levels' sign-off source checks (bench, mutants, coverage) had run one after
+  the other ahead of the flow.
 
 ## Targets and results
 
