@@ -20,3 +20,16 @@ flat-timing:
 # current netlists
 check-skew:
 	$(PYTHON) scripts/clock_skew.py --flat $(FLAT_OUT) --out $(SKEW_OUT) --pending $(SIGNOFF_DIR)/pending $(SKEW_ARGS)
+
+# The top's port paths under the flow's extraction and under that of the last sign-off run
+# of the top, one corner a session
+PORT_READINGS_OUT ?= build/checks/port_readings
+SIGNOFF_TOP_PARASITICS ?= build/signoff/sgdma_top/parasitics
+.PHONY: port-readings
+port-readings:
+	@mkdir -p $(PORT_READINGS_OUT)
+	$(foreach corner,SS FF,CORNER=$(corner) EXTRACTION=flow SPEF=build/sgdma_top/final.spef \
+		$(call layout,flow/sgdma_top/port_readings.tcl,$(PORT_READINGS_OUT)/flow_$(corner).log) && \
+		CORNER=$(corner) EXTRACTION=signoff SPEF=$(SIGNOFF_TOP_PARASITICS)/$(corner).spef \
+		$(call layout,flow/sgdma_top/port_readings.tcl,$(PORT_READINGS_OUT)/signoff_$(corner).log) &&) true
+	$(PYTHON) scripts/port_readings.py $(PORT_READINGS_OUT)/*.log --out $(PORT_READINGS_OUT)/summary.txt

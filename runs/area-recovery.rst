@@ -472,9 +472,18 @@ The causes, and what changed:
   each cell on a port's worst path takes the threshold flavour of its own footprint that
   most raises the lesser of its excess over 22 ps of setup at SS and 12 ps of hold at FF
   (382 swaps on 386 ports). The targets are this flow's extraction's: sign-off read the
-  link inputs' setup up to 10.8 ps worse and their hold up to 4.6 ps better. The flow's
-  and sign-off's readings of port paths were not traced to their cause; both take their
-  reference register from the same SDC, and sign-off extracts the layout itself.
+  link inputs' setup up to 10.8 ps worse and their hold up to 4.6 ps better. Both take
+  their reference register from the same SDC, and sign-off extracts the layout itself.
+  ``make port-readings`` later timed the layouts of 60c3907 under both extractions, one
+  corner a session (the sign-off extraction of the top's ``--record`` run). Sign-off read
+  setup at SS 8.0 ps worse to 6.4 ps better, hold at FF 5.1 ps worse to 0.9 ps better.
+  One cause is the clock channel from the clock pin, 0.16 um wide on M7: sign-off's
+  extraction rules hold one width a layer and give it 2,088 ohm against the flow's 371,
+  which makes its wire delay 21 ps against 10 ps. On ``desc_data[250]`` that puts the
+  reference register 14.7 ps later and the capturing register 10.2 ps later, and about
+  2 ps of the 5.3 ps setup difference comes from the channel, through the derates and
+  the trunk buffer's slew. The rest comes from the branches below the root and was
+  traced on that one path only.
 
 Release 1.1
 -----------

@@ -96,9 +96,18 @@ Open, and weaknesses that we know of:
 - The slot clock gates add a level to the tile's tree: its latency at SS went from 193 to
   220 ps, and the 5% derates take that much more of every port window at both levels.
   The top's hold is +10.3 ps, just over the 10 ps aim, on a descriptor link input.
-- The flow and sign-off read the top's port paths differently, sign-off up to 11 ps worse
-  in setup and 5 ps better in hold; the repair balances them against targets set from
-  that comparison (22 ps setup, 12 ps hold in the flow's terms), not from a traced cause.
+- The flow and sign-off read the top's port paths differently, and the repair balances
+  them against targets set from that comparison (22 ps setup, 12 ps hold in the flow's
+  terms). `make port-readings` times every link and memory input under both extractions,
+  one corner a session: on the layouts of 60c3907 sign-off reads setup at SS between 8.0
+  ps worse and 6.4 ps better (mean 2.8 ps worse) and hold at FF between 5.1 ps worse and
+  0.9 ps better. The clock channel from the clock pin is routed 0.16 um wide on M7, and
+  sign-off's extraction, whose rules hold one width a layer, gives it the resistance of a
+  minimum-width wire (2,088 ohm against 371), so its wire delay is 21 ps there against
+  10 ps in the flow. Every top register's clock passes through it, so the shift is common
+  to launch and capture and moves a port path only through the 5% derates and the
+  trunk's slew (about 2 ps on the worst input). The rest of each port's difference comes
+  from the tree's branches below the root, traced on one path only.
 - The tile's timing view takes its minimum period from the root clock gate's enable check,
   counted about 50 ps more strictly than the timer counts it. The repair holds that period
   at 658.7 ps, 8.0 ps under the clock, through a delay limit on the enable.
