@@ -48,6 +48,7 @@ ci-unit-tests:
 	$(PYTHON) tests/model/test_model.py
 	$(MAKE) unit-gate
 	$(MAKE) unit-queue
+	$(MAKE) unit-survivors
 
 ci-sources-top:
 	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
@@ -364,7 +365,7 @@ SIGNOFF_TOP_JOBS ?= 6
 PROJECT_CHECKS := flat_timing:flat-timing scan_chains_top:scan-sim-top scan_chains_tile:scan-sim-tile \
 	reset_xcheck:xcheck netlist_test:netlist-test slvt_share:check-vt idle_power:check-power \
 	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4 tile_gate:unit-gate \
-	tile_queue:unit-queue
+	tile_queue:unit-queue mutant_survivors:unit-survivors
 .PHONY: signoff signoff-commands signoff-command-tile signoff-command-top project-checks
 signoff:
 	@mkdir -p $(RESULTS)
@@ -410,6 +411,11 @@ unit-gate:
 .PHONY: unit-queue
 unit-queue:
 	sh tb/unit/run_tile_queue.sh
+
+# Surviving mutants of the top-level testbench, each on its own copy of the RTL
+.PHONY: unit-survivors
+unit-survivors:
+	sh tb/unit/run_survivors.sh
 
 # Protocol models, outside CI (they need Debian's rumur)
 include model/murphi/model.mk

@@ -208,6 +208,9 @@ slots, which starts at 2 after ``rst_n``, sends a descriptor only while the coun
 0, and gets one slot back with each ``disp_credit`` pulse. ``done_valid`` and
 ``done_ready`` form a valid/ready link with ``done_info`` as its word. The tile registers
 ``rst_n`` once, and its root clock gate stays open while that register holds the reset.
+A descriptor offered while that register holds the reset, which includes the cycle in
+which ``rst_n`` rises, is dropped and earns no credit; one offered in the next cycle is
+taken.
 
 Descriptor format
 -----------------

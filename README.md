@@ -115,12 +115,17 @@ Open, and weaknesses that we know of:
   the input pass, so that stage's own final reports leave out register-to-register hold.
   Sign-off times it (+11.1 ps); the fix does not move the layout and waits for the next
   layout change.
-- Mutants that the top-level bench does not show: the slot-gate enable mutants are caught
-  only by `make unit-queue`, since sign-off's bench refuses a bind into the design; the
-  tile's busy-term survivors 13 and 95 and the decoder's idle case (28) as at release 1.0,
-  and at the top survivors 12 (a credit count bit inverted), 15, 28, 93, 98, 99, 102 and
-  107, most of them busy and gate-enable terms that only power shows. None has a new test
-  yet.
+- Mutants that the top-level bench does not show. The slot-gate enable mutants are caught
+  only by `make unit-queue`, since sign-off's bench refuses a bind into the design.
+  `make unit-survivors` applies each survivor of the 1.1 sign-off runs to a copy of the
+  RTL, and unit benches catch seven of the eleven: top 12, 15, 98, 99 and 102 and tile 13
+  and 95. Four are listed as misses, since none of them has shown an effect: top 28 and
+  93 (the issue and decode terms of the front's busy flag), top 107 (the walk's constants
+  loaded in every cycle) and tile 28 (the decoder's IDLE match in the logic of its entry
+  count). A copy of the tile with each of them ran beside the RTL for 100,000 cycles on
+  each of five seeds with no difference at its pins or its root clock gate. That is
+  random simulation, not a proof. Tile 28's edit takes the case statement as a parallel
+  select, which is one reading of the mutation.
 - Flat timing does not join the two SPEF halves of the 8,119 nets that cross a tile pin,
   so boundary paths are slightly optimistic there.
 - The top's DRC runs on a sample of windows, as the command draws them, and the SRAMs are
@@ -171,6 +176,7 @@ in the working build and at 4 in a CI rehearsal.
 | `make check-outline`, `make throughput-depth4` | the routed tile's aspect and utilization; throughput at `QUEUE_DEPTH` 4 |
 | `make unit-gate` | the tile's root clock gate from inside, on four seeds and seven mutants of its enable |
 | `make unit-queue` | the queue slots and their clock gates from inside, at depths 16 and 5, with nine mutants |
+| `make unit-survivors` | each mutant that survived the top-level bench, on a copy of the RTL: caught by a unit bench, or compared with the RTL in a twin run |
 | `make area-kinds` | the tile's cells by unit and kind, from the synthesis that keeps every module |
 | `make check-handoff` | every hand-off view read back in the layout and timing tools |
 | `make model` | the protocol models (they need Debian's `rumur`) |
