@@ -439,6 +439,11 @@ the layouts of the commit given, rebuilt from an empty build folder on the same 
 
 The causes, and what changed:
 
+* **Hold at the tile's inputs.** Every input takes the 15 ps hold margin in a repair pass
+  that sets the register-to-register hold checks aside. The exception now ends with that
+  pass, so the stage's own final reports count register-to-register hold again (+11.0 ps
+  at FF, against sign-off's +11.1 ps). That change came after the release run; the stage
+  rerun with it gave the same database, DEF, SPEF and GDS bit for bit.
 * **Scan inputs of the tile.** Each reaches its chain's first flop through an input
   buffer and two or three hold buffers, with the 450 ps scan budget against it at speed.
   The repair on the routed tile now tries each buffer on such a path in the other sizes

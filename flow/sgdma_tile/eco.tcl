@@ -108,6 +108,7 @@ repair_timing -hold -hold_margin 11 -setup_margin 15
 # extraction, and a scan input left at the global 11 ps ended at +7.6 ps there.
 set_false_path -hold -from [all_registers]
 repair_timing -hold -hold_margin $hold_trim_margin -setup_margin 15
+unset_path_exceptions -hold -from [all_registers]
 
 # Scan inputs
 # Each scan input reaches the first flop of its chain through an input buffer and two or

@@ -111,10 +111,6 @@ Open, and weaknesses that we know of:
 - The tile's timing view takes its minimum period from the root clock gate's enable check,
   counted about 50 ps more strictly than the timer counts it. The repair holds that period
   at 658.7 ps, 8.0 ps under the clock, through a delay limit on the enable.
-- The tile's repair stage leaves its hold exception from every register in place after
-  the input pass, so that stage's own final reports leave out register-to-register hold.
-  Sign-off times it (+11.1 ps); the fix does not move the layout and waits for the next
-  layout change.
 - Mutants that the top-level bench does not show. The slot-gate enable mutants are caught
   only by `make unit-queue`, since sign-off's bench refuses a bind into the design.
   `make unit-survivors` applies each survivor of the 1.1 sign-off runs to a copy of the
