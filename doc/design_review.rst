@@ -288,14 +288,17 @@ to B7.
      - medium
      - The release then comes from a plain ``make signoff`` ending SIGNOFF OPEN at the
        tile, and the README names the open goal.
-     - The release record. Open.
+     - Not needed: the tile met the goal (48,670 cells), and release 1.1 came from
+       ``make signoff SIGNOFF_FLAGS=--release``, ``SIGNOFF PASS`` at both levels
+       (*Sign-off of both levels*, release 1.1).
    * - A5
      - The whole design was stated as about 529,000 cells, the trial synthesis's figure.
        Release 1.0's own figures give 8 x 69,574 + 16,272 = 572,864. The 10 ps margin aim
        also misses the top's hold of +7.7 ps.
      - low
      - The README states 572,864 for release 1.0. The top's hold joins the margin work.
-     - README table; sign-off ``slack`` at both levels. Open.
+     - README table (572,864 for release 1.0, 405,632 for 1.1); sign-off ``slack`` of the
+       release run of 1.1: top hold +10.3 ps, tile setup +12.6 ps.
    * - B1
      - At an odd depth (5 to 19) the last slot and slot 0 are both even, so two words
        written from the last slot both take the even word and the second is lost.

@@ -9,10 +9,11 @@ power grid takes M8 and M9, with the supply pins on M9. What is seen at the pins
 registers is specified in *Interface of Issoudun-SGDMA*, the TAP in *TAP instructions and
 registers*, and the scan chains in *Scan chains*.
 
-Every figure below names the run or file it comes from. They are those of release 1.1's
-layouts (60c3907), which both levels signed off with ``--record`` (*Sign-off of both
-levels*, release 1.1); release 1.1's own release run is still to come, and what remains
-open is listed at the end. Release 1.0 (ff43bd0) keeps the notes of its own commit.
+Every figure below names the run or file it comes from. They are those of release 1.1
+(e3f20c4), whose release run from a clean clone ended ``SIGNOFF PASS`` at both levels
+(*Sign-off of both levels*, release 1.1). Its layouts are those of 60c3907 bit for bit,
+so figures taken from that commit's ``--record`` runs stand for it. What remains open is
+listed at the end. Release 1.0 (ff43bd0) keeps the notes of its own commit.
 
 Footprint change from release 1.0
 ---------------------------------
@@ -311,8 +312,8 @@ estimate.
 Open items
 ----------
 
-Release 1.0 (ff43bd0) is signed off at both levels: ``make signoff SIGNOFF_FLAGS=--release``
+Release 1.1 (e3f20c4) is signed off at both levels: ``make signoff SIGNOFF_FLAGS=--release``
 from a clean clone gave ``SIGNOFF PASS`` on the tile and the top and passed every project
-check (*Sign-off of both levels*, release 1.0). The SRAM timing and power rest on the
-kit's typical-only views and a fixed 2.5 mW, so every figure that depends on them is an
-estimate.
+check (*Sign-off of both levels*, release 1.1), as release 1.0 (ff43bd0) did. The SRAM
+timing and power rest on the kit's typical-only views and a fixed 2.5 mW, so every
+figure that depends on them is an estimate.

@@ -494,18 +494,21 @@ Release 1.1
 -----------
 
 Both levels of the final layouts (60c3907) signed off with ``--record``: ``SIGNOFF PASS``
-at the tile (27 passed) and at the top (29 passed), recorded in runs/signoff.csv
-(*Sign-off of both levels*, release 1.1). The release run, ``make signoff
-SIGNOFF_FLAGS=--release`` from a clean clone, has not been run: it takes about three and a half hours here, since the top's ``clocks``
-check runs its four timing audits at SS one after another (about 22 minutes each), and
-it did not fit after the ``--record`` runs.
+at the tile (27 passed) and at the top (29 passed), recorded in runs/signoff.csv. The
+release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone of e3f20c4,
+then built the same layouts bit for bit and ended ``SIGNOFF PASS`` at the tile (28
+passed) and at the top (30 passed), with every project check passed, in 2 h 55 min
+(*Sign-off of both levels*, release 1.1). Release 1.1 is e3f20c4. The commits after it
+add the port readings, the unit tests of the mutant survivors and the end of the tile's
+input hold exception, and change no layout: the tile's repair stage, rerun with that
+last change, gave the same database, DEF, SPEF and GDS bit for bit.
 
-.. list-table:: Before and after: release 1.0 (ff43bd0) against the layouts of 60c3907
+.. list-table:: Before and after: release 1.0 (ff43bd0) against release 1.1 (e3f20c4)
    :header-rows: 1
 
    * - item
      - release 1.0
-     - release 1.1 layouts
+     - release 1.1
      - source
    * - tile cells with every module kept: storage, hold, slot select, word pick, read
        select
@@ -552,15 +555,14 @@ it did not fit after the ``--record`` runs.
      - 47 and 8
      - 207 and 8
      - ``make check-tile``, ``make check-top``
-   * - sign-off run time
-     - tile 32 min on 8 jobs, top 117 min on 4 jobs (``--record``)
-     - tile 87 min on 3 jobs, top 167 min on 11 jobs (``--record``, side by
-       side)
+   * - sign-off run time, release run
+     - 201 min in all: tile 60 min, then top 135 min
+     - 175 min in all: tile 32 min on 8 jobs, then top 134 min on 12 jobs
      - *Sign-off of both levels*
    * - layout of both levels from an empty build folder
      - 368 s
-     - about 6 min (tile 2, top 4) on 8 threads
-     - this session's builds
+     - 497 s on 8 threads
+     - the release runs
 
 The floorplan and scan check now holds each level's die to the outline that the
 specification gives it, within 0.5 um (``outline``): it passes on both levels of 60c3907

@@ -9,10 +9,13 @@ commands of the layout tool) together with the level's final netlist, its SPEF a
 hand-off SDC of every mode, one session per corner. At the top, the netlist was linked
 against the tile's hand-off Liberty of the same corner, as the integrator would do it.
 
-Release 1.1's layouts (60c3907): ``make handoff`` and ``make check-handoff`` ran in the
-working build of 60c3907, from which both levels signed off with ``--record``. The check
-ended ``HANDOFF VIEWS PASS`` with no fault in 87 s, and each view equals the level's
-``build/*/final.*``. Its figures, worst of the modes at each corner::
+Release 1.1 (e3f20c4): ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+e3f20c4 built the views, and ``make check-handoff`` ran in the same clone while the
+sign-off command ran (*Sign-off of both levels*, release 1.1). It ended ``HANDOFF VIEWS
+PASS`` with no fault in 62 s, and each view equals the level's ``build/*/final.*``. The
+views, and the Liberty of each level at each corner, are the same bit for bit as those
+of the working build of 60c3907, where the check had given the same figures in 87 s.
+Its figures, worst of the modes at each corner::
 
     sgdma_tile  Liberty 1 cell, 1048 pins; SS, TT and FF timed with the final netlist, SPEF and each mode's SDC
     sgdma_tile  FF: setup +101.24 ps, hold +11.00 ps (capture, func); shift hold +11.00 ps; 0 unconstrained

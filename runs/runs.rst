@@ -259,3 +259,13 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - tile 16,860 um2, top 203,411 um2 die
      - *Sign-off of both levels*
+   * - release 1.1: make signoff --release, clean clone of e3f20c4
+     - tile, top
+     - sign-off
+     - tile +12.6, top +17.1 (sign-off)
+     - 0
+     - tile +11.1, top +10.3 (sign-off)
+     -
+     - 0
+     - tile 16,860 um2, top 203,411 um2 die
+     - *Sign-off of both levels*

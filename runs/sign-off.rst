@@ -1,8 +1,104 @@
 Sign-off of both levels
 =======================
 
-The newest run comes first. The RTL of release 1.0 is that of 3d1226e, and that of every
-earlier run is 448a814's.
+The newest run comes first. The RTL of release 1.1 is that of e3f20c4, that of release
+1.0 is 3d1226e's, and that of every earlier run is 448a814's.
+
+Release 1.1: make signoff --release from a clean clone of e3f20c4
+------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_TOP_JOBS=12`` ran as one command
+in a fresh clone of e3f20c4, from an empty ``build/``, with an empty environment apart
+from the tools' paths, and its ``lock`` checks compared the locked limits and passed. It
+built both levels to GDS with the hand-off views in 497 s. The GDS, DEF, netlist and SPEF
+of both levels are the same bit for bit as those of the working build of 60c3907, on
+which the ``--record`` runs below were made, and every figure equals that run's. The
+command ran on the tile (8 jobs) and, straight after its PASS, on the top (12 jobs), with
+the project checks beside the two. The whole command took 2 h 55 min.
+
+::
+
+    PASS  slack        45 of 45 items passed, 800 s
+    PASS  drc          3 of 3 items passed, 1267 s
+    PASS  ir           2 of 2 items passed, 1679 s
+    PASS  mutants      2 of 2 items passed, 1744 s
+    PASS  clocks       15 of 15 items passed, 1937 s
+    PASS  record       92 of 92 items passed, 0 s
+    SIGNOFF PASS sgdma_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    PASS  drc          3 of 3 items passed, 2150 s
+    PASS  slack        72 of 72 items passed, 2755 s
+    PASS  ir           2 of 2 items passed, 5727 s
+    PASS  clocks       44 of 44 items passed, 7931 s
+    PASS  routing      6 of 6 items passed, 8055 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  record       93 of 93 items passed, 0 s
+    SIGNOFF PASS sgdma_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+    make signoff exit 0
+
+The figures are those of the table below: tile setup +12.6 ps and hold +11.1 ps, 10.6 mW,
+48,670 cells; top setup +17.1 ps (``desc_data[250]``) and hold +10.3 ps
+(``desc_data[49]``), 136.0 mW with the tiles. Every project check passed in this run,
+each with exit 0 in ``build/checks/results``: flat timing, the scan shift of both levels,
+the four-state reset check, the netlist test, the SLVT share, idle power, clock skew, the
+tile's outline, the depth-4 throughput and the two unit benches of the tile's clock
+gates. ``make check-handoff`` then read back the hand-off views of the same clone
+(``HANDOFF VIEWS PASS``, 62 s; *Hand-off views read back*).
+
+.. list-table:: Run time and peak memory of each part (``build/checks/results/resources.tsv``)
+   :header-rows: 1
+
+   * - part
+     - seconds
+     - peak of the part, GB
+     - peak of the machine, GB
+   * - build of both levels, views and scan description
+     - 497
+     - 2.7
+     - 4.6
+   * - command on the tile
+     - 1,947
+     - 27.5
+     - 40.3
+   * - command on the top
+     - 8,069
+     - 21.4
+     - 32.6
+   * - flat timing
+     - 2,147
+     - 12.7
+     - 40.8
+   * - scan shift of the top
+     - 1,762
+     - 18.0
+     - 32.3
+   * - idle power
+     - 1,224
+     - 4.6
+     - 23.3
+   * - queue slot unit bench
+     - 1,007
+     - 0.5
+     - 20.1
+   * - throughput at depth 4
+     - 925
+     - 2.9
+     - 22.6
+   * - clock-gate unit bench
+     - 398
+     - 0.4
+     - 15.2
+   * - the other six checks
+     - 203 in all
+     - 5.9 at most
+     -
+
+Two jobs ran beside it on the same machine: the hand-off read-back in the same clone after
+the build, and from 2 h 25 min into the run a clean-clone CI rehearsal of 75aa03c, which
+passed in 31 minutes. The top's ``clocks`` check takes most of the top's run: it times
+four SS audits one after another. The later commits change no layout (*Area recovery of
+the tile*, Release 1.1).
 
 Release 1.1: --record runs on the layouts of 60c3907
 ----------------------------------------------------

@@ -10,18 +10,21 @@ eight times in the top (`sgdma_top`).
 
 ![sgdma_top after routing](runs/sgdma_top-routed-small.png)
 
-**Release 1.1 is signed off at both levels with `--record`, and not yet released.** Release 1.1 carries the area recovery of the tile:
-each reorder-queue slot loads the word of its own parity on a clock gate of its own, which
-takes the tile from 69,574 to 48,670 synthesized cells and the whole design from 572,864
-to 405,632 (*Area recovery of the tile*). Both levels were rebuilt on smaller outlines and
-signed off with `--record` on the layouts of 60c3907 (`SIGNOFF PASS` at both
-levels); the release run from a clean clone (`make signoff SIGNOFF_FLAGS=--release`) is still to come, and until it passes release 1.0 is the signed-off release. The picture above and the column "release 1.1" below come from
-those layouts.
+**Release 1.1 is commit e3f20c4, signed off at both levels** with `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone (175 minutes, `SIGNOFF PASS` at the tile and
+the top, every project check passed; *Sign-off of both levels*, release 1.1). It carries
+the area recovery of the tile: each reorder-queue slot loads the word of its own parity
+on a clock gate of its own, which takes the tile from 69,574 to 48,670 synthesized cells
+and the whole design from 572,864 to 405,632 (*Area recovery of the tile*). The picture
+above and the column "release 1.1" below come from that run. The commits after e3f20c4
+add `make port-readings` and `make unit-survivors` and end the tile's input hold
+exception in its repair stage. They change no layout: the repair stage rerun with that
+change gave the same database, DEF, SPEF and GDS bit for bit.
 
-**Release 1.0 is commit ff43bd0 (tag `v1.0`), signed off at both levels** with `make
-signoff SIGNOFF_FLAGS=--release` from a clean clone (201 minutes, *Sign-off of both
-levels*, release 1.0). It rebuilds from its own commit: `git checkout ff43bd0 && make
-signoff SIGNOFF_FLAGS=--release`.
+**Release 1.0 is commit ff43bd0, signed off at both levels** with `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone (201 minutes, *Sign-off of both levels*,
+release 1.0). Each release rebuilds from its own commit, for example `git checkout
+ff43bd0 && make signoff SIGNOFF_FLAGS=--release`.
 
 ## What changed from release 1.0
 
@@ -45,11 +48,13 @@ signoff SIGNOFF_FLAGS=--release`.
 * CI runs the sources of each level, the unit tests and the flow side by side: 26 minutes in
   a rehearsal of 60c3907 from a clean clone with an empty environment, against 37 before,
   where the two levels' sign-off source checks (bench, mutants, coverage) had run one after
-  the other ahead of the flow.
+  the other ahead of the flow. The unit tests of the mutant survivors (7 minutes on 2
+  threads) came after the release. A rehearsal of 75aa03c with them took 31 minutes, all
+  of it beside the last half hour of the release run.
 
 ## Targets and results
 
-| target | requirement | release 1.0 (ff43bd0) | release 1.1 (layouts of 60c3907) | run |
+| target | requirement | release 1.0 (ff43bd0) | release 1.1 (e3f20c4) | run |
 |---|---|---|---|---|
 | clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | setup +5.5 ps, hold +10.7 ps | setup +12.6 ps, hold +11.1 ps | sign-off `slack` |
 | clock, top | the same | setup +24.5 ps, hold +7.7 ps | setup +17.1 ps, hold +10.3 ps | sign-off `slack` |
@@ -75,7 +80,7 @@ signoff SIGNOFF_FLAGS=--release`.
 
 ## Closed and open
 
-Signed off in release 1.0 and kept in 1.1: the specification and interface, the reference,
+Signed off in releases 1.0 and 1.1: the specification and interface, the reference,
 throughput and protocol models, the RTL, the self-checking testbench, both levels to GDS
 with scan, clock trees, routing and repair on the routed databases, every check of the
 sign-off command at both levels, and the project checks. `make handoff` writes the
@@ -84,12 +89,6 @@ chains* and *TAP instructions and registers* are written for the integrators.
 
 Open, and weaknesses that we know of:
 
-- **The release run of 1.1 has not been run.** Both levels of the layouts of 60c3907
-  signed off with `--record` (`SIGNOFF PASS`, tile 27 passed, top 29), and runs/signoff.csv
-  holds their figures; `make signoff SIGNOFF_FLAGS=--release` from a clean clone of this
-  commit is the next step. It takes about three and a half hours here: the top's `clocks`
-  check runs its four timing audits at SS one after another, about 22 minutes each, and
-  follows the tile's run. Until it passes, release 1.0 is the signed-off release.
 - The whole design is 405,632 synthesized cells against the requirements' estimate of
   325,000. The queues are at their planned size (18,200 cells with the hierarchy kept,
   plan 19,000); the rest of the tile (30,275) and the top are as at release 1.0.
@@ -99,7 +98,7 @@ Open, and weaknesses that we know of:
 - The flow and sign-off read the top's port paths differently, and the repair balances
   them against targets set from that comparison (22 ps setup, 12 ps hold in the flow's
   terms). `make port-readings` times every link and memory input under both extractions,
-  one corner a session: on the layouts of 60c3907 sign-off reads setup at SS between 8.0
+  one corner a session: on release 1.1's layouts sign-off reads setup at SS between 8.0
   ps worse and 6.4 ps better (mean 2.8 ps worse) and hold at FF between 5.1 ps worse and
   0.9 ps better. The clock channel from the clock pin is routed 0.16 um wide on M7, and
   sign-off's extraction, whose rules hold one width a layer, gives it the resistance of a
@@ -156,7 +155,9 @@ early sign-off run of each placed level, the routed slack and router markers aga
 `signoff/pending`, and equivalence of each level's last netlist with the RTL.
 
 The layouts of release 1.1 came out the same bit for bit (DEF of both levels) at 8 threads
-in the working build and at 4 in a CI rehearsal.
+in the working build and in the release run's clean clone, and at 4 in a CI rehearsal.
+A whole `make signoff` takes about three hours on 15 cores and peaks near 41 GB, most of
+it in the top's `clocks` check, which times four audits at SS one after another.
 
 | target | what it does |
 |---|---|
