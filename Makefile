@@ -46,6 +46,7 @@ ci-sources-tile:
 
 ci-unit-tests:
 	$(PYTHON) tests/model/test_model.py
+	$(PYTHON) tests/scripts/test_spef_join.py
 	$(MAKE) unit-gate
 	$(MAKE) unit-queue
 	$(MAKE) unit-survivors

@@ -46,9 +46,18 @@ from the tile view's clock-to-output arc. A large change between the two points 
 view that no longer matches the tile.
 
 A net that crosses a tile pin has its top part in the top's SPEF and its tile part in
-the tile's. OpenSTA does not join the two parts, so the driver on either side sees only
-the wire and pins on its own side. The report counts these drivers. Every other driver
-must have all of its parasitics.
+the tile's. OpenSTA does not join the two parts, so the check joins them first
+(``scripts/spef_join.py``). Each top net that reaches a tile pin becomes one network
+under the top's net name, with the tile's port net hung from the pin's node, its
+internal nodes renamed into the top net and its instance pins given the tile's path. The
+tiles' SPEF is then read without its port nets, and the joined networks after the top's
+SPEF. Coupling caps of a joined net go to ground on its own node, as the reduced read
+takes them anyway. The join fails when a tile pin has no net in the tile's SPEF, when a
+tile's port net has more than one port, or when the tiles cross different pins, since
+one copy of the tile's SPEF serves all eight. Every driver must then have all of its
+parasitics. Before the join, a tile output's driver saw only the tile's stub of the net,
+and the flat run read such paths up to 57 ps better in setup than the top alone with the
+tile's view; joined, the two agree within 0.5 ps on those paths.
 
 The run fails on any of the following.
 

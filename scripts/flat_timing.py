@@ -15,6 +15,9 @@ import time
 from collections import Counter, defaultdict
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import spef_join  # noqa: E402
+
 SCRIPT = Path(__file__).resolve().with_suffix(".tcl")
 MODES = ("func", "shift", "capture", "bist")
 CORNERS = ("SS", "FF")
@@ -29,6 +32,7 @@ LOG_FAULT = re.compile(r"^Error|\bnot found\b|segmentation|assertion|core dumped
 LOG_KINDS = 8
 
 # A false path whose -to names tile pins, which are endpoints only in the tile's macro view
+TILES = [f"u_tile{index}" for index in range(8)]
 TILE_PIN_CUT = re.compile(r"^\s*set_false_path\s+-to\s+\[get_pins\s+\{?(u_tile[^\s{}]*/[^\s{}]+?)\}?\]\s*$", re.M)
 
 CLOCK_PORTS = ("clk", "pclk", "tck")
@@ -374,9 +378,23 @@ def main():
                      f"({', '.join(f'{name} {count}' for name, count in dropped.most_common(4))})")
 
     # The top's parasitics
+    # Where a net crosses a tile pin, its two parts are joined into one network under the
+    # top's net, and the tile's SPEF is read without its port nets
     top_spef = ""
+    joined_spef = ""
+    tile_spef = str(args.tile_spef)
     if top_parasitics == "spef":
         top_spef = str(args.top_spef)
+        joined_spef = str(netlists / "boundary.spef")
+        tile_spef = str(netlists / "sgdma_tile.spef")
+        if not args.judge_only:
+            try:
+                joined, ports, _ = spef_join.join(args.top_spef, args.tile_spef, TILES,
+                                                  Path(joined_spef), Path(tile_spef))
+                notes.append(f"{joined} top nets that cross a tile pin are joined with the tile's "
+                             f"nets of its {ports} ports in each tile")
+            except (spef_join.SpefError, OSError, ValueError) as error:
+                faults.append(f"the SPEFs could not be joined at the tile pins: {error}")
     elif top_parasitics == "estimate":
         estimate = Session("estimate", ["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit",
                                         str(script)],
@@ -417,7 +435,7 @@ def main():
                     FLAT_OUT=str(out / f"{mode}_{corner}" / view), FLAT_SDC=str(sdc_files[mode]),
                     FLAT_TREE_BUILT="1" if final else "0", FLAT_TOP_SPEF=top_spef,
                     FLAT_TOP_NETLIST=str(top_copy), FLAT_TILE_NETLIST=str(tile_copy),
-                    FLAT_TILE_SPEF=str(args.tile_spef),
+                    FLAT_TILE_SPEF=tile_spef, FLAT_JOINED_SPEF=joined_spef,
                     FLAT_TILE_LIB=str(args.tile_views / f"sgdma_tile_{corner}.lib"),
                     FLAT_PATH_COUNT=str(args.paths), FLAT_BOUNDARY_COUNT=str(args.boundary_paths),
                     FLAT_THROUGH_CUTS=cuts,
@@ -458,7 +476,7 @@ def main():
             for level, count, *names in result.get(f"{kind}_drivers", []):
                 if not int(count) or (level != "tile" and not top_spef):
                     continue
-                if kind == "partial" and level == "boundary":
+                if kind == "partial" and level == "boundary" and not joined_spef:
                     boundary_drivers[session.name] = int(count)
                     continue
                 faults.append(f"{session.name}: {count} drivers ({level}) {words}, such as {' '.join(names)}")

@@ -94,14 +94,23 @@ record unlinked [llength $unlinked] {*}[lrange $unlinked 0 19]
 
 # Parasitics
 # The top's SPEF goes first. Each tile's SPEF names its nets from the tile's own top, so it
-# is read under the instance's path. Where a net crosses a tile pin, each level's part of it
-# stays with the driver on that level, because the timer does not join the two parts, and
-# a tile read before the top would lose its output nets to the top's part. Reduction keeps
-# the pi models and Elmore delays that the delay calculator takes from the full networks
-# anyway, and saves about a sixth of the memory.
-if {$top_spef ne ""} {
+# is read under the instance's path. The timer does not join the two parts of a net that
+# crosses a tile pin, so each such net is read again from a SPEF that holds both parts as
+# one network under the top's net, and the tiles' copy leaves out their port nets.
+# Reduction keeps the pi models and Elmore delays that the delay calculator takes from the
+# full networks anyway, and saves about a sixth of the memory.
+set joined_spef [expr {[info exists ::env(FLAT_JOINED_SPEF)] ? $::env(FLAT_JOINED_SPEF) : ""}]
+proc read_top_parasitics {} {
+    global top_spef joined_spef view
+    if {$top_spef eq ""} {
+        return
+    }
     read_spef -reduce $top_spef
+    if {$view eq "flat" && $joined_spef ne ""} {
+        read_spef -reduce $joined_spef
+    }
 }
+read_top_parasitics
 lap top_parasitics
 
 # Constraints
@@ -132,9 +141,7 @@ rename ::sta::all_registers {}
 rename ::sta::all_registers_everywhere ::sta::all_registers
 
 # The top's output loads are counted only once its parasitics are read after them
-if {$top_spef ne ""} {
-    read_spef -reduce $top_spef
-}
+read_top_parasitics
 if {$view eq "flat"} {
     foreach tile $tiles {
         read_spef -reduce -path $tile $::env(FLAT_TILE_SPEF)

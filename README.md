@@ -17,9 +17,13 @@ the area recovery of the tile: each reorder-queue slot loads the word of its own
 on a clock gate of its own, which takes the tile from 69,574 to 48,670 synthesized cells
 and the whole design from 572,864 to 405,632 (*Area recovery of the tile*). The picture
 above and the column "release 1.1" below come from that run. The commits after e3f20c4
-add `make port-readings` and `make unit-survivors` and end the tile's input hold
-exception in its repair stage. They change no layout: the repair stage rerun with that
-change gave the same database, DEF, SPEF and GDS bit for bit.
+add `make port-readings` and `make unit-survivors`, end the tile's input hold exception
+in its repair stage, and make flat timing join the top's and the tiles' parasitics of
+each net that crosses a tile pin. They change no layout: the repair stage rerun with
+that change gave the same database, DEF, SPEF and GDS bit for bit. Flat timing with the
+join gives the same worst slacks on release 1.1 (setup +17.9 ps, hold +11.0 ps), and the
+skew across the levels reads 53.3 ps at SS against 48.5 ps without it, since each tile's
+own wire from its clock pin now counts.
 
 **Release 1.0 is commit ff43bd0, signed off at both levels** with `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone (201 minutes, *Sign-off of both levels*,
@@ -67,7 +71,7 @@ ff43bd0 && make signoff SIGNOFF_FLAGS=--release`.
 | tile outline | 1.25:1, 62% when routed | 157.4 x 126.4 um, 62.2% | 144.9 x 116.4 um, 61.9% | `make check-outline` |
 | top | two rows of four tiles, channels at most 10 um | 647.1 x 360.7 um | 597.0 x 340.7 um, channels 5.0 um | `make check-top` |
 | port skew | at most 33.3 ps at each level | tile 18.6 ps, top 11.2 ps | tile 15.2 ps, top 12.5 ps | sign-off `clocks` |
-| skew within the tile, across the levels | at most 60 ps, 120 ps | 32.0 ps, 51.0 ps | 25.1 ps, 48.5 ps | `make check-skew` |
+| skew within the tile, across the levels | at most 60 ps, 120 ps | 32.0 ps, 51.0 ps | 25.1 ps, 48.5 ps (53.3 ps with the flat-timing join after the release) | `make check-skew` |
 | SLVT share | at most 25% of cell area | tile 4.88%, top 9.63% | tile 6.11%, top 9.53% | `make check-vt` |
 | idle power | at most 15% of full load | 9.55% | 12.24% | `make check-power` |
 | power on the workload, TT | | tile 13.0 mW, top with tiles 153.8 mW | tile 10.6 mW, top with tiles 136.0 mW | sign-off `power` |
@@ -121,8 +125,6 @@ Open, and weaknesses that we know of:
   each of five seeds with no difference at its pins or its root clock gate. That is
   random simulation, not a proof. Tile 28's edit takes the case statement as a parallel
   select, which is one reading of the mutation.
-- Flat timing does not join the two SPEF halves of the 8,119 nets that cross a tile pin,
-  so boundary paths are slightly optimistic there.
 - The top's DRC runs on a sample of windows, as the command draws them, and the SRAMs are
   black boxes in the top's GDS. The SRAM timing is typical only, so its paths at SS and FF
   are estimates.
