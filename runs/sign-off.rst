@@ -4,6 +4,49 @@ Sign-off of both levels
 The newest run comes first. The RTL of release 1.1 is that of e3f20c4, that of release
 1.0 is 3d1226e's, and that of every earlier run is 448a814's.
 
+After release 1.1: flat timing with the parasitics joined at the tile pins
+--------------------------------------------------------------------------
+
+``make flat-timing`` of 511c6d9 joins the top's and the tiles' parts of each of the 8,191
+top nets that reach a tile pin (*Timing checks*). It ran on the layouts of release 1.1 in
+22 minutes on 12 threads, and ``make check-skew`` after it::
+
+    note: 8191 top nets that cross a tile pin are joined with the tile's nets of its 1046 ports in each tile
+    FLAT TIMING PASS
+    clk spread over all levels: 53.3, from u_log_sram.u_macro/clk (398.2) to u_tile4/scan_lockup_4_0/CLK (451.5)
+    CLOCK SKEW PASS
+
+The worst slacks are those of the release run (setup +17.9 ps at SS, hold +11.0 ps at FF,
+in every mode but shift). Paths across the tile boundary moved by up to 57 ps. The table
+gives the flat slack minus that of the top alone with the tile's view, over every port
+bus of every tile in func mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths, check and corner
+     - release run, parts unjoined
+     - joined
+   * - tile to top, setup at SS
+     - +8.3 to +57.4 ps
+     - 0.0 to +0.5 ps
+   * - tile to top, hold at FF
+     - -27.5 to -5.7 ps
+     - -0.1 to +0.3 ps
+   * - top to tile, setup at SS
+     - +1.0 to +20.8 ps
+     - 0.0 to +8.5 ps
+   * - top to tile, hold at FF
+     - -4.1 to +8.6 ps
+     - -0.2 to +7.3 ps
+
+Unjoined, a tile output's driver saw only the tile's stub of its net, and the flat run
+read those paths better in setup and worse in hold than the tile's view. Joined, flat and
+view agree on them. On paths into a tile, flat timing still reads up to 8.5 ps more setup
+slack and 13.9 ps more hold slack at SS than the view; that difference was not traced,
+and the view is the more pessimistic of the two there. The skew across the levels went
+from 48.5 to 53.3 ps, as each tile's own wire from its clock pin now counts (limit 120 ps).
+
 Release 1.1: make signoff --release from a clean clone of e3f20c4
 ------------------------------------------------------------------
 
