@@ -54,7 +54,8 @@ ff43bd0 && make signoff SIGNOFF_FLAGS=--release`.
   where the two levels' sign-off source checks (bench, mutants, coverage) had run one after
   the other ahead of the flow. The unit tests of the mutant survivors (7 minutes on 2
   threads) came after the release. A rehearsal of 75aa03c with them took 31 minutes, all
-  of it beside the last half hour of the release run.
+  of it beside the last half hour of the release run, and one of 0058ab1 took 24 minutes
+  alone.
 
 ## Targets and results
 
