@@ -134,6 +134,7 @@ Top-level ports
      - in
      - ``clk``
      - one pulse returns one write credit of that bank, numbered as ``mem_rd_valid``
+       (stray pulses under Shared-memory port)
    * - ``scan_en``
      - 1
      - in
@@ -332,6 +333,33 @@ exactly 5 cycles after its read data was on ``mem_rd_data`` (``WRITE_LATENCY``).
 adds no register on these ports, so the same holds at the top's pins. A word that shares
 its destination bank with an earlier word of the same burst leaves later, from that bank's
 reorder queue.
+
+Stray credits. A write waits for its credit from its cycle on ``mem_wr_valid`` until a
+pulse is taken for it, and a pulse in cycle t is matched against the writes of its bank
+up to and including cycle t. A pulse that no write waits for is outside the rules above,
+and a tile handles it as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pulse on a bank's ``mem_wr_credit``
+     - outcome
+   * - no write of the bank waits, and the tile's root gate is open (for example while
+       other banks are busy, or after a burst has issued and before its first write to
+       this bank leaves)
+     - dropped. The tile's credits, its write order and its descriptors are unchanged.
+   * - the tile's root gate is closed
+     - never sampled, so dropped
+   * - in the last cycle before the root gate closes
+     - held in the tile's input register and dropped in the first cycle after the gate
+       reopens, because no write waits then
+   * - writes of the bank wait
+     - cannot be told from a real credit, and is taken for the oldest waiting write. That
+       write retires early, so its descriptor can complete before the write is
+       acknowledged. The real credit that follows is taken for the next write, and so on,
+       so the bank can have 25 writes without a credit back (one more for each further
+       such pulse). This ends with the first pulse that arrives while no write of the
+       bank waits, which is dropped.
 
 Registers
 ---------

@@ -247,10 +247,11 @@ that stalls issue and postpones pops, as described under Reorder queues (design 
 Q1).
 
 Credit pulses carry no tag. Each bank keeps the descriptor ID of each write in the order
-the writes left, and retires one with each credit pulse, since the memory returns a
-bank's credits in order. A descriptor completes once it has issued its last burst and
-every one of its writes has had its credit back. Completions leave in dispatch order.
-Up to four descriptors can be open in a tile: two in intake and two still draining.
+the writes left, in a ring of 24 entries, and retires one with each credit pulse that
+the ledger keeps (see below), since the memory returns a bank's credits in order. A
+descriptor completes once it has issued its last burst and every one of its writes has
+had its credit back. Completions leave in dispatch order. Up to four descriptors can be
+open in a tile: two in intake and two still draining.
 
 Each ID counts its words issued and not yet retired. In one bank such a word either
 holds a credit (24 at most), or is a collided word in its queue or in the read pipeline.
@@ -261,6 +262,64 @@ cycles after the ledger does, so the same bound holds for it. It therefore cover
 8 x (24 + ``QUEUE_DEPTH`` + 5) words, 264 at depth 4 and 360 at depth 16, which both take
 9 bits (depth 4 took 8 before). The bound counts a word with a decided pop twice, so it
 is not tight.
+
+The ledger and the write order of a bank are tied together by one invariant. We split a
+bank's 24 credits into three groups: the credits in its count, the writes in its ring
+(writes that have left the tile and whose credit has not come back), and the credits
+reserved and not yet written (taken at issue or for a pop, with the write still in the
+pipeline). With each group taken as registers, count + ring + reserved = 24 in every
+cycle of the root-gated clock. After reset the count is 24 and the other two are 0, and every
+event moves exactly two of them, at the clock edge that ends the cycle of the event:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event in cycle c
+     - count
+     - writes in the ring
+     - reserved, not yet written
+   * - a take, for a burst's first word in the bank or for a pop bit
+     - -1
+     -
+     - +1
+   * - the write of that credit on ``mem_wr_valid`` (c = i+9 for a take in cycle i)
+     -
+     - +1 (write pointer)
+     - -1
+   * - a kept credit pulse in the input register (on ``mem_wr_credit`` in cycle c-1)
+     - +1
+     - -1 (read pointer)
+     -
+
+The third group is bounded by the pipeline (Pipeline). A credit taken in cycle i leaves
+the count at the end of cycle i. Its word reaches write select in cycle i+8, a fixed-path
+word in the lane register and a pop as its bit in the queue's pop register. Either way
+the write register drives ``mem_wr_valid`` in cycle i+9, and the write enters the ring at
+the end of that cycle. The credit is therefore reserved and not yet written in cycles i+1
+to i+9, which is nine cycles. A bank takes at most one credit a cycle, so at most nine of
+its credits are reserved and not yet written at any time, namely those taken in the nine
+cycles before. A unit-stride copy takes one credit per bank in every cycle and reaches
+nine. The issue-to-write pipeline spans ten cycles (i to i+9), but the ledger sees a take
+only from the next cycle, so the bound is nine and not ten.
+
+Because the ring has 24 entries, equal read and write pointers mean either an empty ring
+or a full one. With 24 writes in the ring, the invariant leaves 0 for the count and for
+the reserved credits. With none in the ring, the count is 24 less at most nine reserved
+credits, so it is at least 15. Equal pointers with a count of 0 therefore mean a full
+ring, and equal pointers with any other count an empty one. The test holds for any bound
+below 24, so a sixth stage of write latency (L = 6, bound ten) would not change it.
+
+A registered pulse is kept only while its bank's ring is not empty. When the ring is
+empty no write waits for the pulse, and it is dropped. *Interface of Issoudun-SGDMA*
+(Shared-memory port) gives what this means at the pins, with the root gate open or
+closed. The ledger and the retirement logic take the same kept pulse, so the count and
+the read pointer always move in the same cycle and never disagree, and the invariant holds
+whatever the memory returns. For example, after an issue to an idle bank in cycle i the
+count is 23 and the ring is empty in cycles i+1 to i+9. A stray pulse in the input
+register in those cycles is dropped, and the write is retired by its own credit, which
+comes back after cycle i+9. Release 1.1 counted every pulse, so a stray one could take the
+count to 25, keep the root gate open for good and move the read pointer past the write
+pointer.
 
 Root clock gate
 ~~~~~~~~~~~~~~~

@@ -57,7 +57,7 @@ BYPASS.
      - 0001
      - identification
      - 32
-     - 0x15D4A001
+     - 0x25D4A001
      - nothing
    * - MBIST
      - 1000
@@ -92,7 +92,7 @@ Identification register
      - value
    * - 31:28
      - version
-     - 0x1
+     - 0x2
    * - 27:12
      - part number
      - 0x5D4A
@@ -102,6 +102,21 @@ Identification register
    * - 0
      - fixed
      - 1
+
+The version field tells the block's revisions apart for the test integrator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - release
+     - version
+     - IDCODE
+   * - 1.0 and 1.1
+     - 0x1
+     - 0x15D4A001
+   * - 1.2
+     - 0x2
+     - 0x25D4A001
 
 Memory BIST register
 ~~~~~~~~~~~~~~~~~~~~
