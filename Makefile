@@ -13,8 +13,14 @@ TOP := sgdma_top
 TILE_OUT := build/$(TILE)
 TOP_OUT := build/$(TOP)
 
+# Release 1.2 is the functional ECO of release 1.1's layouts (make/eco.mk)
+ECO := build/eco
+ECO_SRC := $(ECO)/src
+ECO_TILE := $(ECO)/$(TILE)
+ECO_TOP := $(ECO)/$(TOP)
+
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
+FLOW_LIB := $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl))
 SCAN_SCRIPT := scripts/scan_insert.tcl
 TILE_SDC := $(sort $(wildcard constraints/$(TILE)/*.sdc constraints/$(TILE)/*.tcl))
 TOP_SDC := $(sort $(wildcard constraints/$(TOP)/*.sdc constraints/$(TOP)/*.tcl))
@@ -27,8 +33,9 @@ TILE_VIEWS = $(TILE_OUT)/abstract/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE
 
 all: finish-tile finish-top
 
-# CI: the sources, then the flow of both levels to GDS, the checks of the layout, and the
-# equivalence of each level's last netlist with the RTL.
+# CI: the sources of release 1.2, then the flow of both levels to release 1.1's GDS, the
+# checks of the layout, the functional ECO of both levels, and the equivalence of each ECO
+# netlist with the patched RTL.
 # The command's runs on the sources read nothing that the flow writes, so they, the unit
 # tests and the flow run as separate parts, CI_PARTS at a time and each on THREADS threads.
 # Make prints each command's output whole when it ends. The first step that fails stops its
@@ -36,13 +43,17 @@ all: finish-tile finish-top
 CI_OUT := build/ci
 CI_PARTS ?= 3
 
+# The sign-off configurations of release 1.2, the ECO of release 1.1's layouts
+SIGNOFF_TILE ?= $(SIGNOFF_DIR)/$(TILE)_eco.toml
+SIGNOFF_TOP ?= $(SIGNOFF_DIR)/$(TOP)_eco.toml
+
 .PHONY: ci-sources-tile ci-sources-top ci-unit-tests ci-layout
 ci:
 	$(MAKE) -j $(CI_PARTS) --output-sync=line --no-print-directory \
 		ci-sources-top ci-layout ci-sources-tile ci-unit-tests
 
-ci-sources-tile:
-	signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TILE)
+ci-sources-tile: eco-src
+	signoff run $(SIGNOFF_TILE) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TILE)
 
 ci-unit-tests:
 	$(PYTHON) tests/model/test_model.py
@@ -50,9 +61,10 @@ ci-unit-tests:
 	$(MAKE) unit-gate
 	$(MAKE) unit-queue
 	$(MAKE) unit-survivors
+	$(MAKE) stray-credit-rtl
 
-ci-sources-top:
-	signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
+ci-sources-top: eco-src
+	signoff run $(SIGNOFF_TOP) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
 
 ci-layout:
 	$(MAKE) finish-tile finish-top
@@ -61,7 +73,8 @@ ci-layout:
 	$(PYTHON) scripts/check_placed_slack.py $(TILE) $(TOP) --build build --pending $(SIGNOFF_DIR)/pending
 	$(PYTHON) scripts/bump_sources.py $(TOP_OUT)/final.def $(CI_OUT)/sgdma_top.bumps.toml
 	cmp $(CI_OUT)/sgdma_top.bumps.toml $(SIGNOFF_DIR)/sgdma_top.bumps.toml
-	$(MAKE) equiv-tile equiv-top
+	$(MAKE) eco
+	$(MAKE) eco-equiv-tile eco-equiv-top
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp holds
@@ -271,23 +284,27 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/stamps/finish
 
 # Hand-off views of both levels: GDS, abstract, Liberty at each corner, netlist,
 # parasitics and the SDC of each mode
+# They come from release 1.2's layouts. Release 1.1's come with HANDOFF_LAYOUTS=build and
+# HANDOFF_SCRIPT=flow/handoff.tcl.
 HANDOFF := build/handoff
+HANDOFF_LAYOUTS ?= build/eco
+HANDOFF_SCRIPT ?= flow/eco_handoff.tcl
 .PHONY: handoff
 handoff: $(HANDOFF)/$(TILE)/$(TILE).gds $(HANDOFF)/$(TOP)/$(TOP).gds
 
-$(HANDOFF)/$(TILE)/$(TILE).gds: $(TILE_OUT)/final.gds $(TILE_SDC) flow/handoff.tcl
+$(HANDOFF)/$(TILE)/$(TILE).gds: $(HANDOFF_LAYOUTS)/$(TILE)/final.gds $(TILE_SDC) $(HANDOFF_SCRIPT)
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(foreach corner,$(CORNERS),LEVEL=$(TILE) CORNER=$(corner) $(call layout,flow/handoff.tcl,$(@D)/handoff_$(corner).log) &&) true
-	cp $(TILE_OUT)/final.v $(@D)/$(TILE).v
-	cp $(TILE_OUT)/final.spef $(@D)/$(TILE).spef
-	cp $(TILE_OUT)/final.gds $@
+	$(foreach corner,$(CORNERS),LEVEL=$(TILE) CORNER=$(corner) $(call layout,$(HANDOFF_SCRIPT),$(@D)/handoff_$(corner).log) &&) true
+	cp $(HANDOFF_LAYOUTS)/$(TILE)/final.v $(@D)/$(TILE).v
+	cp $(HANDOFF_LAYOUTS)/$(TILE)/final.spef $(@D)/$(TILE).spef
+	cp $(HANDOFF_LAYOUTS)/$(TILE)/final.gds $@
 
-$(HANDOFF)/$(TOP)/$(TOP).gds: $(TOP_OUT)/final.gds $(TOP_SDC) flow/handoff.tcl
+$(HANDOFF)/$(TOP)/$(TOP).gds: $(HANDOFF_LAYOUTS)/$(TOP)/final.gds $(TOP_SDC) $(HANDOFF_SCRIPT)
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(foreach corner,$(CORNERS),LEVEL=$(TOP) CORNER=$(corner) $(call layout,flow/handoff.tcl,$(@D)/handoff_$(corner).log) &&) true
-	cp $(TOP_OUT)/final.v $(@D)/$(TOP).v
-	cp $(TOP_OUT)/final.spef $(@D)/$(TOP).spef
-	cp $(TOP_OUT)/final.gds $@
+	$(foreach corner,$(CORNERS),LEVEL=$(TOP) CORNER=$(corner) $(call layout,$(HANDOFF_SCRIPT),$(@D)/handoff_$(corner).log) &&) true
+	cp $(HANDOFF_LAYOUTS)/$(TOP)/final.v $(@D)/$(TOP).v
+	cp $(HANDOFF_LAYOUTS)/$(TOP)/final.spef $(@D)/$(TOP).spef
+	cp $(HANDOFF_LAYOUTS)/$(TOP)/final.gds $@
 
 # The hand-off views opened as the chip integrator would
 # Each level's LEF goes into the layout tool over the platform's LEF, and its netlist is
@@ -327,7 +344,7 @@ check-handoff:
 	grep -q '^FAULT $(TOP): SS func: 1 unconstrained endpoints that unconstrained.txt does not list' \
 		$(HANDOFF_CHECK)/short_list.txt
 	grep -q '^FAULT $(TOP): SS func: 1 endpoints in unconstrained.txt are constrained' $(HANDOFF_CHECK)/short_list.txt
-	$(HANDOFF_VERDICT) --views $(HANDOFF) --out $(HANDOFF_CHECK) --levels $(TILE) $(TOP) --layouts build
+	$(HANDOFF_VERDICT) --views $(HANDOFF) --out $(HANDOFF_CHECK) --levels $(TILE) $(TOP) --layouts $(HANDOFF_LAYOUTS)
 
 # The top's IR feed points, from the bump array and the final M9 straps. The file is
 # committed, and CI fails when the layout has moved the straps under it.
@@ -337,20 +354,21 @@ bumps-top: $(TOP_OUT)/final.gds
 
 # Project checks of the final layout that the sign-off command does not make
 .PHONY: check-outline throughput-depth4
-check-outline: $(TILE_OUT)/final.gds
-	$(PYTHON) scripts/check_tile_outline.py $(TILE_OUT)/final.def $(TILE_OUT)/reports/eco/utilization.txt
+check-outline: $(ECO_TILE)/final.gds
+	$(PYTHON) scripts/check_tile_outline.py $(ECO_TILE)/final.def $(ECO_TILE)/reports/utilization.txt
 
-throughput-depth4:
-	$(PYTHON) scripts/throughput_depth4.py
+throughput-depth4: eco-src
+	$(PYTHON) scripts/throughput_depth4.py --rtl $(ECO_SRC)/rtl
 
 # The whole testbench at another queue depth, on a copy of the RTL (make bench-depth DEPTH=4)
 .PHONY: bench-depth
 bench-depth:
 	$(PYTHON) scripts/bench_depth.py $(DEPTH)
 
-# Sign-off
-# Both levels are built to GDS with their hand-off views. The command judges the tile
-# first, since the top's run needs the tile's own PASS on the same GDS, and then the top,
+# Sign-off of release 1.2
+# Both levels are built to release 1.1's GDS, and the functional ECO of each is applied to
+# it, with the hand-off views of the result. The command judges the ECO configurations:
+# the tile first, since the top's run needs the tile's own PASS on the same GDS, and then the top,
 # on SIGNOFF_TOP_JOBS cores. The project checks run beside the two, the heaviest first:
 # flat timing (15 GB) and the top's scan shift (13 GB) mostly overlap the tile's run, and
 # the top's run peaked at 23 GB of its own. Each part's run time and peak memory go to
@@ -366,12 +384,12 @@ SIGNOFF_TOP_JOBS ?= 6
 PROJECT_CHECKS := flat_timing:flat-timing scan_chains_top:scan-sim-top scan_chains_tile:scan-sim-tile \
 	reset_xcheck:xcheck netlist_test:netlist-test slvt_share:check-vt idle_power:check-power \
 	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4 tile_gate:unit-gate \
-	tile_queue:unit-queue mutant_survivors:unit-survivors
+	tile_queue:unit-queue mutant_survivors:unit-survivors stray_credit:stray-credit
 .PHONY: signoff signoff-commands signoff-command-tile signoff-command-top project-checks
 signoff:
 	@mkdir -p $(RESULTS)
 	@rm -f $(RESOURCES)
-	$(MEASURED) build $(MAKE) finish-tile finish-top handoff scan-doc
+	$(MEASURED) build $(MAKE) finish-tile finish-top eco eco-synth handoff scan-doc
 	$(MAKE) -j 2 signoff-commands project-checks; echo $$? > $(RESULTS)/checks.status
 	@cat $(RESOURCES)
 	@for level in $(TILE) $(TOP); do \
@@ -385,15 +403,15 @@ signoff-commands:
 
 signoff-command-tile:
 	@mkdir -p $(RESULTS)
-	$(MEASURED) command_$(TILE) signoff run $(SIGNOFF_DIR)/$(TILE).toml -j $(THREADS) $(SIGNOFF_FLAGS); \
+	$(MEASURED) command_$(TILE) signoff run $(SIGNOFF_TILE) -j $(THREADS) $(SIGNOFF_FLAGS); \
 		echo $$? > $(RESULTS)/command_$(TILE).status
 
 signoff-command-top:
 	@mkdir -p $(RESULTS)
-	$(MEASURED) command_$(TOP) signoff run $(SIGNOFF_DIR)/$(TOP).toml -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS); \
+	$(MEASURED) command_$(TOP) signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS); \
 		echo $$? > $(RESULTS)/command_$(TOP).status
 
-project-checks: $(TILE_OUT)/final.gds $(TOP_OUT)/final.gds
+project-checks: $(ECO_TILE)/final.gds $(ECO_TOP)/final.gds
 	@mkdir -p $(RESULTS)
 	$(foreach check,$(PROJECT_CHECKS),$(MEASURED) $(firstword $(subst :, ,$(check))) $(MAKE) $(lastword $(subst :, ,$(check))); \
 		echo $$? > $(RESULTS)/$(firstword $(subst :, ,$(check))).status; ) true
@@ -418,6 +436,19 @@ unit-queue:
 unit-survivors:
 	sh tb/unit/run_survivors.sh
 
+# Stray write credits at the tile's memory port. The bench must fail on release 1.1's RTL
+# and pass on the patched RTL, with and without its probe of the root clock gate, and on the
+# tile's ECO netlist, and each mutant of the filter must fail it.
+.PHONY: stray-credit stray-credit-rtl
+stray-credit-rtl: eco-src
+	sh tb/eco/run_stray_credit.sh rtl rtl fail
+	sh tb/eco/run_stray_credit.sh rtl $(ECO_SRC)/rtl pass
+	sh tb/eco/run_stray_credit.sh ports $(ECO_SRC)/rtl pass
+	sh tb/eco/run_stray_credit.sh mutants $(ECO_SRC)/rtl
+
+stray-credit: stray-credit-rtl $(ECO_TILE)/final.v
+	sh tb/eco/run_stray_credit.sh netlist $(ECO_TILE)/final.v pass
+
 # Protocol models, outside CI (they need Debian's rumur)
 include model/murphi/model.mk
 
@@ -427,12 +458,13 @@ include tools/sim.mk
 include make/netlist.mk
 include make/power.mk
 include make/timing.mk
+include make/eco.mk
 
 .PHONY: scan-sim-tile scan-sim-top xcheck
 CHECKS := build/checks
 SRAM_MODELS := tb/models/sgdma_sram_seed_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
-SCAN_TILE_NETLIST ?= $(TILE_OUT)/final.v
-SCAN_TOP_NETLIST ?= $(TOP_OUT)/final.v
+SCAN_TILE_NETLIST ?= $(ECO_TILE)/final.v
+SCAN_TOP_NETLIST ?= $(ECO_TOP)/final.v
 SCAN_TILE_CHAINS ?= $(TILE_OUT)/scan/chains.txt
 SCAN_TOP_CHAINS ?= $(TOP_OUT)/scan/chains.txt
 SCAN_TOP_ORDER ?= $(TOP_OUT)/scan/tile_chains.txt
@@ -461,10 +493,10 @@ scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN
 	$(PYTHON) scripts/scan_sim.py verdict $(CHECKS)/scan_top $(CHECKS)/scan_top/sim.log
 
 # XCHECK_ARGS takes plusargs, such as +reset_clk_cycles=N for a shorter reset
-XCHECK_RTL = $(shell $(PYTHON) flow/lib/rtl_files.py $(TOP) $(RTL_DIR) || echo rtl-incomplete)
+XCHECK_RTL = $(shell $(PYTHON) flow/lib/rtl_files.py $(TOP) $(ECO_SRC)/rtl || echo rtl-incomplete)
 XCHECK_ARGS ?=
 
-xcheck:
+xcheck: eco-src
 	@mkdir -p $(CHECKS)/xcheck
 	$(PYTHON) scripts/scan_sim.py models $(CHECKS)/xcheck/cells.v
 	timeout 600 $(call simulate,xcheck_tb,$(SRAM_MODELS) $(XCHECK_RTL) $(CHECKS)/xcheck/cells.v tb/xcheck/xcheck_tb.sv,\

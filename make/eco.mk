@@ -5,11 +5,7 @@
 # and a stage of each level edits its routed database. The tile goes first, since the top
 # reads its new views and GDS.
 
-ECO := build/eco
-ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/tile_stray_credit.patch eco/top_idcode.patch
-ECO_TILE := $(ECO)/$(TILE)
-ECO_TOP := $(ECO)/$(TOP)
 ECO_SYNTH := $(ECO)/synth
 ECO_START := eco/release-1.1.sha256
 ECO_TILE_VIEWS = $(ECO_TILE)/abstract/$(TILE).lef $(foreach corner,$(CORNERS),$(ECO_TILE)/abstract/$(TILE)_$(corner).lib)
@@ -51,8 +47,8 @@ eco-synth-top: $(ECO_SRC)/done
 eco-tile: $(ECO_TILE)/abstract/$(TILE).lef
 
 $(ECO)/stamps/tile: $(TILE_OUT)/final.gds FORCE
-	$(call stamp,$(TILE_OUT)/final.odb $(TILE_OUT)/final.spef $(ECO_START) $(FLOW_LIB) $(TILE_SDC) \
-		flow/$(TILE)/setup.tcl flow/$(TILE)/eco_credit.tcl tools/tools.mk,$(PNR_VERSION))
+	$(call stamp,$(TILE_OUT)/final.odb $(TILE_OUT)/final.spef $(ECO_START) $(FLOW_LIB) flow/lib/eco.tcl \
+		$(TILE_SDC) flow/$(TILE)/setup.tcl flow/$(TILE)/eco_credit.tcl tools/tools.mk,$(PNR_VERSION))
 
 $(ECO_TILE)/final.gds: $(ECO)/stamps/tile
 	$(MAKE) --no-print-directory eco-start
@@ -74,7 +70,7 @@ eco-top: $(ECO_TOP)/final.gds
 
 $(ECO)/stamps/top: $(TOP_OUT)/final.gds $(ECO_TILE)/abstract/$(TILE).lef FORCE
 	$(call stamp,$(TOP_OUT)/final.odb $(TOP_OUT)/final.spef $(ECO_START) $(ECO_TILE_VIEWS) $(ECO_TILE)/final.gds \
-		$(FLOW_LIB) $(TOP_SDC) flow/$(TOP)/setup.tcl flow/$(TOP)/eco_idcode.tcl tools/tools.mk,$(PNR_VERSION))
+		$(FLOW_LIB) flow/lib/eco.tcl $(TOP_SDC) flow/$(TOP)/setup.tcl flow/$(TOP)/eco_idcode.tcl tools/tools.mk,$(PNR_VERSION))
 
 $(ECO_TOP)/final.gds: $(ECO)/stamps/top
 	$(MAKE) --no-print-directory eco-start

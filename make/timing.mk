@@ -1,4 +1,5 @@
-# Flat timing of the top with its tiles, and clock skew within a tile and across the levels
+# Flat timing of release 1.2's top with its tiles, and clock skew within a tile and across the
+# levels
 
 PYTHON ?= python3
 SIGNOFF_DIR ?= signoff
@@ -8,12 +9,14 @@ SKEW_OUT ?= build/checks/skew
 # FLAT_STAGE=placed times the placed top with ideal top clocks and estimated parasitics,
 # for use before the top is routed
 FLAT_STAGE ?= final
-FLAT_ARGS ?=
-SKEW_ARGS ?=
+FLAT_ARGS ?= --top-netlist build/eco/sgdma_top/final.v --top-spef build/eco/sgdma_top/final.spef \
+	--tile-netlist build/eco/sgdma_tile/final.v --tile-spef build/eco/sgdma_tile/final.spef \
+	--tile-views build/eco/sgdma_tile/abstract
+SKEW_ARGS ?= --tile-netlist build/eco/sgdma_tile/final.v --tile-spef build/eco/sgdma_tile/final.spef
 
 .PHONY: flat-timing check-skew
 
-flat-timing:
+flat-timing: $(ECO_TOP)/final.gds
 	$(PYTHON) scripts/flat_timing.py --stage $(FLAT_STAGE) --out $(FLAT_OUT) --pending $(SIGNOFF_DIR)/pending $(FLAT_ARGS)
 
 # The skew across the levels is read from the last flat-timing run, which must be on the

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Rerun the mixed-stride workload with QUEUE_DEPTH set to 4 and judge the worst tile against 20 bytes per cycle."""
 
+import argparse
 import os
 import re
 import shutil
@@ -16,13 +17,16 @@ RUN = "+test=mixed_stride"
 
 
 def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--rtl", default="rtl", help="the RTL folder to copy, relative to the project")
+    args = parser.parse_args()
     os.chdir(ROOT)
 
     # a copy of the RTL with the package edited, so the checkout stays as it is
     rtl = WORK / "rtl"
     if rtl.exists():
         shutil.rmtree(rtl)
-    shutil.copytree("rtl", rtl)
+    shutil.copytree(args.rtl, rtl)
     package = rtl / "sgdma_pkg.sv"
     text, edits = re.subn(r"(localparam\s+int\s+QUEUE_DEPTH\s*=\s*)\d+\s*;", rf"\g<1>{DEPTH};", package.read_text())
     if edits != 1:
