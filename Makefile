@@ -34,8 +34,9 @@ TILE_VIEWS = $(TILE_OUT)/abstract/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE
 all: finish-tile finish-top
 
 # CI: the sources of release 1.2, then the flow of both levels to release 1.1's GDS, the
-# checks of the layout, the functional ECO of both levels, and the equivalence of each ECO
-# netlist with the patched RTL.
+# checks of the layout and the functional ECO of both levels, and at the end the
+# equivalence of each ECO netlist with the patched RTL, whose synthesis runs with the unit
+# tests.
 # The command's runs on the sources read nothing that the flow writes, so they, the unit
 # tests and the flow run as separate parts, CI_PARTS at a time and each on THREADS threads.
 # Make prints each command's output whole when it ends. The first step that fails stops its
@@ -51,11 +52,13 @@ SIGNOFF_TOP ?= $(SIGNOFF_DIR)/$(TOP)_eco.toml
 ci:
 	$(MAKE) -j $(CI_PARTS) --output-sync=line --no-print-directory \
 		ci-sources-top ci-layout ci-sources-tile ci-unit-tests
+	$(MAKE) --no-print-directory eco-equiv-tile eco-equiv-top
 
 ci-sources-tile: eco-src
 	signoff run $(SIGNOFF_TILE) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TILE)
 
-ci-unit-tests:
+ci-unit-tests: eco-src
+	$(MAKE) eco-synth
 	$(PYTHON) tests/model/test_model.py
 	$(PYTHON) tests/scripts/test_spef_join.py
 	$(MAKE) unit-gate
@@ -74,7 +77,6 @@ ci-layout:
 	$(PYTHON) scripts/bump_sources.py $(TOP_OUT)/final.def $(CI_OUT)/sgdma_top.bumps.toml
 	cmp $(CI_OUT)/sgdma_top.bumps.toml $(SIGNOFF_DIR)/sgdma_top.bumps.toml
 	$(MAKE) eco
-	$(MAKE) eco-equiv-tile eco-equiv-top
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp holds
