@@ -269,3 +269,33 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - tile 16,860 um2, top 203,411 um2 die
      - *Sign-off of both levels*
+   * - release 1.2 ECO of the tile (5818352)
+     - tile
+     - ECO on release 1.1's final database, routed and filled
+     - +12.0 (ECO paths +37.3)
+     - 0
+     - +11.0 (ECO paths +63.2)
+     -
+     - 0
+     - 62.0%, 118 cells added
+     - *Functional ECO of release 1.2*
+   * - release 1.2 ECO of the top (5818352)
+     - top
+     - ECO on release 1.1's final database, routed and filled
+     - +20.4
+     - 0
+     - +9.2 (ECO paths +41.4)
+     -
+     - 0
+     - 6 cells added
+     - *Functional ECO of release 1.2*
+   * - release 1.2 ``--record`` (f4a04a3)
+     - tile, top
+     - sign-off, SIGNOFF PASS at both levels
+     - tile +11.9, top +17.1
+     - 0
+     - tile +11.1, top +10.3
+     -
+     - 0
+     - tile 62.0%
+     - *Sign-off of both levels*, release 1.2

@@ -1,8 +1,151 @@
 Sign-off of both levels
 =======================
 
-The newest run comes first. The RTL of release 1.1 is that of e3f20c4, that of release
-1.0 is 3d1226e's, and that of every earlier run is 448a814's.
+The newest run comes first. The RTL of release 1.2 is release 1.1's with the patches in
+``eco/``, that of release 1.1 is e3f20c4's, that of release 1.0 is 3d1226e's, and that of
+every earlier run is 448a814's.
+
+Release 1.2: --record runs on the ECO'd layouts of f4a04a3
+-----------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_TOP_JOBS=12`` ran once in the
+working tree at f4a04a3. Release 1.1's layouts were already built there and matched
+``eco/release-1.1.sha256``, so the build step (both ECO stages, the tile's views, the
+synthesis of the patched RTL, the hand-off views and the scan description) took 45 s. The
+command judged the ECO configurations, the tile (8 jobs) and then the top (12 jobs), with
+the project checks beside them, and wrote 90 and 91 figures to ``runs/signoff.csv``. The
+whole command took 2 h 53 min and exited 0::
+
+    PASS  frozen       6 of 6 items passed, 240 s
+    PASS  equiv        5 of 5 items passed, 341 s
+    PASS  slack        45 of 45 items passed, 549 s
+    PASS  bench        15 of 15 items passed, 1089 s
+    PASS  rtl          6 of 6 items passed, 1368 s
+    PASS  mutants      2 of 2 items passed, 1705 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       90 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sgdma_tile_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+    PASS  equiv        6 of 6 items passed, 71 s
+    PASS  slack        72 of 72 items passed, 3626 s
+    PASS  sdc          40 of 40 items passed, 8094 s
+    PASS  routing      6 of 6 items passed, 8573 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       91 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sgdma_top_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Figures against release 1.1's release run
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2 (``--record``)
+   * - tile setup at SS, hold at FF
+     - +12.6 ps, +11.1 ps
+     - +11.9 ps (``scan_in[1]`` to ``pin_entry[227]``), +11.1 ps
+   * - top setup at SS, hold at FF
+     - +17.1 ps, +10.3 ps
+     - +17.1 ps, +10.3 ps
+   * - port skew, tile and top
+     - 15.2 ps, 12.5 ps
+     - 15.2 ps, 12.5 ps
+   * - power on the workload at TT, tile and top with tiles
+     - 10.6 mW, 136.0 mW
+     - 10.6 mW, 136.0 mW
+   * - static IR drop, tile and top
+     - 0.35%, 1.25%
+     - 0.35%, 1.25%
+   * - frozen items, cells added, cells removed, moved or resized, nets rerouted
+     -
+     - tile: 6 of 6, 118, 0, 305; top: 6 of 6, 6, 0, 16
+   * - synthesized cells, tile and top
+     - 48,670, 16,272
+     - 48,298, 16,259 (the patched RTL, synthesized for equivalence only)
+   * - mutants, tile and top (all, control)
+     - 93.3% / 95.0%, 90.0% / 75.0%
+     - 93.3% / 95.0%, 90.0% / 70.0%
+
+The synthesized counts are those of a new synthesis of the patched RTL, which the command
+compares with the ECO netlists. The layouts hold release 1.1's netlists with the ECO's
+cells added. The top's control mutants fell from 15 to 14 caught of 20, the bar, because
+the draw now takes the filter's count term: survivor 99 holds ``credits[b] != '0`` at 0
+in ``ring_empty``, which no top-level run can show, since the top's bench never sends a
+stray credit. ``make stray-credit`` catches the same edit (``ring_empty`` stuck at 0) on
+the tile. The other top survivors are release 1.1's, numbered 100, 103 and 108 in this
+draw (99, 102 and 107 before), and ``make unit-survivors`` answers them as before. The
+tile's draw put none of its 50 mutants in the filter; the stray-credit bench's seven
+cover it.
+
+Every project check passed (``build/checks/results``): flat timing (setup +15.9 ps at SS,
+hold +11.0 ps at FF), the scan shift of both levels (16 and 24 chains), the four-state
+reset check, the netlist test (IDCODE 0x25D4A001 on the ECO'd top, and the stuck bit of
+each SRAM flagged), the SLVT share (tile 6.14%, top 9.53%), idle power (12.24% of full
+load at SS), clock skew (25.1 ps within the tile, 53.3 ps across the levels), the tile's
+outline (1.245:1, 62.0%), the depth-4 throughput (25.07 B/cycle), the unit benches, the
+survivors' tests, and the stray-credit bench on the patched RTL and the ECO netlist. The
+scan description regenerated from the ECO netlists is the same as release 1.1's.
+``make check-handoff`` then read back release 1.2's hand-off views (``HANDOFF VIEWS
+PASS``, 79 s).
+
+.. list-table:: Run time and peak memory of each part (``build/checks/results/resources.tsv``)
+   :header-rows: 1
+
+   * - part
+     - seconds
+     - peak of the part, GB
+     - peak of the machine, GB
+   * - build (release 1.1's layouts already built), ECO, views, scan description
+     - 45
+     - 1.2
+     - 1.9
+   * - command on the tile
+     - 1,717
+     - 27.9
+     - 40.6
+   * - command on the top
+     - 8,593
+     - 23.6
+     - 36.5
+   * - flat timing
+     - 1,999
+     - 12.8
+     - 40.3
+   * - scan shift of the top
+     - 1,863
+     - 15.9
+     - 36.3
+   * - idle power
+     - 1,350
+     - 4.6
+     - 25.1
+   * - queue slot unit bench
+     - 1,093
+     - 0.5
+     - 15.3
+   * - stray-credit bench
+     - 1,043
+     - 2.4
+     - 16.8
+   * - throughput at depth 4
+     - 876
+     - 2.9
+     - 17.2
+   * - survivors' tests
+     - 704
+     - 0.6
+     - 15.4
+   * - clock-gate unit bench
+     - 342
+     - 0.4
+     - 15.3
+   * - the other six checks
+     - 256 in all
+     - 5.9 at most
+     -
+
+Release 1.2's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone,
+has not been made yet.
 
 After release 1.1: flat timing with the parasitics joined at the tile pins
 --------------------------------------------------------------------------
