@@ -90,3 +90,9 @@ eco-equiv-top: $(ECO_TOP)/final.gds eco-synth-top
 # The views that the checks of release 1.2 read come with each level's GDS
 $(ECO_TILE)/final.v $(ECO_TILE)/final.def $(ECO_TILE)/final.spef: $(ECO_TILE)/final.gds ;
 $(ECO_TOP)/final.v $(ECO_TOP)/final.def $(ECO_TOP)/final.spef: $(ECO_TOP)/final.gds ;
+
+# The tile after its ECO, with the new gates marked, for the run record
+.PHONY: eco-picture
+eco-picture: $(ECO_TILE)/final.gds
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/eco_picture.py $(ECO_TILE)/final.gds $(ECO_TILE)/final.def \
+		runs/sgdma_tile-eco.png --width 900
