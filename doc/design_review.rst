@@ -367,3 +367,67 @@ to B7.
      - ``make check-power`` on the layouts of 60c3907: idle at 12.24% of full load at SS,
        the corner that it judges (9.55% at release 1.0), and 9.08% at TT; sign-off
        ``power`` 10.6 mW a tile on its workload in the ``--record`` run (13.0 mW before).
+
+Functional ECO of release 1.2
+-----------------------------
+
+The plan of the functional ECO on release 1.1 (the stray-credit filter and IDCODE version
+2) was read by a reviewer with no part in it, against the requirements, the plan and
+release 1.1's RTL, scripts and records, which gave E1 to E4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The gates were first given as a NAND2 of count bits 4 and 3 and an AND2 on the
+       pulse. Every tile flop is a scan flop with only QN, so built as written a bank at
+       24 credits still counts a stray pulse, and a bank at 7 credits sees a pulse in
+       every cycle and writes without credits.
+     - high
+     - The change is specified as a function. The ECO stage reads each register's output
+       pin and its function in the cell library (``IQN`` for every register here) and
+       picks each gate for that polarity.
+     - The equivalence of the ECO netlist with the patched RTL (``make eco-equiv-tile``,
+       exit 0; release 1.1's netlist against the same RTL is not equivalent). The
+       stray-credit bench passes on the ECO netlist (``make stray-credit``, 2 seeds).
+   * - E2
+     - A count of 24 does not mean that no write waits for a credit. After an issue to an
+       idle bank the count is 23 for about nine cycles before the write leaves; a stray
+       pulse then is kept, the read pointer passes the write pointer, the write's real
+       credit is later dropped, and its descriptor never completes.
+     - high
+     - A pulse is dropped when the bank's write-order ring is empty: read and write
+       pointers equal and the count not 0. The specification derives that at most nine
+       credits are reserved and not yet written, so equal pointers with a count of 0 can
+       only mean a full ring.
+     - The stray-credit bench, with a pulse 0 to 9 cycles after an issue to an idle bank
+       on every bank, besides the windows at rest, before the gate closes and across a
+       closed gate. It fails in all 104 cases on release 1.1's RTL and netlist and passes
+       on the patched RTL, and it catches seven mutants of the filter.
+   * - E3
+     - Decoding bits 4 and 3 of the count differs from an RTL compare with 24 on
+       unreachable counts (25 to 31), and equivalence compares register by register from
+       matching start states, so ``equiv`` and ``rtl`` fail at the tile.
+     - high
+     - The RTL states the function that the gates implement on every state: pointers
+       compared bit for bit and the count compared with 0.
+     - Sign-off ``equiv`` (5 of 5) and ``rtl`` (6 of 6) of the tile's ECO configuration
+       in the ``--record`` run of f4a04a3's layouts.
+   * - E4
+     - Every free site holds a filler cell, so new cells displace fillers, and the
+       ``[frozen]`` placement item fails on the removed start cells.
+     - medium
+     - Goals hold removed, resized and moved cells to none. The command does not count
+       filler cells as cells: with the 509 removed fillers listed under ``except``, its
+       ``listed`` item failed because no name matched a change, so the list is left out.
+       The ECO stage lists the fillers that it removed and stops if any other start cell
+       is gone, resized or moved.
+     - Sign-off ``frozen`` and ``goals`` of both ECO configurations in the ``--record``
+       run of f4a04a3's layouts: no placement change, 0 cells removed, moved or resized,
+       118 and 6 cells added, 305 and 16 nets rerouted.

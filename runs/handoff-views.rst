@@ -9,6 +9,23 @@ commands of the layout tool) together with the level's final netlist, its SPEF a
 hand-off SDC of every mode, one session per corner. At the top, the netlist was linked
 against the tile's hand-off Liberty of the same corner, as the integrator would do it.
 
+Release 1.2 (working build of f4a04a3, the layouts of its ``--record`` run): ``make
+signoff`` built the views from the ECO'd layouts (``flow/eco_handoff.tcl``), and ``make
+check-handoff`` then ended ``HANDOFF VIEWS PASS`` with no fault in 79 s, each view equal
+to the level's ``build/eco/*/final.*``. The tile's LEF abstract is release 1.1's bit for
+bit. Its figures, worst of the modes at each corner::
+
+    sgdma_tile  netlist FF: 284495 instances, 60573 timed, 223922 fill and taps, 0 unresolved, 1046 ports
+    sgdma_tile  SS: setup +9.86 ps, hold +28.67 ps; TT: +72.25 / +18.64 ps; FF: +101.15 / +11.00 ps
+    sgdma_top   tile instances: 8 of 8 resolve to sgdma_tile_<corner> with every pin connected
+    sgdma_top   SS: setup +17.28 ps, hold +35.39 ps; TT: +93.75 / +21.28 ps; FF: +128.82 / +10.03 ps
+    sgdma_top   27 unconstrained endpoints in every mode, as unconstrained.txt lists
+    HANDOFF VIEWS PASS: 0 faults
+
+The tile's setup at SS reads +9.9 ps here, in the flow's extraction with the hand-off SDC,
+against +11.9 ps at sign-off. The views of release 1.2's release run are still to be read
+back.
+
 Release 1.1 (e3f20c4): ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
 e3f20c4 built the views, and ``make check-handoff`` ran in the same clone while the
 sign-off command ran (*Sign-off of both levels*, release 1.1). It ended ``HANDOFF VIEWS

@@ -10,25 +10,62 @@ eight times in the top (`sgdma_top`).
 
 ![sgdma_top after routing](runs/sgdma_top-routed-small.png)
 
+**Release 1.2 is the functional ECO of release 1.1, and is not yet released.** The tile
+drops a write credit pulse that no write of its bank waits for, and the top's IDCODE reads
+version 2 (0x25D4A001). Release 1.1's RTL, constraints and stage scripts are unchanged
+and rebuild its routed databases bit for bit; the change is a patch in `eco/` on a copy of
+the sources, and a stage of each level adds the new gates to the routed database without
+moving a cell (*Functional ECO of release 1.2*). The `--record` run of both ECO
+configurations on the layouts of f4a04a3 (`make signoff SIGNOFF_FLAGS=--record`)
+ended `SIGNOFF PASS` at the tile and at the top, with every project check passed; the column
+"release 1.2" below comes from it (*Sign-off of both levels*, release 1.2). Its release run,
+`make signoff SIGNOFF_FLAGS=--release` from a clean clone, has not been made yet.
+
 **Release 1.1 is commit e3f20c4, signed off at both levels** with `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone (175 minutes, `SIGNOFF PASS` at the tile and
 the top, every project check passed; *Sign-off of both levels*, release 1.1). It carries
 the area recovery of the tile: each reorder-queue slot loads the word of its own parity
 on a clock gate of its own, which takes the tile from 69,574 to 48,670 synthesized cells
 and the whole design from 572,864 to 405,632 (*Area recovery of the tile*). The picture
-above and the column "release 1.1" below come from that run. The commits after e3f20c4
-add `make port-readings` and `make unit-survivors`, end the tile's input hold exception
-in its repair stage, and make flat timing join the top's and the tiles' parasitics of
-each net that crosses a tile pin. They change no layout: the repair stage rerun with
-that change gave the same database, DEF, SPEF and GDS bit for bit. Flat timing with the
-join gives the same worst slacks on release 1.1 (setup +17.9 ps, hold +11.0 ps), and the
-skew across the levels reads 53.3 ps at SS against 48.5 ps without it, since each tile's
-own wire from its clock pin now counts.
+above and the column "release 1.1" below come from that run.
 
 **Release 1.0 is commit ff43bd0, signed off at both levels** with `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone (201 minutes, *Sign-off of both levels*,
-release 1.0). Each release rebuilds from its own commit, for example `git checkout
-ff43bd0 && make signoff SIGNOFF_FLAGS=--release`.
+release 1.0).
+
+Release 1.1 and 1.0 rebuild and sign off from their own commits, for example `git checkout
+e3f20c4 && make signoff SIGNOFF_FLAGS=--release`. In this tree `make finish-tile
+finish-top` still builds release 1.1's layouts under `build/`, and `make eco` checks them
+against `eco/release-1.1.sha256` before it applies the ECO under `build/eco/`.
+
+## What changed from release 1.1
+
+* A registered `mem_wr_credit` pulse on a bank whose write-order ring is empty (read and
+  write pointers equal, credit count not 0) is dropped, for the credit ledger and for
+  retirement alike. Release 1.1 counted such a pulse whenever the tile's clock ran, which
+  could keep the root clock gate open for good and leave a descriptor uncompleted or
+  completed early. The specification derives that at most nine credits of a bank are
+  reserved and not yet written, which makes the test exact (*Specification*, Credits and
+  completion), and the interface says what the tile does with every stray pulse
+  (*Interface of Issoudun-SGDMA*, Shared-memory port). A pulse while writes of that bank
+  wait for credits still retires the oldest one early.
+* IDCODE is 0x25D4A001, version 0x2, so that test can tell release 1.2 from 1.1 and 1.0
+  (0x15D4A001; *TAP instructions and registers*).
+* The base layers of both levels are release 1.1's apart from the new cells. The tile
+  gains 118 cells (87 gates of the filter and 31 repeaters of its long nets) on the sites
+  of 509 filler cells, and the top 6 cells on 21; no other cell moved, was resized or
+  removed, and 305 and 16 nets were routed again. The pins, outlines, clock trees and scan
+  chains are unchanged, and the scan description regenerated from the ECO netlists is the
+  same.
+* `make stray-credit` runs a tile bench with a stray pulse on each bank in each window of
+  the change, then checked traffic: it fails on release 1.1's RTL and netlist and passes
+  on the patched RTL and the ECO netlist, and it is an extra bench of the tile's sign-off.
+  The netlist test reads the new IDCODE on the ECO'd top.
+* `make signoff` rebuilds release 1.1, applies both ECOs, and signs off the ECO
+  configurations (`signoff/sgdma_tile_eco.toml`, `signoff/sgdma_top_eco.toml`) with their
+  `[frozen]` tables and goals; the project checks and hand-off views come from the ECO'd
+  layouts. CI runs the ECO stages after routing and proves each ECO netlist equivalent to
+  the patched RTL.
 
 ## What changed from release 1.0
 
@@ -59,31 +96,36 @@ ff43bd0 && make signoff SIGNOFF_FLAGS=--release`.
 
 ## Targets and results
 
-| target | requirement | release 1.0 (ff43bd0) | release 1.1 (e3f20c4) | run |
-|---|---|---|---|---|
-| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | setup +5.5 ps, hold +10.7 ps | setup +12.6 ps, hold +11.1 ps | sign-off `slack` |
-| clock, top | the same | setup +24.5 ps, hold +7.7 ps | setup +17.1 ps, hold +10.3 ps | sign-off `slack` |
-| margins, both levels | 10 ps of setup and hold (release 1.1 aim) | not met | met: tile +12.6 / +11.1 ps, top +17.1 / +10.3 ps | sign-off `slack` |
-| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.40 B/cycle | 29.40 B/cycle | sign-off `bench` |
-| same at depth 4 | at least 20 B/cycle | 25.07 B/cycle | 25.07 B/cycle | `make throughput-depth4` |
-| read data to write, no collision | at most 7 cycles | 5 cycles | 5 cycles | sign-off `bench` |
-| tile size | at most 55,000 cells (release 1.1 goal) | 69,574 | 48,670 | sign-off `size` |
-| whole design | about 325,000 cells | 572,864 (8 x 69,574 + 16,272) | 405,632 (8 x 48,670 + 16,272) | sign-off `size` of both levels |
-| tile outline | 1.25:1, 62% when routed | 157.4 x 126.4 um, 62.2% | 144.9 x 116.4 um, 61.9% | `make check-outline` |
-| top | two rows of four tiles, channels at most 10 um | 647.1 x 360.7 um | 597.0 x 340.7 um, channels 5.0 um | `make check-top` |
-| port skew | at most 33.3 ps at each level | tile 18.6 ps, top 11.2 ps | tile 15.2 ps, top 12.5 ps | sign-off `clocks` |
-| skew within the tile, across the levels | at most 60 ps, 120 ps | 32.0 ps, 51.0 ps | 25.1 ps, 48.5 ps (53.3 ps with the flat-timing join after the release) | `make check-skew` |
-| SLVT share | at most 25% of cell area | tile 4.88%, top 9.63% | tile 6.11%, top 9.53% | `make check-vt` |
-| idle power | at most 15% of full load | 9.55% | 12.24% | `make check-power` |
-| power on the workload, TT | | tile 13.0 mW, top with tiles 153.8 mW | tile 10.6 mW, top with tiles 136.0 mW | sign-off `power` |
-| static IR drop | tile 0.5%, top 1.9% at workload power | tile 0.21% / 0.22%, top 1.13% / 1.05% | tile 0.35% / 0.30%, top 1.25% / 1.07% | sign-off `ir` |
-| scan | 16 chains per tile, 8 at the top, within 1% | pass | pass; tile 915 to 916 flops a chain, 207 lockup latches; top 654 to 655, 8 latches | `make check-tile`, `make scan-sim-tile`, `make scan-sim-top` |
-| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass | pass (4 runs) | `make netlist-test` |
-| no control output unknown after reset | four-state simulation | pass | pass | `make xcheck` |
-| coverage | 90% of lines and branches | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 75.0% | sign-off `mutants` |
+| target | requirement | release 1.0 (ff43bd0) | release 1.1 (e3f20c4) | release 1.2 (`--record` run of f4a04a3) | run |
+|---|---|---|---|---|---|
+| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | setup +5.5 ps, hold +10.7 ps | setup +12.6 ps, hold +11.1 ps | setup +11.9 ps, hold +11.1 ps | sign-off `slack` |
+| clock, top | the same | setup +24.5 ps, hold +7.7 ps | setup +17.1 ps, hold +10.3 ps | setup +17.1 ps, hold +10.3 ps | sign-off `slack` |
+| margins, both levels | 10 ps of setup and hold (release 1.1 aim) | not met | met: tile +12.6 / +11.1 ps, top +17.1 / +10.3 ps | met: tile +11.9 / +11.1 ps, top +17.1 / +10.3 ps | sign-off `slack` |
+| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.40 B/cycle | 29.40 B/cycle | 29.40 B/cycle | sign-off `bench` |
+| same at depth 4 | at least 20 B/cycle | 25.07 B/cycle | 25.07 B/cycle | 25.07 B/cycle | `make throughput-depth4` |
+| read data to write, no collision | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | sign-off `bench` |
+| tile size | at most 55,000 cells (release 1.1 goal) | 69,574 | 48,670 | 48,298 (patched RTL, synthesized for equivalence only); the layout holds release 1.1's cells and 118 more | sign-off `size` |
+| whole design | about 325,000 cells | 572,864 (8 x 69,574 + 16,272) | 405,632 (8 x 48,670 + 16,272) | 402,643 (8 x 48,298 + 16,259) synthesized; 401,914 logic cells in the ECO netlists | sign-off `size` of both levels |
+| tile outline | 1.25:1, 62% when routed | 157.4 x 126.4 um, 62.2% | 144.9 x 116.4 um, 61.9% | 144.9 x 116.4 um, 62.0% | `make check-outline` |
+| top | two rows of four tiles, channels at most 10 um | 647.1 x 360.7 um | 597.0 x 340.7 um, channels 5.0 um | 597.0 x 340.7 um, channels 5.0 um (unchanged) | `make check-top` |
+| port skew | at most 33.3 ps at each level | tile 18.6 ps, top 11.2 ps | tile 15.2 ps, top 12.5 ps | tile 15.2 ps, top 12.5 ps | sign-off `clocks` |
+| skew within the tile, across the levels | at most 60 ps, 120 ps | 32.0 ps, 51.0 ps | 25.1 ps, 48.5 ps (53.3 ps with the flat-timing join after the release) | 25.1 ps, 53.3 ps | `make check-skew` |
+| SLVT share | at most 25% of cell area | tile 4.88%, top 9.63% | tile 6.11%, top 9.53% | tile 6.14%, top 9.53% | `make check-vt` |
+| idle power | at most 15% of full load | 9.55% | 12.24% | 12.24% | `make check-power` |
+| power on the workload, TT | | tile 13.0 mW, top with tiles 153.8 mW | tile 10.6 mW, top with tiles 136.0 mW | tile 10.6 mW, top with tiles 136.0 mW | sign-off `power` |
+| static IR drop | tile 0.5%, top 1.9% at workload power | tile 0.21% / 0.22%, top 1.13% / 1.05% | tile 0.35% / 0.30%, top 1.25% / 1.07% | tile 0.35%, top 1.25% (worse rail) | sign-off `ir` |
+| scan | 16 chains per tile, 8 at the top, within 1% | pass | pass; tile 915 to 916 flops a chain, 207 lockup latches; top 654 to 655, 8 latches | pass, chains unchanged | `make check-tile`, `make scan-sim-tile`, `make scan-sim-top` |
+| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass | pass (4 runs) | pass, IDCODE 0x25D4A001 (4 runs) | `make netlist-test` |
+| no control output unknown after reset | four-state simulation | pass | pass | pass | `make xcheck` |
+| coverage | 90% of lines and branches | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 70.0% | sign-off `mutants` |
+| stray write credits | a pulse that no write waits for is dropped (release 1.2) | | | pass: 104 cases a seed on 2 seeds, on the patched RTL and the ECO netlist; 7 mutants caught; fails on release 1.1 | `make stray-credit` |
+| ECO of release 1.1 | start databases bit for bit, no start cell moved, removed or resized | | | met: tile 118 cells added, 305 nets rerouted; top 6 and 16 | `make eco-start`, sign-off `frozen` and `goals` |
 
 ## Closed and open
+
+Release 1.2 passed its `--record` run at both levels with every project check, on the
+layouts of f4a04a3; its release run from a clean clone is still to be made.
 
 Signed off in releases 1.0 and 1.1: the specification and interface, the reference,
 throughput and protocol models, the RTL, the self-checking testbench, both levels to GDS
@@ -93,6 +135,26 @@ hand-off views and `make check-handoff` reads them back; *Integration notes*, *S
 chains* and *TAP instructions and registers* are written for the integrators.
 
 Open, and weaknesses that we know of:
+
+- Release 1.2 is not released: `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+  has not been run, and the integration notes still give release 1.1's figures, which the
+  `--record` run of 1.2 repeats apart from the tile's setup (+11.9 ps against +12.6 ps).
+- The top's control mutants are at the bar, 14 of 20: survivor 99 holds the filter's count
+  term at 0, which the top's bench cannot show, since it never sends a stray credit. The
+  tile's stray-credit bench catches that edit. The sign-off command's draw put none of the
+  tile's mutants in the filter.
+- The stray-credit bench checks that the root clock gate closes only through a probe into
+  the tile, which its sign-off runs leave out. It tries one offset before the gate closes
+  on each bank and seed, not every offset. A stray pulse while writes of its bank wait for
+  credits is not tested, since the design takes it as a credit by definition.
+- The ECO stages write their own timing reports after the ECO in the session that made
+  it, and these read the tile's setup at +15.5 ps where a fresh session reads +12.0 ps in
+  the same extraction. The figures in *Functional ECO of release 1.2* come from fresh
+  sessions.
+- The register block's VERSION register still reads 0x00010000 in release 1.2; only the
+  IDCODE tells the releases apart.
+- The tile's clock-gate, queue and survivor unit benches run on release 1.1's RTL, whose
+  gate, queue and front units release 1.2 leaves unchanged.
 
 - The whole design is 405,632 synthesized cells against the requirements' estimate of
   325,000. The queues are at their planned size (18,200 cells with the hierarchy kept,
@@ -152,10 +214,12 @@ The test command is `make ci`. It needs the machine's sign-off command `signoff`
 platform under `$FLOW_HOME`, Verilator, Python 3, and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
 `.ci/run` installs what is missing and runs it. CI runs, in parallel parts, the sign-off
-command's `lock`, `design`, `bench`, `mutants` and `coverage` checks at both levels, the
-model self-checks and unit benches, both levels to GDS, the floorplan and scan check, the
-early sign-off run of each placed level, the routed slack and router markers against
-`signoff/pending`, and equivalence of each level's last netlist with the RTL.
+command's `lock`, `design`, `bench`, `mutants` and `coverage` checks of both ECO
+configurations on the patched sources, the model self-checks, unit benches and the
+stray-credit bench on the RTL, both levels to release 1.1's GDS, the floorplan and scan
+check, the early sign-off run of each placed level, the routed slack and router markers
+against `signoff/pending`, and both ECO stages; at the end it proves each ECO netlist
+equivalent to the patched RTL.
 
 The layouts of release 1.1 came out the same bit for bit (DEF of both levels) at 8 threads
 in the working build and in the release run's clean clone, and at 4 in a CI rehearsal.
@@ -164,9 +228,13 @@ it in the top's `clocks` check, which times four audits at SS one after another.
 
 | target | what it does |
 |---|---|
-| `make finish-tile finish-top` | both levels to GDS under `build/` |
-| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels, under `build/handoff/` |
-| `make signoff` | both levels to GDS with their views, then the sign-off command on the tile and after it on the top, with `make project-checks` beside them; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make finish-tile finish-top` | release 1.1's layouts of both levels under `build/` |
+| `make eco` | release 1.2: the start databases checked against release 1.1's sums, then the tile's ECO, its views, and the top's ECO, under `build/eco/` |
+| `make eco-src`, `make eco-synth` | the patched copy of the sources, and its synthesis for equivalence only |
+| `make eco-equiv-tile`, `make eco-equiv-top` | each ECO netlist against the patched RTL |
+| `make stray-credit` | the stray-credit bench on release 1.1's RTL (must fail), the patched RTL, the ECO netlist, and seven mutants of the filter |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels of release 1.2, under `build/handoff/` |
+| `make signoff` | release 1.1's layouts, both ECOs and the views, then the sign-off command on the tile's ECO configuration and after it on the top's, with `make project-checks` beside them; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make project-checks` | the project's own checks, each held to its row in `signoff/pending` |
 | `make scan-sim-tile`, `make scan-sim-top` | scan shift through every chain of the final netlists |
 | `make netlist-test` | IDCODE and memory BIST, with a stuck bit in each SRAM, on the final netlists |
