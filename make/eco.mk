@@ -48,13 +48,17 @@ eco-tile: $(ECO_TILE)/abstract/$(TILE).lef
 
 $(ECO)/stamps/tile: $(TILE_OUT)/final.gds FORCE
 	$(call stamp,$(TILE_OUT)/final.odb $(TILE_OUT)/final.spef $(ECO_START) $(FLOW_LIB) flow/lib/eco.tcl \
-		$(TILE_SDC) flow/$(TILE)/setup.tcl flow/$(TILE)/eco_credit.tcl tools/tools.mk,$(PNR_VERSION))
+		$(TILE_SDC) flow/$(TILE)/setup.tcl flow/$(TILE)/eco_credit.tcl flow/eco_timing.tcl tools/tools.mk,$(PNR_VERSION))
 
 $(ECO_TILE)/final.gds: $(ECO)/stamps/tile
 	$(MAKE) --no-print-directory eco-start
-	rm -rf $(ECO_TILE)
+	rm -rf $(ECO_TILE)/reports $(ECO_TILE)/final.*
 	mkdir -p $(ECO_TILE)/reports
 	$(call layout,flow/$(TILE)/eco_credit.tcl,$(ECO_TILE)/reports/eco_credit.log)
+	LEVEL=$(TILE) LAYOUT=$(TILE_OUT) REPORTS=$(ECO_TILE)/reports/timing_start \
+		$(call layout,flow/eco_timing.tcl,$(ECO_TILE)/reports/timing_start.log)
+	LEVEL=$(TILE) LAYOUT=$(ECO_TILE) REPORTS=$(ECO_TILE)/reports/timing_eco \
+		$(call layout,flow/eco_timing.tcl,$(ECO_TILE)/reports/timing_eco.log)
 
 $(ECO)/stamps/tile_views: $(ECO_TILE)/final.gds FORCE
 	$(call stamp,$(ECO_TILE)/final.odb $(ECO_TILE)/final.spef $(FLOW_LIB) $(TILE_SDC) flow/$(TILE)/setup.tcl \
@@ -70,13 +74,18 @@ eco-top: $(ECO_TOP)/final.gds
 
 $(ECO)/stamps/top: $(TOP_OUT)/final.gds $(ECO_TILE)/abstract/$(TILE).lef FORCE
 	$(call stamp,$(TOP_OUT)/final.odb $(TOP_OUT)/final.spef $(ECO_START) $(ECO_TILE_VIEWS) $(ECO_TILE)/final.gds \
-		$(FLOW_LIB) flow/lib/eco.tcl $(TOP_SDC) flow/$(TOP)/setup.tcl flow/$(TOP)/eco_idcode.tcl tools/tools.mk,$(PNR_VERSION))
+		$(TILE_VIEWS) $(FLOW_LIB) flow/lib/eco.tcl $(TOP_SDC) flow/$(TOP)/setup.tcl flow/$(TOP)/eco_idcode.tcl \
+		flow/eco_timing.tcl tools/tools.mk,$(PNR_VERSION))
 
 $(ECO_TOP)/final.gds: $(ECO)/stamps/top
 	$(MAKE) --no-print-directory eco-start
-	rm -rf $(ECO_TOP)
+	rm -rf $(ECO_TOP)/reports $(ECO_TOP)/final.*
 	mkdir -p $(ECO_TOP)/reports
 	$(call layout,flow/$(TOP)/eco_idcode.tcl,$(ECO_TOP)/reports/eco_idcode.log)
+	LEVEL=$(TOP) LAYOUT=$(TOP_OUT) TILE_VIEWS=$(TILE_OUT)/abstract REPORTS=$(ECO_TOP)/reports/timing_start \
+		$(call layout,flow/eco_timing.tcl,$(ECO_TOP)/reports/timing_start.log)
+	LEVEL=$(TOP) LAYOUT=$(ECO_TOP) TILE_VIEWS=$(ECO_TILE)/abstract REPORTS=$(ECO_TOP)/reports/timing_eco \
+		$(call layout,flow/eco_timing.tcl,$(ECO_TOP)/reports/timing_eco.log)
 
 # Equivalence of each ECO netlist with the patched RTL's synthesis, as for release 1.1
 eco-equiv-tile: $(ECO_TILE)/final.gds eco-synth-tile

@@ -89,9 +89,13 @@ fillers removed and 2 added, 16 nets rerouted, 49 s.
 Timing
 ------
 
-The figures below come from fresh sessions that read each level's final database and
-SPEF, at SS and FF, with the flow's extraction. The ECO session's own reports, taken after
-repair and routing in the same session, read the tile at +15.5 ps and were not used.
+The figures below come from sessions of their own that read each level's final database
+and SPEF, at SS and FF, with the flow's extraction (``flow/eco_timing.tcl``, which ``make
+eco`` runs on the start and on the result, reports in ``build/eco/LEVEL/reports``). The
+first version of the stages timed the result in the ECO session itself, which still held
+the repair's placement estimates beside the new SPEF, and read the tile's setup at +15.5
+ps; those figures were not used. With that report moved out of the stages, both ECOs gave
+the same DEF, GDS, SPEF, netlist and tile views bit for bit as before.
 
 .. list-table::
    :header-rows: 1

@@ -21,9 +21,6 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock M4-M6
 read_sdc constraints/$block/func.sdc
 read_spef $out/final.spef
-foreach corner {SS FF} {
-    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1 > $reports/before_$corner.txt
-}
 eco_record_start
 
 # Registers of the change, by their RTL names. The database keeps the brackets of a name
@@ -185,16 +182,3 @@ set python [expr {[info exists ::env(PYTHON_EXE)] ? $::env(PYTHON_EXE) : "python
 exec $python flow/lib/stream_gds.py $out/final.def $out/final.gds --top $block \
     --tech $platform/KLayout/asap7.lyt --lef $tech_lef {*}$cell_lefs --cells {*}$cell_gds >@ stdout 2>@ stderr
 
-# Extracted timing after the ECO
-read_sdc constraints/$block/func.sdc
-read_spef $out/final.spef
-foreach corner {SS FF} {
-    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1 > $reports/after_$corner.txt
-    report_checks -path_delay max -scenes $corner -through [get_nets eco_stray_*] -group_path_count 5 \
-        -fields {slew cap fanout} -digits 1 > $reports/eco_setup_paths_$corner.txt
-    report_checks -path_delay min -scenes $corner -through [get_nets eco_stray_*] -group_path_count 5 \
-        -digits 1 > $reports/eco_hold_paths_$corner.txt
-}
-report_worst_slack -max -digits 1 > $reports/summary.txt
-report_worst_slack -min -digits 1 >> $reports/summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt

@@ -26,9 +26,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 read_sdc constraints/$block/func.sdc
 read_spef $out/final.spef
-foreach corner {SS FF} {
-    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1 > $reports/before_$corner.txt
-}
 eco_record_start
 
 set fillers {}
@@ -111,13 +108,3 @@ exec $python flow/lib/stream_gds.py $out/final.def $out/final.gds --top $block \
     --tech $platform/KLayout/asap7.lyt --lef $tech_lef {*}$cell_lefs {*}$sram_lefs [file normalize $tile_views/$tile.lef] \
     --cells {*}$cell_gds [file normalize build/eco/$tile/final.gds] --black-boxes fakeram_* >@ stdout 2>@ stderr
 
-# Extracted timing after the ECO
-read_sdc constraints/$block/func.sdc
-read_spef $out/final.spef
-foreach corner {SS FF} {
-    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1 -digits 1 > $reports/after_$corner.txt
-}
-report_checks -path_delay min_max -through [get_nets eco_idcode_*] -group_path_count 3 -digits 1 > $reports/eco_paths.txt
-report_worst_slack -max -digits 1 > $reports/summary.txt
-report_worst_slack -min -digits 1 >> $reports/summary.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.txt

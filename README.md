@@ -147,10 +147,6 @@ Open, and weaknesses that we know of:
   the tile, which its sign-off runs leave out. It tries one offset before the gate closes
   on each bank and seed, not every offset. A stray pulse while writes of its bank wait for
   credits is not tested, since the design takes it as a credit by definition.
-- The ECO stages write their own timing reports after the ECO in the session that made
-  it, and these read the tile's setup at +15.5 ps where a fresh session reads +12.0 ps in
-  the same extraction. The figures in *Functional ECO of release 1.2* come from fresh
-  sessions.
 - The register block's VERSION register still reads 0x00010000 in release 1.2; only the
   IDCODE tells the releases apart.
 - The tile's clock-gate, queue and survivor unit benches run on release 1.1's RTL, whose
