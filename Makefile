@@ -35,36 +35,39 @@ all: finish-tile finish-top
 
 # CI: the sources of release 1.2, then the flow of both levels to release 1.1's GDS, the
 # checks of the layout and the functional ECO of both levels, and at the end the
-# equivalence of each ECO netlist with the patched RTL, whose synthesis runs with the unit
-# tests.
+# equivalence of each ECO netlist with the patched RTL, whose synthesis runs with the tests
+# of the ECO's sources.
 # The command's runs on the sources read nothing that the flow writes, so they, the unit
-# tests and the flow run as separate parts, CI_PARTS at a time and each on THREADS threads.
+# tests, the tests of the ECO's sources and the flow run as separate parts, CI_PARTS at a
+# time and each on THREADS threads. The longest parts are listed first.
 # Make prints each command's output whole when it ends. The first step that fails stops its
 # part, and the run fails once the other parts have ended.
 CI_OUT := build/ci
-CI_PARTS ?= 3
+CI_PARTS ?= 4
 
 # The sign-off configurations of release 1.2, the ECO of release 1.1's layouts
 SIGNOFF_TILE ?= $(SIGNOFF_DIR)/$(TILE)_eco.toml
 SIGNOFF_TOP ?= $(SIGNOFF_DIR)/$(TOP)_eco.toml
 
-.PHONY: ci-sources-tile ci-sources-top ci-unit-tests ci-layout
+.PHONY: ci-sources-tile ci-sources-top ci-unit-tests ci-eco-tests ci-layout
 ci:
 	$(MAKE) -j $(CI_PARTS) --output-sync=line --no-print-directory \
-		ci-sources-top ci-layout ci-sources-tile ci-unit-tests
+		ci-layout ci-unit-tests ci-eco-tests ci-sources-top ci-sources-tile
 	$(MAKE) --no-print-directory eco-equiv-tile eco-equiv-top
 
 ci-sources-tile: eco-src
 	signoff run $(SIGNOFF_TILE) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TILE)
 
-ci-unit-tests: eco-src
-	$(MAKE) eco-synth
+ci-unit-tests:
 	$(PYTHON) tests/model/test_model.py
 	$(PYTHON) tests/scripts/test_spef_join.py
 	$(MAKE) unit-gate
 	$(MAKE) unit-queue
-	$(MAKE) unit-survivors
+
+ci-eco-tests: eco-src
+	$(MAKE) eco-synth
 	$(MAKE) stray-credit-rtl
+	$(MAKE) unit-survivors
 
 ci-sources-top: eco-src
 	signoff run $(SIGNOFF_TOP) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
