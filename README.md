@@ -65,7 +65,11 @@ against `eco/release-1.1.sha256` before it applies the ECO under `build/eco/`.
   configurations (`signoff/sgdma_tile_eco.toml`, `signoff/sgdma_top_eco.toml`) with their
   `[frozen]` tables and goals; the project checks and hand-off views come from the ECO'd
   layouts. CI runs the ECO stages after routing and proves each ECO netlist equivalent to
-  the patched RTL.
+  the patched RTL. A rehearsal of 48a9eb8 from a clean clone with an empty environment passed
+  in 30 minutes, four parts at a time; one of e7c7962, three parts at a time and with the
+  unit tests and the ECO's tests in one part, took 38. The rehearsals of 171070b and
+  48a9eb8, at 4 threads, gave the ECO'd layouts of both levels the same bit for bit as
+  the working build's at 8 threads.
 
 ## What changed from release 1.0
 
