@@ -370,7 +370,9 @@ across and back, so ``apb_pready`` follows some five ``pclk`` cycles after the s
 unmapped address completes with ``apb_pslverr`` high, and a read of it returns 0. A write
 to a read-only register is ignored and completes without error. Every writable field lies
 in bits 15:0, so ``apb_pstrb`` bits 1:0 select the bytes written, and the upper half of
-``apb_pwdata`` is ignored.
+``apb_pwdata`` is ignored. Bits that the table does not name read 0, and writes to them
+are ignored (for example bits 31:16 of SEM[n], bits 15:9 and 31:25 of STATUS, and a write
+of LOG_INDEX or CTRL with only ``apb_pstrb`` bit 1 set).
 
 .. list-table::
    :header-rows: 1
@@ -484,9 +486,12 @@ sides restart their credits together. It may leave reset up to 20 ``clk`` cycles
 
 A descriptor offered in the first cycle in which ``desc_ready`` is high again is taken.
 An APB access that is in progress when either reset is asserted is held, and completes
-after both resets have ended. An access started after the resets completes normally once
-the bridge has left reset. ``rst_n`` in mid-traffic loses every descriptor and completion
-inside the block, and the records of completions not yet sent.
+after both resets have ended. The ``clk`` side may already have served it before the
+reset, and then serves it again, so a write of SEM[n] can also show in a record sent
+before the reset (for ``presetn`` see Where requests meet). An access started after the
+resets completes normally once the bridge has left reset. ``rst_n`` in mid-traffic loses
+every descriptor and completion inside the block, and the records of completions not yet
+sent.
 
 Where requests meet
 -------------------
@@ -510,7 +515,8 @@ Where requests meet
        semaphore link). Its reads see every write of those descriptors, and the
        descriptors behind it wait with it.
    * - two or more tiles with a free intake slot
-     - dispatch picks them round robin, starting after the tile it last chose
+     - dispatch picks them round robin, starting after the tile it last chose, and at
+       tile 0 after ``rst_n``
    * - enqueue and dequeue on the descriptor SRAMs in one cycle
      - dequeue goes first when staging is empty, and descriptors keep link order
    * - two tiles completing in one cycle

@@ -9,7 +9,8 @@ per cycle. Three descriptor lists come from ``model/workloads.py``. The mixed-st
 workload is the one that the testbench's throughput runs use. The strided-mix and
 tensor-mix workloads are earlier compositions of it, kept to characterize the queues
 and the burst rule, and are not targets. The models need only Python 3.11, and the
-workload generator also uses NumPy.
+workload generator also needs NumPy, with which it places the tensor-mix workload's
+destinations.
 
 Reference model
 ---------------
@@ -236,10 +237,11 @@ queues 16 words over the row. The next row starts one word further on, in banks 
 and 7, and the queued words of the first row drain while it writes. At an odd pitch the
 eight words fall in eight banks and nothing is queued.
 
-The 79 descriptors are shuffled with a fixed seed (3). They move 208,896 bytes, 26,112
-per tile, 2,644 on average and at least 1,024 each, well above the dispatch floor of 448
-bytes. Tags are the queue index, and each group counts on its own semaphore, 0 to 3 in
-the order of the table.
+The 79 descriptors, each pattern's together in the order of the tables, are shuffled by
+Python's ``random.Random(3)``, and the same generator then draws each source base in
+queue order. They move 208,896 bytes, 26,112 per tile, 2,644 on average and at least
+1,024 each, well above the dispatch floor of 448 bytes. Tags are the queue index, and
+each group counts on its own semaphore, 0 to 3 in the order of the table.
 
 Memory use and checking
 ~~~~~~~~~~~~~~~~~~~~~~~

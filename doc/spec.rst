@@ -40,11 +40,12 @@ Tile
 ----
 
 A tile takes descriptors from dispatch into a two-entry intake, so that the next
-descriptor is decoded while the current one runs. Decode checks the descriptor, merges
-neighbouring dimensions that are contiguous on both sides (dimension k+1 joins k when
-both of its strides equal ``count[k]`` times the inner stride), and builds two small
-tables for the burst former. The address generator then walks the merged dimensions
-with adders only and forms one burst per cycle.
+descriptor is decoded while the current one runs. Decode checks the descriptor, drops
+the dimensions of count 1, merges neighbouring dimensions of the rest that are contiguous
+on both sides (the next one joins dimension k when both of its strides equal ``count[k]``
+times the inner stride), and builds two small tables for the burst former. The address
+generator then walks the merged dimensions with adders only and forms one burst per
+cycle.
 
 Bursts
 ~~~~~~
@@ -66,12 +67,13 @@ for each side, and the burst former takes the minimum of the two entries, the ro
 remainder and 32/E. No pairwise compare of the burst's 32 addresses is made in one cycle.
 
 The RTL makes the tables smaller with one simplification. For a stride of four bytes or
-more, every element is counted as a word of its own, so that the conflicts depend only on
-the start offset within a word, and each table has four entries. Bursts come out shorter
-than the exact rule only where a multiple j times the stride (j up to 7) wraps the 32 KiB
-memory to within one word of the start. Decode fills the eight entries in eight cycles,
-while the previous descriptor runs. Merging compares strides modulo 32768, the size of the
-address space, and a merged row is kept below 2^32 elements.
+more either way, with bit 14 of the stride as its sign, every element is counted as a
+word of its own, so that the conflicts depend only on the start offset within a word, and
+each table has four entries. Bursts come out shorter than the exact rule only where a
+multiple j times the stride (j up to 7) wraps the 32 KiB memory to within one word of the
+start. Decode fills the eight entries in eight cycles, while the previous descriptor
+runs. Merging compares strides modulo 32768, the size of the address space, and a merged
+row is kept below 2^32 elements.
 
 Bursts do not cross a row boundary of the innermost dimension. The throughput model
 reports what crossing one boundary would gain on the mixed-stride workload (*Models and

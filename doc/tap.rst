@@ -20,7 +20,8 @@ Pins
      - timing
    * - ``tck``
      - in
-     - 50 MHz at most, asynchronous to ``clk`` and ``pclk``
+     - 50 MHz at most, asynchronous to ``clk`` and ``pclk``, and may stop at 0 or at 1 in
+       any controller state
    * - ``tap_tms``, ``tap_tdi``
      - in
      - sampled on the rising edge of ``tck``, with 10 ns of outside delay
@@ -204,11 +205,11 @@ Busy reads 1 for the three ``tck`` cycles after every request, until the status 
 ``clk`` has come back. A request starts nothing in three cases:
 
 * a run is already pending or running,
-* the ``clk`` domain is in reset (``rst_n`` low, or less than about 20 ``clk`` cycles
-  after it has risen),
+* the ``clk`` domain is in reset (``rst_n`` low),
 * ``test_mode`` is 1.
 
-In the last two cases busy reads 1 for those three cycles only.
+In the last two cases busy reads 1 for those three cycles only. A request in the first
+20 ``clk`` cycles after ``rst_n`` rises may start a run or nothing.
 
 Test-Logic-Reset
 ----------------
