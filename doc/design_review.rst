@@ -431,3 +431,78 @@ release 1.1's RTL, scripts and records, which gave E1 to E4.
      - Sign-off ``frozen`` and ``goals`` of both ECO configurations in the ``--record``
        run of f4a04a3's layouts: no placement change, 0 cells removed, moved or resized,
        118 and 6 cells added, 305 and 16 nets rerouted.
+
+Functional ECO of release 1.3
+-----------------------------
+
+Release 1.2 showed four faults at its pins, each in a case that the interface, the TAP
+document or the specification gives an outcome for. They gave F1 to F4, and release 1.3
+mends each at its cause as an ECO of release 1.2's layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - ``test_mode`` from ``tck`` overrode the ``clk`` synchronizers of the APB request,
+       the BIST request, ``presetn`` and the ``pclk`` half's reset report without a
+       synchronizer of its own. When SCAN_CTRL set it in the last ``pclk`` cycle of an
+       APB write, the ``clk`` half dropped its acknowledge, the ``pclk`` half started the
+       same write again, and the next access completed with the stale response. A BIST
+       request under ``test_mode`` followed by Test-Logic-Reset after none or one
+       Run-Test/Idle cycle started a run.
+     - high
+     - ``test_mode`` enters ``clk`` through one ``sgdma_sync``, whose copy is the
+       override. The bridge's ``clk`` half keeps acknowledge while that copy is 1, and
+       the BIST request's reference reads 1 while it is 1. The test modes hold the TAP's
+       flop and the copy by case analysis, the functional mode leaves them free, and the
+       crossing has its own entry in the top's sign-off configuration.
+     - ``make top-faults``: the ``test_mode`` bench sweeps the Update-DR across the
+       second of two APB writes in 1 ns steps at depths 16 and 4, then clears
+       ``test_mode`` and reads and writes, and requests BIST under ``test_mode`` before
+       Test-Logic-Reset after 0, 1 and 2 Run-Test/Idle cycles. It fails on release 1.2's
+       RTL (20 of 142 trials, and a run after 0 and 1 cycles) and passes on release
+       1.3's.
+   * - F2
+     - The BIST done bit rose on the ``clk`` edge on which busy fell, and the six status
+       bits cross to ``tck`` one by one. With the done bit's path 150 ps longer than
+       busy's, a poll read busy 0 with done 0 (0x00 for a pass).
+     - medium
+     - done is set two ``clk`` cycles before busy falls, with the fault bits, and the
+       status crossing's reason in the top's sign-off configuration says why the bits
+       can be read together.
+     - ``make top-faults``: the ``bist_done`` bench delays the done bit by 150 ps against
+       busy and puts a capture at 100 phases across the fall of busy at 12 poll
+       alignments. It fails on release 1.2's RTL (11 of 1,200 trials read 0x00) and
+       passes on release 1.3's, and passes on both with the delay at 0.
+   * - F3
+     - Dispatch counted a completion as taken when it landed at the top, before the
+       round-robin arbiter took it. With the semaphore link stalled and the arbiter at
+       its limit of records in flight, a fence was dispatched and its record was sent
+       ahead of three earlier ones, and STATUS showed tiles idle whose completions were
+       still waiting.
+     - high
+     - Dispatch counts a completion when the arbiter takes it. In the ECO each tile's
+       ``completed`` register loads what the arbiter's ``place_freed`` register of that
+       tile loads.
+     - ``make top-faults``: the ``completion_taken`` bench, on the ports only, runs both
+       cases. It fails on release 1.2's RTL (the fence's record at sequence 5, STATUS
+       0x00000000) and passes on release 1.3's (sequence 8, STATUS 0x00e00000).
+   * - F4
+     - A word that waited longer than the queue stamps cover (256 cycles at depth 16, 128
+       at depth 4) read young once it reached the head, and the age hold stopped for
+       about 62 cycles.
+     - medium
+     - Each queue counts the words queued before the last two marks, one every
+       ``QUEUE_AGE_LIMIT`` cycles, and a word queued before the earlier one sets the head
+       age to its maximum. The stamps are at least 8 bits at every depth.
+     - ``make queue-age``: the bench holds bank 0's credits for 8 to 4,110 cycles after
+       two words are queued, and checks that a hold comes within nine cycles of the
+       limit and that no hold comes for words under it. It fails on release 1.2's RTL at
+       depths 16 and 4 and passes on release 1.3's at depths 16, 4 and 20. The sign-off
+       command runs it on the tile's netlists as an extra bench.

@@ -210,6 +210,16 @@ sets the bank's pop bit in it if a credit is left. The hold is asserted again af
 cycles for as long as the oldest word is over the limit, since two collided words can
 reach it together and one free slot pops only one of them.
 
+The stamps cover ``QUEUE_AGE_LIMIT`` + 9 x (``QUEUE_DEPTH`` + 1) cycles, the longest wait
+while a bank drains one word per hold, and at least four limits (8 bits at depths 4 to
+20). A word can wait longer, since a credit may come back late, so the age of a word that
+reaches the head is not taken from its stamp alone. A mark comes every
+``QUEUE_AGE_LIMIT`` cycles, and each queue counts its words queued before the last mark
+and those queued before the mark ahead of that one. A word of the second kind has waited
+past the limit whatever its stamp reads, and sets the head age to its maximum when it
+reaches the head. Every other word has waited less than two limits, which its stamp
+covers. The counts take ten registers a bank.
+
 Credits and completion
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -373,8 +383,11 @@ reach the far tiles within the 400 ps that the tile's budget leaves the top. Bec
 bus is registered at both ends,
 dispatch keeps a count of each tile's free intake slots, spends one per descriptor and
 gets it back on a registered ``disp_credit`` pulse, so it never overruns the two-entry
-intake (R7). A descriptor with the fence bit waits at dispatch until every descriptor
-taken before it has completed.
+intake (R7). Dispatch also counts each tile's descriptors whose completion the top has
+not yet taken, and a completion counts as taken when the arbiter below takes it, not when
+it lands. A descriptor with the fence bit waits at dispatch until every descriptor taken
+before it has completed in that sense, and STATUS shows a tile busy while its count is not
+0.
 
 Completions, semaphores and log
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -409,7 +422,9 @@ Clocks, resets and test modes
 ``clk`` is the shared memory's bank clock. ``pclk`` and ``tck`` are asynchronous to it.
 The crossings are the APB handshake, the BIST request and status between ``tck`` and
 ``clk``, the test-mode bit and the two reset inputs, each through a ``sgdma_sync``
-synchronizer or a path qualified by one.
+synchronizer or a path qualified by one. The BIST status crosses to ``tck`` bit by bit,
+and is read whole only once busy reads 0, so done and the fault bits are final two ``clk``
+cycles before busy falls.
 
 Reset lengths
 ~~~~~~~~~~~~~
@@ -437,9 +452,16 @@ Test modes
 ~~~~~~~~~~
 
 ``scan_en`` is a port. ``test_mode`` is set by the TAP's SCAN_CTRL instruction and held
-through a test. It forces the synchronizers from ``pclk`` and ``tck`` to their idle
-values during capture. Each mode's constraints hold these by case analysis on the port
-or on the output pin of the preserved ``test_mode`` flop.
+through a test. It reaches ``clk`` through a ``sgdma_sync`` of its own, and that copy
+forces the other ``clk`` synchronizers from ``pclk`` and ``tck`` to their idle values, so
+capture does not depend on the other clocks. The test modes' constraints hold ``scan_en``
+at the port, and ``test_mode`` at the output pins of the TAP's preserved flop and of the
+synchronized copy, by case analysis. The functional mode leaves ``test_mode`` free, since
+SCAN_CTRL can change it while the block runs. Each handshake stays consistent when it
+changes. The APB bridge's ``clk`` half keeps its acknowledge while ``test_mode`` is 1, so
+it drops it only once the request has really fallen, and the BIST request's edge detector
+takes its reference as 1 while ``test_mode`` is 1, so a request still high when the
+override lifts starts nothing.
 
 Floorplan
 ---------
