@@ -13,14 +13,21 @@ TOP := sgdma_top
 TILE_OUT := build/$(TILE)
 TOP_OUT := build/$(TOP)
 
-# Release 1.2 is the functional ECO of release 1.1's layouts (make/eco.mk)
+# Release 1.2 is the functional ECO of release 1.1's layouts (make/eco.mk), and release
+# 1.3 that of release 1.2's (make/eco2.mk)
 ECO := build/eco
 ECO_SRC := $(ECO)/src
 ECO_TILE := $(ECO)/$(TILE)
 ECO_TOP := $(ECO)/$(TOP)
+ECO2 := build/eco2
+ECO2_SRC := $(ECO2)/src
+ECO2_TILE := $(ECO2)/$(TILE)
+ECO2_TOP := $(ECO2)/$(TOP)
+ECO2_CONSTRAINTS := constraints/$(TOP)/eco2
+ECO2_TOP_SDC := $(sort $(wildcard $(ECO2_CONSTRAINTS)/*.sdc $(ECO2_CONSTRAINTS)/*.tcl))
 
 SRAM_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-FLOW_LIB := $(filter-out flow/lib/eco.tcl,$(wildcard flow/lib/*.tcl))
+FLOW_LIB := $(filter-out flow/lib/eco.tcl flow/lib/eco_cones.tcl,$(wildcard flow/lib/*.tcl))
 SCAN_SCRIPT := scripts/scan_insert.tcl
 TILE_SDC := $(sort $(wildcard constraints/$(TILE)/*.sdc constraints/$(TILE)/*.tcl))
 TOP_SDC := $(sort $(wildcard constraints/$(TOP)/*.sdc constraints/$(TOP)/*.tcl))
@@ -33,10 +40,10 @@ TILE_VIEWS = $(TILE_OUT)/abstract/$(TILE).lef $(foreach corner,$(CORNERS),$(TILE
 
 all: finish-tile finish-top
 
-# CI: the sources of release 1.2, then the flow of both levels to release 1.1's GDS, the
-# checks of the layout and the functional ECO of both levels, and at the end the
-# equivalence of each ECO netlist with the patched RTL, whose synthesis runs with the tests
-# of the ECO's sources.
+# CI: the sources of release 1.3, then the flow of both levels to release 1.1's GDS, the
+# checks of the layout and the functional ECOs of both levels to release 1.3, and at the end
+# the equivalence of each level's last netlist with the patched RTL, whose synthesis runs
+# with the tests of the ECO's sources.
 # The command's runs on the sources read nothing that the flow writes, so they, the unit
 # tests, the tests of the ECO's sources and the flow run as separate parts, CI_PARTS at a
 # time and each on THREADS threads. The longest parts are listed first.
@@ -45,17 +52,17 @@ all: finish-tile finish-top
 CI_OUT := build/ci
 CI_PARTS ?= 4
 
-# The sign-off configurations of release 1.2, the ECO of release 1.1's layouts
-SIGNOFF_TILE ?= $(SIGNOFF_DIR)/$(TILE)_eco.toml
-SIGNOFF_TOP ?= $(SIGNOFF_DIR)/$(TOP)_eco.toml
+# The sign-off configurations of release 1.3, the ECO of release 1.2's layouts
+SIGNOFF_TILE ?= $(SIGNOFF_DIR)/$(TILE)_eco2.toml
+SIGNOFF_TOP ?= $(SIGNOFF_DIR)/$(TOP)_eco2.toml
 
 .PHONY: ci-sources-tile ci-sources-top ci-unit-tests ci-eco-tests ci-layout
 ci:
 	$(MAKE) -j $(CI_PARTS) --output-sync=line --no-print-directory \
 		ci-layout ci-unit-tests ci-eco-tests ci-sources-top ci-sources-tile
-	$(MAKE) --no-print-directory eco-equiv-tile eco-equiv-top
+	$(MAKE) --no-print-directory eco2-equiv-tile eco2-equiv-top
 
-ci-sources-tile: eco-src
+ci-sources-tile: eco2-src
 	signoff run $(SIGNOFF_TILE) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TILE)
 
 ci-unit-tests:
@@ -64,12 +71,14 @@ ci-unit-tests:
 	$(MAKE) unit-gate
 	$(MAKE) unit-queue
 
-ci-eco-tests: eco-src
-	$(MAKE) eco-synth
+ci-eco-tests: eco2-src
+	$(MAKE) eco2-synth
 	$(MAKE) stray-credit-rtl
+	$(MAKE) queue-age
+	$(MAKE) top-faults
 	$(MAKE) unit-survivors
 
-ci-sources-top: eco-src
+ci-sources-top: eco2-src
 	signoff run $(SIGNOFF_TOP) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
 
 ci-layout:
@@ -79,7 +88,7 @@ ci-layout:
 	$(PYTHON) scripts/check_placed_slack.py $(TILE) $(TOP) --build build --pending $(SIGNOFF_DIR)/pending
 	$(PYTHON) scripts/bump_sources.py $(TOP_OUT)/final.def $(CI_OUT)/sgdma_top.bumps.toml
 	cmp $(CI_OUT)/sgdma_top.bumps.toml $(SIGNOFF_DIR)/sgdma_top.bumps.toml
-	$(MAKE) eco
+	$(MAKE) eco2
 
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp holds
@@ -289,24 +298,28 @@ $(TOP_OUT)/final.gds: $(TOP_OUT)/stamps/finish
 
 # Hand-off views of both levels: GDS, abstract, Liberty at each corner, netlist,
 # parasitics and the SDC of each mode
-# They come from release 1.2's layouts. Release 1.1's come with HANDOFF_LAYOUTS=build and
-# HANDOFF_SCRIPT=flow/handoff.tcl.
+# They come from release 1.3's layouts and constraints. Release 1.2's come with
+# HANDOFF_LAYOUTS=build/eco HANDOFF_TOP_CONSTRAINTS=constraints/sgdma_top, and release
+# 1.1's with HANDOFF_LAYOUTS=build and HANDOFF_SCRIPT=flow/handoff.tcl.
 HANDOFF := build/handoff
-HANDOFF_LAYOUTS ?= build/eco
+HANDOFF_LAYOUTS ?= $(ECO2)
+HANDOFF_TOP_CONSTRAINTS ?= $(ECO2_CONSTRAINTS)
 HANDOFF_SCRIPT ?= flow/eco_handoff.tcl
 .PHONY: handoff
 handoff: $(HANDOFF)/$(TILE)/$(TILE).gds $(HANDOFF)/$(TOP)/$(TOP).gds
 
 $(HANDOFF)/$(TILE)/$(TILE).gds: $(HANDOFF_LAYOUTS)/$(TILE)/final.gds $(TILE_SDC) $(HANDOFF_SCRIPT)
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(foreach corner,$(CORNERS),LEVEL=$(TILE) CORNER=$(corner) $(call layout,$(HANDOFF_SCRIPT),$(@D)/handoff_$(corner).log) &&) true
+	$(foreach corner,$(CORNERS),LEVEL=$(TILE) CORNER=$(corner) LAYOUTS=$(HANDOFF_LAYOUTS) \
+		$(call layout,$(HANDOFF_SCRIPT),$(@D)/handoff_$(corner).log) &&) true
 	cp $(HANDOFF_LAYOUTS)/$(TILE)/final.v $(@D)/$(TILE).v
 	cp $(HANDOFF_LAYOUTS)/$(TILE)/final.spef $(@D)/$(TILE).spef
 	cp $(HANDOFF_LAYOUTS)/$(TILE)/final.gds $@
 
-$(HANDOFF)/$(TOP)/$(TOP).gds: $(HANDOFF_LAYOUTS)/$(TOP)/final.gds $(TOP_SDC) $(HANDOFF_SCRIPT)
+$(HANDOFF)/$(TOP)/$(TOP).gds: $(HANDOFF_LAYOUTS)/$(TOP)/final.gds $(TOP_SDC) $(ECO2_TOP_SDC) $(HANDOFF_SCRIPT)
 	rm -rf $(@D) && mkdir -p $(@D)
-	$(foreach corner,$(CORNERS),LEVEL=$(TOP) CORNER=$(corner) $(call layout,$(HANDOFF_SCRIPT),$(@D)/handoff_$(corner).log) &&) true
+	$(foreach corner,$(CORNERS),LEVEL=$(TOP) CORNER=$(corner) LAYOUTS=$(HANDOFF_LAYOUTS) \
+		CONSTRAINTS=$(HANDOFF_TOP_CONSTRAINTS) $(call layout,$(HANDOFF_SCRIPT),$(@D)/handoff_$(corner).log) &&) true
 	cp $(HANDOFF_LAYOUTS)/$(TOP)/final.v $(@D)/$(TOP).v
 	cp $(HANDOFF_LAYOUTS)/$(TOP)/final.spef $(@D)/$(TOP).spef
 	cp $(HANDOFF_LAYOUTS)/$(TOP)/final.gds $@
@@ -359,20 +372,20 @@ bumps-top: $(TOP_OUT)/final.gds
 
 # Project checks of the final layout that the sign-off command does not make
 .PHONY: check-outline throughput-depth4
-check-outline: $(ECO_TILE)/final.gds
-	$(PYTHON) scripts/check_tile_outline.py $(ECO_TILE)/final.def $(ECO_TILE)/reports/utilization.txt
+check-outline: $(ECO2_TILE)/final.gds
+	$(PYTHON) scripts/check_tile_outline.py $(ECO2_TILE)/final.def $(ECO2_TILE)/reports/utilization.txt
 
-throughput-depth4: eco-src
-	$(PYTHON) scripts/throughput_depth4.py --rtl $(ECO_SRC)/rtl
+throughput-depth4: eco2-src
+	$(PYTHON) scripts/throughput_depth4.py --rtl $(ECO2_SRC)/rtl
 
 # The whole testbench at another queue depth, on a copy of the RTL (make bench-depth DEPTH=4)
 .PHONY: bench-depth
 bench-depth:
 	$(PYTHON) scripts/bench_depth.py $(DEPTH)
 
-# Sign-off of release 1.2
-# Both levels are built to release 1.1's GDS, and the functional ECO of each is applied to
-# it, with the hand-off views of the result. The command judges the ECO configurations:
+# Sign-off of release 1.3
+# Both levels are built to release 1.1's GDS, and the functional ECOs of releases 1.2 and
+# 1.3 are applied to it in turn, with the hand-off views of the result. The command judges the ECO configurations:
 # the tile first, since the top's run needs the tile's own PASS on the same GDS, and then the top,
 # on SIGNOFF_TOP_JOBS cores. The project checks run beside the two, the heaviest first:
 # flat timing (15 GB) and the top's scan shift (13 GB) mostly overlap the tile's run, and
@@ -389,12 +402,13 @@ SIGNOFF_TOP_JOBS ?= 6
 PROJECT_CHECKS := flat_timing:flat-timing scan_chains_top:scan-sim-top scan_chains_tile:scan-sim-tile \
 	reset_xcheck:xcheck netlist_test:netlist-test slvt_share:check-vt idle_power:check-power \
 	clock_skew:check-skew tile_outline:check-outline throughput_depth4:throughput-depth4 tile_gate:unit-gate \
-	tile_queue:unit-queue mutant_survivors:unit-survivors stray_credit:stray-credit
+	tile_queue:unit-queue mutant_survivors:unit-survivors stray_credit:stray-credit queue_age:queue-age \
+	top_faults:top-faults
 .PHONY: signoff signoff-commands signoff-command-tile signoff-command-top project-checks
 signoff:
 	@mkdir -p $(RESULTS)
 	@rm -f $(RESOURCES)
-	$(MEASURED) build $(MAKE) finish-tile finish-top eco eco-synth handoff scan-doc
+	$(MEASURED) build $(MAKE) finish-tile finish-top eco eco2 eco2-synth handoff scan-doc
 	$(MAKE) -j 2 signoff-commands project-checks; echo $$? > $(RESULTS)/checks.status
 	@cat $(RESOURCES)
 	@for level in $(TILE) $(TOP); do \
@@ -416,7 +430,7 @@ signoff-command-top:
 	$(MEASURED) command_$(TOP) signoff run $(SIGNOFF_TOP) -j $(SIGNOFF_TOP_JOBS) $(SIGNOFF_FLAGS); \
 		echo $$? > $(RESULTS)/command_$(TOP).status
 
-project-checks: $(ECO_TILE)/final.gds $(ECO_TOP)/final.gds
+project-checks: $(ECO2_TILE)/final.gds $(ECO2_TOP)/final.gds
 	@mkdir -p $(RESULTS)
 	$(foreach check,$(PROJECT_CHECKS),$(MEASURED) $(firstword $(subst :, ,$(check))) $(MAKE) $(lastword $(subst :, ,$(check))); \
 		echo $$? > $(RESULTS)/$(firstword $(subst :, ,$(check))).status; ) true
@@ -445,14 +459,32 @@ unit-survivors:
 # and pass on the patched RTL, with and without its probe of the root clock gate, and on the
 # tile's ECO netlist, and each mutant of the filter must fail it.
 .PHONY: stray-credit stray-credit-rtl
-stray-credit-rtl: eco-src
+stray-credit-rtl: eco2-src
 	sh tb/eco/run_stray_credit.sh rtl rtl fail
-	sh tb/eco/run_stray_credit.sh rtl $(ECO_SRC)/rtl pass
-	sh tb/eco/run_stray_credit.sh ports $(ECO_SRC)/rtl pass
-	sh tb/eco/run_stray_credit.sh mutants $(ECO_SRC)/rtl
+	sh tb/eco/run_stray_credit.sh rtl $(ECO2_SRC)/rtl pass
+	sh tb/eco/run_stray_credit.sh ports $(ECO2_SRC)/rtl pass
+	sh tb/eco/run_stray_credit.sh mutants $(ECO2_SRC)/rtl
 
-stray-credit: stray-credit-rtl $(ECO_TILE)/final.v
-	sh tb/eco/run_stray_credit.sh netlist $(ECO_TILE)/final.v pass
+stray-credit: stray-credit-rtl $(ECO2_TILE)/final.v
+	sh tb/eco/run_stray_credit.sh netlist $(ECO2_TILE)/final.v pass
+
+# Words that wait past the queue stamps' range. The bench must fail on release 1.2's RTL
+# and pass on release 1.3's at queue depths 16, 4 and 20. The sign-off command runs it on
+# the tile's netlists too.
+.PHONY: queue-age
+queue-age: eco-src eco2-src
+	sh tb/eco/run_queue_age.sh $(ECO_SRC) fail
+	sh tb/eco/run_queue_age.sh $(ECO_SRC) fail 4
+	sh tb/eco/run_queue_age.sh $(ECO2_SRC) pass
+	sh tb/eco/run_queue_age.sh $(ECO2_SRC) pass 4
+	sh tb/eco/run_queue_age.sh $(ECO2_SRC) pass 20
+
+# test_mode's crossing, the BIST done bit and the taken completions at the top's pins. Each
+# bench must fail on release 1.2's RTL and pass on release 1.3's.
+.PHONY: top-faults
+top-faults: eco-src eco2-src
+	$(foreach bench,test_mode bist_done completion_taken,sh tb/eco/run_top_faults.sh $(bench) $(ECO_SRC) fail && \
+		sh tb/eco/run_top_faults.sh $(bench) $(ECO2_SRC) pass &&) true
 
 # Protocol models, outside CI (they need Debian's rumur)
 include model/murphi/model.mk
@@ -464,12 +496,13 @@ include make/netlist.mk
 include make/power.mk
 include make/timing.mk
 include make/eco.mk
+include make/eco2.mk
 
 .PHONY: scan-sim-tile scan-sim-top xcheck
 CHECKS := build/checks
 SRAM_MODELS := tb/models/sgdma_sram_seed_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
-SCAN_TILE_NETLIST ?= $(ECO_TILE)/final.v
-SCAN_TOP_NETLIST ?= $(ECO_TOP)/final.v
+SCAN_TILE_NETLIST ?= $(ECO2_TILE)/final.v
+SCAN_TOP_NETLIST ?= $(ECO2_TOP)/final.v
 SCAN_TILE_CHAINS ?= $(TILE_OUT)/scan/chains.txt
 SCAN_TOP_CHAINS ?= $(TOP_OUT)/scan/chains.txt
 SCAN_TOP_ORDER ?= $(TOP_OUT)/scan/tile_chains.txt
@@ -498,10 +531,10 @@ scan-sim-top: $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_TOP_CHAINS) $(SCAN
 	$(PYTHON) scripts/scan_sim.py verdict $(CHECKS)/scan_top $(CHECKS)/scan_top/sim.log
 
 # XCHECK_ARGS takes plusargs, such as +reset_clk_cycles=N for a shorter reset
-XCHECK_RTL = $(shell $(PYTHON) flow/lib/rtl_files.py $(TOP) $(ECO_SRC)/rtl || echo rtl-incomplete)
+XCHECK_RTL = $(shell $(PYTHON) flow/lib/rtl_files.py $(TOP) $(ECO2_SRC)/rtl || echo rtl-incomplete)
 XCHECK_ARGS ?=
 
-xcheck: eco-src
+xcheck: eco2-src
 	@mkdir -p $(CHECKS)/xcheck
 	$(PYTHON) scripts/scan_sim.py models $(CHECKS)/xcheck/cells.v
 	timeout 600 $(call simulate,xcheck_tb,$(SRAM_MODELS) $(XCHECK_RTL) $(CHECKS)/xcheck/cells.v tb/xcheck/xcheck_tb.sv,\

@@ -21,7 +21,7 @@ foreach corner {SS FF} {
     }
 }
 set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
+read_sdc [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level/func.sdc"}]
 read_spef $layout/final.spef
 
 report_checks -path_delay max -scenes SS -format end -group_path_count 3 -digits 1 > $reports/setup_SS.txt

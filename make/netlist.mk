@@ -1,11 +1,11 @@
-# IDCODE and memory BIST through the TAP on release 1.2's netlists
+# IDCODE and memory BIST through the TAP on release 1.3's netlists
 
 .PHONY: netlist-test
 
 NETLIST_OUT := build/checks/netlist
-NETLIST_TOP ?= $(ECO_TOP)/final.v
-NETLIST_TILE ?= $(ECO_TILE)/final.v
-NETLIST_BENCH := $(ECO_SRC)/tb/sgdma_tb_pkg.sv $(ECO_SRC)/tb/sgdma_tb_tap.sv tb/gate/netlist_tb.sv
+NETLIST_TOP ?= $(ECO2_TOP)/final.v
+NETLIST_TILE ?= $(ECO2_TILE)/final.v
+NETLIST_BENCH := $(ECO2_SRC)/tb/sgdma_tb_pkg.sv $(ECO2_SRC)/tb/sgdma_tb_tap.sv tb/gate/netlist_tb.sv
 NETLIST_SECONDS ?= 900
 NETLIST_RUNS := clean stuck_desc0 stuck_desc1 stuck_log
 

@@ -9,8 +9,8 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 VT_OUT := build/checks/vt
 VT_CELL_LEFS = $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 VT_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
-	build/eco/sgdma_tile/abstract/sgdma_tile.lef
-VT_LEVELS ?= build/eco/sgdma_tile/final.def build/eco/sgdma_top/final.def
+	build/eco2/sgdma_tile/abstract/sgdma_tile.lef
+VT_LEVELS ?= build/eco2/sgdma_tile/final.def build/eco2/sgdma_top/final.def
 
 # The check must first be seen to fail on a layout with too much SLVT and on one with a cell
 # that it cannot size.
@@ -36,31 +36,31 @@ POWER_CORNERS ?= SS TT
 POWER_JUDGE ?= SS
 POWER_LIMIT ?= 0.15
 POWER_JOBS ?= 4
-POWER_TILE_NETLIST ?= build/eco/sgdma_tile/final.v
-POWER_TILE_SPEF ?= build/eco/sgdma_tile/final.spef
-POWER_TOP_NETLIST ?= build/eco/sgdma_top/final.v
-POWER_TOP_SPEF ?= build/eco/sgdma_top/final.spef
-POWER_TILE_VIEWS ?= build/eco/sgdma_tile/abstract
+POWER_TILE_NETLIST ?= build/eco2/sgdma_tile/final.v
+POWER_TILE_SPEF ?= build/eco2/sgdma_tile/final.spef
+POWER_TOP_NETLIST ?= build/eco2/sgdma_top/final.v
+POWER_TOP_SPEF ?= build/eco2/sgdma_top/final.spef
+POWER_TILE_VIEWS ?= build/eco2/sgdma_tile/abstract
 
 # The layouts are copied first, so that a level rebuilt during the check cannot mix two
 # netlists into one result.
 POWER_IN := $(POWER_OUT)/inputs
 POWER_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
 	$(POWER_IN)/sgdma_tile_CORNER.lib
-POWER_RTL = $(shell $(PYTHON) flow/lib/rtl_files.py sgdma_top build/eco/src/rtl || echo rtl-incomplete)
+POWER_RTL = $(shell $(PYTHON) flow/lib/rtl_files.py sgdma_top build/eco2/src/rtl || echo rtl-incomplete)
 POWER_SRAM_MODELS := tb/models/sgdma_sram_seed_pkg.sv tb/models/fakeram_256x128.sv tb/models/fakeram_256x64.sv
-POWER_BENCH := $(addprefix build/eco/src/,tb/sgdma_tb_pkg.sv tb/sgdma_tb_memory.sv tb/sgdma_tb_apb.sv tb/sgdma_tb_tap.sv tb/sgdma_tb.sv)
+POWER_BENCH := $(addprefix build/eco2/src/,tb/sgdma_tb_pkg.sv tb/sgdma_tb_memory.sv tb/sgdma_tb_apb.sv tb/sgdma_tb_tap.sv tb/sgdma_tb.sv)
 POWER_TRACE := tb/power/power_tile_trace.sv tb/power/power_top_trace.sv tb/power/power_trace_bind.sv
 POWER_REPORT = $(POWER_OUT) --tile-netlist $(POWER_IN)/sgdma_tile.v --tile-spef $(POWER_IN)/sgdma_tile.spef \
 	--tile-sdc constraints/sgdma_tile/func.sdc --top-netlist $(POWER_IN)/sgdma_top.v \
 	--top-spef '$(if $(POWER_TOP_SPEF),$(POWER_IN)/sgdma_top.spef)' \
-	--top-sdc constraints/sgdma_top/func.sdc --top-macro-libs $(POWER_MACRO_LIBS) --corners $(POWER_CORNERS) \
+	--top-sdc $(ECO2_CONSTRAINTS)/func.sdc --top-macro-libs $(POWER_MACRO_LIBS) --corners $(POWER_CORNERS) \
 	--judge $(POWER_JUDGE) --jobs $(POWER_JOBS)
 POWER_TILE_REPLAY = $(POWER_OUT)/cells.v $(POWER_IN)/sgdma_tile.v tb/power/power_tile_replay_tb.sv
 POWER_TOP_REPLAY = $(POWER_OUT)/cells.v $(POWER_SRAM_MODELS) $(POWER_IN)/sgdma_top_stubs.v tb/power/power_tile_stub.sv \
 	$(POWER_OUT)/power_tap_state.sv tb/power/power_top_replay_tb.sv
 
-check-power: $(POWER_TILE_NETLIST) $(POWER_TILE_SPEF) $(POWER_TOP_NETLIST) eco-src
+check-power: $(POWER_TILE_NETLIST) $(POWER_TILE_SPEF) $(POWER_TOP_NETLIST) eco2-src
 	@rm -rf $(POWER_OUT)
 	@mkdir -p $(POWER_OUT)/workload $(POWER_OUT)/idle $(POWER_IN)
 	cp $(POWER_TILE_NETLIST) $(POWER_IN)/sgdma_tile.v

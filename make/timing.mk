@@ -1,4 +1,4 @@
-# Flat timing of release 1.2's top with its tiles, and clock skew within a tile and across the
+# Flat timing of release 1.3's top with its tiles, and clock skew within a tile and across the
 # levels
 
 PYTHON ?= python3
@@ -9,14 +9,14 @@ SKEW_OUT ?= build/checks/skew
 # FLAT_STAGE=placed times the placed top with ideal top clocks and estimated parasitics,
 # for use before the top is routed
 FLAT_STAGE ?= final
-FLAT_ARGS ?= --top-netlist build/eco/sgdma_top/final.v --top-spef build/eco/sgdma_top/final.spef \
-	--tile-netlist build/eco/sgdma_tile/final.v --tile-spef build/eco/sgdma_tile/final.spef \
-	--tile-views build/eco/sgdma_tile/abstract
-SKEW_ARGS ?= --tile-netlist build/eco/sgdma_tile/final.v --tile-spef build/eco/sgdma_tile/final.spef
+FLAT_ARGS ?= --top-netlist build/eco2/sgdma_top/final.v --top-spef build/eco2/sgdma_top/final.spef \
+	--tile-netlist build/eco2/sgdma_tile/final.v --tile-spef build/eco2/sgdma_tile/final.spef \
+	--tile-views build/eco2/sgdma_tile/abstract --constraints $(ECO2_CONSTRAINTS)
+SKEW_ARGS ?= --tile-netlist build/eco2/sgdma_tile/final.v --tile-spef build/eco2/sgdma_tile/final.spef
 
 .PHONY: flat-timing check-skew
 
-flat-timing: $(ECO_TOP)/final.gds
+flat-timing: $(ECO2_TOP)/final.gds
 	$(PYTHON) scripts/flat_timing.py --stage $(FLAT_STAGE) --out $(FLAT_OUT) --pending $(SIGNOFF_DIR)/pending $(FLAT_ARGS)
 
 # The skew across the levels is read from the last flat-timing run, which must be on the

@@ -1,7 +1,7 @@
 # sgdma_tile views for the top after the functional ECO, one corner a session
 
 source flow/sgdma_tile/setup.tcl
-set out build/eco/$block
+set out [expr {[info exists ::env(ECO_LAYOUT)] ? $::env(ECO_LAYOUT) : "build/eco/$block"}]
 set corner $::env(CORNER)
 read_db $out/final.odb
 read_platform_libs $corner
