@@ -107,3 +107,9 @@ eco2-equiv-top: $(ECO2_TOP)/final.gds eco2-synth-top
 # The views that the checks of release 1.3 read come with each level's GDS
 $(ECO2_TILE)/final.v $(ECO2_TILE)/final.def $(ECO2_TILE)/final.spef: $(ECO2_TILE)/final.gds ;
 $(ECO2_TOP)/final.v $(ECO2_TOP)/final.def $(ECO2_TOP)/final.spef: $(ECO2_TOP)/final.gds ;
+
+# The tile after its ECO, with the new gates marked, for the run record
+.PHONY: eco2-picture
+eco2-picture: $(ECO2_TILE)/final.gds
+	$(or $(PYTHON_EXE),$(PYTHON)) scripts/eco_picture.py $(ECO2_TILE)/final.gds $(ECO2_TILE)/final.def \
+		runs/sgdma_tile-eco2.png --width 900 --prefix eco_age_

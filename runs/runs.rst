@@ -299,3 +299,23 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - tile 62.0%
      - *Sign-off of both levels*, release 1.2
+   * - release 1.3 ECO of the tile (4f58ee9), nine runs
+     - tile
+     - ECO on release 1.2's final database, routed and filled
+     - +12.0 (ECO paths +17.6); the first eight runs -217.9 to -3.1
+     - 0
+     - +11.0 (ECO paths +35.8)
+     -
+     - 0
+     - 663 cells added, 81 of them registers
+     - *Functional ECO of release 1.3*
+   * - release 1.3 ECO of the top (4f58ee9), three runs
+     - top
+     - ECO on release 1.2's final database, routed and filled
+     - +20.4 (ECO paths +103.7); -7.9 with the synchronizer at the east end
+     - 0
+     - +9.2 (ECO paths +14.7)
+     -
+     - 0
+     - 30 cells added, 2 of them registers
+     - *Functional ECO of release 1.3*

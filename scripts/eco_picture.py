@@ -7,7 +7,7 @@ from pathlib import Path
 import klayout.db as db
 import klayout.lay as lay
 
-COMPONENT = re.compile(r"^\s*-\s+(eco_\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", re.M)
+
 
 
 def main():
@@ -17,13 +17,16 @@ def main():
     parser.add_argument("png", type=Path)
     parser.add_argument("--width", type=int, default=1000)
     parser.add_argument("--mark", type=float, default=2.0, help="side of each mark in um")
+    parser.add_argument("--prefix", default="eco_", help="name prefix of the cells to mark")
     args = parser.parse_args()
 
     text = args.def_file.read_text()
     units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
-    places = [(int(x) / units, int(y) / units) for _, _, x, y, _ in COMPONENT.findall(text)]
+    component = re.compile(rf"^\s*-\s+({re.escape(args.prefix)}\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)",
+                           re.M)
+    places = [(int(x) / units, int(y) / units) for _, _, x, y, _ in component.findall(text)]
     if not places:
-        raise SystemExit(f"{args.def_file}: no eco_ cell found")
+        raise SystemExit(f"{args.def_file}: no {args.prefix} cell found")
 
     layout = db.Layout()
     layout.read(str(args.gds))
