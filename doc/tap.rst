@@ -115,7 +115,7 @@ The version field tells the block's revisions apart for the test integrator.
    * - 1.0 and 1.1
      - 0x1
      - 0x15D4A001
-   * - 1.2
+   * - 1.2 and 1.3
      - 0x2
      - 0x25D4A001
 

@@ -9,6 +9,24 @@ commands of the layout tool) together with the level's final netlist, its SPEF a
 hand-off SDC of every mode, one session per corner. At the top, the netlist was linked
 against the tile's hand-off Liberty of the same corner, as the integrator would do it.
 
+Release 1.3 (working build of 79fed4a, the layouts of its ``--record`` run): ``make
+signoff`` built the views from the layouts of release 1.3's ECO (``flow/eco_handoff.tcl``
+with ``build/eco2`` and the top's constraints of release 1.3), and ``make check-handoff``
+then ended ``HANDOFF VIEWS PASS`` with no fault, each view equal to the level's
+``build/eco2/*/final.*``. The top's SDC of each mode is release 1.3's, which leaves
+``test_mode`` free in the functional mode. Its figures, worst of the modes at each
+corner::
+
+    sgdma_tile  netlist FF: 282657 instances, 61236 timed, 221421 fill and taps, 0 unresolved, 1046 ports
+    sgdma_tile  SS: setup +9.81 ps, hold +28.67 ps; TT: +72.21 / +18.64 ps; FF: +101.12 / +11.00 ps
+    sgdma_top   tile instances: 8 of 8 resolve to sgdma_tile_<corner> with every pin connected
+    sgdma_top   SS: setup +17.27 ps, hold +35.39 ps; TT: +93.76 / +21.29 ps; FF: +128.82 / +10.03 ps
+    sgdma_top   27 unconstrained endpoints in every mode, as unconstrained.txt lists
+    HANDOFF VIEWS PASS: 0 faults
+
+The figures are release 1.2's within 0.05 ps. The tile's setup at SS reads +9.8 ps here,
+in the flow's extraction with the hand-off SDC, against +13.3 ps at sign-off.
+
 Release 1.2 (working build of f4a04a3, the layouts of its ``--record`` run): ``make
 signoff`` built the views from the ECO'd layouts (``flow/eco_handoff.tcl``), and ``make
 check-handoff`` then ended ``HANDOFF VIEWS PASS`` with no fault in 79 s, each view equal
@@ -23,8 +41,7 @@ bit. Its figures, worst of the modes at each corner::
     HANDOFF VIEWS PASS: 0 faults
 
 The tile's setup at SS reads +9.9 ps here, in the flow's extraction with the hand-off SDC,
-against +11.9 ps at sign-off. The views of release 1.2's release run are still to be read
-back.
+against +11.9 ps at sign-off. Release 1.2 had no release run.
 
 Release 1.1 (e3f20c4): ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
 e3f20c4 built the views, and ``make check-handoff`` ran in the same clone while the

@@ -503,15 +503,20 @@ def describe(tile_chains, top_chains, through, tile_unscanned, top_unscanned, fl
             "would give that stage a second reader, and the crossing check would then no longer see a",
             "synchronizer.",
             "Every flop of a tile is scanned." if tile_plain == 0 else
-            f"A tile leaves {tile_plain} flops out of its chains."),
+            f"A tile leaves {tile_plain} flops out of its chains, the registers that a functional ECO"
+            " added to the routed tile after its chains were stitched."),
         "",
     ]
     rows = []
     firsts = []
+    added = []
     for (root, edge), names in sorted(top_unscanned.items()):
         if root == "clk":
-            firsts = sorted(names)
-            rows.append(["first stages of synchronizers into ``clk``", str(len(names))])
+            firsts = sorted(name for name in names if ".stage1_q" in name)
+            added = sorted(name for name in names if ".stage1_q" not in name)
+            rows.append(["first stages of synchronizers into ``clk``", str(len(firsts))])
+            if added:
+                rows.append(["other flops on ``clk``, added by a functional ECO", str(len(added))])
         else:
             rows.append([f"on the {edge} edge of {clock_text((root, ()))}", str(len(names))])
     rows.append(["total", str(top_plain)])
@@ -520,6 +525,9 @@ def describe(tile_chains, top_chains, through, tile_unscanned, top_unscanned, fl
     lines += [table([f"flops of ``{TOP}`` outside the chains", "count"], rows), ""]
     if firsts:
         lines += [paragraph("The first stages are", ", ".join(f"``{name}``" for name in firsts) + "."), ""]
+    if added:
+        lines += [paragraph("The functional ECO added", ", ".join(f"``{name}``" for name in added),
+                            "after the chains were stitched."), ""]
     lines += [
         paragraph(
             f"These {top_plain} flops are {top_plain / own * 100:.1f}% of the top's own {number(own)} flops and",
