@@ -468,9 +468,10 @@ stray-credit-rtl: eco2-src
 stray-credit: stray-credit-rtl $(ECO2_TILE)/final.v
 	sh tb/eco/run_stray_credit.sh netlist $(ECO2_TILE)/final.v pass
 
-# Words that wait past the queue stamps' range. The bench must fail on release 1.2's RTL
-# and pass on release 1.3's at queue depths 16, 4 and 20. The sign-off command runs it on
-# the tile's netlists too.
+# Words that wait past the queue stamps' range, in every bank. The bench must fail on
+# release 1.2's RTL, pass on release 1.3's at queue depths 16, 4 and 20, and fail on each of
+# 16 edits of the word counts, two of them survivors of the sign-off runs. The sign-off
+# command runs it on the tile's netlists too.
 .PHONY: queue-age
 queue-age: eco-src eco2-src
 	sh tb/eco/run_queue_age.sh $(ECO_SRC) fail
@@ -478,6 +479,7 @@ queue-age: eco-src eco2-src
 	sh tb/eco/run_queue_age.sh $(ECO2_SRC) pass
 	sh tb/eco/run_queue_age.sh $(ECO2_SRC) pass 4
 	sh tb/eco/run_queue_age.sh $(ECO2_SRC) pass 20
+	sh tb/eco/run_queue_age.sh mutants $(ECO2_SRC)
 
 # test_mode's crossing, the BIST done bit and the taken completions at the top's pins. Each
 # bench must fail on release 1.2's RTL and pass on release 1.3's.

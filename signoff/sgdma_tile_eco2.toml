@@ -49,7 +49,7 @@ top = "stray_credit_tb"
 files = ["tb/eco/stray_credit_tb.sv"]
 plusargs = ["+seed=1", "+seed=2"]
 
-# Words that wait past the stamps' range for their credits, and words that don't, in bank 0
+# Words that wait past the stamps' range for their credits, and words that don't, in every bank
 [[extra_bench]]
 top = "queue_age_tb"
 files = ["tb/eco/queue_age_tb.sv"]

@@ -21,17 +21,15 @@ module queue_age_tb;
   localparam int HOLD_PERIOD = 10;
   localparam int ISSUE_TO_WRITE = 9;
 
-  // Two words over the limit when the credits come back: the first usable credit, a
-  // hold within one period of it, the next hold one period later, then its write.
-  localparam int OUT_BOUND = CREDIT_TO_ISSUE + HOLD_PERIOD - 1 + HOLD_PERIOD + ISSUE_TO_WRITE;
+  // Words over the limit when the credits come back: the first usable credit, a hold
+  // within one period of it, one more period for each word ahead, then the write.
+  localparam int OUT_FIRST = CREDIT_TO_ISSUE + HOLD_PERIOD - 1 + ISSUE_TO_WRITE;
 
-  // copies on tile 0, all FP32, each target starting in bank 0
+  // copies on tile 0, all FP32, each collided target starting in the bank under test
   localparam int FILL_SOURCE = 0;
   localparam int FILL_TARGET = 16384;
-  localparam int FILL_COUNT = 184;
   localparam int COLLIDED_SOURCE = 1024;
   localparam int COLLIDED_TARGET = 17408;
-  localparam int COLLIDED_COUNT = 3;
   localparam int YOUNG_SOURCE = 1056;
   localparam int YOUNG_TARGET = 17536;
   localparam int YOUNG_COUNT = 2;
@@ -41,8 +39,33 @@ module queue_age_tb;
   localparam int BANK_STRIDE = 32;
   localparam int YOUNG_LEAD = 24;
 
+  // A burst puts at most three words in one bank, the first on the fixed path, so
+  // three or four queued words take two bursts and two fixed words.
+  localparam int BURST_BANK_WORDS = 3;
+
+  // mark sweep copies
+  localparam int SWEEP_OLD_SOURCE = 2048;
+  localparam int SWEEP_OLD_TARGET = 18432;
+  localparam int SWEEP_OLD_COUNT = 5;
+  localparam int SWEEP_YOUNG_SOURCE = 2304;
+  localparam int SWEEP_YOUNG_TARGET = 18688;
+  localparam int SWEEP_YOUNG_COUNT = 2;
+  localparam int SWEEP_FILL_GAP = 48;
+  localparam int SWEEP_STEP = 8;
+
+  // Sweep schedule, in cycles after bank 0's first old fixed word (Q). Bank j's old
+  // words are queued by Q+2j+1. Its young copy takes a credit at Q+39+j, before any old
+  // word is over the limit, and its word is queued at Q+50+j. Its old words get credits
+  // at Q+66+j to Q+68+j and pop ten cycles later, while the stream waits for every bank.
+  // A mark in any of those pop cycles comes more than 64 cycles after the old words and
+  // less than 64 after the young ones, so it counts exactly the old words. Every bank
+  // gets its credits back from Q+87, after the last old pop has reached its queue.
+  localparam int SWEEP_YOUNG_PULSE = 39;
+  localparam int SWEEP_POP_PULSE = 66;
+  localparam int SWEEP_RELEASE = 87;
+
   localparam int DRAIN_LIMIT = 4000;
-  localparam int CYCLE_LIMIT = 100000;
+  localparam int CYCLE_LIMIT = 200000;
   localparam int PRINT_LIMIT = 6;
   localparam int NEVER = 1 << 30;
 
@@ -140,6 +163,7 @@ module queue_age_tb;
   copy_t send_queue [$];
   copy_t done_order [$];
   int dispatched = 0;
+  int first_dispatch = -1;
   int open_bytes [4];
   int open_credits [4];
   bit head_checked = 1'b0;
@@ -151,18 +175,28 @@ module queue_age_tb;
   int credit_owner [BANKS][$];
   int outstanding [BANKS];
 
-  // Bank 0 keeps its credits from the start of a case until release_cycle, then
-  // returns them one a cycle in write order. A case with a young word gets one of
-  // them back early, in cycle early_credit.
+  // A held bank keeps its credits from the start of a case until release_cycle, then
+  // returns them one a cycle in write order. Before that it returns one in each cycle
+  // of its early list, for a young copy or for a pop that the case times itself.
+  bit held [BANKS];
+  int early_pulses [BANKS][$];
   int credit_wait = 0;
   int release_cycle = NEVER;
-  bit young_case = 1'b0;
-  int early_credit = NEVER;
 
-  // queued words of bank 0 in queue order, found by their rows
+  // one-bank cases and sweeps
+  int test_bank = 0;
+  int fixed_words = 1;
+  bit young_case = 1'b0;
+  bit sweep_case = 1'b0;
+  int sweep_start = -1;
+
+  // queued words in queue order
   typedef struct {
+    int bank;
     int row;
     int fixed_row;
+    bit young;
+    int pulse;
     int queued;
     int written;
   } word_t;
@@ -191,13 +225,31 @@ module queue_age_tb;
     return word;
   endfunction
 
+  // One row for each bank, from a contiguous source. The target rows start one bank
+  // apart, so the outer dimension never merges with the inner one.
+  function automatic logic [255:0] make_bank_rows(input int source, input int target, input int count,
+                                                  input int target_stride);
+    logic [255:0] word;
+    word = make_copy(source, target, count, target_stride);
+    word[95:80] = 16'(BANKS);
+    word[159:144] = 16'(4 * count);
+    word[223:208] = 16'd4;
+    return word;
+  endfunction
+
   function automatic void trace(input logic [255:0] word);
+    int source;
+    int target;
     source_list.delete();
     target_list.delete();
-    for (int i = 0; i < int'(word[79:64]); i++) begin
-      for (int j = 0; j < 4; j++) begin
-        source_list.push_back((int'(word[46:32]) + 4 * i + j) & (MEMORY_BYTES - 1));
-        target_list.push_back((int'(word[62:48]) + int'(word[207:192]) * i + j) & (MEMORY_BYTES - 1));
+    for (int i1 = 0; i1 < int'(word[95:80]); i1++) begin
+      for (int i0 = 0; i0 < int'(word[79:64]); i0++) begin
+        source = int'(word[46:32]) + int'(word[143:128]) * i0 + int'(word[159:144]) * i1;
+        target = int'(word[62:48]) + int'(word[207:192]) * i0 + int'(word[223:208]) * i1;
+        for (int j = 0; j < 4; j++) begin
+          source_list.push_back((source + j) & (MEMORY_BYTES - 1));
+          target_list.push_back((target + j) & (MEMORY_BYTES - 1));
+        end
       end
     end
   endfunction
@@ -212,6 +264,72 @@ module queue_age_tb;
   function automatic int row_of(input int address);
     return address >> 5;
   endfunction
+
+  function automatic void add_word(input int bank, input int row, input int fixed_row, input bit young);
+    word_t word;
+    word.bank = bank;
+    word.row = row;
+    word.fixed_row = fixed_row;
+    word.young = young;
+    word.pulse = -1;
+    word.queued = -1;
+    word.written = -1;
+    words.push_back(word);
+  endfunction
+
+  // sweep credits and release
+  function automatic void plan_sweep(input int start);
+    sweep_start = start;
+    release_cycle = start + SWEEP_RELEASE;
+    for (int b = 0; b < BANKS; b++) begin
+      int pops;
+      early_pulses[b].push_back(start + SWEEP_YOUNG_PULSE + b);
+      pops = 0;
+      foreach (words[w]) begin
+        if (words[w].bank == b && !words[w].young) begin
+          words[w].pulse = start + SWEEP_POP_PULSE + b + pops;
+          early_pulses[b].push_back(words[w].pulse);
+          pops++;
+        end else if (words[w].bank == b) begin
+          words[w].pulse = start + SWEEP_YOUNG_PULSE + b;
+        end
+      end
+    end
+  endfunction
+
+  // one-bank case setup
+  task automatic case_write(input int row, input int now);
+    int first_fixed;
+    int last_fixed;
+    int early;
+    first_fixed = row_of(COLLIDED_TARGET);
+    last_fixed = first_fixed + BURST_BANK_WORDS * (fixed_words - 1);
+    if (young_case && row == row_of(YOUNG_TARGET) && outstanding[test_bank] != WRITE_CREDITS) begin
+      fail("setup", $sformatf("the young word's fixed sibling is write %0d of bank %0d, not %0d",
+                              outstanding[test_bank], test_bank, WRITE_CREDITS));
+    end
+    if (row == first_fixed && row != last_fixed && outstanding[test_bank] != WRITE_CREDITS - 1) begin
+      fail("setup", $sformatf("the collided copy's first fixed word is write %0d of bank %0d, not %0d",
+                              outstanding[test_bank], test_bank, WRITE_CREDITS - 1));
+    end
+    if (row == last_fixed) begin
+      if (outstanding[test_bank] != WRITE_CREDITS) begin
+        fail("setup", $sformatf("the collided copy's last fixed word is write %0d of bank %0d, not %0d",
+                                outstanding[test_bank], test_bank, WRITE_CREDITS));
+      end
+      release_cycle = now + credit_wait;
+
+      // The early credit reaches issue midway between two holds of the old words, so
+      // that the young copy takes it and not a pop. The holds keep the phase of the
+      // head word, which reached the limit AGE_LIMIT - 1 cycles after its sibling.
+      if (young_case) begin
+        early = release_cycle - YOUNG_LEAD;
+        early -= (early + CREDIT_TO_ISSUE - (words[0].queued + AGE_LIMIT - 1) + 5 * HOLD_PERIOD - 5)
+                 % HOLD_PERIOD;
+        early_pulses[test_bank].push_back(early);
+      end
+    end
+  endtask
 
   // Port model, at the falling edge. Cycle c runs from the rising edge that ends cycle
   // c - 1 to the one that ends it, so what is driven here is sampled at the end of c.
@@ -274,7 +392,7 @@ module queue_age_tb;
         end
       end
 
-      // issue cycles once bank 0 has its credits back, one before each read request
+      // issue cycles after the release, one before each read request
       if (cycle > release_cycle && mem_rd_valid != '0) begin
         issue_cycles[cycle - 1] = 1;
         last_issue = cycle - 1;
@@ -285,6 +403,7 @@ module queue_age_tb;
         if (mem_wr_valid[b]) begin
           int due;
           int writer;
+          int row;
           writer = -1;
           outstanding[b]++;
           if (outstanding[b] > WRITE_CREDITS) begin
@@ -317,41 +436,25 @@ module queue_age_tb;
           credit_due[b].push_back(due);
           credit_owner[b].push_back(writer);
 
-          // queued words and their fixed siblings in bank 0
-          if (b == 0) begin
-            int row;
-            row = int'(mem_wr_row[9:0]);
-            foreach (words[w]) begin
-              if (words[w].row == row) words[w].written = cycle;
-              if (words[w].fixed_row == row) words[w].queued = cycle;
-            end
-            if (row == row_of(YOUNG_TARGET) && outstanding[0] != WRITE_CREDITS) begin
-              fail("setup", $sformatf("the young word's fixed sibling is write %0d of bank 0, not %0d",
-                                      outstanding[0], WRITE_CREDITS));
-            end
-            if (row == row_of(COLLIDED_TARGET)) begin
-              if (outstanding[0] != WRITE_CREDITS) begin
-                fail("setup", $sformatf("the collided copy's fixed word is write %0d of bank 0, not %0d",
-                                        outstanding[0], WRITE_CREDITS));
-              end
-              release_cycle = cycle + credit_wait;
-
-              // The early credit reaches issue midway between two holds of the old
-              // words, so that the young copy takes it and not a pop.
-              if (young_case) begin
-                early_credit = release_cycle - YOUNG_LEAD;
-                early_credit -= (early_credit + CREDIT_TO_ISSUE - (cycle + AGE_LIMIT - 1) + 5 * HOLD_PERIOD - 5)
-                                % HOLD_PERIOD;
-              end
-            end
+          // queued words and their fixed siblings
+          row = int'(mem_wr_row[10 * b +: 10]);
+          foreach (words[w]) begin
+            if (words[w].bank != b) continue;
+            if (words[w].row == row) words[w].written = cycle;
+            if (words[w].fixed_row == row) words[w].queued = cycle;
           end
+          if (sweep_case && b == 0 && row == row_of(SWEEP_OLD_TARGET)) plan_sweep(cycle);
+          if (!sweep_case && b == test_bank) case_write(row, cycle);
         end
       end
 
-      // credits in write order per bank, bank 0 held until its release but for one
+      // credits in write order, a held bank's only when released or early
       pulses = '0;
       for (int b = 0; b < BANKS; b++) begin
-        if ((b != 0 || cycle >= release_cycle || cycle == early_credit) && credit_due[b].size() != 0
+        bit early;
+        early = early_pulses[b].size() != 0 && early_pulses[b][0] <= cycle;
+        if (early) void'(early_pulses[b].pop_front());
+        if ((!held[b] || cycle >= release_cycle || early) && credit_due[b].size() != 0
             && credit_due[b][0] <= cycle) begin
           int writer;
           void'(credit_due[b].pop_front());
@@ -374,6 +477,7 @@ module queue_age_tb;
         copy.word[15:0] = 16'(dispatched);
         copy.word[21:16] = 6'(dispatched);
         dispatched++;
+        if (first_dispatch < 0) first_dispatch = cycle;
         index = copy.number % 4;
         trace(copy.word);
         open_bytes[index] = target_list.size();
@@ -412,15 +516,20 @@ module queue_age_tb;
     for (int b = 0; b < BANKS; b++) begin
       credit_due[b].delete();
       credit_owner[b].delete();
+      early_pulses[b].delete();
       outstanding[b] = 0;
+      held[b] = 1'b0;
     end
     foreach (owner[a]) owner[a] = -1;
     send_queue.delete();
     done_order.delete();
     head_checked = 1'b0;
     intake_credits = 2;
+    first_dispatch = -1;
     release_cycle = NEVER;
-    early_credit = NEVER;
+    sweep_case = 1'b0;
+    sweep_start = -1;
+    young_case = 1'b0;
     words.delete();
     issue_cycles.delete();
     last_issue = -1;
@@ -458,21 +567,25 @@ module queue_age_tb;
   endfunction
 
   // Issue cycles without a burst, from the first cycle that can use a returned
-  // credit to the stream's last burst. Every burst of the stream writes bank 0 and
+  // credit to the stream's last burst. Every burst of the stream writes every bank and
   // credits are then never short, so each such cycle is a hold.
-  task automatic judge();
-    int usable;
-    int stalls [$];
-    int previous;
-    bit old_at_release;
-    string seen_holds;
-    string due_holds;
-    string seen_out;
-
+  function automatic void find_stalls(output int usable, ref int stalls [$]);
     usable = release_cycle + CREDIT_TO_ISSUE;
     for (int c = usable; c <= last_issue; c++) begin
       if (!issue_cycles.exists(c)) stalls.push_back(c);
     end
+  endfunction
+
+  task automatic judge();
+    int usable;
+    int stalls [$];
+    int previous;
+    string seen_holds;
+    string due_holds;
+    string seen_out;
+    string due_out;
+
+    find_stalls(usable, stalls);
 
     // a hold for each queued word, in queue order, each popping its word
     seen_holds = "";
@@ -524,13 +637,15 @@ module queue_age_tb;
                              words.size(), seen_holds));
     end
 
-    // the two old words out within the bound when over the limit at the release
-    old_at_release = words[0].queued + AGE_LIMIT - 1 <= usable;
-    if (old_at_release) begin
-      for (int w = 0; w < 2; w++) begin
-        if (words[w].written > release_cycle + OUT_BOUND) begin
-          fail("hold", $sformatf("queued word %0d written in %s, due by R+%0d", w, at(words[w].written), OUT_BOUND));
-        end
+    // each word over the limit at the release out within its bound
+    due_out = "";
+    foreach (words[w]) begin
+      int bound;
+      if (words[w].queued < 0 || words[w].queued + AGE_LIMIT - 1 > usable) continue;
+      bound = release_cycle + OUT_FIRST + w * HOLD_PERIOD;
+      due_out = {due_out, " ", at(bound)};
+      if (words[w].written > bound) begin
+        fail("hold", $sformatf("queued word %0d written in %s, due by %s", w, at(words[w].written), at(bound)));
       end
     end
 
@@ -541,8 +656,8 @@ module queue_age_tb;
     $display("  holds seen  %s", seen_holds);
     $display("  holds due   %s", due_holds);
     $display("  words out   %s", seen_out);
-    if (old_at_release) begin
-      $display("  words due    by R+%0d", OUT_BOUND);
+    if (due_out != "") begin
+      $display("  words due    by%s, and %0d cycles after each hold", due_out, ISSUE_TO_WRITE);
     end else begin
       $display("  words due    %0d cycles after each hold", ISSUE_TO_WRITE);
     end
@@ -550,40 +665,91 @@ module queue_age_tb;
              at(last_issue), stalls.size());
   endtask
 
-  // Fill takes 23 of bank 0's credits, the collided copy the 24th for its fixed word
-  // and queues two more, and the stream then writes bank 0 in every burst. A young
-  // copy between them waits at issue, takes one credit returned early, and queues a
-  // word behind the old two while the tile still has no credit left to pop with.
-  task automatic run_case(input string name, input int wait_after_queue, input bit young);
-    int start;
-    string extra;
-    scenario = name;
-    case_errors = 0;
-    credit_wait = wait_after_queue;
-    young_case = young;
-    extra = "";
-    if (young) extra = ", one young word queued behind them";
-    $display("case %s: bank 0's credits back %0d cycles after two words are queued%s", name, wait_after_queue,
-             extra);
-    words.push_back('{row_of(COLLIDED_TARGET + BANK_STRIDE), row_of(COLLIDED_TARGET), -1, -1});
-    words.push_back('{row_of(COLLIDED_TARGET + 2 * BANK_STRIDE), row_of(COLLIDED_TARGET), -1, -1});
-    send(make_copy(FILL_SOURCE, FILL_TARGET, FILL_COUNT, 4));
-    send(make_copy(COLLIDED_SOURCE, COLLIDED_TARGET, COLLIDED_COUNT, BANK_STRIDE));
-    if (young) begin
-      words.push_back('{row_of(YOUNG_TARGET + BANK_STRIDE), row_of(YOUNG_TARGET), -1, -1});
-      send(make_copy(YOUNG_SOURCE, YOUNG_TARGET, YOUNG_COUNT, BANK_STRIDE));
-    end
-    send(make_copy(STREAM_SOURCE, STREAM_TARGET, STREAM_COUNT, 4));
+  // Sweep results. The old words left on their own credits, so the stream meets only the
+  // young words. None of them has waited two marks, so the first hold comes when the
+  // oldest one reaches the limit, and that free cycle pops all eight. A popped word stays
+  // in its queue until write select, one cycle before its write, so every bank whose young
+  // word reaches the limit by then holds once more, in that very cycle. A hold before the
+  // first young word's limit means that a count of old words was still above one when the
+  // last old word left.
+  task automatic judge_sweep();
+    int usable;
+    int stalls [$];
+    int due_stalls [$];
+    int young_over;
+    int young_last;
+    string seen_holds;
+    string due_holds;
 
-    start = cycle;
-    while (release_cycle == NEVER && cycle - start < DRAIN_LIMIT) next_cycle();
-    if (release_cycle == NEVER) begin
-      fail("setup", "the collided copy's fixed word never left");
+    find_stalls(usable, stalls);
+
+    young_over = NEVER;
+    young_last = -1;
+    foreach (words[w]) begin
+      int due;
+      if (words[w].queued < 0) begin
+        fail("setup", $sformatf("bank %0d row %0d never had its fixed sibling written", words[w].bank, words[w].row));
+        continue;
+      end
+      due = words[w].pulse + CREDIT_TO_ISSUE + ISSUE_TO_WRITE;
+      if (words[w].young) begin
+        if (words[w].queued != due) begin
+          fail("setup", $sformatf("bank %0d's young word queued in %s, not %s, on its early credit", words[w].bank,
+                                  at(words[w].queued), at(due)));
+        end
+        if (words[w].queued + AGE_LIMIT - 1 < young_over) young_over = words[w].queued + AGE_LIMIT - 1;
+        if (words[w].queued > young_last) young_last = words[w].queued;
+      end else if (words[w].written != due) begin
+        fail("pop", $sformatf("bank %0d's old word in row %0d written in %s, not %s, on its credit", words[w].bank,
+                              words[w].row, at(words[w].written), at(due)));
+      end
+    end
+
+    seen_holds = "";
+    foreach (stalls[s]) seen_holds = {seen_holds, " ", at(stalls[s])};
+    if (seen_holds == "") seen_holds = " none";
+    due_holds = "";
+    if (stalls.size() == 0) begin
+      fail("hold", $sformatf("no hold for the young words, the first over the limit in %s", at(young_over)));
     end else begin
-      drain();
-      judge();
+      if (stalls[0] < young_over) begin
+        fail("hold", $sformatf("hold in %s, before any young word reached the limit in %s", at(stalls[0]),
+                               at(young_over)));
+      end
+      if (stalls[0] > young_over + HOLD_PERIOD - 1) begin
+        fail("hold", $sformatf("first hold in %s, due by %s", at(stalls[0]), at(young_over + HOLD_PERIOD - 1)));
+      end
+      foreach (words[w]) begin
+        if (!words[w].young) continue;
+        if (words[w].written != stalls[0] + ISSUE_TO_WRITE) begin
+          fail("hold", $sformatf("bank %0d's young word written in %s, not %0d cycles after the hold in %s",
+                                 words[w].bank, at(words[w].written), ISSUE_TO_WRITE, at(stalls[0])));
+        end
+        if (words[w].queued + AGE_LIMIT - 1 >= stalls[0]
+            && words[w].queued + AGE_LIMIT - 1 < stalls[0] + ISSUE_TO_WRITE) begin
+          due_stalls.push_back(words[w].queued + AGE_LIMIT - 1);
+        end
+      end
+      if (due_stalls.size() == 0 || due_stalls[0] != stalls[0]) due_stalls.push_front(stalls[0]);
+      due_stalls = due_stalls.unique();
+      due_stalls.sort();
+      foreach (due_stalls[s]) due_holds = {due_holds, " ", at(due_stalls[s])};
+      if (stalls != due_stalls) begin
+        fail("hold", $sformatf("issue cycles without a burst:%s, due:%s", seen_holds, due_holds));
+      end
     end
 
+    $display("  old words    queued %0d cycles after the first dispatch, written on credits from %s to %s",
+             sweep_start - first_dispatch, at(sweep_start + SWEEP_POP_PULSE + CREDIT_TO_ISSUE + ISSUE_TO_WRITE),
+             at(sweep_start + SWEEP_POP_PULSE + BANKS + 1 + CREDIT_TO_ISSUE + ISSUE_TO_WRITE));
+    $display("  young words  queued up to %s, the first over the limit in %s", at(young_last), at(young_over));
+    $display("  holds seen  %s", seen_holds);
+    $display("  holds due   %s, the first by %s", due_holds, at(young_over + HOLD_PERIOD - 1));
+    $display("  issue        %0d cycles from %s to %s, %0d without a burst", last_issue - usable + 1, at(usable),
+             at(last_issue), stalls.size());
+  endtask
+
+  task automatic finish_case(input string name);
     cases++;
     if (case_errors != 0) begin
       cases_failed++;
@@ -591,6 +757,94 @@ module queue_age_tb;
     end else begin
       $display("PASS case %s", name);
     end
+  endtask
+
+  // Fill takes all but one or two of the bank's credits, the collided copy the rest for
+  // its fixed words and queues two to four more, and the stream then writes every bank
+  // in every burst. A young copy between them waits at issue, takes one credit returned
+  // early, and queues a word behind the old ones while the tile still has no credit left
+  // to pop with.
+  task automatic run_case(input string name, input int bank, input int old_words, input int wait_after_queue,
+                          input bit young);
+    int start;
+    int first_row;
+    int collided_count;
+    string extra;
+    scenario = name;
+    case_errors = 0;
+    credit_wait = wait_after_queue;
+    test_bank = bank;
+    held[bank] = 1'b1;
+    young_case = young;
+    fixed_words = (old_words + BURST_BANK_WORDS - 2) / (BURST_BANK_WORDS - 1);
+    collided_count = old_words + fixed_words;
+    extra = "";
+    if (young) extra = ", one young word queued behind them";
+    $display("case %s: bank %0d's credits back %0d cycles after %0d words are queued%s", name, bank,
+             wait_after_queue, old_words, extra);
+
+    first_row = row_of(COLLIDED_TARGET);
+    for (int k = 0; k < collided_count; k++) begin
+      if (k % BURST_BANK_WORDS != 0) add_word(bank, first_row + k, first_row + k - k % BURST_BANK_WORDS, 1'b0);
+    end
+    send(make_copy(FILL_SOURCE, FILL_TARGET, BANKS * (WRITE_CREDITS - fixed_words), 4));
+    send(make_copy(COLLIDED_SOURCE, COLLIDED_TARGET + 4 * bank, collided_count, BANK_STRIDE));
+    if (young) begin
+      add_word(bank, row_of(YOUNG_TARGET + BANK_STRIDE), row_of(YOUNG_TARGET), 1'b1);
+      send(make_copy(YOUNG_SOURCE, YOUNG_TARGET + 4 * bank, YOUNG_COUNT, BANK_STRIDE));
+    end
+    send(make_copy(STREAM_SOURCE, STREAM_TARGET, STREAM_COUNT, 4));
+
+    start = cycle;
+    while (release_cycle == NEVER && cycle - start < DRAIN_LIMIT) next_cycle();
+    if (release_cycle == NEVER) begin
+      fail("setup", "the collided copy's last fixed word never left");
+    end else begin
+      drain();
+      judge();
+    end
+    finish_case(name);
+  endtask
+
+  // Every bank holds its credits. The old copy queues three words in each bank, the
+  // young copy one more behind them on an early credit, and the stream then waits at
+  // issue for every bank. The marks keep a fixed phase to a case's first dispatch, so a
+  // longer gap before the old copy moves the pop cycles along the marks. Each step puts a
+  // pop of a first and of a second old word in eight cycles in a row, and eight steps of
+  // eight cover all 64 phases.
+  task automatic run_sweep(input string name, input int step);
+    int start;
+    scenario = name;
+    case_errors = 0;
+    credit_wait = SWEEP_RELEASE;
+    sweep_case = 1'b1;
+    for (int b = 0; b < BANKS; b++) held[b] = 1'b1;
+    $display("case %s: every bank pops its three old words on credits, %0d cycles later than step 0",
+             name, step * SWEEP_STEP);
+
+    for (int b = 0; b < BANKS; b++) begin
+      for (int k = 0; k < SWEEP_OLD_COUNT; k++) begin
+        if (k % BURST_BANK_WORDS != 0) begin
+          add_word(b, row_of(SWEEP_OLD_TARGET) + k, row_of(SWEEP_OLD_TARGET) + k - k % BURST_BANK_WORDS, 1'b0);
+        end
+      end
+      add_word(b, row_of(SWEEP_YOUNG_TARGET) + 1, row_of(SWEEP_YOUNG_TARGET), 1'b1);
+    end
+    send(make_copy(FILL_SOURCE, FILL_TARGET, BANKS * (WRITE_CREDITS - 2), 4));
+    wait_cycles(SWEEP_FILL_GAP + step * SWEEP_STEP);
+    send(make_bank_rows(SWEEP_OLD_SOURCE, SWEEP_OLD_TARGET, SWEEP_OLD_COUNT, BANK_STRIDE));
+    send(make_bank_rows(SWEEP_YOUNG_SOURCE, SWEEP_YOUNG_TARGET, SWEEP_YOUNG_COUNT, BANK_STRIDE));
+    send(make_copy(STREAM_SOURCE, STREAM_TARGET, STREAM_COUNT, 4));
+
+    start = cycle;
+    while (release_cycle == NEVER && cycle - start < DRAIN_LIMIT) next_cycle();
+    if (release_cycle == NEVER) begin
+      fail("setup", "bank 0's first old fixed word never left");
+    end else begin
+      drain();
+      judge_sweep();
+    end
+    finish_case(name);
   endtask
 
   task automatic report();
@@ -610,10 +864,24 @@ module queue_age_tb;
   int over_waits [11] = '{100, 150, 200, 258, 300, 520, 600, 1030, 1100, 2060, 4110};
   int mixed_waits [2] = '{258, 600};
 
-  task automatic maybe_run(input string name, input int wait_after_queue, input bit young);
+  // Three and four words past the stamps' range in every bank. A stamp reads the wait
+  // modulo 256, so these waits make the third and fourth word read young at the head.
+  // If a count loses its low bit, a mark between the first two pops reloads the right
+  // count for three words, and one between the second and third pops for four words, so
+  // one of the two cases fails whatever the phase of the marks.
+  int aged_waits [3] = '{258, 520, 1030};
+
+  task automatic maybe_run(input string name, input int bank, input int old_words, input int wait_after_queue,
+                           input bit young);
     if (only_case != "" && only_case != name) return;
     apply_reset();
-    run_case(name, wait_after_queue, young);
+    run_case(name, bank, old_words, wait_after_queue, young);
+  endtask
+
+  task automatic maybe_sweep(input string name, input int step);
+    if (only_case != "" && only_case != name) return;
+    apply_reset();
+    run_sweep(name, step);
   endtask
 
   initial begin
@@ -629,9 +897,19 @@ module queue_age_tb;
     for (int b = 0; b < BANKS; b++) outstanding[b] = 0;
     for (int s = 0; s < 3; s++) read_stage[s] = '0;
 
-    foreach (under_waits[k]) maybe_run($sformatf("under_%0d", under_waits[k]), under_waits[k], 1'b0);
-    foreach (over_waits[k]) maybe_run($sformatf("wait_%0d", over_waits[k]), over_waits[k], 1'b0);
-    foreach (mixed_waits[k]) maybe_run($sformatf("young_after_%0d", mixed_waits[k]), mixed_waits[k], 1'b1);
+    foreach (under_waits[k]) maybe_run($sformatf("under_%0d", under_waits[k]), 0, 2, under_waits[k], 1'b0);
+    foreach (over_waits[k]) maybe_run($sformatf("wait_%0d", over_waits[k]), 0, 2, over_waits[k], 1'b0);
+    foreach (mixed_waits[k]) maybe_run($sformatf("young_after_%0d", mixed_waits[k]), 0, 2, mixed_waits[k], 1'b1);
+
+    for (int b = 0; b < BANKS; b++) begin
+      int wait_after_queue;
+      wait_after_queue = aged_waits[b % 3];
+      for (int old_words = 3; old_words <= 4; old_words++) begin
+        maybe_run($sformatf("bank%0d_%0d_after_%0d", b, old_words, wait_after_queue), b, old_words,
+                  wait_after_queue, 1'b0);
+      end
+    end
+    for (int step = 0; step < AGE_LIMIT / SWEEP_STEP; step++) maybe_sweep($sformatf("mark_sweep_%0d", step), step);
 
     if (cases == 0) fail("setup", $sformatf("no case named %s", only_case));
     report();
