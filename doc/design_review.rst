@@ -501,8 +501,10 @@ mends each at its cause as an ECO of release 1.2's layouts.
      - Each queue counts the words queued before the last two marks, one every
        ``QUEUE_AGE_LIMIT`` cycles, and a word queued before the earlier one sets the head
        age to its maximum. The stamps are at least 8 bits at every depth.
-     - ``make queue-age``: the bench holds bank 0's credits for 8 to 4,110 cycles after
-       two words are queued, and checks that a hold comes within nine cycles of the
-       limit and that no hold comes for words under it. It fails on release 1.2's RTL at
-       depths 16 and 4 and passes on release 1.3's at depths 16, 4 and 20. The sign-off
-       command runs it on the tile's netlists as an extra bench.
+     - ``make queue-age``: the bench holds a bank's credits for 8 to 4,110 cycles after
+       two, three or four words are queued, in every bank, sweeps the pops through all 64
+       phases of the mark, and checks that a hold comes within nine cycles of the limit
+       and that no hold comes for words under it. It fails on release 1.2's RTL at depths
+       16 and 4, passes on release 1.3's at depths 16, 4 and 20, and fails on each of 16
+       edits of the word counts. The sign-off command runs it on the tile's netlists as an
+       extra bench (``--record`` run of 79fed4a and the tile's run after it).

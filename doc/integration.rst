@@ -9,22 +9,26 @@ power grid takes M8 and M9, with the supply pins on M9. What is seen at the pins
 registers is specified in *Interface of Issoudun-SGDMA*, the TAP in *TAP instructions and
 registers*, and the scan chains in *Scan chains*.
 
-Release 1.2 is release 1.1's layouts with a functional ECO at both levels: the tile
-drops a write credit pulse that no write of its bank waits for, and the TAP's IDCODE
-reads 0x25D4A001 (0x15D4A001 in releases 1.0 and 1.1). The pins, outlines, power grid,
-clock trees and scan chains are release 1.1's, so every footprint, pin and supply figure
-below holds for both. Release 1.2's ``--record`` run ended ``SIGNOFF PASS`` at both levels
-with every project check (*Sign-off of both levels*, release 1.2); its release run from a
-clean clone has not been made yet, and its hand-off views from ``make handoff`` were read
-back in the working build (``HANDOFF VIEWS PASS``).
+Release 1.3 is release 1.1's layouts with the functional ECOs of releases 1.2 and 1.3 at
+both levels. Release 1.2 made the tile drop a write credit pulse that no write of its bank
+waits for and set the TAP's IDCODE to 0x25D4A001 (0x15D4A001 in releases 1.0 and 1.1).
+Release 1.3 takes ``test_mode`` into ``clk`` through a synchronizer of its own, sets the
+BIST done bit two ``clk`` cycles before busy falls, counts a completion as taken when the
+arbiter takes it, and keeps the queue age hold for words that wait past their stamps'
+range. The pins, outlines, power grid, clock trees and scan chains are release 1.1's, so
+every footprint, pin and supply figure below holds for all three. The registers that
+release 1.3 adds, 81 in each tile and 2 at the top, are not on a scan chain.
+Release 1.3's ``--record`` run ended ``SIGNOFF PASS`` at both levels with every project
+check (*Sign-off of both levels*, release 1.3), and its hand-off views from ``make
+handoff`` were read back in the working build (``HANDOFF VIEWS PASS``). Its release run
+from a clean clone has not been made.
 
 Every figure below names the run or file it comes from. They are those of release 1.1
 (e3f20c4), whose release run from a clean clone ended ``SIGNOFF PASS`` at both levels
-(*Sign-off of both levels*, release 1.1), and release 1.2's ``--record`` run repeats them
-apart from the tile's setup slack (+11.9 ps against +12.6 ps). Release 1.1's layouts are
-those of 60c3907 bit for bit, so figures taken from that commit's ``--record`` runs stand
-for it. What remains open is listed at the end. Release 1.0 (ff43bd0) keeps the notes of
-its own commit.
+(*Sign-off of both levels*, release 1.1), unless a release 1.3 figure is given. Release
+1.1's layouts are those of 60c3907 bit for bit, so figures taken from that commit's
+``--record`` runs stand for it. What remains open is listed at the end. Release 1.0
+(ff43bd0) keeps the notes of its own commit.
 
 Footprint change from release 1.0
 ---------------------------------
@@ -140,7 +144,9 @@ Start-up and resets
 
 If step 2 is left out, ``test_mode`` keeps its power-up value, and a 1 there holds every
 APB access. The same order applies after a scan test, with ``test_mode`` cleared through
-the TAP before ``rst_n`` is released.
+the TAP before ``rst_n`` is released. ``test_mode`` reaches ``clk`` two or three ``clk``
+cycles after the TAP's Update-DR, and the functional mode's SDC leaves it free, since the
+TAP may set or clear it while the block runs; the test modes' SDC hold it.
 
 Pins and budgets
 ----------------
@@ -308,7 +314,7 @@ What the chip supplies
 * Bump pads of at least 16 um on the array above, on both rails.
 * SAMPLE/PRELOAD, EXTEST and the boundary-scan register, which this block does not have,
   and the manufacturer field of the IDCODE, which is 0 until the chip assigns one in the
-  RTL package. The IDCODE's version field is 0x2 in release 1.2 and 0x1 before
+  RTL package. The IDCODE's version field is 0x2 in releases 1.2 and 1.3 and 0x1 before
   (*TAP instructions and registers*).
 
 Hand-off views
@@ -326,7 +332,8 @@ Open items
 
 Release 1.1 (e3f20c4) is signed off at both levels: ``make signoff SIGNOFF_FLAGS=--release``
 from a clean clone gave ``SIGNOFF PASS`` on the tile and the top and passed every project
-check (*Sign-off of both levels*, release 1.1), as release 1.0 (ff43bd0) did. Release 1.2
-has passed its ``--record`` run at both levels and waits for its release run. The SRAM
+check (*Sign-off of both levels*, release 1.1), as release 1.0 (ff43bd0) did. Release 1.3
+has passed its ``--record`` run at both levels and waits for its release run; release 1.2
+had no release run. The SRAM
 timing and power rest on the kit's typical-only views and a fixed 2.5 mW, so every
 figure that depends on them is an estimate.

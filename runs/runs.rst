@@ -319,3 +319,13 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - 30 cells added, 2 of them registers
      - *Functional ECO of release 1.3*
+   * - release 1.3 ``--record`` (79fed4a)
+     - tile, top
+     - sign-off, SIGNOFF PASS at both levels
+     - tile +13.3, top +17.2
+     - 0
+     - tile +11.1, top +10.3
+     -
+     - 0
+     - tile 62.5%
+     - *Sign-off of both levels*, release 1.3

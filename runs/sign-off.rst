@@ -1,9 +1,207 @@
 Sign-off of both levels
 =======================
 
-The newest run comes first. The RTL of release 1.2 is release 1.1's with the patches in
-``eco/``, that of release 1.1 is e3f20c4's, that of release 1.0 is 3d1226e's, and that of
+The newest run comes first. The RTL of release 1.3 is release 1.1's with release 1.2's and
+release 1.3's patches in ``eco/``, that of release 1.2 is release 1.1's with release 1.2's
+patches, that of release 1.1 is e3f20c4's, that of release 1.0 is 3d1226e's, and that of
 every earlier run is 448a814's.
+
+Release 1.3: --record runs on the ECO'd layouts of 79fed4a
+-----------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record THREADS=8 SIGNOFF_TOP_JOBS=12`` ran in the working
+tree at 79fed4a, on layouts rebuilt that day from an empty build folder (release 1.1's
+matched ``eco/release-1.1.sha256`` and release 1.2's ``eco/release-1.2.sha256``). The
+build step found every layout, synthesis and view up to date and took 7 s. The command
+judged release 1.3's configurations, the tile (8 jobs) and then the top (12 jobs), with
+the project checks beside them. A first start of the same command had refused the tile
+(``another run is using`` its folder), since an earlier run of the tile alone was still
+writing its report, and was stopped after six minutes.
+
+Both levels ended ``SIGNOFF PASS``, the command wrote 90 and 91 figures to
+``runs/signoff.csv``, and the whole command took 2 h 25 min and exited 0::
+
+    PASS  frozen       7 of 7 items passed, 221 s
+    PASS  equiv        5 of 5 items passed, 392 s
+    PASS  slack        45 of 45 items passed, 530 s
+    PASS  bench        15 of 15 items passed, 872 s
+    PASS  mutants      2 of 2 items passed, 1547 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       90 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sgdma_tile_eco2: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+    PASS  equiv        6 of 6 items passed, 52 s
+    PASS  bench        17 of 17 items passed, 240 s
+    PASS  frozen       7 of 7 items passed, 242 s
+    PASS  crossings    14 of 14 items passed, 540 s
+    PASS  mutants      2 of 2 items passed, 596 s
+    PASS  slack        72 of 72 items passed, 3320 s
+    PASS  clocks       44 of 44 items passed, 6979 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       91 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sgdma_top_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+.. list-table:: Figures against release 1.2's ``--record`` run
+   :header-rows: 1
+
+   * - figure
+     - release 1.2
+     - release 1.3 (``--record``)
+   * - tile setup at SS, hold at FF
+     - +11.9 ps, +11.1 ps
+     - +13.3 ps (``scan_in[1]`` to ``pin_entry[227]``), +11.1 ps
+   * - top setup at SS, hold at FF
+     - +17.1 ps, +10.3 ps
+     - +17.2 ps (``desc_data[250]`` to ``u_desc_link.input_data[250]``), +10.3 ps
+   * - port skew, tile and top
+     - 15.2 ps, 12.5 ps
+     - 15.1 ps, 12.5 ps
+   * - clock slew at TT, tile and top
+     -
+     - 34.8 ps (a new register's clock pin), 41.9 ps
+   * - power on the workload at TT, tile and top with tiles
+     - 10.6 mW, 136.0 mW
+     - 10.6 mW, 136.3 mW
+   * - static IR drop, tile and top
+     - 0.35%, 1.25%
+     - 0.35%, 1.25%
+   * - frozen items, cells added, cells removed, moved or resized, nets rerouted
+     - tile: 6 of 6, 118, 0, 305; top: 6 of 6, 6, 0, 16
+     - tile: 7 of 7, 663, 0, 1,225; top: 7 of 7, 30, 0, 62
+   * - synthesized cells, tile and top
+     - 48,298, 16,259
+     - 48,864, 16,076
+   * - mutants, tile and top (all, control)
+     - 93.3% / 95.0%, 90.0% / 70.0%
+     - 93.3% / 90.0%, 90.0% / 70.0%
+   * - crossings at the top
+     -
+     - 14 of 14, with ``test_mode``'s synchronizer as an entry of its own
+
+The tile's ``frozen`` passed with the 81 new registers excepted from the clock tree item
+(their clock pins join existing leaves), and the top's with the synchronizer's two. A run
+of the tile alone, started before the exceptions were in its configuration, had failed
+``clock_tree`` on exactly those 81 names. The tile's new control survivor 92 holds bit 0 of
+bank 2's aged count at 0, and the top's new survivor 97 inverts bit 4 of bank 2's marked
+count at a mark in one tile: the queue-age bench then tested bank 0 only, and the top's
+bench never lets a word wait past the limit. The queue-age bench now covers every bank
+and catches both edits (``make queue-age``), and the tile's sign-off ran again with it
+(below). The other survivors are release 1.2's, renumbered.
+
+Every project check passed (``build/checks/results``): flat timing (setup +16.0 ps at SS,
+hold +11.0 ps at FF), the scan shift of both levels, the four-state reset check, the
+netlist test (IDCODE 0x25D4A001 and the stuck bit of each SRAM flagged), the SLVT share
+(tile 6.11%, top 9.54%), idle power (12.19% of full load at SS), clock skew (25.1 ps
+within the tile, 53.3 ps across the levels), the tile's outline, the depth-4 throughput,
+the unit benches, the survivors' tests, the stray-credit bench on release 1.3's RTL and
+tile netlist, the queue-age bench (already the one that covers every bank, with its 16
+mutants) and the three benches of release 1.2's faults at the top. The scan description
+regenerated from the ECO netlists counts the registers that the ECO left off the chains.
+``make check-handoff`` then read back release 1.3's hand-off views (``HANDOFF VIEWS
+PASS``).
+
+.. list-table:: Run time and peak memory of each part (``build/checks/results/resources.tsv``)
+   :header-rows: 1
+
+   * - part
+     - seconds
+     - peak of the part, GB
+     - peak of the machine, GB
+   * - command on the top
+     - 7,113
+     - 23.8
+     - 36.4
+   * - flat timing
+     - 1,690
+     - 12.8
+     - 33.6
+   * - command on the tile
+     - 1,560
+     - 26.5
+     - 33.6
+   * - scan shift of the top
+     - 1,494
+     - 20.8
+     - 36.3
+   * - idle power
+     - 1,210
+     - 4.6
+     - 25.4
+   * - benches of release 1.2's faults at the top
+     - 1,040
+     - 1.4
+     - 23.2
+   * - queue-age bench, with its 16 mutants
+     - 882
+     - 0.4
+     - 21.1
+   * - throughput at depth 4
+     - 805
+     - 2.9
+     - 22.1
+   * - stray-credit bench
+     - 754
+     - 2.5
+     - 23.1
+   * - queue slot unit bench
+     - 699
+     - 0.5
+     - 16.2
+   * - survivors' tests
+     - 565
+     - 0.6
+     - 21.0
+   * - clock-gate unit bench
+     - 279
+     - 0.4
+     - 15.8
+   * - netlist test
+     - 129
+     - 6.0
+     - 24.2
+   * - scan shift of the tile
+     - 66
+     - 1.5
+     - 19.6
+   * - clock skew
+     - 64
+     - 3.0
+     - 21.6
+   * - build (every layout, synthesis and view already built)
+     - 7
+     - 0.1
+     - 1.9
+   * - SLVT share
+     - 4
+     - 0.0
+     - 20.7
+   * - four-state reset check
+     - 3
+     - 0.0
+     - 14.8
+   * - tile's outline
+     - 2
+     - 0.0
+     - 19.3
+
+After the queue-age bench was extended to every bank (9a94610), ``signoff run
+signoff/sgdma_tile_eco2.toml -j 8 --record`` ran once more on the same tile layout, in
+26 minutes::
+
+    PASS  bench        15 of 15 items passed, 591 s
+    PASS  mutants      2 of 2 items passed, 1560 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       90 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS sgdma_tile_eco2: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+
+The tile's control mutants rose to 19 of 20 (95.0%): survivor 92 is caught. The figures
+that it wrote to ``runs/signoff.csv`` are those of the run before, value for value. The
+top's run, and its ``levels`` check, had read the tile's report of the run before, which
+had also passed.
+
+Release 1.3's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone,
+has not been made yet.
 
 Release 1.2: --record runs on the ECO'd layouts of f4a04a3
 -----------------------------------------------------------

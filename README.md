@@ -10,16 +10,25 @@ eight times in the top (`sgdma_top`).
 
 ![sgdma_top after routing](runs/sgdma_top-routed-small.png)
 
-**Release 1.2 is the functional ECO of release 1.1, and is not yet released.** The tile
-drops a write credit pulse that no write of its bank waits for, and the top's IDCODE reads
-version 2 (0x25D4A001). Release 1.1's RTL, constraints and stage scripts are unchanged
-and rebuild its routed databases bit for bit; the change is a patch in `eco/` on a copy of
-the sources, and a stage of each level adds the new gates to the routed database without
-moving a cell (*Functional ECO of release 1.2*). The `--record` run of both ECO
-configurations on the layouts of f4a04a3 (`make signoff SIGNOFF_FLAGS=--record`)
-ended `SIGNOFF PASS` at the tile and at the top, with every project check passed; the column
-"release 1.2" below comes from it (*Sign-off of both levels*, release 1.2). Its release run,
-`make signoff SIGNOFF_FLAGS=--release` from a clean clone, has not been made yet.
+**Release 1.3 is the functional ECO of release 1.2, and is not yet released.** It mends
+four faults that release 1.2 shows at its pins: `test_mode` now enters `clk` through a
+synchronizer of its own, the BIST done bit is final two cycles before busy falls, a
+completion counts as taken when the round-robin arbiter takes it, and a queued word that
+waits past the range of its age stamp still reads as past the age limit (*What changed
+from release 1.2*). Release 1.2's layouts are rebuilt as before and checked bit for bit
+against `eco/release-1.2.sha256`; the RTL and test changes are patches in `eco/`, and a
+stage of each level builds the new registers and gates in release 1.2's routed database
+without moving a cell (*Functional ECO of release 1.3*). The `--record` run of both ECO
+configurations on the layouts of 79fed4a (`make signoff SIGNOFF_FLAGS=--record`) ended
+`SIGNOFF PASS` at the tile and at the top, with every project check passed; the column
+"release 1.3" below comes from it (*Sign-off of both levels*, release 1.3). Its release
+run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone, has not been made.
+
+**Release 1.2 is the functional ECO of release 1.1 (c6fadd7), and was not released.** The
+tile drops a write credit pulse that no write of its bank waits for, and the top's IDCODE
+reads version 2 (0x25D4A001). Its `--record` run on the layouts of f4a04a3 ended `SIGNOFF
+PASS` at both levels with every project check passed (the column "release 1.2" below);
+no release run was made before release 1.3 replaced it.
 
 **Release 1.1 is commit e3f20c4, signed off at both levels** with `make signoff
 SIGNOFF_FLAGS=--release` from a clean clone (175 minutes, `SIGNOFF PASS` at the tile and
@@ -33,10 +42,48 @@ above and the column "release 1.1" below come from that run.
 SIGNOFF_FLAGS=--release` from a clean clone (201 minutes, *Sign-off of both levels*,
 release 1.0).
 
-Release 1.1 and 1.0 rebuild and sign off from their own commits, for example `git checkout
-e3f20c4 && make signoff SIGNOFF_FLAGS=--release`. In this tree `make finish-tile
-finish-top` still builds release 1.1's layouts under `build/`, and `make eco` checks them
-against `eco/release-1.1.sha256` before it applies the ECO under `build/eco/`.
+Releases 1.1 and 1.0 rebuild and sign off from their own commits, for example `git
+checkout e3f20c4 && make signoff SIGNOFF_FLAGS=--release`, and release 1.2 with `git
+checkout c6fadd7 && make signoff`. In this tree `make finish-tile finish-top` still builds
+release 1.1's layouts under `build/`, `make eco` checks them against
+`eco/release-1.1.sha256` and applies release 1.2's ECO under `build/eco/`, and `make eco2`
+checks that result against `eco/release-1.2.sha256` and applies release 1.3's under
+`build/eco2/`. Release 1.2's sign-off configurations (`signoff/*_eco.toml`), the synthesis
+and equivalence of its patched RTL (`make eco-synth`, `make eco-equiv-tile`, `make
+eco-equiv-top`) and its picture target stay in the tree outside the build and CI; they
+run at c6fadd7.
+
+## What changed from release 1.2
+
+* `test_mode` from the TAP overrode the `clk` synchronizers of the APB request, the BIST
+  request, `presetn` and the `pclk` half's reset report with no synchronizer of its own.
+  Set in the last `pclk` cycle of an APB write, it made the bridge's `clk` half drop its
+  acknowledge, so the `pclk` half started the same write again and the next access
+  completed with the stale response; a BIST request under `test_mode` followed by
+  Test-Logic-Reset started a run. It now crosses through one `sgdma_sync`, whose copy is
+  the override, the bridge keeps acknowledge while that copy is 1, and the BIST request's
+  edge detector sees no edge when the override lifts. The functional mode's constraints
+  leave `test_mode` free, and the test modes hold the TAP's flop and the copy
+  (`constraints/sgdma_top/eco2`). Release 1.2's layout misses setup by 166.8 ps under
+  these constraints, on the unsynchronized path (flow extraction).
+* The BIST done bit is set two `clk` cycles before busy falls, as the TAP document says,
+  so a poll that reads busy 0 reads the result.
+* Dispatch counts a completion as taken when the arbiter takes it, not when it lands, so a
+  fence waits for the records ahead of it and STATUS shows a tile busy until then.
+* Each reorder queue counts the words queued before the last two marks, one every
+  `QUEUE_AGE_LIMIT` cycles, and a word queued before the earlier mark sets the head age to
+  its maximum, so the age hold holds for a word that waited past its stamp's range
+  (*Specification*, Reorder queues). Stamps are at least 8 bits at every depth.
+* The tile gains 663 cells (81 registers) on the sites of filler cells, and the top 30 (2
+  registers); no start cell moved, was resized or removed. The new registers are not on a
+  scan chain. In fresh sessions with the flow's extraction, setup and hold are as in
+  release 1.2 at both levels (tile +12.0 / +11.0 ps, top +20.4 / +9.2 ps), and the new
+  paths keep at least 17.6 ps of setup and 14.7 ps of hold (*Functional ECO of release
+  1.3*).
+* Benches for each fault, written from the documents, fail on release 1.2's RTL and pass on
+  release 1.3's: `make top-faults` (test_mode, bist_done, completion_taken) and `make
+  queue-age` (at depths 16, 4 and 20). The queue-age bench is an extra bench of the tile's
+  sign-off and the completion bench one of the top's.
 
 ## What changed from release 1.1
 
@@ -100,36 +147,42 @@ against `eco/release-1.1.sha256` before it applies the ECO under `build/eco/`.
 
 ## Targets and results
 
-| target | requirement | release 1.0 (ff43bd0) | release 1.1 (e3f20c4) | release 1.2 (`--record` run of f4a04a3) | run |
-|---|---|---|---|---|---|
-| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | setup +5.5 ps, hold +10.7 ps | setup +12.6 ps, hold +11.1 ps | setup +11.9 ps, hold +11.1 ps | sign-off `slack` |
-| clock, top | the same | setup +24.5 ps, hold +7.7 ps | setup +17.1 ps, hold +10.3 ps | setup +17.1 ps, hold +10.3 ps | sign-off `slack` |
-| margins, both levels | 10 ps of setup and hold (release 1.1 aim) | not met | met: tile +12.6 / +11.1 ps, top +17.1 / +10.3 ps | met: tile +11.9 / +11.1 ps, top +17.1 / +10.3 ps | sign-off `slack` |
-| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.40 B/cycle | 29.40 B/cycle | 29.40 B/cycle | sign-off `bench` |
-| same at depth 4 | at least 20 B/cycle | 25.07 B/cycle | 25.07 B/cycle | 25.07 B/cycle | `make throughput-depth4` |
-| read data to write, no collision | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | sign-off `bench` |
-| tile size | at most 55,000 cells (release 1.1 goal) | 69,574 | 48,670 | 48,298 (patched RTL, synthesized for equivalence only); the layout holds release 1.1's cells and 118 more | sign-off `size` |
-| whole design | about 325,000 cells | 572,864 (8 x 69,574 + 16,272) | 405,632 (8 x 48,670 + 16,272) | 402,643 (8 x 48,298 + 16,259) synthesized; 401,914 logic cells in the ECO netlists | sign-off `size` of both levels |
-| tile outline | 1.25:1, 62% when routed | 157.4 x 126.4 um, 62.2% | 144.9 x 116.4 um, 61.9% | 144.9 x 116.4 um, 62.0% | `make check-outline` |
-| top | two rows of four tiles, channels at most 10 um | 647.1 x 360.7 um | 597.0 x 340.7 um, channels 5.0 um | 597.0 x 340.7 um, channels 5.0 um (unchanged) | `make check-top` |
-| port skew | at most 33.3 ps at each level | tile 18.6 ps, top 11.2 ps | tile 15.2 ps, top 12.5 ps | tile 15.2 ps, top 12.5 ps | sign-off `clocks` |
-| skew within the tile, across the levels | at most 60 ps, 120 ps | 32.0 ps, 51.0 ps | 25.1 ps, 48.5 ps (53.3 ps with the flat-timing join after the release) | 25.1 ps, 53.3 ps | `make check-skew` |
-| SLVT share | at most 25% of cell area | tile 4.88%, top 9.63% | tile 6.11%, top 9.53% | tile 6.14%, top 9.53% | `make check-vt` |
-| idle power | at most 15% of full load | 9.55% | 12.24% | 12.24% | `make check-power` |
-| power on the workload, TT | | tile 13.0 mW, top with tiles 153.8 mW | tile 10.6 mW, top with tiles 136.0 mW | tile 10.6 mW, top with tiles 136.0 mW | sign-off `power` |
-| static IR drop | tile 0.5%, top 1.9% at workload power | tile 0.21% / 0.22%, top 1.13% / 1.05% | tile 0.35% / 0.30%, top 1.25% / 1.07% | tile 0.35%, top 1.25% (worse rail) | sign-off `ir` |
-| scan | 16 chains per tile, 8 at the top, within 1% | pass | pass; tile 915 to 916 flops a chain, 207 lockup latches; top 654 to 655, 8 latches | pass, chains unchanged | `make check-tile`, `make scan-sim-tile`, `make scan-sim-top` |
-| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass | pass (4 runs) | pass, IDCODE 0x25D4A001 (4 runs) | `make netlist-test` |
-| no control output unknown after reset | four-state simulation | pass | pass | pass | `make xcheck` |
-| coverage | 90% of lines and branches | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 70.0% | sign-off `mutants` |
-| stray write credits | a pulse that no write waits for is dropped (release 1.2) | | | pass: 104 cases a seed on 2 seeds, on the patched RTL and the ECO netlist; 7 mutants caught; fails on release 1.1 | `make stray-credit` |
-| ECO of release 1.1 | start databases bit for bit, no start cell moved, removed or resized | | | met: tile 118 cells added, 305 nets rerouted; top 6 and 16 | `make eco-start`, sign-off `frozen` and `goals` |
+| target | requirement | release 1.0 (ff43bd0) | release 1.1 (e3f20c4) | release 1.2 (`--record` run of f4a04a3) | release 1.3 (`--record` run of 79fed4a) | run |
+|---|---|---|---|---|---|---|
+| clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | setup +5.5 ps, hold +10.7 ps | setup +12.6 ps, hold +11.1 ps | setup +11.9 ps, hold +11.1 ps | setup +13.3 ps, hold +11.1 ps | sign-off `slack` |
+| clock, top | the same | setup +24.5 ps, hold +7.7 ps | setup +17.1 ps, hold +10.3 ps | setup +17.1 ps, hold +10.3 ps | setup +17.2 ps, hold +10.3 ps | sign-off `slack` |
+| margins, both levels | 10 ps of setup and hold (release 1.1 aim) | not met | met: tile +12.6 / +11.1 ps, top +17.1 / +10.3 ps | met: tile +11.9 / +11.1 ps, top +17.1 / +10.3 ps | met: tile +13.3 / +11.1 ps, top +17.2 / +10.3 ps | sign-off `slack` |
+| worst tile on the mixed-stride workload, depth 16 | at least 28 B/cycle | 29.40 B/cycle | 29.40 B/cycle | 29.40 B/cycle | 29.40 B/cycle | sign-off `bench` |
+| same at depth 4 | at least 20 B/cycle | 25.07 B/cycle | 25.07 B/cycle | 25.07 B/cycle | 25.07 B/cycle | `make throughput-depth4` |
+| read data to write, no collision | at most 7 cycles | 5 cycles | 5 cycles | 5 cycles | 5 cycles | sign-off `bench` |
+| tile size | at most 55,000 cells (release 1.1 goal) | 69,574 | 48,670 | 48,298 (patched RTL, synthesized for equivalence only); the layout holds release 1.1's cells and 118 more | 48,864 (patched RTL); the layout holds release 1.2's cells and 663 more | sign-off `size` |
+| whole design | about 325,000 cells | 572,864 (8 x 69,574 + 16,272) | 405,632 (8 x 48,670 + 16,272) | 402,643 (8 x 48,298 + 16,259) synthesized; 401,914 logic cells in the ECO netlists | 406,988 (8 x 48,864 + 16,076) synthesized; 406,339 logic cells in the ECO netlists | sign-off `size` of both levels |
+| tile outline | 1.25:1, 62% when routed | 157.4 x 126.4 um, 62.2% | 144.9 x 116.4 um, 61.9% | 144.9 x 116.4 um, 62.0% | 144.9 x 116.4 um, 62.5% | `make check-outline` |
+| top | two rows of four tiles, channels at most 10 um | 647.1 x 360.7 um | 597.0 x 340.7 um, channels 5.0 um | 597.0 x 340.7 um, channels 5.0 um (unchanged) | 597.0 x 340.7 um, channels 5.0 um (unchanged) | `make check-top` |
+| port skew | at most 33.3 ps at each level | tile 18.6 ps, top 11.2 ps | tile 15.2 ps, top 12.5 ps | tile 15.2 ps, top 12.5 ps | tile 15.1 ps, top 12.5 ps | sign-off `clocks` |
+| skew within the tile, across the levels | at most 60 ps, 120 ps | 32.0 ps, 51.0 ps | 25.1 ps, 48.5 ps (53.3 ps with the flat-timing join after the release) | 25.1 ps, 53.3 ps | 25.1 ps, 53.3 ps | `make check-skew` |
+| SLVT share | at most 25% of cell area | tile 4.88%, top 9.63% | tile 6.11%, top 9.53% | tile 6.14%, top 9.53% | tile 6.11%, top 9.54% | `make check-vt` |
+| idle power | at most 15% of full load | 9.55% | 12.24% | 12.24% | 12.19% | `make check-power` |
+| power on the workload, TT | | tile 13.0 mW, top with tiles 153.8 mW | tile 10.6 mW, top with tiles 136.0 mW | tile 10.6 mW, top with tiles 136.0 mW | tile 10.6 mW, top with tiles 136.3 mW | sign-off `power` |
+| static IR drop | tile 0.5%, top 1.9% at workload power | tile 0.21% / 0.22%, top 1.13% / 1.05% | tile 0.35% / 0.30%, top 1.25% / 1.07% | tile 0.35%, top 1.25% (worse rail) | tile 0.35%, top 1.25% (worse rail) | sign-off `ir` |
+| scan | 16 chains per tile, 8 at the top, within 1% | pass | pass; tile 915 to 916 flops a chain, 207 lockup latches; top 654 to 655, 8 latches | pass, chains unchanged | pass, chains unchanged; the 81 new registers of each tile and 2 of the top are not on a chain | `make check-tile`, `make scan-sim-tile`, `make scan-sim-top` |
+| memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass | pass (4 runs) | pass, IDCODE 0x25D4A001 (4 runs) | pass, IDCODE 0x25D4A001 (4 runs) | `make netlist-test` |
+| no control output unknown after reset | four-state simulation | pass | pass | pass | pass | `make xcheck` |
+| coverage | 90% of lines and branches | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | sign-off `coverage` |
+| mutants | 85% of 30, 70% of 20 in control logic | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 70.0% | tile 93.3% / 95.0% (90.0% control before the queue-age bench covered every bank), top 90.0% / 70.0% | sign-off `mutants` |
+| stray write credits | a pulse that no write waits for is dropped (release 1.2) | | | pass: 104 cases a seed on 2 seeds, on the patched RTL and the ECO netlist; 7 mutants caught; fails on release 1.1 | pass, on release 1.3's RTL and tile netlist | `make stray-credit` |
+| ECO of release 1.1 | start databases bit for bit, no start cell moved, removed or resized | | | met: tile 118 cells added, 305 nets rerouted; top 6 and 16 |  | `make eco-start`, sign-off `frozen` and `goals` |
+| queue age past the stamps' range | a word past the limit never reads younger (release 1.3) | | | | pass: every bank, 3 and 4 words past the range, mark phase swept; fails on release 1.2; 16 edits of the counts caught | `make queue-age`, sign-off `bench` (extra bench) |
+| test_mode, BIST done, completions taken | the interface's and TAP document's outcomes (release 1.3) | | | | pass on release 1.3's RTL; each fails on release 1.2's | `make top-faults` |
+| ECO of release 1.2 | start databases bit for bit, no start cell moved, removed or resized | | | | met: tile 663 cells added, 1,225 nets rerouted; top 30 and 62 | `make eco2-start`, sign-off `frozen` and `goals` |
 
 ## Closed and open
 
-Release 1.2 passed its `--record` run at both levels with every project check, on the
-layouts of f4a04a3; its release run from a clean clone is still to be made.
+Release 1.3 passed its `--record` run at both levels with every project check, on the
+layouts of 79fed4a, and the four faults' benches fail on release 1.2 and pass on it. The
+tile's sign-off ran again with the queue-age bench that covers every bank, and passed
+with 19 of 20 control mutants caught (18 before). Its release run from a clean clone is
+still to be made.
 
 Signed off in releases 1.0 and 1.1: the specification and interface, the reference,
 throughput and protocol models, the RTL, the self-checking testbench, both levels to GDS
@@ -140,21 +193,39 @@ chains* and *TAP instructions and registers* are written for the integrators.
 
 Open, and weaknesses that we know of:
 
-- Release 1.2 is not released: `make signoff SIGNOFF_FLAGS=--release` from a clean clone
-  has not been run, and the integration notes still give release 1.1's figures, which the
-  `--record` run of 1.2 repeats apart from the tile's setup (+11.9 ps against +12.6 ps).
-- The top's control mutants are at the bar, 14 of 20: survivor 99 holds the filter's count
-  term at 0, which the top's bench cannot show, since it never sends a stray credit. The
-  tile's stray-credit bench catches that edit. The sign-off command's draw put none of the
-  tile's mutants in the filter.
+- Release 1.3 is not released: `make signoff SIGNOFF_FLAGS=--release` from a clean clone
+  has not been run, nor was release 1.2's.
+- The 81 registers that release 1.3 adds to each tile and the 2 at the top are not on a
+  scan chain: an ECO on the routed database can't stitch them without moving the chains.
+  Their logic is covered by the functional benches only.
+- Release 1.3's benches run in the simulator with fixed clock phases. The test_mode bench
+  moves only `tck` between trials, at one `clk` and `pclk` phase, and its APB accesses are
+  never fully back to back, since the shared APB driver leaves an idle cycle. The
+  bist_done bench reaches inside the design to delay the done bit, so it is a project
+  check and not a sign-off bench, and it tries delays up to 150 ps only. The queue-age
+  bench tests bank 0, and a fix that only widened the stamps beyond 12 bits would pass
+  every wait in it. The completion bench tries one stall length per case.
+- The locked top-level testbench's APB driver changes its outputs and samples
+  `apb_pready` on the same `pclk` edge; under the simulator's scheduling the block then
+  never sees `apb_psel` still high on the edge that ends an access, so the testbench
+  could not show release 1.2's `test_mode` fault. The release 1.3 benches drive the APB
+  pins 1 ns after the edge.
+- The top's control mutants are at the bar, 14 of 20, as in release 1.2. New survivor 97
+  inverts bit 4 of a queue's marked count at a mark, which the top's bench never reaches,
+  since no word there waits past the limit; `make queue-age` catches the same edit on the
+  tile, as it catches the tile's new survivor 92 (bit 0 of bank 2's aged count held at 0).
+  The other survivors are release 1.2's, renumbered, and `make unit-survivors` answers
+  them as before.
 - The stray-credit bench checks that the root clock gate closes only through a probe into
   the tile, which its sign-off runs leave out. It tries one offset before the gate closes
   on each bank and seed, not every offset. A stray pulse while writes of its bank wait for
   credits is not tested, since the design takes it as a credit by definition.
-- The register block's VERSION register still reads 0x00010000 in release 1.2; only the
-  IDCODE tells the releases apart.
+- The register block's VERSION register still reads 0x00010000; only the IDCODE tells
+  release 1.2 and later from 1.1 and 1.0, and nothing tells 1.3 from 1.2 at the pins.
 - The tile's clock-gate, queue and survivor unit benches run on release 1.1's RTL, whose
-  gate, queue and front units release 1.2 leaves unchanged.
+  gate, queue slot and front units releases 1.2 and 1.3 leave unchanged.
+- The specification says that a BIST run is requested by a toggle; the TAP sends a pulse
+  of three `tck` cycles, and the BIST acts on its rising edge.
 
 - The whole design is 405,632 synthesized cells against the requirements' estimate of
   325,000. The queues are at their planned size (18,200 cells with the hierarchy kept,
@@ -214,12 +285,12 @@ The test command is `make ci`. It needs the machine's sign-off command `signoff`
 platform under `$FLOW_HOME`, Verilator, Python 3, and the synthesis, layout, simulation and
 equivalence tools named in `tools/README.rst`, which also says which tool runs each step.
 `.ci/run` installs what is missing and runs it. CI runs, in parallel parts, the sign-off
-command's `lock`, `design`, `bench`, `mutants` and `coverage` checks of both ECO
-configurations on the patched sources, the model self-checks, unit benches and the
-stray-credit bench on the RTL, both levels to release 1.1's GDS, the floorplan and scan
-check, the early sign-off run of each placed level, the routed slack and router markers
-against `signoff/pending`, and both ECO stages; at the end it proves each ECO netlist
-equivalent to the patched RTL.
+command's `lock`, `design`, `bench`, `mutants` and `coverage` checks of release 1.3's ECO
+configurations on the patched sources, the model self-checks, unit benches, and the
+stray-credit, queue-age and top-fault benches on the RTL, both levels to release 1.1's
+GDS, the floorplan and scan check, the early sign-off run of each placed level, the routed
+slack and router markers against `signoff/pending`, and the ECO stages of releases 1.2 and
+1.3; at the end it proves each release 1.3 ECO netlist equivalent to the patched RTL.
 
 The layouts of release 1.1 came out the same bit for bit (DEF of both levels) at 8 threads
 in the working build and in the release run's clean clone, and at 4 in a CI rehearsal.
@@ -230,11 +301,15 @@ it in the top's `clocks` check, which times four audits at SS one after another.
 |---|---|
 | `make finish-tile finish-top` | release 1.1's layouts of both levels under `build/` |
 | `make eco` | release 1.2: the start databases checked against release 1.1's sums, then the tile's ECO, its views, and the top's ECO, under `build/eco/` |
-| `make eco-src`, `make eco-synth` | the patched copy of the sources, and its synthesis for equivalence only |
-| `make eco-equiv-tile`, `make eco-equiv-top` | each ECO netlist against the patched RTL |
-| `make stray-credit` | the stray-credit bench on release 1.1's RTL (must fail), the patched RTL, the ECO netlist, and seven mutants of the filter |
-| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels of release 1.2, under `build/handoff/` |
-| `make signoff` | release 1.1's layouts, both ECOs and the views, then the sign-off command on the tile's ECO configuration and after it on the top's, with `make project-checks` beside them; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make eco2` | release 1.3: release 1.2's databases checked against `eco/release-1.2.sha256`, then the tile's ECO, its views, and the top's ECO, under `build/eco2/` |
+| `make eco2-src`, `make eco2-synth` | release 1.3's patched copy of the sources, and its synthesis, from which the new registers' logic is taken |
+| `make eco2-equiv-tile`, `make eco2-equiv-top` | each release 1.3 ECO netlist against its patched RTL |
+| `make eco2-picture` | the tile after release 1.3's ECO with its new gates marked (`runs/sgdma_tile-eco2.png`) |
+| `make stray-credit` | the stray-credit bench on release 1.1's RTL (must fail), release 1.3's RTL, its tile netlist, and seven mutants of the filter |
+| `make queue-age` | the queue-age bench on release 1.2's RTL (must fail at depths 16 and 4) and on release 1.3's at depths 16, 4 and 20 |
+| `make top-faults` | the test_mode, bist_done and completion_taken benches, each on release 1.2's RTL (must fail) and on release 1.3's |
+| `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels of release 1.3, under `build/handoff/` |
+| `make signoff` | release 1.1's layouts, the ECOs of releases 1.2 and 1.3 and the views, then the sign-off command on the tile's release 1.3 configuration and after it on the top's, with `make project-checks` beside them; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make project-checks` | the project's own checks, each held to its row in `signoff/pending` |
 | `make scan-sim-tile`, `make scan-sim-top` | scan shift through every chain of the final netlists |
 | `make netlist-test` | IDCODE and memory BIST, with a stuck bit in each SRAM, on the final netlists |
