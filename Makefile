@@ -48,7 +48,8 @@ all: finish-tile finish-top
 # tests, the tests of the ECO's sources and the flow run as separate parts, CI_PARTS at a
 # time and each on THREADS threads. The longest parts are listed first.
 # Make prints each command's output whole when it ends. The first step that fails stops its
-# part, and the run fails once the other parts have ended.
+# part, and the run fails once the other parts have ended. The patched copies of the sources
+# are made first, since several parts read them and each would otherwise make them anew.
 CI_OUT := build/ci
 CI_PARTS ?= 4
 
@@ -58,6 +59,7 @@ SIGNOFF_TOP ?= $(SIGNOFF_DIR)/$(TOP)_eco2.toml
 
 .PHONY: ci-sources-tile ci-sources-top ci-unit-tests ci-eco-tests ci-layout
 ci:
+	$(MAKE) --no-print-directory eco-src eco2-src
 	$(MAKE) -j $(CI_PARTS) --output-sync=line --no-print-directory \
 		ci-layout ci-unit-tests ci-eco-tests ci-sources-top ci-sources-tile
 	$(MAKE) --no-print-directory eco2-equiv-tile eco2-equiv-top
