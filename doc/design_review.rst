@@ -116,7 +116,7 @@ not yet passed.
        ``test_mode`` can power up at 1 and block every APB access, or the BIST start can
        power up set and overwrite the descriptor queue.
      - high
-     - Test-Logic-Reset clears ``test_mode``. The BIST request is a toggle whose ``clk``
+     - Test-Logic-Reset clears ``test_mode``. The BIST request is a pulse whose ``clk``
        side reference is loaded in reset, so no power-up state starts a run. Five TCK
        cycles with TMS high are required before ``rst_n`` is released.
      - The TAP unit bench (random power-up state, five TMS-high cycles) and bench ``+test=random_start``.

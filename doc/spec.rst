@@ -444,9 +444,10 @@ which is 60 ``clk`` cycles and so well over the ``clk`` synchronizer's needs.
 
 The TAP has no reset pin. Five ``tck`` cycles with ``tap_tms`` high reach
 Test-Logic-Reset, which selects IDCODE and clears ``test_mode``. The chip must give them
-before ``rst_n`` is released. A BIST run is requested by a toggle whose reference
-register in the ``clk`` domain is loaded during reset, so a random power-up state of the
-TAP never starts a run, even with ``tck`` parked.
+before ``rst_n`` is released. A BIST run is requested by a pulse of three ``tck``
+cycles, whose rising edge the ``clk`` domain detects against a reference register that
+is loaded during reset, so a random power-up state of the TAP never starts a run, even
+with ``tck`` parked.
 
 Test modes
 ~~~~~~~~~~

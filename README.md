@@ -224,8 +224,6 @@ Open, and weaknesses that we know of:
   release 1.2 and later from 1.1 and 1.0, and nothing tells 1.3 from 1.2 at the pins.
 - The tile's clock-gate, queue and survivor unit benches run on release 1.1's RTL, whose
   gate, queue slot and front units releases 1.2 and 1.3 leave unchanged.
-- The specification says that a BIST run is requested by a toggle; the TAP sends a pulse
-  of three `tck` cycles, and the BIST acts on its rising edge.
 
 - The whole design is 405,632 synthesized cells against the requirements' estimate of
   325,000. The queues are at their planned size (18,200 cells with the hierarchy kept,
