@@ -442,20 +442,23 @@ project-checks: $(ECO2_TILE)/final.gds $(ECO2_TOP)/final.gds
 clean:
 	rm -rf $(TILE_OUT) $(TOP_OUT)
 
+# Unit benches of the tile and the top's survivors run on release 1.3's patched RTL
+UNIT_RTL = RTL_SRC=$(ECO2_SRC)/rtl
+
 # Root clock gate of one tile, from inside, with mutants that open or close it wrongly
 .PHONY: unit-gate
-unit-gate:
-	sh tb/unit/run_tile_gate.sh
+unit-gate: eco2-src
+	$(UNIT_RTL) sh tb/unit/run_tile_gate.sh
 
 # Queue slots and their clock gates, from inside the tile, with mutants
 .PHONY: unit-queue
-unit-queue:
-	sh tb/unit/run_tile_queue.sh
+unit-queue: eco2-src
+	$(UNIT_RTL) sh tb/unit/run_tile_queue.sh
 
 # Surviving mutants of the top-level testbench, each on its own copy of the RTL
 .PHONY: unit-survivors
-unit-survivors:
-	sh tb/unit/run_survivors.sh
+unit-survivors: eco2-src
+	$(UNIT_RTL) sh tb/unit/run_survivors.sh
 
 # Stray write credits at the tile's memory port. The bench must fail on release 1.1's RTL
 # and pass on the patched RTL, with and without its probe of the root clock gate, and on the

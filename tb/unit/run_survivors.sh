@@ -31,6 +31,14 @@ miss() {
 
 cd "$root" || exit 1
 
+# RTL under test: release 1.3's patched copy from make, or the tree's own
+src=${RTL_SRC:-rtl}
+if [ ! -f "$src/sgdma_tile.sv" ]; then
+  echo "FAIL no RTL at $src"
+  exit 1
+fi
+echo "RTL: $src"
+
 # The root and slot clock gates are kit cells, so the RTL run needs a model of them.
 cat > "$out/kit_cells.sv" <<'CELLS'
 module ICGx2_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
@@ -76,7 +84,7 @@ build_bench() {
       ;;
     twin)
       twin_copy "$2" "$3.rtl" || return 1
-      files=$(python3 flow/lib/rtl_files.py sgdma_tile rtl) || return 1
+      files=$(python3 flow/lib/rtl_files.py sgdma_tile "$src") || return 1
       # shellcheck disable=SC2086
       verilate tile_twin_tb "$3" --timescale 1ns/10ps $files "$3".rtl/*.sv "$out/kit_cells.sv" \
         tb/unit/tile_twin_tb.sv
@@ -117,7 +125,7 @@ clean_run() {
 mkdir -p "$out/rtl"
 for bench in gate reset bist twin; do
   dir=$out/rtl/$bench
-  if ! build_bench "$bench" rtl "$dir"; then
+  if ! build_bench "$bench" "$src" "$dir"; then
     fail "$bench testbench build (see $dir.build.log)"
     continue
   fi
@@ -136,9 +144,9 @@ mutant_copy() {
   copy=$out/mutant_$1
   rm -rf "$copy"
   mkdir -p "$copy"
-  cp -r rtl "$copy/rtl"
+  cp -r "$src" "$copy/rtl"
   sed -i "$3" "$copy/rtl/$2"
-  ! cmp -s "$copy/rtl/$2" "rtl/$2"
+  ! cmp -s "$copy/rtl/$2" "$src/$2"
 }
 
 # mutant NAME BENCH FILE EXPRESSION: the bench must fail on the copy

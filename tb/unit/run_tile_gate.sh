@@ -24,6 +24,14 @@ fail() {
 
 cd "$root" || exit 1
 
+# RTL under test: release 1.3's patched copy from make, or the tree's own
+src=${RTL_SRC:-rtl}
+if [ ! -f "$src/sgdma_tile.sv" ]; then
+  echo "FAIL no RTL at $src"
+  exit 1
+fi
+echo "RTL: $src"
+
 # The root clock gate is a kit cell, so the RTL run needs a model of it.
 cat > "$out/kit_cells.sv" <<'EOF'
 module ICGx2_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
@@ -52,7 +60,7 @@ run_bench() {
 }
 
 # testbench
-if build_bench rtl "$out/bench"; then
+if build_bench "$src" "$out/bench"; then
   for seed in $seeds; do
     log=$out/bench_seed$seed.log
     if run_bench "$out/bench" "$seed" "$log" && grep -q "^PASS" "$log" && ! grep -q "^ERROR" "$log"; then
@@ -73,9 +81,9 @@ mutant() {
   dir=$out/mutant_$name
   rm -rf "$dir"
   mkdir -p "$dir"
-  cp -r rtl "$dir/rtl"
+  cp -r "$src" "$dir/rtl"
   sed -i "$expression" "$dir/rtl/$file"
-  if cmp -s "$dir/rtl/$file" "rtl/$file"; then
+  if cmp -s "$dir/rtl/$file" "$src/$file"; then
     fail "mutant $name: the edit did not apply"
     return
   fi

@@ -25,6 +25,14 @@ fail() {
 
 cd "$root" || exit 1
 
+# RTL under test: release 1.3's patched copy from make, or the tree's own
+src=${RTL_SRC:-rtl}
+if [ ! -f "$src/sgdma_tile.sv" ]; then
+  echo "FAIL no RTL at $src"
+  exit 1
+fi
+echo "RTL: $src"
+
 # The slot and root clock gates are kit cells, so the RTL run needs a model of them.
 cat > "$out/kit_cells.sv" <<'CELLS'
 module ICGx2_ASAP7_75t_R (output logic GCLK, input logic ENA, input logic SE, input logic CLK);
@@ -56,7 +64,7 @@ run_bench() {
 rtl_at_depth() {
   rm -rf "$2"
   mkdir -p "$2"
-  cp -r rtl "$2/rtl"
+  cp -r "$src" "$2/rtl"
   sed -i "s/localparam int QUEUE_DEPTH = [0-9]*;/localparam int QUEUE_DEPTH = $1;/" "$2/rtl/sgdma_pkg.sv"
   grep -q "localparam int QUEUE_DEPTH = $1;" "$2/rtl/sgdma_pkg.sv"
 }
@@ -82,7 +90,7 @@ bench_runs() {
 }
 
 mkdir -p "$out/package"
-bench_runs "package depth" rtl "$out/package" "$seeds"
+bench_runs "package depth" "$src" "$out/package" "$seeds"
 if rtl_at_depth 5 "$out/depth5"; then
   bench_runs "depth 5" "$out/depth5/rtl" "$out/depth5" "$odd_seeds"
 else
@@ -99,7 +107,7 @@ mutant() {
   if [ "$depth" = package ]; then
     rm -rf "$dir"
     mkdir -p "$dir"
-    cp -r rtl "$dir/rtl"
+    cp -r "$src" "$dir/rtl"
   elif ! rtl_at_depth "$depth" "$dir"; then
     fail "mutant $name: the edit of the package did not apply"
     return
@@ -145,7 +153,7 @@ mutant odd_depth_last_slot 5 $queue 's/(QUEUE_DEPTH % 2 == 1 \&\& k == QUEUE_DEP
 checks=tb/unit/tile_queue_checks.sv
 dir=$out/checks
 mkdir -p "$dir"
-if build_bench rtl "$dir/bench" $checks; then
+if build_bench "$src" "$dir/bench" $checks; then
   for seed in $seeds; do
     log=$dir/bench_seed$seed.log
     if run_bench "$dir/bench" "$seed" "$log" && grep -q "^PASS" "$log" && ! grep -q "Error" "$log"; then

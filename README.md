@@ -203,8 +203,8 @@ Open, and weaknesses that we know of:
   never fully back to back, since the shared APB driver leaves an idle cycle. The
   bist_done bench reaches inside the design to delay the done bit, so it is a project
   check and not a sign-off bench, and it tries delays up to 150 ps only. The queue-age
-  bench tests bank 0, and a fix that only widened the stamps beyond 12 bits would pass
-  every wait in it. The completion bench tries one stall length per case.
+  bench holds at most four words a bank, and its longest wait is 4,110 cycles, so a fix
+  that only widened the stamps to 13 bits or more would pass it. The completion bench tries one stall length per case.
 - The locked top-level testbench's APB driver changes its outputs and samples
   `apb_pready` on the same `pclk` edge; under the simulator's scheduling the block then
   never sees `apb_psel` still high on the edge that ends an access, so the testbench
@@ -222,8 +222,6 @@ Open, and weaknesses that we know of:
   credits is not tested, since the design takes it as a credit by definition.
 - The register block's VERSION register still reads 0x00010000; only the IDCODE tells
   release 1.2 and later from 1.1 and 1.0, and nothing tells 1.3 from 1.2 at the pins.
-- The tile's clock-gate, queue and survivor unit benches run on release 1.1's RTL, whose
-  gate, queue slot and front units releases 1.2 and 1.3 leave unchanged.
 
 - The whole design is 405,632 synthesized cells against the requirements' estimate of
   325,000. The queues are at their planned size (18,200 cells with the hierarchy kept,
@@ -318,9 +316,9 @@ it in the top's `clocks` check, which times four audits at SS one after another.
 | `make check-vt`, `make check-power` | SLVT share of each level; idle against full-load power |
 | `make flat-timing`, `make check-skew` | the top and its tiles timed flat; clock skew within a tile and across the levels |
 | `make check-outline`, `make throughput-depth4` | the routed tile's aspect and utilization; throughput at `QUEUE_DEPTH` 4 |
-| `make unit-gate` | the tile's root clock gate from inside, on four seeds and seven mutants of its enable |
-| `make unit-queue` | the queue slots and their clock gates from inside, at depths 16 and 5, with nine mutants |
-| `make unit-survivors` | each mutant that survived the top-level bench, on a copy of the RTL: caught by a unit bench, or compared with the RTL in a twin run |
+| `make unit-gate` | the tile's root clock gate from inside, on four seeds and seven mutants of its enable, on release 1.3's RTL |
+| `make unit-queue` | the queue slots and their clock gates from inside, at depths 16 and 5, with nine mutants, on release 1.3's RTL |
+| `make unit-survivors` | each mutant that survived the top-level bench, on a copy of release 1.3's RTL: caught by a unit bench, or compared with the RTL in a twin run |
 | `make area-kinds` | the tile's cells by unit and kind, from the synthesis that keeps every module |
 | `make check-handoff` | every hand-off view read back in the layout and timing tools |
 | `make model` | the protocol models (they need Debian's `rumur`) |
