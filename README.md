@@ -204,7 +204,8 @@ Open, and weaknesses that we know of:
   bist_done bench reaches inside the design to delay the done bit, so it is a project
   check and not a sign-off bench, and it tries delays up to 150 ps only. The queue-age
   bench holds at most four words a bank, and its longest wait is 4,110 cycles, so a fix
-  that only widened the stamps to 13 bits or more would pass it. The completion bench tries one stall length per case.
+  that only widened the stamps to 13 bits or more would pass it. The completion bench
+  tries one stall length per case.
 - The locked top-level testbench's APB driver changes its outputs and samples
   `apb_pready` on the same `pclk` edge; under the simulator's scheduling the block then
   never sees `apb_psel` still high on the edge that ends an access, so the testbench
@@ -246,9 +247,9 @@ Open, and weaknesses that we know of:
   at 658.7 ps, 8.0 ps under the clock, through a delay limit on the enable.
 - Mutants that the top-level bench does not show. The slot-gate enable mutants are caught
   only by `make unit-queue`, since sign-off's bench refuses a bind into the design.
-  `make unit-survivors` applies each survivor of the 1.1 sign-off runs to a copy of the
-  RTL, and unit benches catch seven of the eleven: top 12, 15, 98, 99 and 102 and tile 13
-  and 95. Four are listed as misses, since none of them has shown an effect: top 28 and
+  `make unit-survivors` applies each survivor of the 1.1 sign-off runs to a copy of
+  release 1.3's RTL, and unit benches catch seven of the eleven: top 12, 15, 98, 99 and
+  102 and tile 13 and 95. Four are listed as misses, since none of them has shown an effect: top 28 and
   93 (the issue and decode terms of the front's busy flag), top 107 (the walk's constants
   loaded in every cycle) and tile 28 (the decoder's IDLE match in the logic of its entry
   count). A copy of the tile with each of them ran beside the RTL for 100,000 cycles on
