@@ -462,12 +462,13 @@ mends each at its cause as an ECO of release 1.2's layouts.
        the BIST request's reference reads 1 while it is 1. The test modes hold the TAP's
        flop and the copy by case analysis, the functional mode leaves them free, and the
        crossing has its own entry in the top's sign-off configuration.
-     - ``make top-faults``: the ``test_mode`` bench sweeps the Update-DR across the
-       second of two APB writes in 1 ns steps at depths 16 and 4, then clears
-       ``test_mode`` and reads and writes, and requests BIST under ``test_mode`` before
-       Test-Logic-Reset after 0, 1 and 2 Run-Test/Idle cycles. It fails on release 1.2's
-       RTL (20 of 142 trials, and a run after 0 and 1 cycles) and passes on release
-       1.3's.
+     - ``make top-faults``: the ``test_mode`` bench sweeps the Update-DR in 1 ns steps
+       across the second of two APB writes and across five accesses back to back, then
+       clears ``test_mode`` and reads and writes, and requests BIST under ``test_mode``
+       before Test-Logic-Reset after 0, 1 and 2 Run-Test/Idle cycles. It runs at depths
+       16 and 4 and at eight ``pclk`` phases across one ``clk`` period. It fails on
+       release 1.2's RTL at every phase (20 of 142 trials of the write pair, 40 of 251
+       back to back, and a run after 0 and 1 cycles) and passes on release 1.3's.
    * - F2
      - The BIST done bit rose on the ``clk`` edge on which busy fell, and the six status
        bits cross to ``tck`` one by one. With the done bit's path 150 ps longer than
@@ -490,9 +491,12 @@ mends each at its cause as an ECO of release 1.2's layouts.
      - Dispatch counts a completion when the arbiter takes it. In the ECO each tile's
        ``completed`` register loads what the arbiter's ``place_freed`` register of that
        tile loads.
-     - ``make top-faults``: the ``completion_taken`` bench, on the ports only, runs both
-       cases. It fails on release 1.2's RTL (the fence's record at sequence 5, STATUS
-       0x00000000) and passes on release 1.3's (sequence 8, STATUS 0x00e00000).
+     - ``make top-faults``: the ``completion_taken`` bench, on the ports only, runs the
+       fence case with link stalls of 130, 500 and 1,500 cycles and the STATUS case with
+       1,200, 4,000 and 8,000. It fails on release 1.2's RTL (the fence's record at
+       sequence 5 at 500 and 1,500, STATUS 0x00000000 at every stall) and passes on
+       release 1.3's at every stall (sequence 8, STATUS 0x00e00000). At 130 the link
+       opens before the fence completes, so release 1.2 passes that stall too.
    * - F4
      - A word that waited longer than the queue stamps cover (256 cycles at depth 16, 128
        at depth 4) read young once it reached the head, and the age hold stopped for

@@ -14,10 +14,16 @@ module completion_taken_tb;
   localparam int RECOVERY_CYCLES = 40;
   localparam int RECORD_LIMIT = 20000;
 
-  // link stalls and the STATUS sample, in cycles from the first descriptor offered
-  localparam int FENCE_STALL_CYCLES = 1500;
-  localparam int STATUS_STALL_CYCLES = 8000;
-  localparam int STATUS_SAMPLE_CYCLES = 800;
+  // Link stalls, in cycles from the first descriptor offered. Without a stall the fence
+  // case's records leave between cycles 46 and 112 and the fence's at 154, so the shortest
+  // fence stall opens the link while three completions wait and the fence has not yet
+  // completed.
+  localparam int FENCE_STALLS [3] = '{130, 500, 1500};
+  localparam int STATUS_STALLS [3] = '{1200, 4000, 8000};
+
+  // The STATUS case's ten reads take about 900 cycles, so they start this long before the
+  // link opens.
+  localparam int STATUS_READ_CYCLES = 1000;
 
   // ports
   logic          clk = 1'b0;
@@ -264,9 +270,12 @@ module completion_taken_tb;
     copy_source.push_back(data_from);
   endfunction
 
+  longint offer_cycle = 0;
+
   task automatic send_copies(input int stall);
     records.delete();
     record_cycles.delete();
+    offer_cycle = cycle;
     release_cycle = cycle + stall;
     foreach (copies[index]) begin
       send_queue.push_back(copies[index]);
@@ -320,7 +329,7 @@ module completion_taken_tb;
           index = c;
         end
       end
-      order = {order, $sformatf(" %0d:t%0d", index, r.tile)};
+      order = {order, $sformatf(" %0d:t%0d@%0d", index, r.tile, record_cycles[k] - offer_cycle)};
       if (index < 0 || position[index] >= 0) begin
         fail($sformatf("%s: record %s matches no copy still open", what, describe_record(r)));
         continue;
@@ -343,7 +352,7 @@ module completion_taken_tb;
       end
       last_of_tile[r.tile] = index;
     end
-    $display("NOTE %s: records in sequence order, as copy:tile,%s", what, order);
+    $display("NOTE %s: records in sequence order, as copy:tile@cycle,%s", what, order);
   endfunction
 
   task automatic check_memory(input string what);
@@ -381,13 +390,13 @@ module completion_taken_tb;
   // reads what the third long copy wrote, with the semaphore link held at first. The fence
   // may only be dispatched once all eight completions have been taken, so its record comes
   // last whatever the tiles' order.
-  task automatic fence_case();
+  task automatic fence_case(input int stall);
     string what;
     string ahead;
     int fence;
     logic [31:0] data;
 
-    what = "fence behind completions held at the semaphore link";
+    what = $sformatf("fence behind completions held at the semaphore link for %0d cycles", stall);
     copies.delete();
     copy_source.delete();
     add_copy(16'h1800, 16'h5800, 32, 1, 1'b0, 16'h1800);
@@ -400,7 +409,7 @@ module completion_taken_tb;
     add_copy(16'h5000, 16'h7000, 32, 2, 1'b1, 16'h1000);
     fence = copies.size() - 1;
 
-    send_copies(FENCE_STALL_CYCLES);
+    send_copies(stall);
     wait_records(what);
     match_records(what);
     ahead = "";
@@ -429,27 +438,31 @@ module completion_taken_tb;
   // Eight FP32 copies of 16 elements, copy t on semaphore t, with the semaphore link held.
   // While it is held, a tile reads busy in STATUS exactly when the copy that it ran has not
   // yet incremented its semaphore, that is, its completion has not been taken.
-  task automatic status_case();
+  task automatic status_case(input int stall);
     string what;
     logic [31:0] status_first;
     logic [31:0] status_second;
     logic [31:0] counters [TILES];
     logic [TILES-1:0] expected_busy;
     string seen;
+    longint sample_cycle;
+    longint sample_end;
 
-    what = "STATUS with completions held at the semaphore link";
+    what = $sformatf("STATUS with completions held at the semaphore link for %0d cycles", stall);
     copies.delete();
     copy_source.delete();
     for (int index = 0; index < TILES; index++) begin
       add_copy(16'h2000 + 16'h100 * index, 16'h6000 + 16'h100 * index, 64, index, 1'b0, 16'h2000 + 16'h100 * index);
     end
-    send_copies(STATUS_STALL_CYCLES);
-    wait_cycles(STATUS_SAMPLE_CYCLES);
+    send_copies(stall);
+    wait_cycles(stall - STATUS_READ_CYCLES);
+    sample_cycle = cycle;
     read_register(REG_STATUS, status_first);
     for (int n = 0; n < TILES; n++) begin
       read_register(REG_SEM + 12'(4 * n), counters[n]);
     end
     read_register(REG_STATUS, status_second);
+    sample_end = cycle;
     if (records.size() != 0 || cycle >= release_cycle) begin
       fail($sformatf("%s: the link was released before the registers were read", what));
     end
@@ -457,7 +470,8 @@ module completion_taken_tb;
     for (int n = 0; n < TILES; n++) begin
       seen = {seen, $sformatf(" %0d", counters[n])};
     end
-    $display("NOTE %s: STATUS %08h and %08h, SEM[0] to SEM[7]%s", what, status_first, status_second, seen);
+    $display("NOTE %s: STATUS %08h and %08h, SEM[0] to SEM[7]%s, read in cycles %0d to %0d", what, status_first, status_second, seen,
+             sample_cycle - offer_cycle, sample_end - offer_cycle);
 
     wait_records(what);
     match_records(what);
@@ -494,12 +508,44 @@ module completion_taken_tb;
     $finish;
   endtask
 
+  // outcome of each case and stall
+  int case_errors;
+
+  task automatic report_case(input string name, input int stall);
+    int errors;
+    string outcome;
+
+    errors = error_count - case_errors;
+    if (errors == 0) begin
+      outcome = "pass";
+    end else if (errors == 1) begin
+      outcome = "fail (1 error)";
+    end else begin
+      outcome = $sformatf("fail (%0d errors)", errors);
+    end
+    $display("NOTE case %s, stall %0d cycles: %s", name, stall, outcome);
+  endtask
+
+  // Each case starts from rst_n and fresh memory contents, so that no copy passes on what
+  // an earlier case wrote.
   initial begin
     start_up();
-    fill_memory(64'h5EED_0003);
-    fence_case();
-    reset_block();
-    status_case();
+    foreach (FENCE_STALLS[k]) begin
+      if (k != 0) begin
+        reset_block();
+      end
+      fill_memory(64'h5EED_0003 + 64'(k));
+      case_errors = error_count;
+      fence_case(FENCE_STALLS[k]);
+      report_case("fence", FENCE_STALLS[k]);
+    end
+    foreach (STATUS_STALLS[k]) begin
+      reset_block();
+      fill_memory(64'h5EED_0013 + 64'(k));
+      case_errors = error_count;
+      status_case(STATUS_STALLS[k]);
+      report_case("STATUS", STATUS_STALLS[k]);
+    end
     finish_run();
   end
 

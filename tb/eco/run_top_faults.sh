@@ -9,12 +9,16 @@ export TMPDIR=/tmp
 seed=${SEED:-1}
 seconds=${SECONDS_LIMIT:-900}
 done_delay_ps=${DONE_DELAY_PS:-150}
+offsets=${PCLK_OFFSETS:-"0 83 167 250 333 417 500 583"}
+parallel_runs=${PARALLEL_RUNS:-4}
 
 usage() {
   echo "usage: $0 test_mode|bist_done|completion_taken SRCDIR pass|fail" >&2
   echo "       SRCDIR holds rtl/ and tb/ of a release copy" >&2
   echo "       DEPTH=4 runs at one QUEUE_DEPTH and DEPTHS=\"16 4\" at several" >&2
   echo "       (test_mode runs at 16 and 4 by default, the others at 16)" >&2
+  echo "       test_mode runs once per pclk offset in PCLK_OFFSETS (ps, within one clk period)," >&2
+  echo "       PARALLEL_RUNS at a time" >&2
   exit 2
 }
 
@@ -22,7 +26,10 @@ usage() {
 bench=$1
 expect=$3
 case $bench in
-  test_mode) depths=${DEPTHS:-${DEPTH:-"16 4"}} ;;
+  test_mode)
+    depths=${DEPTHS:-${DEPTH:-"16 4"}}
+    [ -n "$offsets" ] || usage
+    ;;
   bist_done | completion_taken) depths=${DEPTHS:-${DEPTH:-16}} ;;
   *) usage ;;
 esac
@@ -95,6 +102,43 @@ execute() {
   echo "$? $(($(date +%s) - started))" > "$log.exit"
 }
 
+# run_offsets DIR: the test_mode bench once per pclk offset, then one line for each. With
+# several offsets, fail means at least one offset fails and none is broken.
+run_offsets() {
+  running=0
+  for offset in $offsets; do
+    execute "$1" "$1/offset$offset.log" +pclk_offset_ps="$offset" &
+    running=$((running + 1))
+    if [ "$running" -ge "$parallel_runs" ]; then
+      wait
+      running=0
+    fi
+  done
+  wait
+
+  passed=0
+  failed=0
+  broken=0
+  for offset in $offsets; do
+    judge "$1/offset$offset.log"
+    echo "$(echo "$outcome" | tr a-z A-Z) $bench on $name at depth $depth, pclk offset $offset ps: $summary"
+    echo "     log $1/offset$offset.log"
+    case $outcome in
+      pass) passed=$((passed + 1)) ;;
+      fail) failed=$((failed + 1)) ;;
+      *) broken=$((broken + 1)) ;;
+    esac
+  done
+  echo "     depth $depth: $passed offsets pass, $failed fail, $broken broken"
+  if [ "$broken" -ne 0 ]; then
+    return 1
+  elif [ "$expect" = pass ]; then
+    [ "$failed" -eq 0 ]
+  else
+    [ "$failed" -ne 0 ]
+  fi
+}
+
 # judge LOG: the last line of the bench's own output decides
 judge() {
   log=$1
@@ -126,12 +170,17 @@ judge() {
 
 verdict=0
 for depth in $depths; do
-  name=$(basename "$source")
+  name=$(basename "$(dirname "$source")")_$(basename "$source")
   dir=$out/${bench}_${name}_depth$depth
   copy "$dir" "$depth" || exit 1
   if ! build "$dir"; then
     echo "FAIL build of $bench on $source at depth $depth (see $dir/build.log)"
     verdict=1
+    continue
+  fi
+
+  if [ "$bench" = test_mode ]; then
+    run_offsets "$dir" || verdict=1
     continue
   fi
 
@@ -150,6 +199,9 @@ for depth in $depths; do
   judge "$dir/run.log"
   echo "$(echo "$outcome" | tr a-z A-Z) $bench on $name at depth $depth: $summary"
   echo "     log $dir/run.log"
+  if [ "$bench" = completion_taken ]; then
+    grep '^NOTE case ' "$dir/run.log" | sed 's/^NOTE case /     /'
+  fi
   [ "$outcome" = "$expect" ] || verdict=1
   if [ "$control" = yes ]; then
     judge "$dir/control.log"

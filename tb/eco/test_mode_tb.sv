@@ -10,7 +10,9 @@ module test_mode_tb;
   localparam real TCK_HALF_NS = 10.0;
 
   // Every clk and pclk phase repeats after 3,330 ns (5,000 and 333 periods), so each trial
-  // starts on such a boundary and sees the same phases, with only tck moved.
+  // starts on such a boundary and sees the same phases, with only tck moved. The offset
+  // +pclk_offset_ps=N delays pclk's first edge by whole picoseconds, so the period holds,
+  // and each run sees its own set of pclk phases against clk.
   localparam real SLOT_NS = 3330.0;
 
   // From its restart, tck rises after half a period, and a one-bit DR scan from
@@ -21,6 +23,7 @@ module test_mode_tb;
   localparam real SWEEP_STEP_NS = 1.0;
   localparam int TEST_MODE_CLK_CYCLES = 300;
   localparam int HOLD_CHECK_CYCLES = 1500;
+  localparam int ACCESS_LIMIT = 400;
 
   localparam int RESET_CLK_CYCLES = 64;
   localparam int RESET_PCLK_CYCLES = 4;
@@ -102,12 +105,22 @@ module test_mode_tb;
   logic        response_pready;
   logic        response_pslverr;
 
-  assign #(REQUEST_DELAY_NS) apb_psel = request_psel;
-  assign #(REQUEST_DELAY_NS) apb_penable = request_penable;
-  assign #(REQUEST_DELAY_NS) apb_pwrite = request_pwrite;
-  assign #(REQUEST_DELAY_NS) apb_paddr = request_paddr;
-  assign #(REQUEST_DELAY_NS) apb_pwdata = request_pwdata;
-  assign #(REQUEST_DELAY_NS) apb_pstrb = request_pstrb;
+  // The bench's own back-to-back requester takes the bus while burst_drive is 1. It is
+  // switched only while both requesters are idle.
+  bit          burst_drive = 1'b0;
+  logic        burst_psel = 1'b0;
+  logic        burst_penable = 1'b0;
+  logic        burst_pwrite = 1'b0;
+  logic [11:0] burst_paddr = '0;
+  logic [31:0] burst_pwdata = '0;
+  logic [3:0]  burst_pstrb = '0;
+
+  assign #(REQUEST_DELAY_NS) apb_psel = burst_drive ? burst_psel : request_psel;
+  assign #(REQUEST_DELAY_NS) apb_penable = burst_drive ? burst_penable : request_penable;
+  assign #(REQUEST_DELAY_NS) apb_pwrite = burst_drive ? burst_pwrite : request_pwrite;
+  assign #(REQUEST_DELAY_NS) apb_paddr = burst_drive ? burst_paddr : request_paddr;
+  assign #(REQUEST_DELAY_NS) apb_pwdata = burst_drive ? burst_pwdata : request_pwdata;
+  assign #(REQUEST_DELAY_NS) apb_pstrb = burst_drive ? burst_pstrb : request_pstrb;
   assign #(REQUEST_DELAY_NS) apb_pprot = request_pprot;
   assign #(RESPONSE_DELAY_NS) response_prdata = apb_prdata;
   assign #(RESPONSE_DELAY_NS) response_pready = apb_pready;
@@ -143,8 +156,11 @@ module test_mode_tb;
     end
   end
 
+  int pclk_offset_ps = 0;
+
   initial begin
-    #1.37;
+    void'($value$plusargs("pclk_offset_ps=%d", pclk_offset_ps));
+    #(1.37 + pclk_offset_ps / 1000.0);
     forever begin
       #(PCLK_HALF_NS);
       pclk = ~pclk;
@@ -209,6 +225,13 @@ module test_mode_tb;
     if (apb_pready) begin
       ready_cycles++;
     end
+  end
+
+  // last rise of apb_pready
+  realtime ready_rise = 0;
+
+  always @(posedge apb_pready) begin
+    ready_rise = $realtime;
   end
 
   // The edge that leaves Update-DR is the one that loads test_mode.
@@ -352,13 +375,28 @@ module test_mode_tb;
     #(start - $realtime);
   endtask
 
-  // Two writes of SEM[n] from APB_START_NS into a slot, with the Update-DR that sets
-  // test_mode at update_ns into the slot when update_ns is positive. Returns when both
-  // have completed and test_mode is 0 again.
-  realtime second_setup = 0;
-  realtime second_ready = 0;
+  // Called at the slot's start. An Update-DR sets test_mode at update_ns into the slot and
+  // another clears it TEST_MODE_CLK_CYCLES later, unless update_ns is 0.
   realtime update_seen = 0;
   realtime clear_seen = 0;
+
+  task automatic test_mode_pulse(input realtime start, input real update_ns);
+    if (update_ns > 0.0) begin
+      #(update_ns - UPDATE_LAG_NS);
+      tck_run = 1'b1;
+      set_test_mode(1'b1);
+      wait_cycles(TEST_MODE_CLK_CYCLES);
+      update_seen = update_edge - start;
+      set_test_mode(1'b0);
+      park_tck();
+      clear_seen = update_edge - start;
+    end
+  endtask
+
+  // Two writes of SEM[n] from APB_START_NS into a slot, with test_mode set at update_ns.
+  // Returns when both have completed and test_mode is 0 again.
+  realtime second_setup = 0;
+  realtime second_ready = 0;
 
   task automatic write_pair(input int n, input logic [15:0] first, input logic [15:0] second, input real update_ns);
     realtime start;
@@ -375,16 +413,7 @@ module test_mode_tb;
         ticket_second = apb.post(1'b1, sem_address(n), {16'hFFFF, second}, 4'h3);
       end
       begin
-        if (update_ns > 0.0) begin
-          #(update_ns - UPDATE_LAG_NS);
-          tck_run = 1'b1;
-          set_test_mode(1'b1);
-          wait_cycles(TEST_MODE_CLK_CYCLES);
-          update_seen = update_edge - start;
-          set_test_mode(1'b0);
-          park_tck();
-          clear_seen = update_edge - start;
-        end
+        test_mode_pulse(start, update_ns);
       end
     join
     wait (apb.completed >= ticket_second);
@@ -470,6 +499,174 @@ module test_mode_tb;
     $display("NOTE %0d trials of the sweep, %0d failed", trials, failed_trials);
     if (failed_trials != 0) begin
       $display("NOTE failed at test_mode offsets from the setup phase of b, in ns, followed by a read (r) or a write (w):%s", failed_offsets);
+    end
+  endtask
+
+  // Back-to-back requester, with times from the slot's start. Each setup phase is driven on
+  // the edge that sees apb_pready of the access before it, so the block samples it on the
+  // next edge with no idle cycle.
+  localparam int BURST_LENGTH = 5;
+
+  bit          burst_write [BURST_LENGTH];
+  logic [11:0] burst_address [BURST_LENGTH];
+  logic [31:0] burst_data [BURST_LENGTH];
+  logic [31:0] burst_rdata [BURST_LENGTH];
+  bit          burst_error [BURST_LENGTH];
+  bit          burst_ready [BURST_LENGTH];
+  realtime     burst_setup [BURST_LENGTH];
+  realtime     burst_rise [BURST_LENGTH];
+  realtime     burst_end [BURST_LENGTH];
+
+  task automatic run_burst(input realtime start);
+    int waited;
+
+    @(posedge pclk);
+    burst_drive = 1'b1;
+    for (int index = 0; index < BURST_LENGTH; index++) begin
+      burst_psel <= 1'b1;
+      burst_penable <= 1'b0;
+      burst_pwrite <= burst_write[index];
+      burst_paddr <= burst_address[index];
+      burst_pwdata <= burst_data[index];
+      burst_pstrb <= burst_write[index] ? 4'h3 : 4'h0;
+      @(posedge pclk);
+      burst_setup[index] = $realtime - start;
+      burst_penable <= 1'b1;
+      waited = 0;
+      do begin
+        @(posedge pclk);
+        waited++;
+      end while (!response_pready && waited < ACCESS_LIMIT);
+      burst_ready[index] = response_pready;
+      burst_rdata[index] = response_prdata;
+      burst_error[index] = response_pslverr;
+      burst_rise[index] = ready_rise - start;
+      burst_end[index] = $realtime - start;
+    end
+    burst_psel <= 1'b0;
+    burst_penable <= 1'b0;
+    @(posedge pclk);
+    burst_drive = 1'b0;
+  endtask
+
+  // Write a to SEM[n], read it, write b to SEM[m], write c to SEM[n] and read it, back to
+  // back from APB_START_NS into a slot with test_mode set at update_ns, then read SEM[m]
+  // with the shared requester. Each access is followed by one that shows it lost or
+  // answered with a stale response. Every access completes without pslverr, the reads
+  // return a, c and b, and an access whose setup phase the block samples while test_mode
+  // is 1 gets apb_pready only after test_mode is 0.
+  realtime burst_first_setup = 0;
+  realtime burst_last_end = 0;
+  int held_accesses = 0;
+
+  task automatic burst_trial(input int n, input int m, input logic [15:0] a, input logic [15:0] b, input logic [15:0] c,
+                             input real update_ns);
+    realtime start;
+    logic [31:0] data;
+    bit error;
+    string when;
+
+    burst_write = '{1'b1, 1'b0, 1'b1, 1'b1, 1'b0};
+    burst_data = '{{16'hFFFF, a}, 32'h0, {16'hFFFF, b}, {16'hFFFF, c}, 32'h0};
+
+    // The simulator gets function calls inside an assignment pattern wrong (all but the
+    // first address came out 0), so the addresses are set one by one.
+    for (int index = 0; index < BURST_LENGTH; index++) begin
+      burst_address[index] = sem_address(index == 2 ? m : n);
+    end
+    wait_slot(start);
+    fork
+      begin
+        #(APB_START_NS);
+        run_burst(start);
+      end
+      begin
+        test_mode_pulse(start, update_ns);
+      end
+    join
+    burst_first_setup = burst_setup[0];
+    burst_last_end = burst_end[BURST_LENGTH - 2];
+    when = $sformatf("test_mode set %0.1f ns after the burst's first setup phase (cleared at %0.1f ns, setup phases at",
+                     update_seen - burst_first_setup, clear_seen - burst_first_setup);
+    for (int index = 0; index < BURST_LENGTH; index++) begin
+      when = {when, $sformatf(" %0.1f", burst_setup[index] - burst_first_setup)};
+    end
+    when = {when, " ns)"};
+
+    for (int index = 0; index < BURST_LENGTH; index++) begin
+      string access;
+      access = $sformatf("access %0d, the %s of SEM[%0d],", index, burst_write[index] ? "write" : "read", index == 2 ? m : n);
+      if (!burst_ready[index]) begin
+        fail($sformatf("%s: %s got no apb_pready in %0d pclk cycles", when, access, ACCESS_LIMIT));
+        continue;
+      end
+      if (burst_error[index]) begin
+        fail($sformatf("%s: %s completed with pslverr", when, access));
+      end
+      if (update_ns > 0.0 && burst_setup[index] > update_seen && burst_setup[index] < clear_seen) begin
+        held_accesses++;
+        if (burst_rise[index] <= clear_seen) begin
+          fail($sformatf("%s: %s took its setup phase at %0.1f ns with test_mode 1 and got apb_pready at %0.1f ns, before test_mode was cleared",
+                         when, access, burst_setup[index] - burst_first_setup, burst_rise[index] - burst_first_setup));
+        end
+      end
+    end
+    if (burst_ready[1] && burst_rdata[1] !== {16'h0, a}) begin
+      fail($sformatf("%s: the read of SEM[%0d] right after the write of %04h returned %08h", when, n, a, burst_rdata[1]));
+    end
+    if (burst_ready[4] && burst_rdata[4] !== {16'h0, c}) begin
+      fail($sformatf("%s: the read of SEM[%0d] right after the write of %04h returned %08h", when, n, c, burst_rdata[4]));
+    end
+    read_register(sem_address(m), data, error);
+    if (error || data != {16'h0, b}) begin
+      fail($sformatf("%s: SEM[%0d] reads %08h (pslverr %0d) after the write of %04h between the reads", when, m, data, error, b));
+    end
+  endtask
+
+  // Sweep of test_mode's rise from before the burst's first setup phase to the end of its
+  // fourth access, which covers each change to an access back to back
+  int burst_trials = 0;
+  int burst_failed_trials = 0;
+  string burst_failed_offsets = "";
+
+  task automatic burst_sweep();
+    real first_ns;
+    real last_ns;
+    int steps;
+    string phases;
+
+    tck_run = 1'b1;
+    load_instruction(IR_SCAN_CTRL);
+    park_tck();
+    burst_trial(0, SEMAPHORES / 2, 16'hD000, 16'hE000, 16'hF000, 0.0);
+    first_ns = burst_first_setup - 20.0;
+    last_ns = burst_last_end + 10.0;
+    steps = int'($floor((last_ns - first_ns) / SWEEP_STEP_NS)) + 1;
+    phases = "";
+    for (int index = 0; index < BURST_LENGTH; index++) begin
+      phases = {phases, $sformatf(" %0.2f", burst_setup[index])};
+    end
+    $display("NOTE the burst takes its setup phases at%s ns into a slot; test_mode rises at %0d phases from %0.2f ns", phases, steps,
+             first_ns);
+
+    for (int step = 0; step < steps; step++) begin
+      int errors_before;
+      errors_before = error_count;
+      burst_trial(step % SEMAPHORES, (step + SEMAPHORES / 2) % SEMAPHORES, {4'hD, 12'(step)}, {4'hE, 12'(step)}, {4'hF, 12'(step)},
+                  first_ns + step * SWEEP_STEP_NS);
+      if (step == 0 && (update_seen < first_ns - 0.002 || update_seen > first_ns + 0.002)) begin
+        fail($sformatf("the bench's Update-DR came at %0.3f ns into the slot, planned for %0.3f ns", update_seen, first_ns));
+      end
+      burst_trials++;
+      if (error_count != errors_before) begin
+        burst_failed_trials++;
+        burst_failed_offsets = {burst_failed_offsets, $sformatf(" %0.1f", update_seen - burst_first_setup)};
+      end
+    end
+    $display("NOTE %0d trials back to back, %0d failed; %0d accesses took their setup phase with test_mode 1", burst_trials,
+             burst_failed_trials, held_accesses);
+    if (burst_failed_trials != 0) begin
+      $display("NOTE back to back, failed at test_mode offsets from the first setup phase, in ns:%s", burst_failed_offsets);
     end
   endtask
 
@@ -584,6 +781,7 @@ module test_mode_tb;
     start_up();
     hold_check();
     sweep();
+    burst_sweep();
     for (int idle_cycles = 0; idle_cycles <= 2; idle_cycles++) begin
       voided_request(idle_cycles);
     end

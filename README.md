@@ -199,13 +199,16 @@ Open, and weaknesses that we know of:
   scan chain: an ECO on the routed database can't stitch them without moving the chains.
   Their logic is covered by the functional benches only.
 - Release 1.3's benches run in the simulator with fixed clock phases. The test_mode bench
-  moves only `tck` between trials, at one `clk` and `pclk` phase, and its APB accesses are
-  never fully back to back, since the shared APB driver leaves an idle cycle. The
-  bist_done bench reaches inside the design to delay the done bit, so it is a project
+  moves `tck` in 1 ns steps at eight `pclk` phases against `clk`; release 1.2 fails in the
+  same trials at all eight, so a window edge that moves by less than a `clk` cycle is not
+  seen. Its back-to-back trials repeat one pattern of five accesses to the semaphore
+  registers, and its check that an access started under `test_mode` waits for it to clear
+  never fired on release 1.2, whose fault shows as lost writes and stale reads. The
+  completion bench can't stall the STATUS case for less than about 1,100 cycles, because
+  of its reads, and each case sends one fixed set of copies. The bist_done bench reaches inside the design to delay the done bit, so it is a project
   check and not a sign-off bench, and it tries delays up to 150 ps only. The queue-age
   bench holds at most four words a bank, and its longest wait is 4,110 cycles, so a fix
-  that only widened the stamps to 13 bits or more would pass it. The completion bench
-  tries one stall length per case.
+  that only widened the stamps to 13 bits or more would pass it.
 - The locked top-level testbench's APB driver changes its outputs and samples
   `apb_pready` on the same `pclk` edge; under the simulator's scheduling the block then
   never sees `apb_psel` still high on the edge that ends an access, so the testbench
