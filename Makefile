@@ -72,13 +72,13 @@ ci-unit-tests:
 	$(PYTHON) tests/scripts/test_spef_join.py
 	$(MAKE) unit-gate
 	$(MAKE) unit-queue
+	$(MAKE) unit-survivors
 
 ci-eco-tests: eco2-src
 	$(MAKE) eco2-synth
 	$(MAKE) stray-credit-rtl
 	$(MAKE) queue-age
 	$(MAKE) top-faults
-	$(MAKE) unit-survivors
 
 ci-sources-top: eco2-src
 	signoff run $(SIGNOFF_TOP) -j $(THREADS) --only lock,design,bench,mutants,coverage --out $(CI_OUT)/$(TOP)
@@ -95,10 +95,12 @@ ci-layout:
 # Content stamps
 # A stage is redone when the content of its inputs changes, not their dates. Each stamp holds
 # a hash of the stage's inputs and settings, and is rewritten only when that hash differs.
+# The new hash goes to a file of the shell's own, since parallel parts of CI check the same
+# stamp at once.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); printf '%s\n' $(2); } | sha256sum > $$new && \
+		if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # RTL of each level
