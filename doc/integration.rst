@@ -18,10 +18,10 @@ arbiter takes it, and keeps the queue age hold for words that wait past their st
 range. The pins, outlines, power grid, clock trees and scan chains are release 1.1's, so
 every footprint, pin and supply figure below holds for all three. The registers that
 release 1.3 adds, 81 in each tile and 2 at the top, are not on a scan chain.
-Release 1.3's ``--record`` run ended ``SIGNOFF PASS`` at both levels with every project
-check (*Sign-off of both levels*, release 1.3), and its hand-off views from ``make
-handoff`` were read back in the working build (``HANDOFF VIEWS PASS``). Its release run
-from a clean clone has not been made.
+Release 1.3 is commit 9822362. Its release run from a clean clone ended ``SIGNOFF PASS``
+at both levels with every project check (*Sign-off of both levels*, release 1.3), and its
+hand-off views from ``make handoff`` were read back in the same clone (``HANDOFF VIEWS
+PASS``).
 
 Every figure below names the run or file it comes from. They are those of release 1.1
 (e3f20c4), whose release run from a clean clone ended ``SIGNOFF PASS`` at both levels
@@ -330,10 +330,9 @@ estimate.
 Open items
 ----------
 
-Release 1.1 (e3f20c4) is signed off at both levels: ``make signoff SIGNOFF_FLAGS=--release``
-from a clean clone gave ``SIGNOFF PASS`` on the tile and the top and passed every project
-check (*Sign-off of both levels*, release 1.1), as release 1.0 (ff43bd0) did. Release 1.3
-has passed its ``--record`` run at both levels and waits for its release run; release 1.2
-had no release run. The SRAM
-timing and power rest on the kit's typical-only views and a fixed 2.5 mW, so every
-figure that depends on them is an estimate.
+Release 1.1 (e3f20c4) is signed off at both levels: ``make signoff
+SIGNOFF_FLAGS=--release`` from a clean clone gave ``SIGNOFF PASS`` on the tile and the top
+and passed every project check (*Sign-off of both levels*, release 1.1), as release 1.0
+(ff43bd0) did, and so is release 1.3 (9822362); release 1.2 had no release run. The SRAM
+timing and power rest on the kit's typical-only views and a fixed 2.5 mW, so every figure
+that depends on them is an estimate.

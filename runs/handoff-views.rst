@@ -9,6 +9,12 @@ commands of the layout tool) together with the level's final netlist, its SPEF a
 hand-off SDC of every mode, one session per corner. At the top, the netlist was linked
 against the tile's hand-off Liberty of the same corner, as the integrator would do it.
 
+Release 1.3 (9822362): ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of
+9822362 built the views, and ``make check-handoff`` ran in the same clone after the
+sign-off command had ended (*Sign-off of both levels*, release 1.3). It ended ``HANDOFF
+VIEWS PASS`` with no fault in 50 s, with the figures below to the hundredth of a ps, and
+each view is the same bit for bit as that of the working build of 79fed4a.
+
 Release 1.3 (working build of 79fed4a, the layouts of its ``--record`` run): ``make
 signoff`` built the views from the layouts of release 1.3's ECO (``flow/eco_handoff.tcl``
 with ``build/eco2`` and the top's constraints of release 1.3), and ``make check-handoff``

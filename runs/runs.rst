@@ -329,3 +329,13 @@ routed figures use extracted wires. Each record gives the detail.
      - 0
      - tile 62.5%
      - *Sign-off of both levels*, release 1.3
+   * - release 1.3 ``--release`` (clean clone of 9822362)
+     - tile, top
+     - sign-off, SIGNOFF PASS at both levels, layouts rebuilt bit for bit
+     - tile +13.3, top +17.2
+     - 0
+     - tile +11.1, top +10.3
+     -
+     - 0
+     - tile 62.5%
+     - *Sign-off of both levels*, release 1.3

@@ -6,6 +6,133 @@ release 1.3's patches in ``eco/``, that of release 1.2 is release 1.1's with rel
 patches, that of release 1.1 is e3f20c4's, that of release 1.0 is 3d1226e's, and that of
 every earlier run is 448a814's.
 
+Release 1.3: make signoff --release from a clean clone of 9822362
+------------------------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--release THREADS=8 SIGNOFF_TOP_JOBS=12`` ran as one command
+in a fresh clone of 9822362, from an empty ``build/``, with an empty environment apart
+from the tools' paths, and its ``lock`` checks compared the locked limits and passed. It
+built release 1.1's layouts of both levels (``eco/release-1.1.sha256`` matched), applied
+release 1.2's ECO (``eco/release-1.2.sha256`` matched) and release 1.3's, synthesized the
+patched RTL and wrote the hand-off views and the scan description, in 516 s. The DEF,
+GDS, netlist and SPEF of both release 1.3 layouts, and every hand-off view, are the same
+bit for bit as those of the working build on which the ``--record`` runs below were made.
+The command ran on the tile (8 jobs) and, straight after its PASS, on the top (12 jobs),
+with the project checks beside the two. The whole command took 2 h 42 min and exited 0.
+
+::
+
+    PASS  frozen       7 of 7 items passed, 192 s
+    PASS  slack        45 of 45 items passed, 633 s
+    PASS  bench        15 of 15 items passed, 736 s
+    PASS  mutants      2 of 2 items passed, 1491 s
+    PASS  clocks       15 of 15 items passed, 1559 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       92 of 92 items passed, 0 s
+    SIGNOFF PASS sgdma_tile_eco2: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+
+    PASS  frozen       7 of 7 items passed, 276 s
+    PASS  mutants      2 of 2 items passed, 696 s
+    PASS  crossings    14 of 14 items passed, 1209 s
+    PASS  slack        72 of 72 items passed, 2468 s
+    PASS  ir           2 of 2 items passed, 5655 s
+    PASS  clocks       44 of 44 items passed, 6567 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  record       93 of 93 items passed, 0 s
+    SIGNOFF PASS sgdma_top_eco2: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ``record`` check compared every recorded figure with ``runs/signoff.csv`` and found
+them equal: tile setup +13.3 ps and hold +11.1 ps, 663 cells added, 1,225 nets rerouted,
+10.6 mW, IR drop 0.35%, port skew 15.1 ps; top setup +17.2 ps and hold +10.3 ps, 30 cells
+added, 62 nets rerouted, 136.3 mW with the tiles, IR drop 1.25%, port skew 12.5 ps,
+crossings 14 of 14. Under the release bars the extra benches don't count for mutants, so
+the tile's control mutants read 90.0% (18 of 20) and the top's 70.0% (14 of 20), the bar.
+The survivors are those of the ``--record`` runs: the tile's control survivors are 92
+(bit 0 of bank 2's aged count held at 0, caught by ``make queue-age``) and 96 (the read
+pipeline's busy term inverted, caught by ``make unit-gate``). Of the top's, 97 is caught
+by ``make queue-age``, 100 by ``make stray-credit``, and 99, 101 and 105 by ``make
+unit-survivors``; 93 (the decode term of the front's busy flag) showed no difference in
+the survivors' twin runs and stays a listed miss.
+
+Every project check passed, each with exit 0 in ``build/checks/results``: flat timing,
+the scan shift of both levels, the four-state reset check, the netlist test, the SLVT
+share, idle power, clock skew, the tile's outline, the depth-4 throughput (25.07
+B/cycle), the unit benches and the survivors' tests on release 1.3's RTL, the
+stray-credit bench, the queue-age bench with its 16 mutants and the three top-fault
+benches. ``make check-handoff`` then read back the hand-off views of the same clone
+(``HANDOFF VIEWS PASS``, 50 s), with the figures of the ``--record`` run's read-back.
+
+.. list-table:: Run time and peak memory of each part (``build/checks/results/resources.tsv``)
+   :header-rows: 1
+
+   * - part
+     - seconds
+     - peak of the part, GB
+     - peak of the machine, GB
+   * - build of both levels, both ECOs, views and scan description
+     - 516
+     - 6.0
+     - 8.0
+   * - command on the tile
+     - 1,573
+     - 25.0
+     - 39.0
+   * - command on the top
+     - 6,639
+     - 26.9
+     - 37.6
+   * - flat timing
+     - 1,684
+     - 12.9
+     - 38.8
+   * - scan shift of the top
+     - 1,348
+     - 19.8
+     - 37.6
+   * - benches of release 1.2's faults at the top
+     - 1,054
+     - 1.3
+     - 22.4
+   * - idle power
+     - 1,004
+     - 4.6
+     - 26.2
+   * - queue-age bench, with its 16 mutants
+     - 796
+     - 0.4
+     - 17.5
+   * - throughput at depth 4
+     - 757
+     - 2.8
+     - 18.7
+   * - stray-credit bench
+     - 719
+     - 2.4
+     - 24.2
+   * - queue slot unit bench
+     - 681
+     - 0.5
+     - 17.7
+   * - survivors' tests
+     - 604
+     - 0.6
+     - 17.6
+   * - clock-gate unit bench
+     - 282
+     - 0.4
+     - 17.5
+   * - the other six checks
+     - 263 in all
+     - 6.0 at most
+     -
+
+The project checks, one after another, ended 16 minutes after the top's command. The
+top-fault benches in this run are those of 9822362. The later benches that sweep eight
+``pclk`` phases, accesses back to back and three link stalls a case (db1e882) ran on
+their own with ``make top-faults`` and passed (*Design review*, F1 and F3). The commits
+after 9822362 change no layout.
+
 Release 1.3: --record runs on the ECO'd layouts of 79fed4a
 -----------------------------------------------------------
 
@@ -200,8 +327,7 @@ that it wrote to ``runs/signoff.csv`` are those of the run before, value for val
 top's run, and its ``levels`` check, had read the tile's report of the run before, which
 had also passed.
 
-Release 1.3's release run, ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone,
-has not been made yet.
+Release 1.3's release run from a clean clone of 9822362 is recorded above.
 
 Release 1.2: --record runs on the ECO'd layouts of f4a04a3
 -----------------------------------------------------------

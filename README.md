@@ -10,19 +10,20 @@ eight times in the top (`sgdma_top`).
 
 ![sgdma_top after routing](runs/sgdma_top-routed-small.png)
 
-**Release 1.3 is the functional ECO of release 1.2, and is not yet released.** It mends
-four faults that release 1.2 shows at its pins: `test_mode` now enters `clk` through a
-synchronizer of its own, the BIST done bit is final two cycles before busy falls, a
+**Release 1.3 is commit 9822362, the functional ECO of release 1.2, signed off at both
+levels** with `make signoff SIGNOFF_FLAGS=--release` from a clean clone (2 h 42 min,
+`SIGNOFF PASS` at the tile and the top, every project check passed; *Sign-off of both
+levels*, release 1.3). It mends four faults that release 1.2 shows at its pins:
+`test_mode` now enters `clk` through a synchronizer of its own, the BIST done bit is final two cycles before busy falls, a
 completion counts as taken when the round-robin arbiter takes it, and a queued word that
 waits past the range of its age stamp still reads as past the age limit (*What changed
 from release 1.2*). Release 1.2's layouts are rebuilt as before and checked bit for bit
 against `eco/release-1.2.sha256`; the RTL and test changes are patches in `eco/`, and a
 stage of each level builds the new registers and gates in release 1.2's routed database
-without moving a cell (*Functional ECO of release 1.3*). The `--record` run of both ECO
-configurations on the layouts of 79fed4a (`make signoff SIGNOFF_FLAGS=--record`) ended
-`SIGNOFF PASS` at the tile and at the top, with every project check passed; the column
-"release 1.3" below comes from it (*Sign-off of both levels*, release 1.3). Its release
-run, `make signoff SIGNOFF_FLAGS=--release` from a clean clone, has not been made.
+without moving a cell (*Functional ECO of release 1.3*). The `--record` run on the
+layouts of 79fed4a wrote the figures of the column "release 1.3" below, and the release
+run rebuilt those layouts bit for bit from an empty build folder and found every figure
+equal. The commits after 9822362 change benches, CI and documents, not the layouts.
 
 **Release 1.2 is the functional ECO of release 1.1 (c6fadd7), and was not released.** The
 tile drops a write credit pulse that no write of its bank waits for, and the top's IDCODE
@@ -42,7 +43,7 @@ above and the column "release 1.1" below come from that run.
 SIGNOFF_FLAGS=--release` from a clean clone (201 minutes, *Sign-off of both levels*,
 release 1.0).
 
-Releases 1.1 and 1.0 rebuild and sign off from their own commits, for example `git
+Releases 1.3, 1.1 and 1.0 rebuild and sign off from their own commits, for example `git
 checkout e3f20c4 && make signoff SIGNOFF_FLAGS=--release`, and release 1.2 with `git
 checkout c6fadd7 && make signoff`. In this tree `make finish-tile finish-top` still builds
 release 1.1's layouts under `build/`, `make eco` checks them against
@@ -147,7 +148,7 @@ run at c6fadd7.
 
 ## Targets and results
 
-| target | requirement | release 1.0 (ff43bd0) | release 1.1 (e3f20c4) | release 1.2 (`--record` run of f4a04a3) | release 1.3 (`--record` run of 79fed4a) | run |
+| target | requirement | release 1.0 (ff43bd0) | release 1.1 (e3f20c4) | release 1.2 (`--record` run of f4a04a3) | release 1.3 (9822362; `--record` run of 79fed4a, release run equal) | run |
 |---|---|---|---|---|---|---|
 | clock, tile | 1.5 GHz (666.7 ps) at SS 0.63 V 100 C, hold at FF, every mode | setup +5.5 ps, hold +10.7 ps | setup +12.6 ps, hold +11.1 ps | setup +11.9 ps, hold +11.1 ps | setup +13.3 ps, hold +11.1 ps | sign-off `slack` |
 | clock, top | the same | setup +24.5 ps, hold +7.7 ps | setup +17.1 ps, hold +10.3 ps | setup +17.1 ps, hold +10.3 ps | setup +17.2 ps, hold +10.3 ps | sign-off `slack` |
@@ -169,7 +170,7 @@ run at c6fadd7.
 | memory BIST and IDCODE on the final netlist | pass, and flag a seeded stuck bit | pass | pass (4 runs) | pass, IDCODE 0x25D4A001 (4 runs) | pass, IDCODE 0x25D4A001 (4 runs) | `make netlist-test` |
 | no control output unknown after reset | four-state simulation | pass | pass | pass | pass | `make xcheck` |
 | coverage | 90% of lines and branches | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | top 99.9% / 99.8%, tile 100% / 100% | sign-off `coverage` |
-| mutants | 85% of 30, 70% of 20 in control logic | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 70.0% | tile 93.3% / 95.0% (90.0% control before the queue-age bench covered every bank), top 90.0% / 70.0% | sign-off `mutants` |
+| mutants | 85% of 30, 70% of 20 in control logic | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 75.0% | tile 93.3% / 95.0%, top 90.0% / 70.0% | tile 93.3% / 95.0% (90.0% control in the release run, which leaves out the extra benches), top 90.0% / 70.0% | sign-off `mutants` |
 | stray write credits | a pulse that no write waits for is dropped (release 1.2) | | | pass: 104 cases a seed on 2 seeds, on the patched RTL and the ECO netlist; 7 mutants caught; fails on release 1.1 | pass, on release 1.3's RTL and tile netlist | `make stray-credit` |
 | ECO of release 1.1 | start databases bit for bit, no start cell moved, removed or resized | | | met: tile 118 cells added, 305 nets rerouted; top 6 and 16 |  | `make eco-start`, sign-off `frozen` and `goals` |
 | queue age past the stamps' range | a word past the limit never reads younger (release 1.3) | | | | pass: every bank, 3 and 4 words past the range, mark phase swept; fails on release 1.2; 16 edits of the counts caught | `make queue-age`, sign-off `bench` (extra bench) |
@@ -178,13 +179,14 @@ run at c6fadd7.
 
 ## Closed and open
 
-Release 1.3 passed its `--record` run at both levels with every project check, on the
-layouts of 79fed4a, and the four faults' benches fail on release 1.2 and pass on it. The
-tile's sign-off ran again with the queue-age bench that covers every bank, and passed
-with 19 of 20 control mutants caught (18 before). Its release run from a clean clone is
-still to be made.
+Release 1.3 (9822362) is signed off at both levels: its release run from a clean clone
+ended `SIGNOFF PASS` at the tile and the top with every project check passed, and `make
+check-handoff` read its hand-off views back (`HANDOFF VIEWS PASS`). The four faults'
+benches fail on release 1.2 and pass on it. Under the release bars, which leave the extra
+benches out, the tile's control mutants read 18 of 20 and the top's 14 of 20; with them
+(`--record`) the tile's read 19 of 20.
 
-Signed off in releases 1.0 and 1.1: the specification and interface, the reference,
+Signed off in releases 1.0, 1.1 and 1.3: the specification and interface, the reference,
 throughput and protocol models, the RTL, the self-checking testbench, both levels to GDS
 with scan, clock trees, routing and repair on the routed databases, every check of the
 sign-off command at both levels, and the project checks. `make handoff` writes the
@@ -193,8 +195,7 @@ chains* and *TAP instructions and registers* are written for the integrators.
 
 Open, and weaknesses that we know of:
 
-- Release 1.3 is not released: `make signoff SIGNOFF_FLAGS=--release` from a clean clone
-  has not been run, nor was release 1.2's.
+- Release 1.2 had no release run; release 1.3 replaces it.
 - The 81 registers that release 1.3 adds to each tile and the 2 at the top are not on a
   scan chain: an ECO on the routed database can't stitch them without moving the chains.
   Their logic is covered by the functional benches only.
