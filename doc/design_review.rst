@@ -407,9 +407,10 @@ release 1.1's RTL, scripts and records, which gave E1 to E4.
        credits are reserved and not yet written, so equal pointers with a count of 0 can
        only mean a full ring.
      - The stray-credit bench, with a pulse 0 to 9 cycles after an issue to an idle bank
-       on every bank, besides the windows at rest, before the gate closes and across a
-       closed gate. It fails in all 104 cases on release 1.1's RTL and netlist and passes
-       on the patched RTL, and it catches seven mutants of the filter.
+       and 1 to 9 cycles after the last credit before the gate closes, on every bank,
+       besides the windows at rest and across a closed gate (168 cases a seed). It fails
+       on release 1.1's RTL, passes on the patched RTL and release 1.3's tile netlist,
+       and catches seven mutants of the filter.
    * - E3
      - Decoding bits 4 and 3 of the count differs from an RTL compare with 24 on
        unreachable counts (25 to 31), and equivalence compares register by register from

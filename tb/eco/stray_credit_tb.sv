@@ -36,6 +36,7 @@ module stray_credit_tb;
   localparam int CLOSED_GATE = 2;
   localparam int AFTER_ISSUE = 3;
   localparam int ISSUE_DELAYS = 10;
+  localparam int CLOSE_OFFSETS = 9;
 
   // clock
   real period_ns = 0.6667;
@@ -838,12 +839,11 @@ module stray_credit_tb;
       finish_scenario(AT_REST);
     end
     for (int b = 0; b < BANKS && chosen(BEFORE_CLOSE); b++) begin
-      int offset;
-      // offsets 1 to 9 over the banks, moved by the seed
-      offset = 1 + (b + seed) % 9;
-      scenario = $sformatf("%s, bank %0d, %0d cycles after the last credit", names[BEFORE_CLOSE], b, offset);
-      before_close(b, offset);
-      finish_scenario(BEFORE_CLOSE);
+      for (int offset = 1; offset <= CLOSE_OFFSETS; offset++) begin
+        scenario = $sformatf("%s, bank %0d, %0d cycles after the last credit", names[BEFORE_CLOSE], b, offset);
+        before_close(b, offset);
+        finish_scenario(BEFORE_CLOSE);
+      end
     end
     for (int b = 0; b < BANKS && chosen(CLOSED_GATE); b++) begin
       scenario = $sformatf("%s, bank %0d", names[CLOSED_GATE], b);

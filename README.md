@@ -222,9 +222,10 @@ Open, and weaknesses that we know of:
   The other survivors are release 1.2's, renumbered, and `make unit-survivors` answers
   them as before.
 - The stray-credit bench checks that the root clock gate closes only through a probe into
-  the tile, which its sign-off runs leave out. It tries one offset before the gate closes
-  on each bank and seed, not every offset. A stray pulse while writes of its bank wait for
-  credits is not tested, since the design takes it as a credit by definition.
+  the tile, which its sign-off runs leave out. Before the gate closes it tries the pulse
+  1 to 9 cycles after the last credit on every bank, with one copy and one release delay
+  a case. A stray pulse while writes of its bank wait for credits is not tested, since
+  the design takes it as a credit by definition.
 - The register block's VERSION register still reads 0x00010000; only the IDCODE tells
   release 1.2 and later from 1.1 and 1.0, and nothing tells 1.3 from 1.2 at the pins.
 
