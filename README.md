@@ -293,9 +293,9 @@ stray-credit, queue-age and top-fault benches on the RTL, both levels to release
 GDS, the floorplan and scan check, the early sign-off run of each placed level, the routed
 slack and router markers against `signoff/pending`, and the ECO stages of releases 1.2 and
 1.3; at the end it proves each release 1.3 ECO netlist equivalent to the patched RTL. A
-rehearsal of 15ba847 from a clean clone with an empty environment passed in 42 minutes,
+rehearsal of 4b01e8f from a clean clone with an empty environment passed in 41 minutes,
 four parts at a time, and gave the release 1.3 DEF and GDS of both levels the same bit
-for bit at 4 threads as the working build's at 8.
+for bit at 4 threads as the working build's at 8 (one of 15ba847 took 42).
 
 The layouts of release 1.1 came out the same bit for bit (DEF of both levels) at 8 threads
 in the working build and in the release run's clean clone, and at 4 in a CI rehearsal.
